@@ -1,0 +1,160 @@
+sts_combiner interface
+======================
+
+The block has a correlator stream in, a result stream out, an AHB-Lite slave
+for control and status, and the clock, reset and test pins. Every register
+and counter below is what verification checks against; the arithmetic behind
+the results is in ``plan.rst``.
+
+Ports
+-----
+
+=================== ===== ====== ======== ======================================================
+port                dir   width  clock    meaning
+=================== ===== ====== ======== ======================================================
+``clk_cir``         in    1      --       83.2 MHz stream clock, mid-south
+``rst_n``           in    1      async    core reset, active low, at least 100 ns
+``test_mode``       in    1      static   1 in scan: dividers bypassed, gates pass, resets off
+``scan_en``         in    1      clk_cir  scan shift enable
+``scan_in``         in    8      clk_cir  scan chain inputs (chain 7 shifts on ``hclk``)
+``scan_out``        out   8      clk_cir  scan chain outputs, 0 until scan is inserted
+``cir_valid``       in    1      clk_cir  tap valid
+``cir_first``       in    1      clk_cir  tap 0 of a window
+``cir_last``        in    1      clk_cir  tap 63 of STS window N-1
+``cir_data``        in    24     clk_cir  I in [11:0], Q in [23:12], two's complement
+``res_valid``       out   1      clk_cir  result tap valid
+``res_ready``       in    1      clk_cir  detector accepts the tap
+``res_last``        out   1      clk_cir  result tap 63
+``res_i``           out   18     clk_cir  result I, two's complement
+``res_q``           out   18     clk_cir  result Q, two's complement
+``hclk``            in    1      --       38.4 MHz fabric clock, asynchronous to clk_cir
+``hresetn``         in    1      async    AHB reset, active low, at least 2 hclk cycles
+``hsel``            in    1      hclk     AHB-Lite slave select
+``haddr``           in    8      hclk     byte address
+``htrans``          in    2      hclk     transfer type (NONSEQ and SEQ start a transfer)
+``hwrite``          in    1      hclk     write
+``hsize``           in    3      hclk     0 byte, 1 halfword, 2 word
+``hwdata``          in    32     hclk     write data
+``hready``          in    1      hclk     previous transfer finished
+``hrdata``          out   32     hclk     read data
+``hreadyout``       out   1      hclk     slave ready
+``hresp``           out   1      hclk     0 OKAY, 1 ERROR (two cycles)
+``irq``             out   1      hclk     interrupt, level, active high
+=================== ===== ====== ======== ======================================================
+
+Result stream
+~~~~~~~~~~~~~
+
+A tap transfers on a rising ``clk_cir`` edge with ``res_valid`` and
+``res_ready`` both high. Once ``res_valid`` is high it stays high, with the
+same data, until the transfer. The 64 taps of a packet leave in order, tap 0
+first, and ``res_last`` is high with tap 63 only. ``res_ready`` may be held low
+for any time; no tap is lost or repeated.
+
+AHB-Lite slave
+--------------
+
+Transfers are zero-wait-state. A transfer to an address that is not in the
+map, or a write to a read-only register, gets the two-cycle ERROR response
+and changes nothing. Byte and halfword writes update only the addressed byte
+lanes (``haddr[1:0]`` and ``hsize``); reads always return the whole word. A
+transfer with ``htrans`` IDLE or BUSY, or with ``hsel`` or ``hready`` low,
+does nothing.
+
+Registers
+~~~~~~~~~
+
+========== ================ ====== =========== ===========================================================
+address    name             access reset       fields
+========== ================ ====== =========== ===========================================================
+0x00       ``CTRL``         RW     0x00000006  [0] ARM: write 1 to arm; reads 1 while an arm is crossing.
+                                               [1] IRQ_DONE_EN. [2] IRQ_ERROR_EN.
+0x04       ``BLOCKS``       RW     0x00000040  [6:0] N, block count (1 to 64)
+0x08       ``START_FREQ``   RW     0x00000000  [23:0] omega_0, 2^-24 turn per block, signed
+0x0C       ``PHASE_GAIN``   RW     0x10006000  [15:0] K_p, [31:16] K_i (Q0.16)
+0x10       ``TIMING_GAIN``  RW     0x01002000  [15:0] K_t (Q0.16), [31:16] kappa (Q4.12, signed)
+0x14       ``BACK_GAIN``    RW     0x80008000  [15:0] G_phi, [31:16] G_omega (Q0.16)
+0x18       ``BACK_GAIN_T``  RW     0x00008000  [15:0] G_tau (Q0.16)
+0x20       ``STATUS``       RO     0x00000000  [1:0] phase, [2] armed, [3] VALID, [7:4] packets completed
+                                               (mod 16)
+0x24       ``ERROR``        RO     0x00000000  error flags of the current or last packet (below)
+0x28       ``SATURATION``   RO     0x00000000  [15:0] formatter saturations, [31:16] output saturations
+0x2C       ``CHECKS``       RO     0x00000000  [15:0] tap check failures
+0x30       ``FREQ_EST``     RO     0x00000000  [23:0] omega_s(0), signed
+0x34       ``IRQ_STATUS``   W1C    0x00000000  [0] DONE, [1] ERROR
+========== ================ ====== =========== ===========================================================
+
+Writing ``CTRL.ARM`` with 1 copies every configuration register into the
+arm's snapshot and starts the crossing. While ``CTRL.ARM`` reads 1, a further
+write of 1 is ignored; the other bits of ``CTRL`` are written as usual. A
+write of ``CTRL.ARM`` while the core is in reset gets an ERROR response.
+
+The status registers (0x20 to 0x30) are copies published by the core. They
+read 0 with ``STATUS.VALID`` low after either reset until the first copy
+arrives, and a copy takes about 10 ``hclk`` cycles. Counters saturate at
+0xFFFF.
+
+Error flags
+~~~~~~~~~~~
+
+==== ================ =========================================================
+bit  flag             set when
+==== ================ =========================================================
+0    ``SHORT``        a window in RECEIVE lost ``cir_valid`` before tap 63
+1    ``FIRST_INSIDE`` ``cir_first`` inside a window in RECEIVE
+2    ``LAST_EARLY``   ``cir_last`` anywhere but tap 63 of STS window N-1
+3    ``LAST_MISSING`` STS window N-1 ended without ``cir_last``
+4    ``SPACING``      window start less than 160 cycles after the previous one
+5    ``TIMEOUT``      STS window overdue
+6    ``RESTART``      arm accepted in RECEIVE, packet restarted
+7    ``REFUSED``      arm refused in TRACK or COMBINE
+8    ``CONFIG``       arm refused for a block count outside 1 to 64
+9    ``DROPPED``      a window arrived outside RECEIVE and was dropped
+10   ``CHECK``        a tap word failed its parity, block or tag check
+==== ================ =========================================================
+
+Flags 0 to 5 abort the packet. All flags clear when an arm is accepted, and
+the flags set by that arm (``RESTART``) then follow.
+
+Interrupt
+~~~~~~~~~
+
+``IRQ_STATUS.DONE`` is set when the completed-packet count in a newly
+published status differs from the previous published one, and
+``IRQ_STATUS.ERROR`` when a newly published status has an error flag that the
+previous one lacked. The first copy after either reset sets neither. ``irq``
+is (DONE and IRQ_DONE_EN) or (ERROR and IRQ_ERROR_EN).
+
+Snapshot fields
+---------------
+
+The arm's snapshot, as the core units receive it:
+
+=================== ====== =======================
+field               width  register
+=================== ====== =======================
+``cfg_blocks``      7      ``BLOCKS[6:0]``
+``cfg_start_freq``  24     ``START_FREQ[23:0]``
+``cfg_kp``          16     ``PHASE_GAIN[15:0]``
+``cfg_ki``          16     ``PHASE_GAIN[31:16]``
+``cfg_kt``          16     ``TIMING_GAIN[15:0]``
+``cfg_coupling``    16     ``TIMING_GAIN[31:16]``
+``cfg_gphi``        16     ``BACK_GAIN[15:0]``
+``cfg_gomega``      16     ``BACK_GAIN[31:16]``
+``cfg_gtau``        16     ``BACK_GAIN_T[15:0]``
+=================== ====== =======================
+
+Where requests meet
+-------------------
+
+- Two arms: an arm write while ``CTRL.ARM`` reads 1 is ignored, so at most
+  one arm crosses at a time.
+- Arm against the stream: an arm accepted in RECEIVE restarts the packet;
+  windows that arrive in the 4 idle cycles of the restart are dropped.
+- Arm against reset: ``rst_n`` cancels a crossing arm at both ends;
+  ``hresetn`` cancels it unless the core has already accepted it.
+- Status against a register read: a read returns the last complete copy;
+  copies replace all status registers in one ``hclk`` edge.
+- ``IRQ_STATUS`` write against a new event in the same cycle: the new event
+  wins, and the bit stays set.
+- Result tap against ``res_ready``: no order constraint; the tap waits.

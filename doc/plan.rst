@@ -1,0 +1,543 @@
+sts_combiner specification
+==========================
+
+``sts_combiner`` is the STS phase tracker and coherent combiner of a UWB
+secure-ranging receiver. The STS correlator delivers one 64-tap complex CIR
+window for each 1,024-chip block of an 802.15.4z HRP STS. The block tracks the
+carrier phase and the sampling drift across the STS, then rotates, delays and
+sums up to 64 windows into one 64-tap CIR for the first-path detector. It is
+one flat sky130hd level with eight 512x32 tap banks, a 256x32 feature memory
+and a 256x32 state memory, clocked at 83.2 MHz with on-block divide-by-2 and
+divide-by-4 clocks.
+
+This page is the specification. Ports, registers and results are tabled in
+``interface.rst``; the review findings are in ``design_review.rst``. The
+bit-exact reference model in ``model/`` follows this page, and where the two
+disagree this page is right.
+
+Packet flow
+-----------
+
+A packet is one preamble window followed by N STS windows, where N (1 to 64)
+is the AHB block count. Software arms the block once for each packet, and the
+first window after arming is the preamble. Every window is 64 taps on 64
+consecutive ``clk_cir`` cycles with ``cir_valid`` high, tap 0 marked by
+``cir_first``. ``cir_last`` marks the last tap of STS window N-1 and nothing
+else. Windows start every 1,024 chips (170.67 ``clk_cir`` cycles), and the
+shortest start-to-start spacing that the block accepts is 160 ``clk_cir``
+cycles.
+
+The block moves through four phases, which the status register shows:
+
+============ ==================================================================
+phase        what runs
+============ ==================================================================
+``IDLE``     nothing; windows are dropped and flagged
+``RECEIVE``  formatter writes STS windows to the banks, feature unit
+             correlates them, smoother tracks each block as it arrives
+``TRACK``    smoother finishes the last block, backward pass and rotator fill
+             the lane tables
+``COMBINE``  lanes read the banks, rotate, interpolate and sum; result taps
+             leave on ``res_*``
+============ ==================================================================
+
+An accepted arm enters ``RECEIVE``. Window N-1 ending on ``cir_last`` enters
+``TRACK``. The rotator's last lane-table write enters ``COMBINE``, and the
+transfer of result tap 63 returns to ``IDLE`` and counts one completed packet.
+A framing error in ``RECEIVE`` aborts the packet: the block returns to
+``IDLE`` with an error flag, no result leaves, and the block is disarmed.
+
+1. Receive (``clk_cir``). The write formatter writes STS window b to bank
+   b mod 8 at word 64 (b div 8) + k, one tap per word. The feature unit stores
+   the preamble in feature memory words 192 to 255, then correlates each STS
+   window at three lags centred on the smoother's predicted integer delay and
+   writes three words per block to words 3b to 3b+2.
+2. Forward tracking (``clk_trk``), while windows arrive. For each block the
+   smoother reads its three features, measures the phase and the early-late
+   timing error, and updates a second-order phase loop and a first-order
+   timing loop whose drift is the frequency estimate times a programmable
+   coupling. Filtered and predicted states go to the state memory, four words
+   per block. A block takes at most 36 ``clk_trk`` cycles, inside the
+   40-cycle minimum spacing.
+3. Backward pass and rotator (``clk_trk``), after ``cir_last``. The fixed-gain
+   backward pass runs from block N-1 down to 0 at one block per 4 ``clk_trk``
+   cycles. The rotator turns each smoothed state into cos and sin, an integer
+   tap offset and an 8-bit fraction, and writes that entry into the lane table
+   of the lane that owns the block.
+4. Combine (``clk_rot``). For output tap k = 0 to 63 and group g = 0 to
+   G-1, with G = ceil(N / LANES), lane j takes block b = LANES g + j and reads
+   its taps k+d and k+d+1. A block numbered N or higher contributes zero. With
+   four lanes a 64-block packet takes exactly 1,024 ``clk_rot`` cycles of
+   reads, and in general 64 G.
+5. Output (``clk_cir``). Each finished tap enters a two-entry output queue and
+   leaves on ``res_*``.
+
+Block b lives in bank b mod 8, and lane j owns the banks whose number mod
+LANES is j, so block LANES g + j is always in one of lane j's banks. LANES is
+4 and may be set to 2; it must divide 8.
+
+Framing rules
+~~~~~~~~~~~~~
+
+The formatter checks every window against these rules. In ``RECEIVE`` a
+failure aborts the packet with the listed error flag. Outside ``RECEIVE`` a
+window is never checked; it is dropped whole and sets ``DROPPED``.
+
+================ ==============================================================
+flag             condition (in ``RECEIVE``)
+================ ==============================================================
+``SHORT``        ``cir_valid`` low on any of taps 1 to 63 of a window
+``FIRST_INSIDE`` ``cir_first`` on any of taps 1 to 63 of a window
+``LAST_EARLY``   ``cir_last`` on any tap other than tap 63 of STS window N-1
+``LAST_MISSING`` tap 63 of STS window N-1 without ``cir_last``
+``SPACING``      a window starting less than 160 cycles after the previous
+                 window's start (preamble included)
+``TIMEOUT``      no STS window 0 within 16,384 cycles of the preamble's start,
+                 or no window b+1 within 512 cycles of window b's start
+================ ==============================================================
+
+A valid tap outside a window (``cir_valid`` without ``cir_first`` and no
+window open) is ignored. Once ``cir_last`` on window N-1 has been accepted,
+the packet can no longer abort on the stream: any further window arrives
+outside ``RECEIVE``, is dropped and flagged, and the result completes.
+Because the banks are still being read, a window is never written outside
+``RECEIVE``.
+
+Arming
+~~~~~~
+
+An arm carries a snapshot of every configuration register, taken when
+software writes ``CTRL.ARM``. The core keeps that snapshot to the end of the
+packet.
+
+=============== ===============================================================
+phase at arm    outcome
+=============== ===============================================================
+``IDLE``        accepted; the packet tag toggles and ``RECEIVE`` starts
+``RECEIVE``     accepted as an abort and restart: flag ``RESTART``, the core
+                holds ``IDLE`` for 4 ``clk_cir`` cycles, then ``RECEIVE``
+                starts with the new snapshot and a toggled tag
+``TRACK``       refused: flag ``REFUSED``; the packet goes on
+``COMBINE``     refused: flag ``REFUSED``; the packet goes on
+=============== ===============================================================
+
+A block count outside 1 to 64 is refused in every phase with flag
+``CONFIG``. The error flags and the per-packet counters clear when an arm is
+accepted.
+
+Every phase lasts at least 4 ``clk_cir`` cycles, so the ``clk_trk`` units
+always sample it. The tag bit toggles with each accepted arm; units whose
+clock is gated detect a new packet by a change of the tag, since they may not
+have been clocked while the phase passed through ``IDLE``.
+
+Formats
+-------
+
+Correlator stream
+~~~~~~~~~~~~~~~~~
+
+``cir_data[11:0]`` is I and ``cir_data[23:12]`` is Q, each a 12-bit two's
+complement number, sampled on the rising edge of ``clk_cir`` when
+``cir_valid`` is high.
+
+Tap word (banks)
+~~~~~~~~~~~~~~~~
+
+======= ============================================================
+bits    field
+======= ============================================================
+[9:0]   I, 10-bit two's complement, after the shift
+[19:10] Q, 10-bit two's complement, after the shift
+[21:20] shift s (0, 1 or 2) of this window
+[27:22] block number b
+[28]    packet tag
+[29]    parity: bits [29:0] hold an even number of ones
+[31:30] zero
+======= ============================================================
+
+The shift of window b is chosen from the peak of the window before it (the
+preamble for b = 0). The peak p is the largest max(\|I\|, \|Q\|) over its 64
+raw 12-bit taps, and s = 0 for p < 512, 1 for p < 1,024, and 2 otherwise. Each
+stored value is (x >>> s) clamped to -512..511, where >>> is an arithmetic
+shift. A tap in which I or Q is clamped adds one to the formatter saturation
+count. For example a raw tap of I = 1,500 in a window whose predecessor peaked
+at 700 is stored as 750, clamped to 511, and counted.
+
+Feature memory
+~~~~~~~~~~~~~~
+
+Words 192 + k hold preamble tap k as {8'b0, Q[11:0], I[11:0]}, raw and
+unshifted. Words 3b, 3b+1 and 3b+2 hold block b's correlation at lags
+d_b - 1, d_b and d_b + 1 as {Q[15:0], I[15:0]}.
+
+For lag m, with x the stored 10-bit taps of the window and r the preamble,
+
+    C(m) = sum over k = 0..63 of x[k] * conj(r[k - m]),  r[i] = 0 outside 0..63
+
+computed exactly (Re = xI rI + xQ rQ, Im = xQ rI - xI rQ), and each part is
+stored as sat16(C >>> 11).
+
+The lag centre d_b is the smoother's predicted integer delay for block b,
+latched by the feature unit when window b starts. It is 0 for blocks 0 and 1.
+For b of 2 or more it is the offset that the smoother published after
+finishing block b-2. The spacing rule guarantees that block b-2 is finished
+before window b starts (about 220 of the 320 cycles are needed).
+
+State memory
+~~~~~~~~~~~~
+
+==== ================================================
+word contents for block b
+==== ================================================
+4b   phi_f(b) [23:0]
+4b+1 omega_f(b) [23:0]
+4b+2 {tau_p(b) [31:16], tau_f(b) [15:0]}
+4b+3 phi_p(b) [23:0]
+==== ================================================
+
+Unused upper bits are written as zero.
+
+Lane-table entry
+~~~~~~~~~~~~~~~~
+
+======= ======================================================
+bits    field
+======= ======================================================
+[11:0]  sin, Q1.11 two's complement
+[23:12] cos, Q1.11 two's complement
+[31:24] fraction f, 0..255 (units of 1/256 tap)
+[34:32] integer offset d, -4..3
+======= ======================================================
+
+Lane j holds the entries of blocks j, LANES + j, 2 LANES + j and so on, at
+index b div LANES.
+
+Tracking arithmetic
+-------------------
+
+All quantities are two's complement unless stated. ``>>>`` is an arithmetic
+shift (rounding toward minus infinity), ``sat_n`` clamps to n-bit signed, and
+``wrap_n`` keeps the low n bits as a signed number.
+
+======== =========================== ===========================
+state    format                      unit
+======== =========================== ===========================
+phi      24-bit, modular             2^-24 turn
+omega    24-bit signed               2^-24 turn per block
+tau      16-bit signed (Q4.12)       2^-12 tap
+theta    16-bit, modular             2^-16 turn
+======== =========================== ===========================
+
+Gains are 16-bit unsigned fractions (Q0.16): K_p, K_i, K_t, G_phi, G_omega
+and G_tau. The coupling kappa is 16-bit signed Q4.12, in taps per turn
+(256, that is 1/16, on channel 9, where the carrier is 16 times the chip
+rate). The start frequency omega_0 is 24-bit signed.
+
+Phase measurement (vectoring CORDIC)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From the lag-0 feature (I, Q), with x, y held in 20 bits and z in 16::
+
+    if I < 0:  x = -I; y = -Q; z = 0x8000
+    else:      x =  I; y =  Q; z = 0
+    for i in 0..13:
+        if y >= 0: x, y, z = x + (y >>> i), y - (x >>> i), z + A[i]
+        else:      x, y, z = x - (y >>> i), y + (x >>> i), z - A[i]
+    theta = z mod 2^16
+
+with A = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1
+(round(65536 atan(2^-i) / 2 pi)).
+
+Timing measurement
+~~~~~~~~~~~~~~~~~~
+
+The magnitudes of the early and late features are estimated as
+``mag = max(|I|, |Q|) + (min(|I|, |Q|) >> 2) + (min(|I|, |Q|) >> 3)``.
+With ``m_e`` at lag d_b - 1 and ``m_l`` at lag d_b + 1, the half-tap error is::
+
+    diff = m_l - m_e;  sum = m_l + m_e
+    e_half = 0                                   if sum == 0
+    e_half = sign(diff) * ((|diff| << 11) / sum) otherwise (integer division)
+
+so e_half lies in -2048..2048 (half a tap each way, Q.12).
+
+Forward loop, block b
+~~~~~~~~~~~~~~~~~~~~~
+
+Predictions for block 0 are phi_p = theta_0 << 8 (so its phase error is zero),
+omega_p = omega_0 and tau_p = 0. For each block::
+
+    e_phi  = wrap16(theta - (phi_p >> 8))
+    phi_f  = (phi_p + ((e_phi * K_p) >>> 8)) mod 2^24
+    omega_f = sat24(omega_p + ((e_phi * K_i) >>> 8))
+    eps    = (d_b << 12) + e_half - tau_p            (18-bit)
+    tau_f  = sat16(tau_p + ((eps * K_t) >>> 16))
+    drift  = (omega_f * kappa) >>> 24                (16-bit, Q.12 taps per block)
+    phi_p(b+1)   = (phi_f + omega_f) mod 2^24
+    omega_p(b+1) = omega_f
+    tau_p(b+1)   = sat16(tau_f + drift)
+    ahead  = tau_f + 2 * drift                       (18-bit)
+    d_(b+2) = clamp((ahead + 2048) >>> 12, -4, 3)
+
+The smoother writes block b's four state words and publishes d_(b+2) with its
+block number. One shared 25x17 signed multiplier serves all four products.
+
+Backward pass
+~~~~~~~~~~~~~
+
+For b = N-1 the smoothed state equals the filtered one. For b = N-2 down to
+0, with the smoothed state of block b+1 and its predictions::
+
+    d_phi   = wrap24(phi_s(b+1) - phi_p(b+1))
+    phi_s   = (phi_f + ((d_phi * G_phi) >>> 16)) mod 2^24
+    d_omega = omega_s(b+1) - omega_f(b)              (25-bit)
+    omega_s = sat24(omega_f + ((d_omega * G_omega) >>> 16))
+    d_tau   = tau_s(b+1) - tau_p(b+1)                (17-bit)
+    tau_s   = sat16(tau_f + ((d_tau * G_tau) >>> 16))
+
+omega_p(b+1) equals omega_f(b), so the pass reads exactly block b's four
+words for each block. omega_s(0) is published in ``FREQ_EST`` as the packet's
+refined frequency.
+
+Rotator
+~~~~~~~
+
+Each smoothed state (phi_s, tau_s) becomes one lane-table entry. The
+rotation angle is alpha = (-(phi_s >> 8)) mod 2^16, which removes the
+block's phase. With x, y held in 18 bits and z in 17::
+
+    z = wrap16(alpha); flip = 0
+    if z >= 0x4000 or z < -0x4000: z = wrap16(z - 0x8000); flip = 1
+    x = 9949; y = 0
+    for i in 0..13:
+        if z >= 0: x, y, z = x - (y >>> i), y + (x >>> i), z - A[i]
+        else:      x, y, z = x + (y >>> i), y - (x >>> i), z + A[i]
+    if flip: x = -x; y = -y
+    cos = sat12((x + 4) >>> 3);  sin = sat12((y + 4) >>> 3)
+
+The delay is split as ``tc = clamp(tau_s, -16384, 16383)``,
+``d = tc >>> 12`` and ``f = tc[11:4]``.
+
+Combining arithmetic
+--------------------
+
+For output tap k, lane j and group g, block b = LANES g + j with entry
+(d, f, cos, sin):
+
+1. Taps t0 = k + d (bank port 1) and t1 = k + d + 1 (bank port 0) are read.
+   A tap outside 0..63 is not read and counts as zero.
+2. Each word read is checked: even parity over [29:0], block field equal to
+   b, tag equal to the packet's. A word that fails counts as zero and adds
+   one to the tap check count.
+3. Each value is restored as v = x << s (12-bit).
+4. Interpolation: ``y = v0 + (((v1 - v0) * f) >>> 8)`` for I and Q.
+5. Rotation: ``zI = (yI cos - yQ sin) >>> 11`` and
+   ``zQ = (yI sin + yQ cos) >>> 11``.
+6. The lane sum adds z over every lane and group into a 21-bit accumulator
+   for the tap, and the result is sat18 of it. A tap whose I or Q saturates
+   adds one to the output saturation count.
+
+A block with b >= N contributes zero and its lane does not read.
+
+Read schedule and output queue
+------------------------------
+
+The read scheduler issues one read pair per lane in each ``clk_rot`` cycle,
+in the order k outer, g inner. Port 1 samples its address on the next
+``clk_rot`` edge and its data is captured on the edge after that; port 0
+samples on the ``clk_cir`` edge in the middle of the ``clk_rot`` cycle and is
+captured on the next ``clk_rot`` edge, then held one cycle to align with port
+1. From a tap's last read to the output register takes at most 9 ``clk_rot``
+cycles.
+
+The output queue has two entries. The first read of tap k issues only when a
+queue entry is free for it after every tap already in flight (a credit
+count of two, returned when ``res_valid`` and ``res_ready`` are both high), so
+backpressure never drops a tap. With ``res_ready`` held high a 64-block packet
+reads without a stall: tap k+1's reads start the cycle after tap k's last.
+
+Memories and collisions
+-----------------------
+
+=============== ====================================== =========================================
+instance        port 0 (clk0)                          port 1 (clk1)
+=============== ====================================== =========================================
+bank0 to bank7  ``clk_cir``: formatter writes in       ``clk_rot``: lane reads tap k+d
+                ``RECEIVE``, lane reads tap k+d+1 in
+                ``COMBINE``
+feature memory  ``clk_cir``: preamble writes, reference ``clk_trk``: smoother reads
+                reads, feature writes
+state memory    ``clk_trk``: smoother writes            ``clk_trk``: backward pass reads
+=============== ====================================== =========================================
+
+Read data changes after the port's falling edge, so a read gets half a cycle
+of its port's clock. No port pair ever reads and writes one address in the
+same cycle:
+
+- Banks. Port 0 writes only in ``RECEIVE`` and both ports read only in
+  ``COMBINE``, and windows outside ``RECEIVE`` are dropped.
+- Feature memory. Port 0 writes block b's words after window b ends, and the
+  smoother reads them only after the ready count includes b. The preamble
+  words are read only by port 0, during the next windows.
+- State memory. Port 0 writes only in the forward pass and port 1 reads only
+  in the backward pass, which starts after the last write.
+
+A packet tag bit toggles with each accepted arm and is stored in every tap
+word, so a lane that reads a word left by an earlier packet counts a check
+failure instead of combining it.
+
+Clocks
+------
+
+============ ==================================== ============= ===================
+clock        source                               period (ns)   setup uncertainty
+============ ==================================== ============= ===================
+``clk_cir``  port, mid-south                      12.0192       0.3606
+``clk_rot``  ``clk_cir`` divided by 2             24.0385       0.7212
+``clk_trk``  ``clk_cir`` divided by 4             48.0769       1.4424
+``hclk``     port, north; asynchronous            26.0417       0.7813
+============ ==================================== ============= ===================
+
+Hold uncertainty is 50 ps on every clock. ``clock_reset`` holds the divider
+(two flip-flops on ``clk_cir``), a bypass mux on each divided clock and a
+matching mux on ``clk_cir``, so that every root passes one mux of the same
+cell. The ``clk_rot`` flip-flop toggles every cycle and the ``clk_trk``
+flip-flop toggles when the ``clk_rot`` flip-flop is low, so both rise on the
+same ``clk_cir`` edge. In scan the divided roots take ``clk_cir`` through a
+delay cell matched to the divider flip-flop's clock-to-output, and the roots
+stay aligned in both modes.
+
+Every path among ``clk_cir``, ``clk_rot`` and ``clk_trk`` is timed in both
+directions without exception. A control signal from a faster to a slower of
+these clocks is a level held until the slower clock has sampled it. Crossings
+with ``hclk`` use ``sync_2ff`` and four-phase handshakes whose request and
+acknowledge idle at 0, with an event only on a synchronized rising edge, so
+clearing either end by reset never creates an event.
+
+Clock gates (``clock_gate``, test enable on ``test_mode``) stop the lanes
+outside ``COMBINE``, the feature unit outside ``RECEIVE`` and the tracker in
+``IDLE``. Memory clock pins are never gated.
+
+Resets
+------
+
+=========== ================================================ =================
+reset       what it clears                                   minimum length
+=========== ================================================ =================
+``rst_n``   divider, the three core domains, and the AHB     100 ns
+            ends of both handshakes (through a synchronizer
+            in ``hclk``)
+``hresetn`` AHB registers, and the core ends of both         2 ``hclk`` cycles
+            handshakes (through a synchronizer in
+            ``clk_cir``)
+=========== ================================================ =================
+
+Both assert at once and release through a two-stage synchronizer in each
+domain; the divided domains release after the divider restarts. The minimum
+lengths cover two periods of the slowest clock that each reset clears, so
+every synchronizer is loaded with the reset value.
+
+``rst_n`` alone disarms the block and cancels any arm still crossing, at both
+ends. The AHB registers keep their values, and the status is published again
+once the core leaves reset (``STATUS.VALID`` is 0 until then). While the core
+is in reset, a write of ``CTRL.ARM`` gets an ERROR response, ``res_valid`` is
+low and the stream is ignored.
+
+``hresetn`` alone returns every AHB register to its reset value and cancels an
+arm that the core has not yet accepted. An accepted arm stays in force: a
+packet in progress finishes with its snapshot and its result leaves.
+
+Modes
+-----
+
+``func`` is normal operation with ``test_mode`` and ``scan_en`` at 0. In
+``scan`` both are 1, ``clk_cir`` and ``hclk`` run at 20 MHz, the divided roots
+carry ``clk_cir`` through the delay cell, clock gates pass and resets are held
+off. Every flip-flop is a scan flip-flop in one of eight chains stitched by
+location: chains 0 to 6 hold the ``clk_cir``, ``clk_rot`` and ``clk_trk``
+registers, balanced within 10%, and chain 7 holds the ``hclk`` registers. No
+chain ends on a synchronizer's first stage.
+
+Unit boundaries
+---------------
+
+The RTL is one module per file under ``rtl/``. The units and the signals that
+cross between them:
+
+=================== ========== =========================================================
+unit                clock      role
+=================== ========== =========================================================
+``clock_reset``     clk_cir    divider, bypass and matching muxes, delay cells, reset
+                               synchronizers
+``ahb_slave``       hclk       registers, AHB ends of the configuration and status
+                               handshakes
+``config_receiver`` clk_cir    core end of the configuration handshake
+``status_sender``   clk_cir    core end of the status handshake
+``sequencer``       clk_cir    phase, arming, snapshot, packet tag, error flags
+``write_formatter`` clk_cir    framing checks, peak and shift, bank writes
+``feature_unit``    clk_cir    preamble store, three-lag correlation, feature writes
+``tracker``         clk_trk    ``smoother``, ``backward_pass``, ``rotator`` and their
+                               CORDICs
+``combiner``        clk_rot    ``read_scheduler``, ``lane_table``, ``combiner_lane``,
+                               ``lane_sum``; ``result_output`` on clk_cir
+=================== ========== =========================================================
+
+================== ============ =============== ================================================
+signal             from         to              meaning
+================== ============ =============== ================================================
+phase[1:0]         sequencer    all             0 IDLE, 1 RECEIVE, 2 TRACK, 3 COMBINE
+tag                sequencer    all             packet tag, toggles per accepted arm
+cfg_*              sequencer    all             the snapshot (see ``interface.rst``)
+feat_ready[6:0]    feature unit tracker         STS blocks whose features are written
+pred_offset[2:0]   tracker      feature unit    published d for block pred_block
+pred_block[6:0]    tracker      feature unit    block number that pred_offset is for
+track_done         tracker      sequencer       lane tables complete; held while TRACK
+lt_we, lt_lane,    tracker      combiner        lane-table write (lane b mod LANES, index
+lt_index, lt_data                               b div LANES, 35-bit entry)
+freq_est[23:0]     tracker      status_sender   omega_s(0)
+combine_done       combiner     sequencer       result tap 63 transferred (clk_cir pulse)
+check_count[15:0]  combiner     status_sender   tap check failures, cleared in RECEIVE
+out_sat[15:0]      combiner     status_sender   output saturations, cleared in RECEIVE
+fmt_sat[15:0]      formatter    status_sender   formatter saturations, cleared at arm
+================== ============ =============== ================================================
+
+Bank port 0 is shared: the top-level multiplexer gives it to the formatter
+except in ``COMBINE``, where the lanes have it.
+
+Floorplan
+---------
+
+Utilization counts standard cells, taps and macros over the core. The macros
+take 2.658 mm2 (8 x 284,540 and 2 x 190,713 um2). At the trial count of about
+0.45 mm2 of cells, 48% gives a core of about 6.5 mm2, 3,010 by 2,150 um at
+1.4:1; the outline is recomputed from the trial netlist and frozen at RTL
+freeze.
+
+- Banks 0 to 3 form the upper row (R0, port 0 edge facing down) and banks 4
+  to 7 the lower row (MX, port 0 edge facing up), bank j directly above bank
+  j+4. The lane band between the rows, about 350 um tall, faces every din0 and
+  dout0 pin.
+- Lane j sits in the band between banks j and j+4 with its lane table. The
+  input register and formatter sit at the band's west end beside the stream
+  pins, ``clock_reset`` and the sequencer at its centre, and the lane sum and
+  output at its east end beside the result pins.
+- Port 1's pins face the north and south channels, where port 1's capture
+  registers and address drivers sit.
+- The north band holds the feature and state memories, the feature unit, the
+  tracker and the AHB slave under the AHB pins.
+- ``clk_cir`` enters mid-south and climbs the lower row's middle gap to
+  ``clock_reset``, so all three trees start from the band's centre.
+- Power: met1 rails, met4 vertical straps outside the macros, met5 horizontal
+  straps over the core reaching the macros' met4 supply pins, and supply pins
+  on met5. Signals route on met1 to met4.
+
+Clock budget
+~~~~~~~~~~~~
+
+Counting from the ``clk_cir`` pin at ss: about 0.35 ns of trunk and 0.4 ns
+of mux for every clock, 0.8 ns more for the divided roots, a divided tree of
+at most 1.8 ns and a ``clk_cir`` tree 0.8 ns longer. Every clock then arrives
+at about 3.35 ns, under the 3.5 ns limit on ``clk_cir`` and 4.0 ns on the
+divided clocks. Every SRAM clock pin and every register on a path between
+related domains is balanced to within 0.4 ns of one arrival, which leaves
+0.1 ns of the 0.5 ns alignment limit for the corners.

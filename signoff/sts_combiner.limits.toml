@@ -1,0 +1,100 @@
+# sts_combiner: the specification's limits
+
+kind = "block"
+kit = "sky130hd"
+
+# About 38,000 placed cells are planned; this bound is twice that
+cells = 76000
+
+[limits]
+ir_drop_pct = 3.0
+
+[routing]
+top_layer = "met4"
+top_supply_layer = "met5"
+
+[power.macro_mw]
+sky130_sram_2kbyte_1rw1r_32x512_8 = 4.0
+sky130_sram_1kbyte_1rw1r_32x256_8 = 2.0
+
+# Clocks, functional mode
+[[timing.clock]]
+name = ["clk_cir"]
+modes = ["func"]
+period_ns = 12.0192
+uncertainty_ns = [0.05, 0.3606]
+
+[[timing.clock]]
+name = ["clk_rot"]
+modes = ["func"]
+period_ns = 24.0385
+uncertainty_ns = [0.05, 0.7212]
+
+[[timing.clock]]
+name = ["clk_trk"]
+modes = ["func"]
+period_ns = 48.0769
+uncertainty_ns = [0.05, 1.4424]
+
+[[timing.clock]]
+name = ["hclk"]
+modes = ["func"]
+period_ns = 26.0417
+uncertainty_ns = [0.05, 0.7813]
+
+# Clocks, scan shift at 20 MHz with the dividers bypassed
+[[timing.clock]]
+name = ["*"]
+modes = ["scan"]
+period_ns = 50.0
+uncertainty_ns = [0.05, 1.5]
+
+# Correlator stream, west edge
+[[timing.port]]
+name = ["cir_*"]
+modes = ["func"]
+input_ns = [0.0, 5.4]
+
+# Result stream, east edge
+[[timing.port]]
+name = ["res_*"]
+modes = ["func"]
+input_ns = [0.0, 5.4]
+output_ns = [0.0, 4.8]
+
+# AHB-Lite, north edge
+[[timing.port]]
+name = ["h*", "irq"]
+modes = ["func"]
+input_ns = [0.0, 13.0]
+output_ns = [0.0, 13.0]
+
+# Scan ports in every mode
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func", "scan"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+# Every port in scan shift
+[[timing.port]]
+name = ["*"]
+modes = ["scan"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+# Drivers and loads
+[[timing.port]]
+name = ["clk_cir", "hclk"]
+driver = "sky130_fd_sc_hd__clkbuf_4"
+
+[[timing.port]]
+name = ["*"]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 20.0
+
+# Throughput: 4,096 taps per 64-block packet, one per lane per clk_rot cycle
+[[goal]]
+figure = "combine_tap_rate"
+value = "bench_combine_cycles * bench_lanes"
+max = 4096
