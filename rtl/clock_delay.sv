@@ -1,0 +1,12 @@
+// Clock delay on one kit cell, matched to the divider's clock-to-output
+module clock_delay (
+  input  logic clk_in,
+  output logic clk_out
+);
+
+  sky130_fd_sc_hd__clkdlybuf4s50_1 u_cell (
+    .A (clk_in),
+    .X (clk_out)
+  );
+
+endmodule

@@ -1,0 +1,11 @@
+// Simulation model of the kit's 2-input mux cell
+module sky130_fd_sc_hd__mux2_2 (
+  input  wire A0,
+  input  wire A1,
+  input  wire S,
+  output wire X
+);
+
+  assign X = S ? A1 : A0;
+
+endmodule
