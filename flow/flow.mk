@@ -1,0 +1,52 @@
+# Layout stages, included by the top Makefile
+LAYOUT_FLOW := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+BUILD ?= build
+THREADS ?= 6
+LAYOUT_BUILD ?= $(BUILD)/layout
+PNR ?= openroad -exit
+PICTURE_TOOL ?= openroad -exit -no_init
+LAYOUT_PICTURE ?= $(LAYOUT_BUILD)/layout.png
+LAYOUT_COMMON := $(LAYOUT_FLOW)/load.tcl $(LAYOUT_FLOW)/settings.tcl
+
+# A stage reruns only when the content of its inputs changes: the checksum file
+# is rewritten only then, and its time is what make compares.
+define layout_stage
+$(LAYOUT_BUILD)/$(1).sum: layout-force $(if $(2),$(LAYOUT_BUILD)/$(2).odb)
+	@mkdir -p $$(@D)
+	@sha256sum $(LAYOUT_COMMON) $(LAYOUT_FLOW)/$(3).tcl $$(SDC) $(if $(2),$(LAYOUT_BUILD)/$(2).odb,$$(NETLIST)) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(LAYOUT_BUILD)/$(1).odb: $(LAYOUT_BUILD)/$(1).sum
+	@echo "layout: $(1)"
+	@NETLIST=$$(NETLIST) SDC=$$(SDC) THREADS=$$(THREADS) LAYOUT_BUILD=$(LAYOUT_BUILD) \
+	  LAYOUT_IN=$(if $(2),$(LAYOUT_BUILD)/$(2).odb) LAYOUT_OUT=$(LAYOUT_BUILD)/$(1) \
+	  $$(PNR) $(LAYOUT_FLOW)/$(3).tcl > $(LAYOUT_BUILD)/$(1).log 2>&1 || \
+	  { tail -20 $(LAYOUT_BUILD)/$(1).log; exit 1; }
+	@grep -h "^$(3): " $(LAYOUT_BUILD)/$(1).log || true
+
+layout-$(3): $(LAYOUT_BUILD)/$(1).odb
+.PHONY: layout-$(3)
+endef
+
+$(eval $(call layout_stage,1_floorplan,,floorplan))
+$(eval $(call layout_stage,2_macros,1_floorplan,macros))
+$(eval $(call layout_stage,3_taps,2_macros,taps))
+$(eval $(call layout_stage,4_power,3_taps,power))
+$(eval $(call layout_stage,5_pins,4_power,pins))
+$(eval $(call layout_stage,6_scan_swap,5_pins,scan_swap))
+$(eval $(call layout_stage,7_global_place,6_scan_swap,global_place))
+$(eval $(call layout_stage,8_scan_stitch,7_global_place,scan_stitch))
+$(eval $(call layout_stage,9_detail_place,8_scan_stitch,detail_place))
+$(eval $(call layout_stage,10_cts,9_detail_place,cts))
+$(eval $(call layout_stage,11_global_route,10_cts,global_route))
+
+# Picture of the routed placement
+$(LAYOUT_PICTURE): $(LAYOUT_BUILD)/11_global_route.odb $(LAYOUT_FLOW)/picture.tcl
+	@LAYOUT_DEF=$(LAYOUT_BUILD)/11_global_route.def LAYOUT_PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	  $(PICTURE_TOOL) $(LAYOUT_FLOW)/picture.tcl > $(LAYOUT_BUILD)/picture.log 2>&1 || \
+	  { tail -20 $(LAYOUT_BUILD)/picture.log; exit 1; }
+
+layout-picture: $(LAYOUT_PICTURE)
+layout: layout-global_route layout-picture
+layout-force:
+.PHONY: layout layout-picture layout-force

@@ -1,0 +1,48 @@
+source [file join [file dirname [info script]] load.tcl]
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+global_placement -timing_driven -routability_driven -density $place_density
+
+# Stream registers next to their pins, found through buffers from the port
+proc stream_registers {net forward} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] == $forward} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set name [[$inst getMaster] getName]
+    if {[string match *df* $name]} {
+      lappend found $inst
+    } elseif {[regexp {__(buf|clkbuf|inv)_} $name]} {
+      foreach other [$inst getITerms] {
+        if {[$other isOutputSignal] == $forward && [$other getNet] ne "NULL"} {
+          lappend found {*}[stream_registers [$other getNet] $forward]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+set core [$block getCoreArea]
+set inset [expr {round(10.0 * $dbu)}]
+set moved 0
+foreach port [get_ports [concat $west_pins $east_pins]] {
+  set bterm [$block findBTerm [get_full_name $port]]
+  if {[$bterm getNet] eq "NULL"} {
+    continue
+  }
+  lassign [$bterm getFirstPinLocation] ok pin_x pin_y
+  set x [expr {$pin_x < [$core xCenter] ? [$core xMin] + $inset : [$core xMax] - $inset}]
+  set forward [expr {[$bterm getIoType] eq "INPUT"}]
+  foreach inst [lsort -unique [stream_registers [$bterm getNet] $forward]] {
+    set width [[$inst getMaster] getWidth]
+    set left [expr {$pin_x < [$core xCenter] ? $x : $x - $width}]
+    $inst setLocation $left [expr {$pin_y - [[$inst getMaster] getHeight] / 2}]
+    incr moved
+  }
+}
+puts "global_place: $moved stream registers moved to their pins"
+
+save_stage

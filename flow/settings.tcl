@@ -1,0 +1,78 @@
+# Layout settings for sts_combiner, by stage
+
+# Libraries
+set platform $::env(FLOW_HOME)/platforms/sky130hd
+set sram_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+set cell_lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set lef_files [list \
+  $platform/lef/sky130_fd_sc_hd.tlef \
+  $platform/lef/sky130_fd_sc_hd_merged.lef \
+  $sram_dir/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
+  $sram_dir/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef]
+set corner_libs {
+  ss {sky130_fd_sc_hd__ss_100C_1v60.lib}
+  tt {sky130_fd_sc_hd__tt_025C_1v80.lib}
+  ff {sky130_fd_sc_hd__ff_n40C_1v95.lib}
+}
+set macro_libs [list \
+  $sram_dir/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
+  $sram_dir/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib]
+set dont_use {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd__lpflow_*}
+
+# Supplies
+set power_net vccd1
+set ground_net vssd1
+
+# Floorplan
+set site unithd
+set target_utilization 48.0
+set utilization_tolerance 1.0
+set aspect_ratio 1.4
+set core_margin 10.0
+set frozen_core {}
+set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance 14
+set tap_share 0.0163
+
+# Macros
+set bank_cell sky130_sram_2kbyte_1rw1r_32x512_8
+set bank_upper {u_bank0.u_macro u_bank1.u_macro u_bank2.u_macro u_bank3.u_macro}
+set bank_lower {u_bank4.u_macro u_bank5.u_macro u_bank6.u_macro u_bank7.u_macro}
+set north_memories {u_feature_mem.u_macro u_state_mem.u_macro}
+set bank_gap 70.0
+set lane_band 350.0
+set south_channel 90.0
+set north_channel 110.0
+set min_row_strip 14.0
+set gcell_pitch 6.9
+set macro_top_offset 0.8
+set macro_halo 4.0
+
+# Pins
+set west_pins {cir_*}
+set east_pins {res_*}
+set north_pins {hclk hresetn hsel haddr* htrans* hwrite hsize* hwdata* hready hrdata* hreadyout hresp irq}
+set south_pins {clk_cir rst_n test_mode scan_en scan_in* scan_out*}
+set hor_pin_layer met3
+set ver_pin_layer met2
+set io_register_reach 50.0
+
+# Power grid
+set rail_width 0.48
+set strap4_width 1.6
+set strap4_pitch 54.28
+set strap5_width 3.2
+set strap5_pitch 54.4
+
+# Scan
+set scan_chains 8
+set scan_clock_chain 7
+set scan_slow_clocks {hclk}
+set scan_balance 0.10
+set sync_first_stage {*.stage1*}
+
+# Placement and routing
+set signal_layers met1-met4
+set clock_layers met3-met4
+set place_density 0.60
+set threads [expr {min(6, [info exists ::env(THREADS)] ? $::env(THREADS) : 6)}]
