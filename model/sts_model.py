@@ -383,3 +383,327 @@ def combine(banks, tables, blocks, lanes, tag):
             out_sat += 1
         result.append((out_i, out_q))
     return result, out_sat, checks
+
+
+# Packet level
+
+IDLE, RECEIVE, TRACK, COMBINE = range(4)
+
+FLAG_BITS = {
+    "SHORT": 0, "FIRST_INSIDE": 1, "LAST_EARLY": 2, "LAST_MISSING": 3,
+    "SPACING": 4, "TIMEOUT": 5, "RESTART": 6, "REFUSED": 7, "CONFIG": 8,
+    "DROPPED": 9, "CHECK": 10,
+}
+ABORT_MASK = 0x3F
+
+MIN_SPACING = 160
+FIRST_TIMEOUT = 16384
+NEXT_TIMEOUT = 512
+RESTART_HOLD = 4
+
+REGISTER_RESET = {
+    0x00: 0x00000006, 0x04: 0x00000040, 0x08: 0x00000000, 0x0C: 0x10006000,
+    0x10: 0x01002000, 0x14: 0x80008000, 0x18: 0x00008000,
+}
+CONFIG_MASK = {
+    0x00: 0x7, 0x04: 0x7F, 0x08: 0xFFFFFF, 0x0C: 0xFFFFFFFF,
+    0x10: 0xFFFFFFFF, 0x14: 0xFFFFFFFF, 0x18: 0xFFFF,
+}
+
+
+def busy_bounds(blocks, lanes=LANES):
+    """Earliest and latest completion, in clk_cir cycles after cir_last.
+
+    The RTL pipeline depths are not part of the model, so an arm or window
+    between the two bounds has no single expected outcome.
+    """
+    groups = -(-blocks // lanes)
+    earliest = 16 * blocks + 128 * groups
+    latest = 600 + 32 * blocks + 128 * groups
+    return earliest, latest
+
+
+@dataclass
+class PacketRecord:
+    """Outcome of one packet as software sees it."""
+    completed: bool
+    flags: int
+    result: list
+    registers: dict
+    cfg: Config
+    detail: dict
+
+
+class StsCombiner:
+    """Cycle-level stream and arm behaviour around the bit-exact datapath."""
+
+    def __init__(self, lanes=LANES):
+        self.lanes = lanes
+        self.regs = dict(REGISTER_RESET)
+        self.banks = [[0] * BANK_WORDS for _ in range(BANKS)]
+        self.tag = 0
+        self.phase = IDLE
+        self.cycle = 0
+        self.flags = 0
+        self.fmt_sat = self.out_sat = self.checks = 0
+        self.freq_est = 0
+        self.completed = 0
+        self.status_valid = True
+        self.cfg = None
+        self.hold = 0
+        self.busy_until = None
+        self.records = []
+        self._reported = 0
+        self._packet = None
+
+    # Software side
+
+    def write(self, address, value):
+        """AHB word write to a configuration register."""
+        if address not in CONFIG_MASK:
+            raise ValueError("no configuration register at 0x%02X" % address)
+        self.regs[address] = value & CONFIG_MASK[address]
+
+    def arm(self):
+        """CTRL.ARM = 1, accepted or refused by the phase at this cycle."""
+        cfg = Config.from_registers(self.regs)
+        if not 1 <= cfg.blocks <= 64:
+            self._flag("CONFIG")
+            return False
+        if self.phase == TRACK:
+            if self.cycle < self.busy_until[0]:
+                self._flag("REFUSED")
+                return False
+            if self.cycle <= self.busy_until[1]:
+                raise ValueError("arm at cycle %d may land before or after completion"
+                                 % self.cycle)
+            self._complete()
+        restart = self.phase == RECEIVE
+        if restart:
+            self._close("restart")
+        self.flags = 0
+        self.fmt_sat = self.out_sat = self.checks = 0
+        self.tag ^= 1
+        self.cfg = cfg
+        self._packet = _Packet(cfg)
+        if restart:
+            self._flag("RESTART")
+            self.phase = IDLE
+            self.hold = RESTART_HOLD
+        else:
+            self.phase = RECEIVE
+            self.hold = 0
+        return True
+
+    def registers(self):
+        """Status registers 0x20 to 0x30 as published."""
+        status = self.phase | (self.phase != IDLE) << 2 | self.status_valid << 3
+        status |= (self.completed % 16) << 4
+        return {
+            0x20: status,
+            0x24: self.flags,
+            0x28: min(self.out_sat, 0xFFFF) << 16 | min(self.fmt_sat, 0xFFFF),
+            0x2C: min(self.checks, 0xFFFF),
+            0x30: self.freq_est & 0xFFFFFF,
+        }
+
+    def finish(self):
+        """Wait for the packet in flight to complete or abort.
+
+        Returns the record of the last packet closed since the previous call,
+        or None, with the registers as software reads them now.
+        """
+        if self.phase == TRACK:
+            self._complete()
+        if self.phase != IDLE or self.hold:
+            raise ValueError("packet neither completed nor aborted")
+        fresh = self.records[self._reported:]
+        self._reported = len(self.records)
+        if not fresh:
+            return None
+        record = fresh[-1]
+        record.registers = self.registers()
+        record.flags = self.flags
+        return record
+
+    # Stream side
+
+    def idle(self, cycles):
+        for _ in range(cycles):
+            self.clock(0, 0, 0, 0)
+
+    def clock(self, valid, first, last, data):
+        """One clk_cir cycle of the correlator stream."""
+        if self.phase == TRACK and self.cycle > self.busy_until[1]:
+            self._complete()
+        if self.hold:
+            self.hold -= 1
+            if valid and first:
+                self._flag("DROPPED")
+            if not self.hold:
+                self.phase = RECEIVE
+        elif self.phase == RECEIVE:
+            self._receive(valid, first, last, data)
+        elif valid and first:
+            self._flag("DROPPED")
+        self.cycle += 1
+
+    def _receive(self, valid, first, last, data):
+        packet = self._packet
+        window = packet.window
+        if window is not None:
+            k = self.cycle - window.start
+            final = window.block == packet.cfg.blocks - 1 and k == TAPS - 1
+            if not valid:
+                return self._abort("SHORT")
+            if first:
+                return self._abort("FIRST_INSIDE")
+            if last and not final:
+                return self._abort("LAST_EARLY")
+            if final and not last:
+                return self._abort("LAST_MISSING")
+            self._take(window, data)
+            if k == TAPS - 1:
+                self._window_done(window)
+            return
+
+        if packet.last_start is not None:
+            limit = FIRST_TIMEOUT if packet.next_block == 0 else NEXT_TIMEOUT
+            if self.cycle - packet.last_start > limit:
+                return self._abort("TIMEOUT")
+        if not (valid and first):
+            return
+        if packet.last_start is not None and self.cycle - packet.last_start < MIN_SPACING:
+            return self._abort("SPACING")
+        if last:
+            return self._abort("LAST_EARLY")
+        block = None if packet.reference is None else packet.next_block
+        window = _Window(self.cycle, block)
+        packet.last_start = self.cycle
+        if block is not None:
+            window.shift = choose_shift(packet.previous_peak)
+        packet.window = window
+        self._take(window, data)
+
+    def _take(self, window, data):
+        i12, q12 = split_tap(data)
+        window.raw.append((i12, q12))
+        if window.block is None:
+            return
+        word, saturated = format_tap(i12, q12, window.shift, window.block, self.tag)
+        bank, address = bank_address(window.block, len(window.raw) - 1)
+        self.banks[bank][address] = word
+        self.fmt_sat += saturated
+        window.stored.append(unpack_tap(word)[:2])
+
+    def _window_done(self, window):
+        packet = self._packet
+        packet.window = None
+        packet.previous_peak = window_peak(window.raw)
+        if window.block is None:
+            packet.reference = window.raw
+            return
+
+        block = window.block
+        d_b = packet.smoother.published[block]
+        words = features(window.stored, packet.reference, d_b)
+        packet.feature_words += words
+        packet.d_used.append(d_b)
+        packet.smoother.step(words, d_b)
+        packet.next_block = block + 1
+        if packet.next_block == packet.cfg.blocks:
+            self._track()
+
+    def _track(self):
+        """Backward pass, rotator and combine, run at cir_last."""
+        packet = self._packet
+        cfg = packet.cfg
+        smoothed = backward(packet.smoother.state_words, cfg.blocks, cfg)
+        tables = lane_tables(smoothed, self.lanes)
+        result, out_sat, checks = combine(self.banks, tables, cfg.blocks, self.lanes, self.tag)
+        packet.smoothed = smoothed
+        packet.tables = tables
+        packet.result = result
+        packet.out_sat, packet.checks = out_sat, checks
+        earliest, latest = busy_bounds(cfg.blocks, self.lanes)
+        self.busy_until = (self.cycle + earliest, self.cycle + latest)
+        self.phase = TRACK
+
+    def _complete(self):
+        packet = self._packet
+        self.out_sat, self.checks = packet.out_sat, packet.checks
+        if packet.checks:
+            self._flag("CHECK")
+        self.freq_est = packet.smoothed[0][1]
+        self.completed += 1
+        self.phase = IDLE
+        self._close("completed")
+
+    def _abort(self, name):
+        self._flag(name)
+        self.phase = IDLE
+        self._close("aborted")
+
+    def _close(self, outcome):
+        packet = self._packet
+        detail = {
+            "outcome": outcome,
+            "smoother": packet.smoother.details,
+            "state_words": packet.smoother.state_words,
+            "feature_words": packet.feature_words,
+            "d_used": packet.d_used,
+            "smoothed": packet.smoothed,
+            "tables": packet.tables,
+        }
+        result = packet.result if outcome == "completed" else None
+        self.records.append(PacketRecord(outcome == "completed", self.flags, result,
+                                         self.registers(), packet.cfg, detail))
+        self._packet = None
+
+    def _flag(self, name):
+        self.flags |= 1 << FLAG_BITS[name]
+
+
+class _Window:
+    def __init__(self, start, block):
+        self.start = start
+        self.block = block
+        self.shift = 0
+        self.raw = []
+        self.stored = []
+
+
+class _Packet:
+    def __init__(self, cfg):
+        self.cfg = cfg
+        self.window = None
+        self.reference = None
+        self.previous_peak = 0
+        self.next_block = 0
+        self.last_start = None
+        self.smoother = Smoother(cfg)
+        self.feature_words = []
+        self.d_used = []
+        self.smoothed = None
+        self.tables = None
+        self.result = None
+        self.out_sat = self.checks = 0
+
+
+def run_packet(regs, stream, arm_cycle=0, chip=None):
+    """Run one packet from a register dict and a list of (valid, first, last, data) cycles.
+
+    The arm is applied before stream cycle arm_cycle. Returns the packet record
+    (outcome flags, result taps, final registers) and the chip, which keeps the
+    banks, tag and completed count for the next packet.
+    """
+    chip = chip or StsCombiner()
+    for address, value in regs.items():
+        chip.write(address, value)
+    for index, sample in enumerate(stream):
+        if index == arm_cycle:
+            chip.arm()
+        chip.clock(*sample)
+    if arm_cycle >= len(stream):
+        chip.arm()
+    return chip.finish(), chip
