@@ -328,6 +328,40 @@ def case_framing():
     return case
 
 
+def case_arming():
+    case = CaseWriter("arming", "arm rules: restart in RECEIVE, refusal after cir_last, "
+                      "block counts outside 1 to 64")
+
+    case.comment("N = 4 restarted by an arm 100 cycles after window 1, then received in full")
+    packet = channel.make_packet(701, 4, ppm=5.0)
+    case.configure(4, ppm_setup(5.0))
+    case.arm()
+    case.send_packet(packet, stop_after=1)
+    case.idle(100)
+    case.arm()
+    case.send_packet(channel.make_packet(702, 4, ppm=5.0))
+    case.finish(expect={0x24: flags("RESTART")})
+
+    case.comment("N = 16 with an arm 200 cycles after cir_last, refused in TRACK or COMBINE")
+    packet = channel.make_packet(703, 16, ppm=5.0)
+    case.configure(16, ppm_setup(5.0))
+    case.arm()
+    case.send_packet(packet)
+    case.idle(200)
+    case.arm()
+    case.finish(expect={0x24: flags("REFUSED")})
+
+    for blocks in (0, 65):
+        case.comment("N = %d is refused, and the flags of the last packet stay" % blocks)
+        case.configure(blocks, ppm_setup(5.0))
+        case.arm()
+        case.idle(100)
+        case.finish(expect={0x24: flags("REFUSED", "CONFIG")})
+
+    good_packet(case, 704, 2, title="good N = 2 clears the flags")
+    return case
+
+
 def build_cases():
     return [
         case_packet64(),
@@ -338,6 +372,7 @@ def build_cases():
         case_edges(),
         case_workload(),
         case_framing(),
+        case_arming(),
     ]
 
 
