@@ -214,7 +214,8 @@ def case_saturation():
     amplitudes = [700.0] * 16
     amplitudes[6] = 250.0
     amplitudes[7] = 1900.0
-    packet = channel.make_packet(301, 16, ppm=4.0, amplitudes=amplitudes)
+    paths = channel.Channel([(16.0, 1.0), (18.0, 0.7j), (21.0, -0.6), (26.0, 0.5 + 0.3j)])
+    packet = channel.make_packet(301, 16, ppm=4.0, amplitudes=amplitudes, channel=paths)
     case.configure(16, ppm_setup(4.0))
     case.arm()
     case.send_packet(packet)
