@@ -1,0 +1,44 @@
+// Lane table of one lane: rotator entries written on clk_trk, read on clk_rot
+module lane_table #(
+  parameter int LANES = 4,
+  parameter int LANE  = 0
+) (
+  input  logic                     clk_trk_gated,
+  input  logic                     rst_trk_n,
+  input  logic                     lt_we,
+  input  logic [$clog2(LANES)-1:0] lt_lane,
+  input  logic [5-$clog2(LANES):0] lt_index,
+  input  logic [34:0]              lt_data,
+  input  logic [5-$clog2(LANES):0] offset_index,
+  output logic [2:0]               offset,
+  input  logic [5-$clog2(LANES):0] fraction_index,
+  output logic [7:0]               fraction,
+  input  logic [5-$clog2(LANES):0] rotation_index,
+  output logic [11:0]              cos,
+  output logic [11:0]              sin
+);
+
+  localparam int ENTRIES = 64 / LANES;
+
+  logic [34:0] entry [ENTRIES];
+  logic        write;
+
+  assign write = lt_we && (lt_lane == LANE[$clog2(LANES)-1:0]);
+
+  always_ff @(posedge clk_trk_gated or negedge rst_trk_n) begin
+    if (!rst_trk_n) begin
+      for (int i = 0; i < ENTRIES; i++) begin
+        entry[i] <= '0;
+      end
+    end else if (write) begin
+      entry[lt_index] <= lt_data;
+    end
+  end
+
+  // Read ports, one per pipeline stage
+  assign offset   = entry[offset_index][34:32];
+  assign fraction = entry[fraction_index][31:24];
+  assign cos      = entry[rotation_index][23:12];
+  assign sin      = entry[rotation_index][11:0];
+
+endmodule
