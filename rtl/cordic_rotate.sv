@@ -1,0 +1,158 @@
+// Rotation CORDIC giving cos and sin (Q1.11) of a 16-bit angle every four cycles.
+// The load cycle folds the angle into the right half-plane and runs the first
+// two iterations, whose x and y still follow from the constant start vector.
+// Three more cycles run four iterations each, and the result stays on cos and
+// sin with valid high for the cycle after the last iteration.
+module cordic_rotate (
+  input  logic        clk_trk_gated,
+  input  logic        rst_trk_n,
+  input  logic        start,
+  input  logic [15:0] angle,
+  output logic [11:0] cos,
+  output logic [11:0] sin,
+  output logic        valid
+);
+
+  // 9949 is 2^14 over the CORDIC gain
+  localparam logic signed [17:0] X_START = 18'sd9949;
+
+  logic signed [17:0] x;
+  logic signed [17:0] y;
+  logic signed [16:0] z;
+  logic               flip;
+  logic [1:0]         stage;
+
+  function automatic logic [13:0] step_angle(input int iteration);
+    case (iteration)
+      0:       step_angle = 14'd8192;
+      1:       step_angle = 14'd4836;
+      2:       step_angle = 14'd2555;
+      3:       step_angle = 14'd1297;
+      4:       step_angle = 14'd651;
+      5:       step_angle = 14'd326;
+      6:       step_angle = 14'd163;
+      7:       step_angle = 14'd81;
+      8:       step_angle = 14'd41;
+      9:       step_angle = 14'd20;
+      10:      step_angle = 14'd10;
+      11:      step_angle = 14'd5;
+      12:      step_angle = 14'd3;
+      default: step_angle = 14'd1;
+    endcase
+  endfunction
+
+  // Fold and the first two iterations
+  logic               fold;
+  logic signed [16:0] z_fold;
+  logic signed [17:0] x_first;
+  logic signed [17:0] y_first;
+  logic signed [16:0] z_first;
+  logic signed [17:0] x_load;
+  logic signed [17:0] y_load;
+  logic signed [16:0] z_load;
+
+  assign fold = angle[15] ^ angle[14];
+  assign z_fold = 17'(signed'({angle[15] ^ fold, angle[14:0]}));
+
+  always_comb begin
+    if (!z_fold[16]) begin
+      x_first = X_START;
+      y_first = X_START;
+      z_first = z_fold - 17'(step_angle(0));
+    end else begin
+      x_first = X_START;
+      y_first = -X_START;
+      z_first = z_fold + 17'(step_angle(0));
+    end
+    if (!z_first[16]) begin
+      x_load = x_first - (y_first >>> 1);
+      y_load = y_first + (x_first >>> 1);
+      z_load = z_first - 17'(step_angle(1));
+    end else begin
+      x_load = x_first + (y_first >>> 1);
+      y_load = y_first - (x_first >>> 1);
+      z_load = z_first + 17'(step_angle(1));
+    end
+  end
+
+  // Four iterations a cycle: 2 to 5, 6 to 9, then 10 to 13
+  logic signed [17:0] x_next;
+  logic signed [17:0] y_next;
+  logic signed [16:0] z_next;
+
+  always_comb begin
+    logic signed [17:0] x_shifted;
+    logic signed [17:0] y_shifted;
+    logic [13:0]        turn;
+    x_next = x;
+    y_next = y;
+    z_next = z;
+    for (int k = 0; k < 4; k++) begin
+      case (stage)
+        2'd1: begin
+          x_shifted = x_next >>> (2 + k);
+          y_shifted = y_next >>> (2 + k);
+          turn = step_angle(2 + k);
+        end
+        2'd2: begin
+          x_shifted = x_next >>> (6 + k);
+          y_shifted = y_next >>> (6 + k);
+          turn = step_angle(6 + k);
+        end
+        default: begin
+          x_shifted = x_next >>> (10 + k);
+          y_shifted = y_next >>> (10 + k);
+          turn = step_angle(10 + k);
+        end
+      endcase
+      if (!z_next[16]) begin
+        x_next = x_next - y_shifted;
+        y_next = y_next + x_shifted;
+        z_next = z_next - 17'(turn);
+      end else begin
+        x_next = x_next + y_shifted;
+        y_next = y_next - x_shifted;
+        z_next = z_next + 17'(turn);
+      end
+    end
+  end
+
+  always_ff @(posedge clk_trk_gated or negedge rst_trk_n) begin
+    if (!rst_trk_n) begin
+      x <= '0;
+      y <= '0;
+      z <= '0;
+      flip <= 1'b0;
+      stage <= '0;
+      valid <= 1'b0;
+    end else begin
+      if (start) begin
+        x <= x_load;
+        y <= y_load;
+        z <= z_load;
+        flip <= fold;
+        stage <= 2'd1;
+      end else if (stage != 2'd0) begin
+        x <= x_next;
+        y <= y_next;
+        z <= z_next;
+        stage <= stage + 2'd1;
+      end
+      valid <= stage == 2'd3;
+    end
+  end
+
+  // Undo the fold, round to Q1.11 and saturate
+  logic signed [17:0] x_out;
+  logic signed [17:0] y_out;
+  logic signed [14:0] cos_wide;
+  logic signed [14:0] sin_wide;
+
+  assign x_out = flip ? -x : x;
+  assign y_out = flip ? -y : y;
+  assign cos_wide = 15'((x_out + 18'sd4) >>> 3);
+  assign sin_wide = 15'((y_out + 18'sd4) >>> 3);
+  assign cos = (cos_wide[14:11] == {4{cos_wide[14]}}) ? cos_wide[11:0] : {cos_wide[14], {11{!cos_wide[14]}}};
+  assign sin = (sin_wide[14:11] == {4{sin_wide[14]}}) ? sin_wide[11:0] : {sin_wide[14], {11{!sin_wide[14]}}};
+
+endmodule
