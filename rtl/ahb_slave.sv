@@ -2,7 +2,8 @@
 // handshakes. An arm copies every configuration register into a transfer register that
 // stays put while the request crosses to clk_cir. The core publishes its status again and
 // again, and each copy is taken on the synchronized rising edge of the core's request.
-// hresetn clears the registers, and rst_n (as hrst_core_n) clears both handshake ends.
+// Either reset clears the handshake ends and the status copies, and hresetn alone clears
+// the configuration registers.
 module ahb_slave (
   input  logic         hclk,
   input  logic         hrst_n,
