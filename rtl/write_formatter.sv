@@ -52,6 +52,7 @@ module write_formatter (
   logic               tap_clamped;
   logic               tap_tag;
   logic [29:0]        tap_word;
+  logic [5:0]         write_index;
   logic               active;
   logic               final_tap;
   logic               last_window;
@@ -252,7 +253,7 @@ module write_formatter (
   always_ff @(posedge clk_cir or negedge rst_cir_n) begin
     if (!rst_cir_n) begin
       bank_wr_csb <= 8'hFF;
-      bank_wr_addr <= 9'd0;
+      write_index <= 6'd0;
       tap_word <= '0;
     end else begin
       if (tap_valid && tap_sts) begin
@@ -260,7 +261,7 @@ module write_formatter (
       end else begin
         bank_wr_csb <= 8'hFF;
       end
-      bank_wr_addr <= {block[5:3], tap_index};
+      write_index <= tap_index;
       tap_word[19:0] <= {tap_data[21:12], tap_data[9:0]};
       tap_word[21:20] <= shift;
       tap_word[27:22] <= block;
@@ -269,6 +270,7 @@ module write_formatter (
     end
   end
 
+  assign bank_wr_addr = {tap_word[27:25], write_index};
   assign bank_wr_data = {2'b00, tap_word};
 
 endmodule
