@@ -44,8 +44,7 @@ module combiner #(
   logic [GROUP_BITS-1:0]        group;
   logic [SELECT_BITS-1:0]       capture_select;
   logic [GROUP_BITS-1:0]        check_group;
-  logic [GROUP_BITS-1:0]        fraction_group;
-  logic [GROUP_BITS-1:0]        rotation_group;
+  logic [GROUP_BITS-1:0]        weight_group;
   logic [3*LANES-1:0]           lane_offset;
   logic [LANES-1:0]             near_read;
   logic [LANES-1:0]             far_read;
@@ -56,9 +55,11 @@ module combiner #(
   logic [14*LANES-1:0]          lane_z_i;
   logic [14*LANES-1:0]          lane_z_q;
   logic [2*LANES-1:0]           lane_check_fail;
-  logic [71:0]                  queue_data;
-  logic [1:0]                   queue_count;
+  logic [35:0]                  queue_data;
+  logic                         queue_toggle;
   logic [1:0]                   sent_count;
+  logic                         tap_saturated;
+  logic                         packet_tag;
 
   read_scheduler #(.LANES(LANES)) u_scheduler (
     .clk_rot_gated  (clk_rot_gated),
@@ -71,8 +72,7 @@ module combiner #(
     .group          (group),
     .capture_select (capture_select),
     .check_group    (check_group),
-    .fraction_group (fraction_group),
-    .rotation_group (rotation_group),
+    .weight_group   (weight_group),
     .near_read      (near_read),
     .far_read       (far_read),
     .sum_first      (sum_first),
@@ -108,25 +108,24 @@ module combiner #(
     end
 
     lane_table #(.LANES(LANES), .LANE(j)) u_table (
-      .clk_trk_gated  (clk_trk_gated),
-      .rst_trk_n      (rst_trk_n),
-      .lt_we          (lt_we),
-      .lt_lane        (lt_lane),
-      .lt_index       (lt_index),
-      .lt_data        (lt_data),
-      .offset_index   (group),
-      .offset         (lane_offset[3*j +: 3]),
-      .fraction_index (fraction_group),
-      .fraction       (fraction),
-      .rotation_index (rotation_group),
-      .cos            (cos),
-      .sin            (sin)
+      .clk_trk_gated (clk_trk_gated),
+      .rst_trk_n     (rst_trk_n),
+      .lt_we         (lt_we),
+      .lt_lane       (lt_lane),
+      .lt_index      (lt_index),
+      .lt_data       (lt_data),
+      .offset_index  (group),
+      .offset        (lane_offset[3*j +: 3]),
+      .weight_index  (weight_group),
+      .fraction      (fraction),
+      .cos           (cos),
+      .sin           (sin)
     );
 
     combiner_lane #(.LANES(LANES), .LANE(j)) u_lane (
       .clk_rot_gated  (clk_rot_gated),
       .rst_rot_n      (rst_rot_n),
-      .tag            (tag),
+      .tag            (packet_tag),
       .p0_data        (p0_data),
       .p1_data        (p1_data),
       .near_read      (near_read[j]),
@@ -143,17 +142,24 @@ module combiner #(
   end
 
   lane_sum #(.LANES(LANES)) u_lane_sum (
-    .clk_rot_gated   (clk_rot_gated),
+    .clk_rot_gated (clk_rot_gated),
+    .rst_rot_n     (rst_rot_n),
+    .lane_z_i      (lane_z_i),
+    .lane_z_q      (lane_z_q),
+    .sum_first     (sum_first),
+    .sum_last      (sum_last),
+    .queue_data    (queue_data),
+    .queue_toggle  (queue_toggle),
+    .tap_saturated (tap_saturated)
+  );
+
+  packet_counters #(.LANES(LANES)) u_counters (
     .clk_rot         (clk_rot),
     .rst_rot_n       (rst_rot_n),
     .tag             (tag),
-    .lane_z_i        (lane_z_i),
-    .lane_z_q        (lane_z_q),
     .lane_check_fail (lane_check_fail),
-    .sum_first       (sum_first),
-    .sum_last        (sum_last),
-    .queue_data      (queue_data),
-    .queue_count     (queue_count),
+    .tap_saturated   (tap_saturated),
+    .packet_tag      (packet_tag),
     .check_count     (check_count),
     .out_sat         (out_sat)
   );
@@ -162,7 +168,7 @@ module combiner #(
     .clk_cir      (clk_cir),
     .rst_cir_n    (rst_cir_n),
     .queue_data   (queue_data),
-    .queue_count  (queue_count),
+    .queue_toggle (queue_toggle),
     .res_ready    (res_ready),
     .res_valid    (res_valid),
     .res_last     (res_last),

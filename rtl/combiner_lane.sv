@@ -127,17 +127,25 @@ module combiner_lane #(
   logic signed [21:0] scaled_q;
   logic signed [11:0] y_i;
   logic signed [11:0] y_q;
+  logic signed [11:0] cos_q;
+  logic signed [11:0] sin_q;
 
   assign scaled_i = step_i * $signed({1'b0, fraction});
   assign scaled_q = step_q * $signed({1'b0, fraction});
 
+  // The rotation weights are read with the fraction and wait here one cycle,
+  // which keeps the table's read multiplexer out of the rotation stage.
   always_ff @(posedge clk_rot_gated or negedge rst_rot_n) begin
     if (!rst_rot_n) begin
-      y_i <= '0;
-      y_q <= '0;
+      y_i   <= '0;
+      y_q   <= '0;
+      cos_q <= '0;
+      sin_q <= '0;
     end else begin
-      y_i <= base_i + 12'(scaled_i >>> 8);
-      y_q <= base_q + 12'(scaled_q >>> 8);
+      y_i   <= base_i + 12'(scaled_i >>> 8);
+      y_q   <= base_q + 12'(scaled_q >>> 8);
+      cos_q <= cos;
+      sin_q <= sin;
     end
   end
 
@@ -149,10 +157,10 @@ module combiner_lane #(
   logic signed [24:0] rotated_i;
   logic signed [24:0] rotated_q;
 
-  assign i_cos     = y_i * $signed(cos);
-  assign q_sin     = y_q * $signed(sin);
-  assign i_sin     = y_i * $signed(sin);
-  assign q_cos     = y_q * $signed(cos);
+  assign i_cos     = y_i * cos_q;
+  assign q_sin     = y_q * sin_q;
+  assign i_sin     = y_i * sin_q;
+  assign q_cos     = y_q * cos_q;
   assign rotated_i = 25'(i_cos) - 25'(q_sin);
   assign rotated_q = 25'(i_sin) + 25'(q_cos);
 

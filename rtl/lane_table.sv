@@ -11,9 +11,8 @@ module lane_table #(
   input  logic [34:0]              lt_data,
   input  logic [5-$clog2(LANES):0] offset_index,
   output logic [2:0]               offset,
-  input  logic [5-$clog2(LANES):0] fraction_index,
+  input  logic [5-$clog2(LANES):0] weight_index,
   output logic [7:0]               fraction,
-  input  logic [5-$clog2(LANES):0] rotation_index,
   output logic [11:0]              cos,
   output logic [11:0]              sin
 );
@@ -35,10 +34,10 @@ module lane_table #(
     end
   end
 
-  // Read ports, one per pipeline stage
+  // Offset for the read addresses, weights for the lane
   assign offset   = entry[offset_index][34:32];
-  assign fraction = entry[fraction_index][31:24];
-  assign cos      = entry[rotation_index][23:12];
-  assign sin      = entry[rotation_index][11:0];
+  assign fraction = entry[weight_index][31:24];
+  assign cos      = entry[weight_index][23:12];
+  assign sin      = entry[weight_index][11:0];
 
 endmodule

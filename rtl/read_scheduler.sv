@@ -17,8 +17,7 @@ module read_scheduler #(
   output logic [5-$clog2(LANES):0] group,
   output logic [2-$clog2(LANES):0] capture_select,
   output logic [5-$clog2(LANES):0] check_group,
-  output logic [5-$clog2(LANES):0] fraction_group,
-  output logic [5-$clog2(LANES):0] rotation_group,
+  output logic [5-$clog2(LANES):0] weight_group,
   output logic [LANES-1:0]         near_read,
   output logic [LANES-1:0]         far_read,
   output logic                     sum_first,
@@ -128,16 +127,14 @@ module read_scheduler #(
       read_group     <= '0;
       capture_group  <= '0;
       check_group    <= '0;
-      fraction_group <= '0;
-      rotation_group <= '0;
+      weight_group   <= '0;
       first_pipe     <= '0;
       last_pipe      <= '0;
     end else begin
       read_group     <= group;
       capture_group  <= read_group;
       check_group    <= capture_group;
-      fraction_group <= check_group;
-      rotation_group <= fraction_group;
+      weight_group   <= check_group;
       first_pipe     <= {first_pipe[4:0], issue && tap_start};
       last_pipe      <= {last_pipe[4:0], issue && tap_end};
     end

@@ -1,9 +1,11 @@
-// Result stream: reads the output queue on clk_cir and holds each tap on res_* until it transfers
+// Result stream on clk_cir. The output register is the head of the two-entry
+// output queue and the lane sum's tap register its tail, so the two read
+// credits cover every tap between its first read and its transfer.
 module result_output (
   input  logic        clk_cir,
   input  logic        rst_cir_n,
-  input  logic [71:0] queue_data,
-  input  logic [1:0]  queue_count,
+  input  logic [35:0] queue_data,
+  input  logic        queue_toggle,
   input  logic        res_ready,
   output logic        res_valid,
   output logic        res_last,
@@ -17,7 +19,7 @@ module result_output (
   logic       waiting;
   logic       load;
 
-  assign waiting = (queue_count != taken[1:0]);
+  assign waiting = (queue_toggle != taken[0]);
   assign load    = waiting && (!res_valid || res_ready);
 
   always_ff @(posedge clk_cir or negedge rst_cir_n) begin
@@ -33,7 +35,7 @@ module result_output (
         taken     <= taken + 6'd1;
         res_valid <= 1'b1;
         res_last  <= (taken == 6'd63);
-        {res_q, res_i} <= queue_data[36*taken[0] +: 36];
+        {res_q, res_i} <= queue_data;
       end else if (res_ready) begin
         res_valid <= 1'b0;
       end
