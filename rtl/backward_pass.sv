@@ -1,9 +1,9 @@
 // Fixed-gain backward pass from block N-1 down to 0, one block per four cycles.
 // Each slot reads the block's words in the order phi_f, {tau_p, tau_f},
-// omega_f, phi_p, and the three gain products share the tracker multiplier:
-// phase in beat 1, timing in beat 2 and frequency in beat 0 of the next slot.
-// A tail slot without reads finishes block 0, and each smoothed phase and
-// delay is handed to the rotator at the start of the following slot.
+// omega_f, phi_p. The gain products share the tracker multiplier, the phase
+// product in beat 1, the timing product in beat 2 and the frequency product in
+// beat 0 of the next slot. A tail slot without reads finishes block 0, and each
+// smoothed phase and delay goes to the rotator at the start of the next slot.
 module backward_pass (
   input  logic               clk_trk_gated,
   input  logic               rst_trk_n,
@@ -52,7 +52,7 @@ module backward_pass (
   // The tail slot has block -1
   assign tail = block[6];
 
-  // Reads: word order 0, 2, 1, 3 within the slot
+  // Reads in word order 0, 2, 1, 3
   assign state_csb1 = !(active && !tail);
   assign state_addr1 = {block[5:0], beat[0], beat[1]};
 

@@ -75,7 +75,7 @@ module cordic_rotate (
     end
   end
 
-  // Four iterations a cycle: 2 to 5, 6 to 9, then 10 to 13
+  // Iterations 2 to 5, 6 to 9 and 10 to 13, four a cycle
   logic signed [17:0] x_next;
   logic signed [17:0] y_next;
   logic signed [16:0] z_next;

@@ -1,4 +1,4 @@
-// Lane-table entry of each smoothed block: cos, sin, integer offset and fraction
+// Lane-table entry (cos, sin, integer offset and fraction) of each smoothed block
 module rotator #(
   parameter int LANES = 4
 ) (

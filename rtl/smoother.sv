@@ -1,9 +1,9 @@
 // Forward pass of the phase and timing loops, one block at a time while the
-// windows arrive. A block starts once the feature unit counts it ready: its
-// three feature words are read, the vectoring CORDIC and the timing divider run
-// side by side, and the four loop products take turns on the shared multiplier.
-// The block's four state words are written, and the delay predicted for block
-// b+2 is published together with its block number.
+// windows arrive. Once the feature unit counts a block ready, its three feature
+// words are read, the vectoring CORDIC and the timing divider run side by side,
+// and the four loop products take turns on the shared multiplier. The block's
+// four state words are written, and the delay predicted for block b+2 is
+// published together with its block number.
 module smoother (
   input  logic               clk_trk_gated,
   input  logic               rst_trk_n,
@@ -140,7 +140,7 @@ module smoother (
   assign ahead_taps = ahead_rounded[17:12];
   assign offset_predicted = (ahead_taps[5:2] == {4{ahead_taps[5]}}) ? ahead_taps[2:0] : {ahead_taps[5], {2{!ahead_taps[5]}}};
 
-  // State words: phi_p, {tau_p, tau_f}, phi_f, omega_f in that order
+  // State words in the order phi_p, {tau_p, tau_f}, phi_f, omega_f
   always_comb begin
     case (step)
       STEP_PHASE: write_word = 2'd3;
@@ -221,8 +221,8 @@ module smoother (
     end
   end
 
-  // Loop state: the predictions for the block, replaced by the filtered
-  // phase and frequency and finally by the predictions for the next block
+  // The loop registers hold the block's predictions, then the filtered phase
+  // and frequency, and last the predictions for the next block.
   always_ff @(posedge clk_trk_gated or negedge rst_trk_n) begin
     if (!rst_trk_n) begin
       phi <= '0;

@@ -50,7 +50,7 @@ module timing_divider (
       negative <= 1'b0;
     end else if (start) begin
       remainder <= {1'b0, difference[16] ? 17'(-difference) : difference};
-      // Both magnitudes zero: a divisor of one gives the zero quotient
+      // A divisor of one keeps the quotient at zero when both magnitudes are zero
       divisor <= (total == 17'd0) ? 17'd1 : total;
       quotient <= 13'h0001;
       negative <= difference[16];
