@@ -1,4 +1,4 @@
-// Lane table of one lane: rotator entries written on clk_trk, read on clk_rot
+// Rotator entries of one lane, written on clk_trk and read on clk_rot
 module lane_table #(
   parameter int LANES = 4,
   parameter int LANE  = 0

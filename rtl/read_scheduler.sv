@@ -1,6 +1,6 @@
 // The read scheduler walks the output taps k (outer) and the block groups g
 // (inner) once per packet in COMBINE, giving every lane one bank read pair per
-// cycle: tap k+d on port 1 and tap k+d+1 on port 0. A tap starts only while it
+// cycle, tap k+d on port 1 and tap k+d+1 on port 0. A tap starts only while it
 // holds one of the two output queue credits, which return as result taps
 // transfer on clk_cir. It also carries the group number and the tap start and
 // end marks down the lane pipeline.
@@ -53,11 +53,11 @@ module read_scheduler #(
   logic [5:0]            last_pipe;
 
   // Issue decision
-  assign last_group      = GROUP_BITS'((cfg_blocks - 7'd1) >> LANE_BITS);
-  assign combine         = (phase == COMBINE);
-  assign tap_start       = (group == '0);
-  assign tap_end         = (group == last_group);
-  assign issue           = combine && !finished && (!tap_start || credit_ok);
+  assign last_group = GROUP_BITS'((cfg_blocks - 7'd1) >> LANE_BITS);
+  assign combine    = (phase == COMBINE);
+  assign tap_start  = (group == '0);
+  assign tap_end    = (group == last_group);
+  assign issue      = combine && !finished && (!tap_start || credit_ok);
 
   // Output queue credits
   assign started_next   = started + {1'b0, issue && tap_start};
@@ -124,19 +124,19 @@ module read_scheduler #(
   // Group and tap marks down the pipeline
   always_ff @(posedge clk_rot_gated or negedge rst_rot_n) begin
     if (!rst_rot_n) begin
-      read_group     <= '0;
-      capture_group  <= '0;
-      check_group    <= '0;
-      weight_group   <= '0;
-      first_pipe     <= '0;
-      last_pipe      <= '0;
+      read_group    <= '0;
+      capture_group <= '0;
+      check_group   <= '0;
+      weight_group  <= '0;
+      first_pipe    <= '0;
+      last_pipe     <= '0;
     end else begin
-      read_group     <= group;
-      capture_group  <= read_group;
-      check_group    <= capture_group;
-      weight_group   <= check_group;
-      first_pipe     <= {first_pipe[4:0], issue && tap_start};
-      last_pipe      <= {last_pipe[4:0], issue && tap_end};
+      read_group    <= group;
+      capture_group <= read_group;
+      check_group   <= capture_group;
+      weight_group  <= check_group;
+      first_pipe    <= {first_pipe[4:0], issue && tap_start};
+      last_pipe     <= {last_pipe[4:0], issue && tap_end};
     end
   end
 
@@ -151,10 +151,10 @@ module read_scheduler #(
 
     logic selected;
 
-    assign selected         = (read_group[SELECT_BITS-1:0] == SELECT);
-    assign p1_csb[m]        = !(near_read[LANE] && selected);
+    assign selected          = (read_group[SELECT_BITS-1:0] == SELECT);
+    assign p1_csb[m]         = !(near_read[LANE] && selected);
     assign p1_addr[9*m +: 9] = {read_group[GROUP_BITS-1:SELECT_BITS], near_tap[LANE]};
-    assign p0_csb[m]        = !(far_read[LANE] && selected);
+    assign p0_csb[m]         = !(far_read[LANE] && selected);
     assign p0_addr[9*m +: 9] = {read_group[GROUP_BITS-1:SELECT_BITS], far_tap[LANE]};
   end
 
