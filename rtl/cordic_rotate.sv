@@ -14,11 +14,13 @@ module cordic_rotate (
 );
 
   // 9949 is 2^14 over the CORDIC gain
-  localparam logic signed [17:0] X_START = 18'sd9949;
+  localparam logic signed [15:0] X_START = 16'sd9949;
 
-  logic signed [17:0] x;
-  logic signed [17:0] y;
-  logic signed [16:0] z;
+  // The model holds x and y in 18 bits and z in 17. Over every angle x and y
+  // stay within 16,388 and z within 16,384 in size, so 16 and 15 bits are exact.
+  logic signed [15:0] x;
+  logic signed [15:0] y;
+  logic signed [14:0] z;
   logic               flip;
   logic [1:0]         stage;
 
@@ -43,46 +45,46 @@ module cordic_rotate (
 
   // Fold and the first two iterations
   logic               fold;
-  logic signed [16:0] z_fold;
-  logic signed [17:0] x_first;
-  logic signed [17:0] y_first;
-  logic signed [16:0] z_first;
-  logic signed [17:0] x_load;
-  logic signed [17:0] y_load;
-  logic signed [16:0] z_load;
+  logic signed [14:0] z_fold;
+  logic signed [15:0] x_first;
+  logic signed [15:0] y_first;
+  logic signed [14:0] z_first;
+  logic signed [15:0] x_load;
+  logic signed [15:0] y_load;
+  logic signed [14:0] z_load;
 
   assign fold = angle[15] ^ angle[14];
-  assign z_fold = 17'(signed'({angle[15] ^ fold, angle[14:0]}));
+  assign z_fold = 15'(signed'({angle[15] ^ fold, angle[14:0]}));
 
   always_comb begin
-    if (!z_fold[16]) begin
+    if (!z_fold[14]) begin
       x_first = X_START;
       y_first = X_START;
-      z_first = z_fold - 17'(step_angle(0));
+      z_first = z_fold - 15'(step_angle(0));
     end else begin
       x_first = X_START;
       y_first = -X_START;
-      z_first = z_fold + 17'(step_angle(0));
+      z_first = z_fold + 15'(step_angle(0));
     end
-    if (!z_first[16]) begin
+    if (!z_first[14]) begin
       x_load = x_first - (y_first >>> 1);
       y_load = y_first + (x_first >>> 1);
-      z_load = z_first - 17'(step_angle(1));
+      z_load = z_first - 15'(step_angle(1));
     end else begin
       x_load = x_first + (y_first >>> 1);
       y_load = y_first - (x_first >>> 1);
-      z_load = z_first + 17'(step_angle(1));
+      z_load = z_first + 15'(step_angle(1));
     end
   end
 
   // Iterations 2 to 5, 6 to 9 and 10 to 13, four a cycle
-  logic signed [17:0] x_next;
-  logic signed [17:0] y_next;
-  logic signed [16:0] z_next;
+  logic signed [15:0] x_next;
+  logic signed [15:0] y_next;
+  logic signed [14:0] z_next;
 
   always_comb begin
-    logic signed [17:0] x_shifted;
-    logic signed [17:0] y_shifted;
+    logic signed [15:0] x_shifted;
+    logic signed [15:0] y_shifted;
     logic [13:0]        turn;
     x_next = x;
     y_next = y;
@@ -105,14 +107,14 @@ module cordic_rotate (
           turn = step_angle(10 + k);
         end
       endcase
-      if (!z_next[16]) begin
+      if (!z_next[14]) begin
         x_next = x_next - y_shifted;
         y_next = y_next + x_shifted;
-        z_next = z_next - 17'(turn);
+        z_next = z_next - 15'(turn);
       end else begin
         x_next = x_next + y_shifted;
         y_next = y_next - x_shifted;
-        z_next = z_next + 17'(turn);
+        z_next = z_next + 15'(turn);
       end
     end
   end
@@ -143,16 +145,16 @@ module cordic_rotate (
   end
 
   // Undo the fold, round to Q1.11 and saturate
-  logic signed [17:0] x_out;
-  logic signed [17:0] y_out;
-  logic signed [14:0] cos_wide;
-  logic signed [14:0] sin_wide;
+  logic signed [15:0] x_out;
+  logic signed [15:0] y_out;
+  logic signed [12:0] cos_wide;
+  logic signed [12:0] sin_wide;
 
   assign x_out = flip ? -x : x;
   assign y_out = flip ? -y : y;
-  assign cos_wide = 15'((x_out + 18'sd4) >>> 3);
-  assign sin_wide = 15'((y_out + 18'sd4) >>> 3);
-  assign cos = (cos_wide[14:11] == {4{cos_wide[14]}}) ? cos_wide[11:0] : {cos_wide[14], {11{!cos_wide[14]}}};
-  assign sin = (sin_wide[14:11] == {4{sin_wide[14]}}) ? sin_wide[11:0] : {sin_wide[14], {11{!sin_wide[14]}}};
+  assign cos_wide = 13'((x_out + 16'sd4) >>> 3);
+  assign sin_wide = 13'((y_out + 16'sd4) >>> 3);
+  assign cos = (cos_wide[12:11] == {2{cos_wide[12]}}) ? cos_wide[11:0] : {cos_wide[12], {11{!cos_wide[12]}}};
+  assign sin = (sin_wide[12:11] == {2{sin_wide[12]}}) ? sin_wide[11:0] : {sin_wide[12], {11{!sin_wide[12]}}};
 
 endmodule
