@@ -1,8 +1,8 @@
 // Rotation CORDIC giving cos and sin (Q1.11) of a 16-bit angle every four cycles.
-// The load cycle folds the angle into the right half-plane and runs the first
-// two iterations, whose x and y still follow from the constant start vector.
-// Three more cycles run four iterations each, and the result stays on cos and
-// sin with valid high for the cycle after the last iteration.
+// The load cycle folds the angle into the right half-plane and runs iterations
+// 0 to 2, whose x and y still follow from the constant start vector. Three
+// more cycles run three iterations each. Iterations 12 and 13 sit between the
+// registers and the outputs, which are valid in the cycle after the last one.
 module cordic_rotate (
   input  logic        clk_trk_gated,
   input  logic        rst_trk_n,
@@ -43,41 +43,36 @@ module cordic_rotate (
     endcase
   endfunction
 
-  // Fold and the first two iterations
+  // Fold and iterations 0 to 2
   logic               fold;
-  logic signed [14:0] z_fold;
-  logic signed [15:0] x_first;
-  logic signed [15:0] y_first;
-  logic signed [14:0] z_first;
   logic signed [15:0] x_load;
   logic signed [15:0] y_load;
   logic signed [14:0] z_load;
 
   assign fold = angle[15] ^ angle[14];
-  assign z_fold = 15'(signed'({angle[15] ^ fold, angle[14:0]}));
 
   always_comb begin
-    if (!z_fold[14]) begin
-      x_first = X_START;
-      y_first = X_START;
-      z_first = z_fold - 15'(step_angle(0));
-    end else begin
-      x_first = X_START;
-      y_first = -X_START;
-      z_first = z_fold + 15'(step_angle(0));
-    end
-    if (!z_first[14]) begin
-      x_load = x_first - (y_first >>> 1);
-      y_load = y_first + (x_first >>> 1);
-      z_load = z_first - 15'(step_angle(1));
-    end else begin
-      x_load = x_first + (y_first >>> 1);
-      y_load = y_first - (x_first >>> 1);
-      z_load = z_first + 15'(step_angle(1));
+    logic signed [15:0] x_shifted;
+    logic signed [15:0] y_shifted;
+    x_load = X_START;
+    y_load = 16'sd0;
+    z_load = 15'(signed'({angle[15] ^ fold, angle[14:0]}));
+    for (int i = 0; i < 3; i++) begin
+      x_shifted = x_load >>> i;
+      y_shifted = y_load >>> i;
+      if (!z_load[14]) begin
+        x_load = x_load - y_shifted;
+        y_load = y_load + x_shifted;
+        z_load = z_load - 15'(step_angle(i));
+      end else begin
+        x_load = x_load + y_shifted;
+        y_load = y_load - x_shifted;
+        z_load = z_load + 15'(step_angle(i));
+      end
     end
   end
 
-  // Iterations 2 to 5, 6 to 9 and 10 to 13, four a cycle
+  // Iterations 3 to 11, three a cycle
   logic signed [15:0] x_next;
   logic signed [15:0] y_next;
   logic signed [14:0] z_next;
@@ -89,12 +84,12 @@ module cordic_rotate (
     x_next = x;
     y_next = y;
     z_next = z;
-    for (int k = 0; k < 4; k++) begin
+    for (int k = 0; k < 3; k++) begin
       case (stage)
         2'd1: begin
-          x_shifted = x_next >>> (2 + k);
-          y_shifted = y_next >>> (2 + k);
-          turn = step_angle(2 + k);
+          x_shifted = x_next >>> (3 + k);
+          y_shifted = y_next >>> (3 + k);
+          turn = step_angle(3 + k);
         end
         2'd2: begin
           x_shifted = x_next >>> (6 + k);
@@ -102,9 +97,9 @@ module cordic_rotate (
           turn = step_angle(6 + k);
         end
         default: begin
-          x_shifted = x_next >>> (10 + k);
-          y_shifted = y_next >>> (10 + k);
-          turn = step_angle(10 + k);
+          x_shifted = x_next >>> (9 + k);
+          y_shifted = y_next >>> (9 + k);
+          turn = step_angle(9 + k);
         end
       endcase
       if (!z_next[14]) begin
@@ -144,14 +139,38 @@ module cordic_rotate (
     end
   end
 
-  // Undo the fold, round to Q1.11 and saturate
+  // Iterations 12 and 13, then undo the fold, round to Q1.11 and saturate
+  logic signed [15:0] x_last;
+  logic signed [15:0] y_last;
   logic signed [15:0] x_out;
   logic signed [15:0] y_out;
   logic signed [12:0] cos_wide;
   logic signed [12:0] sin_wide;
 
-  assign x_out = flip ? -x : x;
-  assign y_out = flip ? -y : y;
+  always_comb begin
+    logic signed [15:0] x_shifted;
+    logic signed [15:0] y_shifted;
+    logic signed [14:0] z_last;
+    x_last = x;
+    y_last = y;
+    z_last = z;
+    for (int i = 12; i < 14; i++) begin
+      x_shifted = x_last >>> i;
+      y_shifted = y_last >>> i;
+      if (!z_last[14]) begin
+        x_last = x_last - y_shifted;
+        y_last = y_last + x_shifted;
+        z_last = z_last - 15'(step_angle(i));
+      end else begin
+        x_last = x_last + y_shifted;
+        y_last = y_last - x_shifted;
+        z_last = z_last + 15'(step_angle(i));
+      end
+    end
+  end
+
+  assign x_out = flip ? -x_last : x_last;
+  assign y_out = flip ? -y_last : y_last;
   assign cos_wide = 13'((x_out + 16'sd4) >>> 3);
   assign sin_wide = 13'((y_out + 16'sd4) >>> 3);
   assign cos = (cos_wide[12:11] == {2{cos_wide[12]}}) ? cos_wide[11:0] : {cos_wide[12], {11{!cos_wide[12]}}};
