@@ -70,7 +70,7 @@ address    name             access reset       fields
 0x00       ``CTRL``         RW     0x00000006  [0] ARM: write 1 to arm; reads 1 while an arm is crossing.
                                                [1] IRQ_DONE_EN. [2] IRQ_ERROR_EN.
 0x04       ``BLOCKS``       RW     0x00000040  [6:0] N, block count (1 to 64)
-0x08       ``START_FREQ``   RW     0x00000000  [23:0] omega_0, 2^-24 turn per block, signed
+0x08       ``START_FREQ``   RW     0x00000000  [25:0] omega_0, 2^-24 turn per block, signed
 0x0C       ``PHASE_GAIN``   RW     0x10006000  [15:0] K_p, [31:16] K_i (Q0.16)
 0x10       ``TIMING_GAIN``  RW     0x01002000  [15:0] K_t (Q0.16), [31:16] kappa (Q4.12, signed)
 0x14       ``BACK_GAIN``    RW     0x80008000  [15:0] G_phi, [31:16] G_omega (Q0.16)
@@ -80,7 +80,7 @@ address    name             access reset       fields
 0x24       ``ERROR``        RO     0x00000000  error flags of the current or last packet (below)
 0x28       ``SATURATION``   RO     0x00000000  [15:0] formatter saturations, [31:16] output saturations
 0x2C       ``CHECKS``       RO     0x00000000  [15:0] tap check failures
-0x30       ``FREQ_EST``     RO     0x00000000  [23:0] omega_s(0), signed
+0x30       ``FREQ_EST``     RO     0x00000000  [25:0] omega_s(0), signed
 0x34       ``IRQ_STATUS``   W1C    0x00000000  [0] DONE, [1] ERROR
 ========== ================ ====== =========== ===========================================================
 
@@ -134,7 +134,7 @@ The arm's snapshot, as the core units receive it:
 field               width  register
 =================== ====== =======================
 ``cfg_blocks``      7      ``BLOCKS[6:0]``
-``cfg_start_freq``  24     ``START_FREQ[23:0]``
+``cfg_start_freq``  26     ``START_FREQ[25:0]``
 ``cfg_kp``          16     ``PHASE_GAIN[15:0]``
 ``cfg_ki``          16     ``PHASE_GAIN[31:16]``
 ``cfg_kt``          16     ``TIMING_GAIN[15:0]``

@@ -190,7 +190,7 @@ State memory
 word contents for block b
 ==== ================================================
 4b   phi_f(b) [23:0]
-4b+1 omega_f(b) [23:0]
+4b+1 omega_f(b) [25:0]
 4b+2 {tau_p(b) [31:16], tau_f(b) [15:0]}
 4b+3 phi_p(b) [23:0]
 ==== ================================================
@@ -223,7 +223,7 @@ shift (rounding toward minus infinity), ``sat_n`` clamps to n-bit signed, and
 state    format                      unit
 ======== =========================== ===========================
 phi      24-bit, modular             2^-24 turn
-omega    24-bit signed               2^-24 turn per block
+omega    26-bit signed               2^-24 turn per block
 tau      16-bit signed (Q4.12)       2^-12 tap
 theta    16-bit, modular             2^-16 turn
 ======== =========================== ===========================
@@ -231,7 +231,15 @@ theta    16-bit, modular             2^-16 turn
 Gains are 16-bit unsigned fractions (Q0.16): K_p, K_i, K_t, G_phi, G_omega
 and G_tau. The coupling kappa is 16-bit signed Q4.12, in taps per turn
 (256, that is 1/16, on channel 9, where the carrier is 16 times the chip
-rate). The start frequency omega_0 is 24-bit signed.
+rate). The start frequency omega_0 is 26-bit signed.
+
+The frequency keeps two bits of whole turns per block (plus or minus 2 turns,
+about 122 ppm on channel 9). The phase measurement only sees the frequency
+modulo one turn per block (243.75 kHz), but the drift must follow the true
+offset: at +40 ppm the offset is 0.655 turn per block, which a 24-bit value
+would wrap to -0.345 and so drive the timing loop the wrong way. Software
+loads the unwrapped preamble estimate into ``START_FREQ``, and the loop keeps
+the whole turns while it corrects the fraction.
 
 Phase measurement (vectoring CORDIC)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -269,18 +277,18 @@ omega_p = omega_0 and tau_p = 0. For each block::
 
     e_phi  = wrap16(theta - (phi_p >> 8))
     phi_f  = (phi_p + ((e_phi * K_p) >>> 8)) mod 2^24
-    omega_f = sat24(omega_p + ((e_phi * K_i) >>> 8))
+    omega_f = sat26(omega_p + ((e_phi * K_i) >>> 8))
     eps    = (d_b << 12) + e_half - tau_p            (18-bit)
     tau_f  = sat16(tau_p + ((eps * K_t) >>> 16))
-    drift  = (omega_f * kappa) >>> 24                (16-bit, Q.12 taps per block)
+    drift  = (omega_f * kappa) >>> 24                (18-bit, Q.12 taps per block)
     phi_p(b+1)   = (phi_f + omega_f) mod 2^24
     omega_p(b+1) = omega_f
     tau_p(b+1)   = sat16(tau_f + drift)
-    ahead  = tau_f + 2 * drift                       (18-bit)
+    ahead  = tau_f + 2 * drift                       (20-bit)
     d_(b+2) = clamp((ahead + 2048) >>> 12, -4, 3)
 
 The smoother writes block b's four state words and publishes d_(b+2) with its
-block number. One shared 25x17 signed multiplier serves all four products.
+block number. One shared 27x17 signed multiplier serves all four products.
 
 Backward pass
 ~~~~~~~~~~~~~
@@ -290,8 +298,8 @@ For b = N-1 the smoothed state equals the filtered one. For b = N-2 down to
 
     d_phi   = wrap24(phi_s(b+1) - phi_p(b+1))
     phi_s   = (phi_f + ((d_phi * G_phi) >>> 16)) mod 2^24
-    d_omega = omega_s(b+1) - omega_f(b)              (25-bit)
-    omega_s = sat24(omega_f + ((d_omega * G_omega) >>> 16))
+    d_omega = omega_s(b+1) - omega_f(b)              (27-bit)
+    omega_s = sat26(omega_f + ((d_omega * G_omega) >>> 16))
     d_tau   = tau_s(b+1) - tau_p(b+1)                (17-bit)
     tau_s   = sat16(tau_f + ((d_tau * G_tau) >>> 16))
 
@@ -494,7 +502,7 @@ pred_block[6:0]    tracker      feature unit    block number that pred_offset is
 track_done         tracker      sequencer       lane tables complete; held while TRACK
 lt_we, lt_lane,    tracker      combiner        lane-table write (lane b mod LANES, index
 lt_index, lt_data                               b div LANES, 35-bit entry)
-freq_est[23:0]     tracker      status_sender   omega_s(0)
+freq_est[25:0]     tracker      status_sender   omega_s(0)
 combine_done       combiner     sequencer       result tap 63 transferred (clk_cir pulse)
 check_count[15:0]  combiner     status_sender   tap check failures, cleared in RECEIVE
 out_sat[15:0]      combiner     status_sender   output saturations, cleared in RECEIVE

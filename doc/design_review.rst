@@ -1,0 +1,149 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by working concrete cases
+through it: packets of awkward lengths, backpressure, resets in the middle of
+transfers, the clock and alignment budgets, and the memories' pin limits.
+Each row gives the failing case as found, how serious it was, what the
+specification now does about it, and the test or run that shows the fix.
+Rows S1 to S5 come from a second reading of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - shown by
+   * - R1
+     - With lanes owning adjacent banks and ceil(N/LANES) groups, N = 10
+       never reads block 9, and N = 4 after a 64-block packet combines the
+       stale blocks 4 and 6, whose parity and block number still pass.
+     - high
+     - Lane j owns the banks whose number mod LANES is j, group g gives lane
+       j block LANES g + j, and blocks numbered N or more contribute zero
+       without a read. Every tap word carries the packet tag.
+     - bench run ``short_packets`` (N = 1, 4, 10, 13 right after N = 64)
+   * - R2
+     - Stopping reads only on a full two-entry queue leaves up to nine
+       cycles of reads in flight. N = 8 with ``res_ready`` low loses four
+       taps, and every N up to 36 loses some.
+     - high
+     - A tap's first read issues only against a free queue entry after every
+       tap in flight (two credits).
+     - bench run ``backpressure`` (N = 4, 8, 13, 64, ready low and random)
+   * - R3
+     - Divider, mux, trunk and a 2.8 ns tree put every clock at 4.3 to
+       4.5 ns, over the 3.5 ns and 4.0 ns insertion limits.
+     - high
+     - The budget counts from the pin, the clock enters at the lane band's
+       centre, and the divided trees are 1.8 ns at most. A clock gate on
+       ``clk_cir`` with a toggling enable is the fallback divider.
+     - trial clock tree, measured by ``scripts/clock_report.tcl`` at ss and ff
+   * - R4
+     - Roots matched to 0.1 ns plus 0.6 ns of skew in a domain let a bank
+       clock pin and a lane register differ by 0.7 ns, over the 0.5 ns
+       alignment limit.
+     - medium
+     - Every SRAM clock pin and every register on a related-domain path is
+       balanced to within 0.4 ns of one arrival.
+     - alignment report of ``scripts/clock_report.tcl`` at ss and ff
+   * - R5
+     - In scan the divided roots lose the divider's 0.76 ns while
+       ``clk_cir`` keeps a delay, so shift paths from divided-clock flops
+       into ``clk_cir`` flops break hold.
+     - medium
+     - The bypass inputs of the divided roots pass a delay cell matched to
+       the divider, and ``clk_cir`` passes only the matching mux.
+     - sign-off hold in ``scan`` at ff; alignment report in ``scan``
+   * - R6
+     - Taking the first window after idle as the preamble lets a dropped
+       preamble or a reset in window 20 make an STS window the reference.
+       The result leaves as valid.
+     - high
+     - Software arms each packet, the first window after arming is the
+       preamble, and a reset or an abort disarms.
+     - bench runs ``framing`` and ``reset_core``
+   * - R7
+     - Without a window count, ``cir_last`` on window 40 of N = 64 combines
+       the previous packet's blocks 40 to 63, and a 65th window wraps every
+       address.
+     - high
+     - Windows are counted and the framing rules abort the packet; the tag
+       keeps old words out.
+     - bench run ``framing``
+   * - R8
+     - Toggle handshakes reset on one side only create or lose transfers: an
+       odd number of arms followed by ``hresetn`` alone looks like a new
+       request, and ``rst_n`` during a write loses it after OKAY.
+     - high
+     - Four-phase handshakes idling at 0, each reset synchronized into the
+       other side and clearing both ends, a snapshot taken at arm, status
+       published again after either reset.
+     - bench runs ``reset_core``, ``reset_ahb`` and ``reset_both``
+   * - R9
+     - Block-to-block phase is unambiguous only within 243.75 kHz (30.5 ppm
+       on channel 9). Two 20 ppm crystals can be 40 ppm apart, and from a
+       zero start the loop locks 487.5 kHz off.
+     - medium
+     - ``START_FREQ`` gives the loop its starting frequency from the
+       preamble estimate.
+     - model and bench cases ``ppm_plus40`` and ``ppm_minus40``
+   * - R10
+     - The macros' 0.04 ns limit on address and mask pins is met by no cell
+       at ss, and dout's 27.6 fF limit allows about 300 um of wire.
+     - medium
+     - Those pins are driven by a buf_8 or larger within 30 um under an SDC
+       limit and listed as macro pins; capture registers sit at the pins.
+     - sign-off electrical at every corner
+   * - R11
+     - With about 5,100 core flip-flops and 250 on ``hclk``, an
+       ``hclk``-only chain 7 cannot be within 10% of the others.
+     - medium
+     - Chains 0 to 6 are balanced within 10%, chain 7 is as long as the
+       ``hclk`` domain.
+     - ``scripts/check_floorplan`` in CI; scan shift simulation
+   * - S1
+     - At 40 ppm the path drifts 2.6 taps over 64 blocks, but lags fixed at
+       -1, 0 and +1 cover only one tap each way. From about block 37 the
+       phase and timing measurements are noise, yet they drive both loops.
+     - high
+     - The lags are centred on the smoother's predicted integer delay d_b,
+       latched when window b starts, and the smoother adds d_b back to the
+       timing error.
+     - model and bench cases ``ppm_plus40``, ``ppm_minus40``, ``edges``
+   * - S2
+     - A window after the Nth during ``COMBINE`` is both a cause for abort
+       and a window to drop. Aborting would cut the result after 20 taps.
+     - high
+     - The abort rules apply only in ``RECEIVE``. After ``cir_last`` any
+       window is dropped and flagged, and the result completes.
+     - bench run ``framing`` (window during ``COMBINE``)
+   * - S3
+     - A stream that stops after 31 of 64 windows leaves the packet open,
+       and the next packet's preamble and 32 windows complete it with a
+       correctly placed ``cir_last``.
+     - high
+     - ``TIMEOUT`` aborts an overdue window, ``LAST_MISSING`` aborts when
+       window N-1 ends without ``cir_last``, an arm in ``RECEIVE`` restarts
+       and an arm in later phases is refused.
+     - bench runs ``framing`` and ``ahb`` (arm rules)
+   * - S4
+     - Clearing one end of a toggle handshake by reset can create a false
+       arm or a false completion, depending on which synchronizer resolves
+       first.
+     - high
+     - Four-phase level handshakes that idle at 0, with events only on a
+       synchronized rising edge.
+     - bench runs ``reset_core`` and ``reset_ahb`` (reset in every cycle of
+       a transfer)
+   * - S5
+     - ``rst_n`` during an arm crossing gave two outcomes: re-sent (armed)
+       or disarmed. ``hresetn`` during a packet likewise.
+     - medium
+     - ``rst_n`` disarms and cancels a crossing arm at both ends. ``hresetn``
+       cancels an arm the core has not accepted and leaves an accepted one
+       in force.
+     - bench runs ``reset_core`` and ``reset_ahb``
