@@ -21,7 +21,7 @@ module feature_unit (
   output logic        feat_web0,
   output logic [7:0]  feat_addr0,
   output logic [31:0] feat_din0,
-  input  logic [31:0] feat_dout0
+  input  logic [23:0] ref_data
 );
 
   // Window schedule, in cycles after the start of window b
@@ -128,7 +128,10 @@ module feature_unit (
     end
   end
 
-  // Feature memory port 0
+  // Feature memory port 0. Should the phase leave RECEIVE in the middle of an
+  // access, the port repeats that access while clk_feat is stopped. It only
+  // touches a word of the packet that was cut, and the first edge of the next
+  // packet releases the port.
   always_ff @(posedge clk_feat or negedge rst_cir_n) begin
     if (!rst_cir_n) begin
       feat_csb0 <= 1'b1;
@@ -157,7 +160,7 @@ module feature_unit (
       end
       if (preamble_write) begin
         feat_din0 <= {8'd0, tap_data};
-      end else begin
+      end else if (write_step) begin
         feat_din0 <= feature_word;
       end
     end
@@ -173,7 +176,7 @@ module feature_unit (
       ref_tap[2] <= '0;
     end else begin
       ref_pending <= !feat_csb0 && feat_web0;
-      ref_tap[0] <= ref_pending ? feat_dout0[23:0] : 24'd0;
+      ref_tap[0] <= ref_pending ? ref_data : 24'd0;
       ref_tap[1] <= ref_tap[0];
       ref_tap[2] <= ref_tap[1];
     end
@@ -238,7 +241,7 @@ module feature_unit (
   end
 
   // Feature word: sat16 of each sum shifted down by 11
-  assign write_lag = (step == FIRST_WRITE) ? 2'd0 : (step == LAST_WRITE - 7'd1) ? 2'd1 : 2'd2;
+  assign write_lag = (step == FIRST_WRITE) ? 2'd0 : (step == FIRST_WRITE + 7'd1) ? 2'd1 : 2'd2;
   assign feature_word = {limit16(acc_im[write_lag][28:11]), limit16(acc_re[write_lag][28:11])};
 
   function automatic logic [15:0] limit16(input logic [17:0] value);

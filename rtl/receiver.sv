@@ -1,5 +1,10 @@
 // Receive side on clk_cir: sequencer, write formatter and feature unit
-module receiver #(parameter int LANES = 4) (
+module receiver #(
+  // The receive side does not depend on the lane count
+  /* verilator lint_off UNUSEDPARAM */
+  parameter int LANES = 4
+  /* verilator lint_on UNUSEDPARAM */
+) (
   input  logic         clk_cir,
   input  logic         clk_feat,
   input  logic         rst_cir_n,
@@ -36,7 +41,10 @@ module receiver #(parameter int LANES = 4) (
   output logic         feat_web0,
   output logic [7:0]   feat_addr0,
   output logic [31:0]  feat_din0,
+  // Only the preamble words are read back, and their bits 31:24 are zero
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0]  feat_dout0
+  /* verilator lint_on UNUSEDSIGNAL */
 );
 
   logic [142:0] snapshot;
@@ -127,7 +135,7 @@ module receiver #(parameter int LANES = 4) (
     .feat_web0   (feat_web0),
     .feat_addr0  (feat_addr0),
     .feat_din0   (feat_din0),
-    .feat_dout0  (feat_dout0)
+    .ref_data    (feat_dout0[23:0])
   );
 
 endmodule
