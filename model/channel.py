@@ -23,8 +23,11 @@ def drift_per_block(ppm):
 
 
 def start_freq_register(turns_per_block):
-    """START_FREQ value: 2^-24 turn per block, wrapped to 24 bits."""
-    return round(turns_per_block * (1 << 24)) & 0xFFFFFF
+    """START_FREQ value: 2^-24 turn per block, 26-bit two's complement."""
+    value = round(turns_per_block * (1 << 24))
+    if not -(1 << 25) <= value < 1 << 25:
+        raise ValueError("%.3f turn per block is outside START_FREQ" % turns_per_block)
+    return value & 0x3FFFFFF
 
 
 def pulse(t, rolloff=0.5):

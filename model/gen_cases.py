@@ -7,8 +7,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import channel  # noqa: E402
-from sts_model import (FLAG_BITS, REGISTER_RESET, StsCombiner, join_tap,  # noqa: E402
-                       wrap)
+from sts_model import FLAG_BITS, REGISTER_RESET, StsCombiner, join_tap  # noqa: E402
 
 ARM_IDLE = 40
 PREAMBLE_TO_STS = 1000
@@ -49,7 +48,7 @@ class CaseWriter:
         """Write every configuration register of the next packet."""
         values = dict(CONFIG_DEFAULTS)
         values[0x04] = blocks
-        values[0x08] = start_freq & 0xFFFFFF
+        values[0x08] = start_freq & 0x3FFFFFF
         if kappa is not None:
             values[0x10] = (kappa & 0xFFFF) << 16 | values[0x10] & 0xFFFF
         for address, value in sorted(values.items()):
@@ -160,12 +159,6 @@ def ppm_setup(ppm, estimate_error_ppm=0.0):
     return channel.start_freq_register(channel.phase_per_block(ppm + estimate_error_ppm))
 
 
-def matched_kappa(ppm):
-    """Coupling that turns the wrapped START_FREQ of this offset into the true drift."""
-    omega = wrap(ppm_setup(ppm), 24) / (1 << 24)
-    return round(4096 * channel.drift_per_block(ppm) / omega)
-
-
 def good_packet(case, seed, blocks, ppm=5.0, title=None, **kwargs):
     packet = channel.make_packet(seed, blocks, ppm=ppm, **kwargs)
     if title:
@@ -185,13 +178,10 @@ def case_packet64():
 
 
 def case_ppm(name, ppm, seed):
-    kappa = matched_kappa(ppm)
     case = CaseWriter(name, "N = 64 at %+d ppm on channel 9, START_FREQ from the true offset"
                       % ppm)
-    case.comment("the offset aliases beyond half a turn per block, so the coupling is set "
-                 "to %d (Q4.12) to turn the wrapped START_FREQ into the true drift" % kappa)
     packet = channel.make_packet(seed, 64, ppm=ppm)
-    case.configure(64, ppm_setup(ppm), kappa=kappa)
+    case.configure(64, ppm_setup(ppm))
     case.arm()
     case.send_packet(packet)
     case.finish(expect={0x24: 0})

@@ -195,7 +195,7 @@ class Config:
         back_gain = regs.get(0x14, 0x80008000)
         return cls(
             blocks=regs.get(0x04, 0x40) & 0x7F,
-            start_freq=wrap(regs.get(0x08, 0), 24),
+            start_freq=wrap(regs.get(0x08, 0), 26),
             kp=phase_gain & 0xFFFF,
             ki=phase_gain >> 16 & 0xFFFF,
             kt=timing_gain & 0xFFFF,
@@ -241,19 +241,19 @@ def forward_step(feature_words, d_b, prediction, cfg):
 
     e_phi = wrap(theta - (phi_p >> 8), 16)
     phi_f = (phi_p + ((e_phi * cfg.kp) >> 8)) & 0xFFFFFF
-    omega_f = sat(omega_p + ((e_phi * cfg.ki) >> 8), 24)
+    omega_f = sat(omega_p + ((e_phi * cfg.ki) >> 8), 26)
 
     eps = wrap((d_b << 12) + e_half - tau_p, 18)
     tau_f = sat(tau_p + ((eps * cfg.kt) >> 16), 16)
 
-    drift = wrap((omega_f * cfg.kappa) >> 24, 16)
+    drift = wrap((omega_f * cfg.kappa) >> 24, 18)
     following = Prediction((phi_f + omega_f) & 0xFFFFFF, omega_f, sat(tau_f + drift, 16))
-    ahead = wrap(tau_f + 2 * drift, 18)
+    ahead = wrap(tau_f + 2 * drift, 20)
     d_next = clamp((ahead + 2048) >> 12, -4, 3)
 
     words = [
         phi_f,
-        omega_f & 0xFFFFFF,
+        omega_f & 0x3FFFFFF,
         (tau_p & 0xFFFF) << 16 | (tau_f & 0xFFFF),
         phi_p,
     ]
@@ -288,7 +288,7 @@ def unpack_state(words, block):
     """(phi_f, omega_f, tau_f, tau_p, phi_p) of one block."""
     base = 4 * block
     return (field(words[base], 0, 24),
-            field(words[base + 1], 0, 24, True),
+            field(words[base + 1], 0, 26, True),
             field(words[base + 2], 0, 16, True),
             field(words[base + 2], 16, 16, True),
             field(words[base + 3], 0, 24))
@@ -306,8 +306,8 @@ def backward(state_words, blocks, cfg):
 
         d_phi = wrap(phi_next - next_phi_p, 24)
         phi_s = (phi_f + ((d_phi * cfg.gphi) >> 16)) & 0xFFFFFF
-        d_omega = wrap(omega_next - omega_f, 25)
-        omega_s = sat(omega_f + ((d_omega * cfg.gomega) >> 16), 24)
+        d_omega = wrap(omega_next - omega_f, 27)
+        omega_s = sat(omega_f + ((d_omega * cfg.gomega) >> 16), 26)
         d_tau = wrap(tau_next - next_tau_p, 17)
         tau_s = sat(tau_f + ((d_tau * cfg.gtau) >> 16), 16)
 
@@ -406,7 +406,7 @@ REGISTER_RESET = {
     0x10: 0x01002000, 0x14: 0x80008000, 0x18: 0x00008000,
 }
 CONFIG_MASK = {
-    0x00: 0x7, 0x04: 0x7F, 0x08: 0xFFFFFF, 0x0C: 0xFFFFFFFF,
+    0x00: 0x7, 0x04: 0x7F, 0x08: 0x3FFFFFF, 0x0C: 0xFFFFFFFF,
     0x10: 0xFFFFFFFF, 0x14: 0xFFFFFFFF, 0x18: 0xFFFF,
 }
 
@@ -504,7 +504,7 @@ class StsCombiner:
             0x24: self.flags,
             0x28: min(self.out_sat, 0xFFFF) << 16 | min(self.fmt_sat, 0xFFFF),
             0x2C: min(self.checks, 0xFFFF),
-            0x30: self.freq_est & 0xFFFFFF,
+            0x30: self.freq_est & 0x3FFFFFF,
         }
 
     def finish(self):

@@ -21,10 +21,10 @@ def turns_error(estimate, truth):
     return (estimate - truth + 0.5) % 1.0 - 0.5
 
 
-def run_channel_packet(packet, blocks, start_freq, kappa=None):
+def run_channel_packet(packet, blocks, start_freq):
     """Drive one packet through the stream model on the usual schedule."""
     case = gen_cases.CaseWriter("check", "check")
-    case.configure(blocks, start_freq, kappa=kappa)
+    case.configure(blocks, start_freq)
     case.arm()
     case.send_packet(packet)
     record, registers = case.finish()
@@ -98,8 +98,8 @@ def test_timing_error_limits_and_sign():
 def test_tracking_plus_minus_40_ppm():
     for ppm, seed in ((40, 111), (-40, 112)):
         packet = channel.make_packet(seed, 64, ppm=ppm)
-        record, registers = run_channel_packet(
-            packet, 64, gen_cases.ppm_setup(ppm), kappa=gen_cases.matched_kappa(ppm))
+        record, registers = run_channel_packet(packet, 64, gen_cases.ppm_setup(ppm))
+        assert record.cfg.kappa == 256
         residual = phase_residual_degrees(record, packet)
         assert registers[0x24] == 0
         # The lag-0 phase carries a multipath bias of up to about 20 degrees
@@ -110,6 +110,17 @@ def test_tracking_plus_minus_40_ppm():
         delays = np.array([tau for _, _, tau in record.detail["smoothed"]]) / 4096.0
         worst = np.max(np.abs(delays - np.array(packet.delays)))
         assert worst < 0.5, "delay off by %.2f taps at %+d ppm" % (worst, ppm)
+
+        # The drift keeps the sign of the offset, so d walks with the path
+        truth = channel.drift_per_block(ppm)
+        drift = record.detail["smoother"][-1].drift / 4096.0
+        assert abs(drift - truth) < 0.05 * abs(truth), "drift %.4f at %+d ppm" % (drift, ppm)
+        offsets = np.array(record.detail["d_used"])
+        lag = np.max(np.abs(offsets - np.array(packet.delays)))
+        assert lag < 1.0, "d off the path by %.2f taps at %+d ppm" % (lag, ppm)
+        assert offsets[-1] * np.sign(ppm) >= 2
+        estimate = sm.wrap(registers[0x30], 26) / (1 << 24)
+        assert abs(estimate - channel.phase_per_block(ppm)) < 0.005
 
 
 def test_tracking_default_gains_10_ppm():
