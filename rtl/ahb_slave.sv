@@ -21,10 +21,10 @@ module ahb_slave (
   output logic         irq,
   output logic         cfg_req,
   input  logic         cfg_ack,
-  output logic [142:0] cfg_data,
+  output logic [144:0] cfg_data,
   input  logic         status_req,
   output logic         status_ack,
-  input  logic [89:0]  status_data
+  input  logic [91:0]  status_data
 );
 
   localparam logic [5:0] WORD_CTRL        = 6'h00;
@@ -66,14 +66,14 @@ module ahb_slave (
   logic        irq_done_en;
   logic        irq_error_en;
   logic [6:0]  blocks;
-  logic [23:0] start_freq;
+  logic [25:0] start_freq;
   logic [31:0] phase_gain;
   logic [31:0] timing_gain;
   logic [31:0] back_gain;
   logic [15:0] back_gain_t;
   logic [1:0]  irq_status;
   logic        status_valid;
-  logic [89:0] status_copy;
+  logic [91:0] status_copy;
 
   // Status word fields
   logic [1:0]  copy_phase;
@@ -83,7 +83,7 @@ module ahb_slave (
   logic [15:0] copy_fmt_sat;
   logic [15:0] copy_out_sat;
   logic [15:0] copy_checks;
-  logic [23:0] copy_freq_est;
+  logic [25:0] copy_freq_est;
 
   assign copy_phase = status_copy[1:0];
   assign copy_armed = status_copy[2];
@@ -92,7 +92,7 @@ module ahb_slave (
   assign copy_fmt_sat = status_copy[33:18];
   assign copy_out_sat = status_copy[49:34];
   assign copy_checks = status_copy[65:50];
-  assign copy_freq_est = status_copy[89:66];
+  assign copy_freq_est = status_copy[91:66];
 
   assign handshake_rst_n = hrst_n & hrst_core_n;
 
@@ -153,7 +153,7 @@ module ahb_slave (
       irq_done_en <= 1'b1;
       irq_error_en <= 1'b1;
       blocks <= 7'h40;
-      start_freq <= 24'h000000;
+      start_freq <= 26'h0000000;
       phase_gain <= 32'h10006000;
       timing_gain <= 32'h01002000;
       back_gain <= 32'h80008000;
@@ -167,7 +167,7 @@ module ahb_slave (
           end
         end
         WORD_BLOCKS: blocks <= (blocks & ~write_mask[6:0]) | (hwdata[6:0] & write_mask[6:0]);
-        WORD_START_FREQ: start_freq <= (start_freq & ~write_mask[23:0]) | (hwdata[23:0] & write_mask[23:0]);
+        WORD_START_FREQ: start_freq <= (start_freq & ~write_mask[25:0]) | (hwdata[25:0] & write_mask[25:0]);
         WORD_PHASE_GAIN: phase_gain <= (phase_gain & ~write_mask) | (hwdata & write_mask);
         WORD_TIMING_GAIN: timing_gain <= (timing_gain & ~write_mask) | (hwdata & write_mask);
         WORD_BACK_GAIN: back_gain <= (back_gain & ~write_mask) | (hwdata & write_mask);
@@ -202,7 +202,7 @@ module ahb_slave (
   // Snapshot, held while the request is up
   always_ff @(posedge hclk or negedge hrst_n) begin
     if (!hrst_n) begin
-      cfg_data <= 143'd0;
+      cfg_data <= 145'd0;
     end else if (arm_start) begin
       cfg_data <= {back_gain_t, back_gain, timing_gain, phase_gain, start_freq, blocks};
     end
@@ -222,7 +222,7 @@ module ahb_slave (
     if (!handshake_rst_n) begin
       status_ack <= 1'b0;
       status_valid <= 1'b0;
-      status_copy <= 90'd0;
+      status_copy <= 92'd0;
     end else begin
       status_ack <= status_req_sync;
       if (status_take) begin
@@ -253,7 +253,7 @@ module ahb_slave (
     case (word_q)
       WORD_CTRL: hrdata = {29'd0, irq_error_en, irq_done_en, arm_busy};
       WORD_BLOCKS: hrdata = {25'd0, blocks};
-      WORD_START_FREQ: hrdata = {8'd0, start_freq};
+      WORD_START_FREQ: hrdata = {6'd0, start_freq};
       WORD_PHASE_GAIN: hrdata = phase_gain;
       WORD_TIMING_GAIN: hrdata = timing_gain;
       WORD_BACK_GAIN: hrdata = back_gain;
@@ -262,7 +262,7 @@ module ahb_slave (
       WORD_ERROR: hrdata = {21'd0, copy_error};
       WORD_SATURATION: hrdata = {copy_out_sat, copy_fmt_sat};
       WORD_CHECKS: hrdata = {16'd0, copy_checks};
-      WORD_FREQ_EST: hrdata = {8'd0, copy_freq_est};
+      WORD_FREQ_EST: hrdata = {6'd0, copy_freq_est};
       WORD_IRQ_STATUS: hrdata = {30'd0, irq_status};
       default: hrdata = 32'd0;
     endcase

@@ -18,15 +18,15 @@ module backward_pass (
   output logic [7:0]         state_addr1,
   input  logic [31:0]        state_dout1,
   output logic               active,
-  output logic signed [24:0] mult_a,
+  output logic signed [26:0] mult_a,
   output logic signed [16:0] mult_b,
-  input  logic signed [24:0] operand_a,
-  input  logic signed [41:0] product,
+  input  logic signed [26:0] operand_a,
+  input  logic signed [43:0] product,
   output logic               rotate,
   output logic [5:0]         rotate_block,
   output logic [15:0]        phi_s_high,
   output logic signed [15:0] tau_s,
-  output logic [23:0]        freq_est
+  output logic [25:0]        freq_est
 );
 
   logic               finished;
@@ -37,17 +37,17 @@ module backward_pass (
   logic               first;
   logic               second;
   logic [31:0]        state_word;
-  logic signed [23:0] omega_s;
+  logic signed [25:0] omega_s;
   logic signed [15:0] tau_p_next;
 
   logic signed [23:0] d_phi;
   logic signed [16:0] d_tau;
-  logic signed [24:0] d_omega;
+  logic signed [26:0] d_omega;
   logic [23:0]        phi_smoothed;
   logic signed [17:0] tau_sum;
   logic signed [15:0] tau_smoothed;
-  logic signed [26:0] omega_sum;
-  logic signed [23:0] omega_smoothed;
+  logic signed [27:0] omega_sum;
+  logic signed [25:0] omega_smoothed;
 
   // The tail slot has block -1
   assign tail = block[6];
@@ -64,7 +64,7 @@ module backward_pass (
   // Differences to the smoothed state of block b+1
   assign d_phi = phi_s - state_word[23:0];
   assign d_tau = 17'(tau_s) - 17'(tau_p_next);
-  assign d_omega = 25'(omega_s) - 25'(signed'(state_word[23:0]));
+  assign d_omega = 27'(omega_s) - 27'(signed'(state_word[25:0]));
 
   // Multiplier operands. Block N-1 has no successor, so its gains are zero.
   // Its phase difference is zeroed as well because the capture register does
@@ -72,11 +72,11 @@ module backward_pass (
   always_comb begin
     case (beat)
       2'd1: begin
-        mult_a = first ? 25'sd0 : 25'(d_phi);
+        mult_a = first ? 27'sd0 : 27'(d_phi);
         mult_b = first ? 17'sd0 : {1'b0, cfg_gphi};
       end
       2'd2: begin
-        mult_a = 25'(d_tau);
+        mult_a = 27'(d_tau);
         mult_b = first ? 17'sd0 : {1'b0, cfg_gtau};
       end
       default: begin
@@ -92,8 +92,8 @@ module backward_pass (
   assign phi_smoothed = state_word[23:0] + product[39:16];
   assign tau_sum = 18'(signed'(state_word[15:0])) + 18'(signed'(product[32:16]));
   assign tau_smoothed = (tau_sum[17:15] == {3{tau_sum[17]}}) ? tau_sum[15:0] : {tau_sum[17], {15{!tau_sum[17]}}};
-  assign omega_sum = 27'(omega_s) - 27'(operand_a) + 27'(signed'(product[40:16]));
-  assign omega_smoothed = (omega_sum[26:23] == {4{omega_sum[26]}}) ? omega_sum[23:0] : {omega_sum[26], {23{!omega_sum[26]}}};
+  assign omega_sum = 28'(omega_s) - 28'(operand_a) + 28'(signed'(product[42:16]));
+  assign omega_smoothed = (omega_sum[27:25] == {3{omega_sum[27]}}) ? omega_sum[25:0] : {omega_sum[27], {25{!omega_sum[27]}}};
 
   // Capture register beside the macro pins
   always_ff @(posedge clk_trk_gated or negedge rst_trk_n) begin

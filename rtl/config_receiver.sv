@@ -3,10 +3,10 @@ module config_receiver (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         cfg_req,
-  input  logic [142:0] cfg_data,
+  input  logic [144:0] cfg_data,
   output logic         cfg_ack,
   output logic         arm_event,
-  output logic [142:0] arm_cfg
+  output logic [144:0] arm_cfg
 );
 
   logic req_sync;

@@ -13,7 +13,7 @@ module receiver #(
   input  logic         cir_last,
   input  logic [23:0]  cir_data,
   input  logic         arm_event,
-  input  logic [142:0] arm_cfg,
+  input  logic [144:0] arm_cfg,
   input  logic         track_done,
   input  logic         combine_done,
   input  logic [2:0]   pred_offset,
@@ -22,7 +22,7 @@ module receiver #(
   output logic [1:0]   phase,
   output logic         tag,
   output logic [6:0]   cfg_blocks,
-  output logic [23:0]  cfg_start_freq,
+  output logic [25:0]  cfg_start_freq,
   output logic [15:0]  cfg_kp,
   output logic [15:0]  cfg_ki,
   output logic [15:0]  cfg_kt,
@@ -47,7 +47,7 @@ module receiver #(
   /* verilator lint_on UNUSEDSIGNAL */
 );
 
-  logic [142:0] snapshot;
+  logic [144:0] snapshot;
   logic         packet_start;
   logic         start_pending;
   logic         aborted;
@@ -81,14 +81,14 @@ module receiver #(
   );
 
   assign cfg_blocks = snapshot[6:0];
-  assign cfg_start_freq = snapshot[30:7];
-  assign cfg_kp = snapshot[46:31];
-  assign cfg_ki = snapshot[62:47];
-  assign cfg_kt = snapshot[78:63];
-  assign cfg_coupling = snapshot[94:79];
-  assign cfg_gphi = snapshot[110:95];
-  assign cfg_gomega = snapshot[126:111];
-  assign cfg_gtau = snapshot[142:127];
+  assign cfg_start_freq = snapshot[32:7];
+  assign cfg_kp = snapshot[48:33];
+  assign cfg_ki = snapshot[64:49];
+  assign cfg_kt = snapshot[80:65];
+  assign cfg_coupling = snapshot[96:81];
+  assign cfg_gphi = snapshot[112:97];
+  assign cfg_gomega = snapshot[128:113];
+  assign cfg_gtau = snapshot[144:129];
 
   write_formatter u_write_formatter (
     .clk_cir        (clk_cir),

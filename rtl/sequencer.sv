@@ -8,7 +8,7 @@ module sequencer (
   input  logic         clk_cir,
   input  logic         rst_cir_n,
   input  logic         arm_event,
-  input  logic [142:0] arm_cfg,
+  input  logic [144:0] arm_cfg,
   input  logic [5:0]   frame_error,
   input  logic         window_dropped,
   input  logic         stream_done,
@@ -20,7 +20,7 @@ module sequencer (
   output logic         aborted,
   output logic [1:0]   phase,
   output logic         tag,
-  output logic [142:0] snapshot,
+  output logic [144:0] snapshot,
   output logic [10:0]  error_flags,
   output logic [3:0]   done_count
 );

@@ -9,7 +9,7 @@ module smoother (
   input  logic               rst_trk_n,
   input  logic               restart,
   input  logic [6:0]         cfg_blocks,
-  input  logic [23:0]        cfg_start_freq,
+  input  logic [25:0]        cfg_start_freq,
   input  logic [15:0]        cfg_kp,
   input  logic [15:0]        cfg_ki,
   input  logic [15:0]        cfg_kt,
@@ -24,9 +24,9 @@ module smoother (
   output logic [2:0]         pred_offset,
   output logic [6:0]         pred_block,
   output logic               forward_done,
-  output logic signed [24:0] mult_a,
+  output logic signed [26:0] mult_a,
   output logic signed [16:0] mult_b,
-  input  logic signed [41:0] product
+  input  logic signed [43:0] product
 );
 
   // Steps of one block. Reads are sampled at the ends of steps 1 to 3, and
@@ -50,7 +50,7 @@ module smoother (
   logic [31:0]        feature_word;
   logic signed [2:0]  block_offset;
   logic [23:0]        phi;
-  logic signed [23:0] omega;
+  logic signed [25:0] omega;
   logic signed [15:0] tau;
   logic signed [15:0] tau_f;
   logic [1:0]         write_word;
@@ -63,14 +63,14 @@ module smoother (
   logic signed [16:0] kappa;
   logic signed [18:0] tau_sum;
   logic signed [15:0] tau_filtered;
-  logic signed [25:0] omega_sum;
-  logic signed [23:0] omega_filtered;
-  logic signed [15:0] drift;
-  logic signed [16:0] tau_ahead_sum;
+  logic signed [26:0] omega_sum;
+  logic signed [25:0] omega_filtered;
+  logic signed [17:0] drift;
+  logic signed [18:0] tau_ahead_sum;
   logic signed [15:0] tau_predicted;
-  logic signed [17:0] ahead;
-  logic signed [17:0] ahead_rounded;
-  logic signed [5:0]  ahead_taps;
+  logic signed [19:0] ahead;
+  logic signed [19:0] ahead_rounded;
+  logic signed [7:0]  ahead_taps;
   logic signed [2:0]  offset_predicted;
 
   assign block_ready = pred_block <= feat_ready;
@@ -107,19 +107,19 @@ module smoother (
   always_comb begin
     case (step)
       STEP_EPS: begin
-        mult_a = 25'(eps);
+        mult_a = 27'(eps);
         mult_b = {1'b0, cfg_kt};
       end
       STEP_PHASE: begin
-        mult_a = 25'(e_phi);
+        mult_a = 27'(e_phi);
         mult_b = {1'b0, cfg_kp};
       end
       STEP_FREQ: begin
-        mult_a = 25'(e_phi);
+        mult_a = 27'(e_phi);
         mult_b = {1'b0, cfg_ki};
       end
       default: begin
-        mult_a = 25'(omega);
+        mult_a = 27'(omega);
         mult_b = kappa;
       end
     endcase
@@ -128,17 +128,17 @@ module smoother (
   // Loop updates from the products
   assign tau_sum = 19'(tau) + 19'(signed'(product[33:16]));
   assign tau_filtered = (tau_sum[18:15] == {4{tau_sum[18]}}) ? tau_sum[15:0] : {tau_sum[18], {15{!tau_sum[18]}}};
-  assign omega_sum = 26'(omega) + 26'(signed'(product[32:8]));
-  assign omega_filtered = (omega_sum[25:23] == {3{omega_sum[25]}}) ? omega_sum[23:0] : {omega_sum[25], {23{!omega_sum[25]}}};
+  assign omega_sum = 27'(omega) + 27'(signed'(product[32:8]));
+  assign omega_filtered = (omega_sum[26:25] == {2{omega_sum[26]}}) ? omega_sum[25:0] : {omega_sum[26], {25{!omega_sum[26]}}};
 
   // Drift and the delay two blocks ahead
-  assign drift = product[39:24];
-  assign tau_ahead_sum = 17'(tau_f) + 17'(drift);
-  assign tau_predicted = (tau_ahead_sum[16:15] == {2{tau_ahead_sum[16]}}) ? tau_ahead_sum[15:0] : {tau_ahead_sum[16], {15{!tau_ahead_sum[16]}}};
-  assign ahead = 18'(tau_f) + 18'(drift) + 18'(drift);
-  assign ahead_rounded = ahead + 18'sd2048;
-  assign ahead_taps = ahead_rounded[17:12];
-  assign offset_predicted = (ahead_taps[5:2] == {4{ahead_taps[5]}}) ? ahead_taps[2:0] : {ahead_taps[5], {2{!ahead_taps[5]}}};
+  assign drift = product[41:24];
+  assign tau_ahead_sum = 19'(tau_f) + 19'(drift);
+  assign tau_predicted = (tau_ahead_sum[18:15] == {4{tau_ahead_sum[18]}}) ? tau_ahead_sum[15:0] : {tau_ahead_sum[18], {15{!tau_ahead_sum[18]}}};
+  assign ahead = 20'(tau_f) + 20'(drift) + 20'(drift);
+  assign ahead_rounded = ahead + 20'sd2048;
+  assign ahead_taps = ahead_rounded[19:12];
+  assign offset_predicted = (ahead_taps[7:2] == {6{ahead_taps[7]}}) ? ahead_taps[2:0] : {ahead_taps[7], {2{!ahead_taps[7]}}};
 
   // State words in the order phi_p, {tau_p, tau_f}, phi_f, omega_f
   always_comb begin
@@ -154,7 +154,7 @@ module smoother (
 
   always_comb begin
     case (write_word)
-      2'd1:    state_din0 = {8'd0, omega};
+      2'd1:    state_din0 = {6'd0, omega};
       2'd2:    state_din0 = {tau, tau_f};
       default: state_din0 = {8'd0, phi};
     endcase
@@ -248,7 +248,7 @@ module smoother (
           omega <= omega_filtered;
         end
         STEP_PUBLISH: begin
-          phi <= phi + omega;
+          phi <= phi + omega[23:0];
           tau <= tau_predicted;
         end
         default: begin

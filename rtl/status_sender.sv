@@ -2,10 +2,10 @@
 module status_sender (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic [89:0] status,
+  input  logic [91:0] status,
   input  logic        status_ack,
   output logic        status_req,
-  output logic [89:0] status_data
+  output logic [91:0] status_data
 );
 
   logic ack_sync;
@@ -24,7 +24,7 @@ module status_sender (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       status_req <= 1'b0;
-      status_data <= 90'd0;
+      status_data <= 92'd0;
     end else begin
       status_req <= ~ack_sync;
       if (capture) begin

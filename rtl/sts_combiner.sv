@@ -54,20 +54,20 @@ module sts_combiner #(
   // Handshakes
   logic         cfg_req;
   logic         cfg_ack;
-  logic [142:0] cfg_data;
+  logic [144:0] cfg_data;
   logic         arm_event;
-  logic [142:0] arm_cfg;
+  logic [144:0] arm_cfg;
   logic         status_req;
   logic         status_ack;
-  logic [89:0]  status_word;
-  logic [89:0]  status_data;
+  logic [91:0]  status_word;
+  logic [91:0]  status_data;
 
   // Receiver
   logic [6:0]  feat_ready;
   logic [1:0]  phase;
   logic        tag;
   logic [6:0]  cfg_blocks;
-  logic [23:0] cfg_start_freq;
+  logic [25:0] cfg_start_freq;
   logic [15:0] cfg_kp;
   logic [15:0] cfg_ki;
   logic [15:0] cfg_kt;
@@ -106,7 +106,7 @@ module sts_combiner #(
   logic [LANE_BITS-1:0] lt_lane;
   logic [5-LANE_BITS:0] lt_index;
   logic [34:0]          lt_data;
-  logic [23:0]          freq_est;
+  logic [25:0]          freq_est;
 
   // Combiner
   logic [7:0]   p0_csb;

@@ -1,11 +1,11 @@
-// 25 x 17 signed multiplier of the tracker, operands registered
+// 27 x 17 signed multiplier of the tracker, operands registered
 module track_multiplier (
   input  logic               clk_trk_gated,
   input  logic               rst_trk_n,
-  input  logic signed [24:0] a,
+  input  logic signed [26:0] a,
   input  logic signed [16:0] b,
-  output logic signed [24:0] operand_a,
-  output logic signed [41:0] product
+  output logic signed [26:0] operand_a,
+  output logic signed [43:0] product
 );
 
   logic signed [16:0] operand_b;

@@ -11,7 +11,7 @@ module tracker #(
   input  logic [1:0]               phase,
   input  logic                     tag,
   input  logic [6:0]               cfg_blocks,
-  input  logic [23:0]              cfg_start_freq,
+  input  logic [25:0]              cfg_start_freq,
   input  logic [15:0]              cfg_kp,
   input  logic [15:0]              cfg_ki,
   input  logic [15:0]              cfg_kt,
@@ -37,7 +37,7 @@ module tracker #(
   output logic [$clog2(LANES)-1:0] lt_lane,
   output logic [5-$clog2(LANES):0] lt_index,
   output logic [34:0]              lt_data,
-  output logic [23:0]              freq_est
+  output logic [25:0]              freq_est
 );
 
   localparam logic [1:0] TRACK = 2'd2;
@@ -48,12 +48,12 @@ module tracker #(
   logic               in_track;
   logic               forward_done;
   logic               backward_active;
-  logic signed [24:0] forward_a;
+  logic signed [26:0] forward_a;
   logic signed [16:0] forward_b;
-  logic signed [24:0] backward_a;
+  logic signed [26:0] backward_a;
   logic signed [16:0] backward_b;
-  logic signed [24:0] operand_a;
-  logic signed [41:0] product;
+  logic signed [26:0] operand_a;
+  logic signed [43:0] product;
   logic               rotate;
   logic [5:0]         rotate_block;
   logic [15:0]        phi_s_high;
