@@ -27,6 +27,10 @@ set_register_policy keep
 set_keep_registers
 read_sdc -read_dir /opt/signoff $sdc
 
+# Synthesis builds just fast enough for its clock, so it aims with a late cell derate 5% over
+# sign-off's to leave layout some room.
+set_timing_derate -late -cell_delay 1.10
+
 synthesize -stages $stages
 
 # Reports
