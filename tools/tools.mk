@@ -74,18 +74,25 @@ $(PLACED_DIR)/equivalent: $(PLACED_DB) $(PLACED_DIR)/ref.v $(NETLIST) $(TOOLS)/e
 
 eqcheck-placed: $(PLACED_DIR)/equivalent
 
-# Simulation: each run of the bench that design.json lists, or the workload run
+# Simulation: each run of the bench in design.json, with the macro models of the sign-off
+# configuration and the first clock's period added last as sign-off does, or the workload run
+# where design.json is missing
 SIM_DIR := $(BUILD)/sim
-BENCH_TOP ?= sts_combiner_tb
-BENCH_FILES ?= $(wildcard tb/models/*.v tb/models/*.sv) $(RTL) $(wildcard tb/*.sv)
-BENCH_RUNS ?= $(shell python3 -c 'import json; print(";".join(json.load(open("design.json"))["bench"]["plusargs"]))' 2>/dev/null || echo +test=workload)
+DESIGN := python3 -c 'import json, sys; design = json.load(open("design.json")); print(eval(sys.argv[1]))'
+BENCH_TOP ?= $(or $(shell $(DESIGN) 'design["bench"]["top"]' 2>/dev/null),sts_combiner_tb)
+MACRO_MODELS ?= $(shell python3 -c 'import tomllib; config = tomllib.load(open("$(SIGNOFF_CONFIG)", "rb")); \
+                  print(" ".join(name for macro in config.get("macro", []) for name in macro.get("model", [])))' 2>/dev/null)
+BENCH_FILES ?= $(MACRO_MODELS) $(or $(shell $(DESIGN) '" ".join(design["files"] + design["bench"]["files"])' 2>/dev/null),\
+                 $(wildcard tb/models/*.v tb/models/*.sv) $(RTL) $(wildcard tb/*.sv))
+BENCH_PERIOD ?= $(or $(shell $(DESIGN) 'design["clocks"][0]["period_ns"]' 2>/dev/null),12.0192)
+BENCH_RUNS ?= $(or $(shell $(DESIGN) '";".join(design["bench"]["plusargs"])' 2>/dev/null),+test=workload)
 
 sim:
 	@mkdir -p $(SIM_DIR)
 	@printf '%s\n' $(BENCH_FILES) > $(SIM_DIR)/files.f
 	@runs='$(BENCH_RUNS)'; failed=0; IFS=';'; for run in $$runs; do \
 	  name=$$(echo "$$run" | sed -e 's/+//g' -e 's/[^A-Za-z0-9=]/_/g'); \
-	  IFS=' '; poppy sim -f $(SIM_DIR)/files.f --top $(BENCH_TOP) --threads $(THREADS) $$run \
+	  IFS=' '; poppy sim -f $(SIM_DIR)/files.f --top $(BENCH_TOP) --threads $(THREADS) $$run +period_ns=$(BENCH_PERIOD) \
 	    > $(SIM_DIR)/$$name.log 2>&1; status=$$?; \
 	  if [ $$status -eq 0 ] && [ "$$(tail -1 $(SIM_DIR)/$$name.log)" = "BENCH PASS" ]; then echo "pass $$run"; \
 	  else echo "FAIL $$run (exit $$status, $(SIM_DIR)/$$name.log)"; failed=1; fi; IFS=';'; \
