@@ -6,7 +6,8 @@ THREADS ?= 4
 NETLIST := $(BUILD)/synth/sts_combiner.v
 SDC := constraints/func.sdc
 SCAN_SDC := constraints/scan.sdc
-RTL := $(sort $(wildcard rtl/*.sv))
+RTL := $(or $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null),\
+         $(sort $(wildcard rtl/*.sv)))
 SIGNOFF_CONFIG := signoff/sts_combiner.toml
 export THREADS
 
