@@ -13,8 +13,8 @@ create_generated_clock -name clk_rot -source [get_ports clk_cir] -divide_by 2 $r
 create_generated_clock -name clk_trk -source [get_ports clk_cir] -divide_by 4 $trk_root
 
 # Layout may set SDC_FREE_TEST so that test_mode and scan_en stay free and shift paths get hold
-# repair too. The bypass clocks then share the divided roots, and they are created only once the
-# tree is built because two generated clocks on one pin stop some tree builders (CTS-0114).
+# repair too. The bypass clocks then share the divided roots. They are created only once the tree
+# is built, because two generated clocks on one pin stop some tree builders.
 set free_test [expr {[info exists ::env(SDC_FREE_TEST)] && $::env(SDC_FREE_TEST)}]
 set tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
 if {$free_test && $tree_built} {
