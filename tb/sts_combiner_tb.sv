@@ -20,7 +20,7 @@ module sts_combiner_tb;
   localparam int CONFIG_REGS = 7;
   localparam logic [31:0] CONFIG_RESET [CONFIG_REGS] = '{32'h0000_0006, 32'h0000_0040, 32'h0000_0000, 32'h1000_6000,
                                                           32'h0100_2000, 32'h8000_8000, 32'h0000_8000};
-  localparam logic [31:0] CONFIG_MASK  [CONFIG_REGS] = '{32'h0000_0006, 32'h0000_007F, 32'h00FF_FFFF, 32'hFFFF_FFFF,
+  localparam logic [31:0] CONFIG_MASK  [CONFIG_REGS] = '{32'h0000_0006, 32'h0000_007F, 32'h03FF_FFFF, 32'hFFFF_FFFF,
                                                           32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'h0000_FFFF};
 
   // Error flags
@@ -524,6 +524,7 @@ module sts_combiner_tb;
   // One transfer at a time, by the AHB process below, which also judges the response and the read data
   bit          ahb_request = 1'b0;
   bit          sequence_busy = 1'b0;
+  bit          data_phase = 1'b0;
   bit          request_now = 1'b0;
   bit          request_write = 1'b0;
   logic [7:0]  request_addr = 8'h00;
@@ -587,6 +588,7 @@ module sts_combiner_tb;
       end while (hready !== 1'b1 && polls < 20);
       if (hready !== 1'b1) fail($sformatf("AHB address phase at %02h never saw hready", request_addr));
       #(DRIVE_DELAY);
+      data_phase = 1'b1;
       hsel   = 1'b0;
       htrans = HTRANS_IDLE;
       hwrite = 1'b0;
@@ -614,17 +616,24 @@ module sts_combiner_tb;
       if (!reply_error && waits != 0)
         fail($sformatf("AHB transfer at %02h: %0d wait states on an OKAY response", request_addr, waits));
       if (reply_error !== request_error)
-        fail($sformatf("%s of %02h (size %0d): %s response, expected %s", request_write ? "write" : "read",
-                       request_addr, request_size, reply_error ? "ERROR" : "OKAY", request_error ? "ERROR" : "OKAY"));
+        fail($sformatf("%s of %02h (size %0d): ERROR response %0d, expected %0d", request_write ? "write" : "read ",
+                       request_addr, request_size, reply_error, request_error));
       if (request_write && !reply_error) shadow_write(request_addr, request_size, request_data);
       if (request_check)
         check_word(request_what == "" ? $sformatf("register %02h", request_addr) : request_what, reply_data,
                    request_expected);
       request_check = 1'b0;
       #(DRIVE_DELAY);
+      data_phase = 1'b0;
       hwdata = next_random(data_random);
       ahb_request = 1'b0;
     end
+  end
+
+  // Between transfers the slave answers OKAY and ready
+  always @(posedge hclk) begin : bus_monitor
+    if (monitor_on && hresetn === 1'b1 && !data_phase && (hreadyout !== 1'b1 || hresp !== 1'b0))
+      fail($sformatf("AHB outputs not idle between transfers: hreadyout %b, hresp %b", hreadyout, hresp));
   end
 
   task automatic ahb_idle(input int cycles);
@@ -668,6 +677,7 @@ module sts_combiner_tb;
         if (sequence_write[index - 1]) shadow_write(sequence_addr[index - 1], 3'd2, sequence_data[index - 1]);
       end
       #(DRIVE_DELAY);
+      data_phase = index < count;
     end
     sequence_write.delete();
     sequence_addr.delete();
@@ -751,7 +761,8 @@ module sts_combiner_tb;
     end
   endtask
 
-  // Each reset at its minimum length. A tap and an AHB read follow in the first cycle after a release.
+  // Each reset at its minimum length. A tap and an AHB read follow in the first cycle after a release, the read
+  // only after hresetn where both are given, since the two releases are closer than one transfer.
   task automatic pulse_resets(input bit core, input bit ahb);
     assert_resets(core, ahb);
     fork
@@ -759,6 +770,7 @@ module sts_combiner_tb;
         if (ahb) begin
           #(ahb_reset_ns);
           hresetn = 1'b1;
+          if (inject_tap && !core) first_tap(1'b0);
           first_access(1'b0);
         end
       end
@@ -766,17 +778,18 @@ module sts_combiner_tb;
         if (core) begin
           #(core_reset_ns);
           rst_n = 1'b1;
-          if (inject_tap) first_tap();
+          if (inject_tap) first_tap(1'b1);
           if (!ahb) first_access(1'b1);
         end
       end
     join
   endtask
 
-  // The core is still in reset for this edge, so the tap must be ignored
-  task automatic first_tap();
+  // A window start, which the core must ignore because it is still in reset for this edge. After hresetn alone the
+  // core runs, so the tap has no cir_first and, falling outside a window, must be ignored as well.
+  task automatic first_tap(input bit first);
     cir_valid = 1'b1;
-    cir_first = 1'b1;
+    cir_first = first;
     cir_last  = 1'b0;
     cir_data  = next_random(data_random);
     fork
@@ -997,7 +1010,6 @@ module sts_combiner_tb;
 
   // Tests
   bit irq_before = 1'b0;
-  int arm_span = 24;
 
   task automatic test_workload();
     int figure = 0;
@@ -1018,20 +1030,43 @@ module sts_combiner_tb;
   task automatic test_cases(input int mode);
     string names[$];
     split_names(file_list, names);
-    if (names.size() == 0) fail("no case files named (+files=)");
     ready_mode = mode;
     foreach (names[index]) run_file(names[index]);
   endtask
 
-  // rst_n during RECEIVE, while the stream goes on
-  task automatic reset_in_receive(input int packet);
+  // First case file named, and the packets that the scenarios replay from it
+  int long_packet = -1;
+  int quick_packet = -1;
+
+  task automatic load_scenario_case();
+    string names[$];
+    split_names(file_list, names);
+    load_case(names[0]);
+    long_packet = short_packet(4);
+    quick_packet = short_packet(1);
+    if (long_packet < 0) begin
+      fail($sformatf("%s has no packet with a result", names[0]));
+      return;
+    end
+    $display("[%t] scenarios on %s packets %0d (N = %0d) and %0d (N = %0d)", $time, names[0], long_packet,
+             packet_blocks[long_packet], quick_packet, packet_blocks[quick_packet]);
+  endtask
+
+  // A stream tap and the reset pulse meet inside a window: the hook fires on the tap step chosen here
+  task automatic hook_inside_window(input int packet, input int last_tap);
     int window = pick(0, packet_blocks[packet] > 1 ? packet_blocks[packet] - 2 : 0);
-    int tap = pick(0, 40);
+    int tap = pick(0, last_tap);
     hook_step = tap_step(packet, window, tap);
     hook_hit = 1'b0;
-    $display("[%t] rst_n in RECEIVE, STS window %0d tap %0d", $time, window, tap);
+    $display("[%t] hook at STS window %0d tap %0d", $time, window, tap);
+  endtask
+
+  // rst_n during RECEIVE, while the stream goes on
+  task automatic reset_in_receive(input int packet);
+    $display("[%t] rst_n in RECEIVE", $time);
     ahb_write(REG_IRQ_STATUS, 32'h3);
     extend_watchdog(packet_cycles[packet] + 2 * RESULT_TIMEOUT);
+    hook_inside_window(packet, 40);
     inject_tap = 1'b0;
     fork
       drive_steps(packet_step_first[packet], packet_step_end[packet]);
@@ -1047,27 +1082,30 @@ module sts_combiner_tb;
     check_disarmed(FLAG_DROPPED);
   endtask
 
-  // rst_n while result taps leave, after some of them
-  task automatic reset_in_combine(input int packet);
+  // A reset while result taps leave, after some of them: the taps before it match, none follow
+  function automatic string reset_name(input bit core, input bit ahb);
+    string name;
+    if (core && ahb) name = "both resets";
+    else if (core) name = "rst_n";
+    else name = "hresetn";
+    return name;
+  endfunction
+
+  task automatic reset_in_combine(input bit core, input bit ahb, input int packet);
     int taps_before = pick(1, 56);
-    int target;
-    $display("[%t] rst_n in COMBINE after %0d taps", $time, taps_before);
+    $display("[%t] %s in COMBINE after %0d taps", $time, reset_name(core, ahb), taps_before);
     ahb_write(REG_IRQ_STATUS, 32'h3);
     extend_watchdog(packet_cycles[packet] + 3 * RESULT_TIMEOUT);
     ready_mode = READY_RANDOM;
-    target = transfers + taps_before;
     expect_packet(packet);
     drive_steps(packet_step_first[packet], packet_step_end[packet]);
-    while (transfers < target && expected_taps.size() != 0) @(posedge clk_cir);
+    while (packet_tap < taps_before && expected_taps.size() != 0) @(posedge clk_cir);
     repeat (pick(0, 3)) @(posedge clk_cir);
     @(negedge clk_cir);
-    pulse_resets(1'b1, 1'b0);
-    ready_mode = READY_HIGH;
-    repeat (300) @(posedge clk_cir);
-    check_disarmed(32'h0);
+    pulse_resets(core, ahb);
   endtask
 
-  // After rst_n alone: published IDLE, disarmed, nothing completed, flags only from windows dropped since
+  // After rst_n: published IDLE, disarmed, nothing completed, no flags but those of windows dropped since
   task automatic check_disarmed(input logic [31:0] flags_allowed);
     logic [31:0] data;
     wait_status_valid(data);
@@ -1082,162 +1120,49 @@ module sts_combiner_tb;
     ahb_write(REG_IRQ_STATUS, 32'h3);
   endtask
 
-  // hresetn alone in RECEIVE: the packet completes, the registers return to their reset values
-  task automatic ahb_reset_in_receive(input int packet);
-    int window = pick(0, packet_blocks[packet] > 1 ? packet_blocks[packet] - 2 : 0);
-    int tap = pick(0, 50);
-    int offset = count_offset(packet);
-    logic [31:0] data;
-    hook_step = tap_step(packet, window, tap);
-    hook_hit = 1'b0;
-    $display("[%t] hresetn in RECEIVE, STS window %0d tap %0d", $time, window, tap);
-    extend_watchdog(packet_cycles[packet] + 3 * RESULT_TIMEOUT);
-    inject_tap = 1'b0;
-    expect_packet(packet);
-    fork
-      drive_steps(packet_step_first[packet], packet_step_end[packet]);
-      begin
-        wait (hook_hit);
-        // Released half a cycle before the edge that samples the fifth tap after the hook, so that a stream tap
-        // meets the release
-        #(cir_period * 4.5 - ahb_reset_ns - DRIVE_DELAY);
-        pulse_resets(1'b0, 1'b1);
-      end
-    join
-    inject_tap = 1'b1;
-    hook_step = -1;
-    wait_results();
-    check_expects(packet, CHECK_STATUS_ONLY, offset);
+  task automatic check_reset_registers(input string what);
     for (int index = 0; index < CONFIG_REGS; index++)
-      ahb_expect(8'(4 * index), CONFIG_RESET[index], "configuration register after hresetn");
-    ahb_read(REG_IRQ_STATUS, data);
-    if (packet_expect(packet, REG_ERROR, 32'h0) == 32'h0 && data[1] !== 1'b0)
-      fail("IRQ_STATUS.ERROR set after hresetn in a packet without errors");
+      ahb_expect(8'(4 * index), CONFIG_RESET[index], $sformatf("register %02h after %s", 4 * index, what));
   endtask
 
-  // hresetn right after CTRL.ARM: the crossing arm is cancelled
-  task automatic ahb_reset_cancels_arm();
-    logic [31:0] status;
-    logic [31:0] flags;
-    $display("[%t] hresetn cancels a crossing arm", $time);
-    ahb_read(REG_ERROR, flags);
-    arm_write();
-    #(1.0);
-    pulse_resets(1'b0, 1'b1);
-    wait_status_valid(status);
-    ahb_idle(40);
-    ahb_expect(REG_STATUS, status_word(PHASE_IDLE, 1'b0), "STATUS after a cancelled arm");
-    ahb_expect(REG_CTRL, CONFIG_RESET[0], "CTRL after a cancelled arm");
-    ahb_expect(REG_ERROR, flags, "ERROR after a cancelled arm");
-  endtask
-
-  // Both resets together
-  task automatic both_resets_in_packet(input int packet);
-    bit in_combine = pick(0, 1) == 1;
-    int window = pick(0, packet_blocks[packet] > 1 ? packet_blocks[packet] - 2 : 0);
-    $display("[%t] both resets in %s", $time, in_combine ? "COMBINE" : "RECEIVE");
-    ahb_write(REG_IRQ_STATUS, 32'h3);
-    extend_watchdog(packet_cycles[packet] + 3 * RESULT_TIMEOUT);
-    if (in_combine) begin
-      expect_packet(packet);
-      drive_steps(packet_step_first[packet], packet_step_end[packet]);
-      while (packet_tap < 8 && expected_taps.size() != 0) @(posedge clk_cir);
-      @(negedge clk_cir);
-      pulse_resets(1'b1, 1'b1);
-    end else begin
-      hook_step = tap_step(packet, window, pick(0, 40));
-      hook_hit = 1'b0;
-      inject_tap = 1'b0;
-      fork
-        drive_steps(packet_step_first[packet], packet_step_end[packet]);
-        begin
-          wait (hook_hit);
-          #(cir_period / 2.0 - DRIVE_DELAY);
-          pulse_resets(1'b1, 1'b1);
-        end
-      join
-      inject_tap = 1'b1;
-      hook_step = -1;
-    end
-    repeat (300) @(posedge clk_cir);
-    check_disarmed(FLAG_DROPPED);
-    for (int index = 0; index < CONFIG_REGS; index++)
-      ahb_expect(8'(4 * index), CONFIG_RESET[index], "configuration register after both resets");
-  endtask
-
-  task automatic test_resets();
-    string names[$];
-    int packet;
-    split_names(file_list, names);
-    if (names.size() == 0) begin
-      fail("no case file named (+files=)");
-      return;
-    end
-    load_case(names[0]);
-    packet = short_packet(4);
-    if (packet < 0) begin
-      fail($sformatf("%s has no packet with a result", names[0]));
-      return;
-    end
-    $display("[%t] reset scenarios on %s packet %0d (N = %0d)", $time, names[0], packet, packet_blocks[packet]);
-    fresh_start();
-    prepare_registers(packet);
-
-    reset_in_receive(packet);
-    run_packet(packet, CHECK_NO_IRQ);
-
-    reset_in_combine(packet);
-    run_packet(packet, CHECK_NO_IRQ);
-
-    ahb_reset_in_receive(packet);
-    ahb_reset_cancels_arm();
-    prepare_registers(packet);
-    run_packet(packet, CHECK_NO_IRQ);
-
-    both_resets_in_packet(packet);
-    prepare_registers(packet);
-    run_packet(packet, CHECK_NO_IRQ);
-  endtask
-
-  // rst_n in each clk_cir cycle of an arm's crossing and of the status copy that follows it
-  task automatic reset_across_arm(input int packet);
-    longint start;
-    int     span;
-    bit     reached;
-    logic [31:0] status;
-    logic [31:0] data;
-
-    // Length of the crossing and of the RECEIVE status copy
-    start = cycle;
+  // Clock cycles from an ARM write to a published RECEIVE, and a few more
+  task automatic measure_arm_span(output int span);
+    longint start = cycle;
+    bit reached;
     arm_write();
     wait_phase(PHASE_RECEIVE, reached);
     if (!reached) fail("an arm never published RECEIVE");
     span = int'(cycle - start) + 8;
-    arm_span = span;
-    @(negedge clk_cir);
-    pulse_resets(1'b1, 1'b0);
-    check_disarmed(32'h0);
-    $display("[%t] rst_n across an arm: %0d offsets", $time, span);
-    extend_watchdog(span * 600);
+    short_window();
+  endtask
 
+  // rst_n in each clk_cir cycle of an arm's crossing and of the status copy that follows it
+  task automatic reset_across_arm(input bit core, input bit ahb);
+    int span;
+    logic [31:0] status;
+    logic [31:0] data;
+    measure_arm_span(span);
+    $display("[%t] %s across an arm: %0d offsets", $time, reset_name(core, ahb), span + 1);
+    extend_watchdog(span * 600);
     for (int offset = 0; offset <= span; offset++) begin
+      ahb_write(REG_IRQ_STATUS, 32'h3);
       ahb_idle(pick(0, 1));
       arm_write();
       repeat (offset) @(posedge clk_cir);
       @(negedge clk_cir);
-      pulse_resets(1'b1, 1'b0);
+      pulse_resets(core, ahb);
       wait_status_valid(status);
       ahb_idle(40);
-      ahb_expect(REG_STATUS, STATUS_VALID, $sformatf("STATUS after rst_n at arm offset %0d", offset));
-      ahb_expect(REG_ERROR, 32'h0, $sformatf("ERROR after rst_n at arm offset %0d", offset));
+      ahb_expect(REG_STATUS, STATUS_VALID, $sformatf("STATUS after a reset at arm offset %0d", offset));
+      ahb_expect(REG_ERROR, 32'h0, $sformatf("ERROR after a reset at arm offset %0d", offset));
       ahb_read(REG_CTRL, data);
-      if (data[0] !== 1'b0) fail($sformatf("CTRL.ARM still set after rst_n at arm offset %0d", offset));
-      ahb_expect(REG_IRQ_STATUS, 32'h0, $sformatf("IRQ_STATUS after rst_n at arm offset %0d", offset));
+      if (data[0] !== 1'b0) fail($sformatf("CTRL.ARM still set after a reset at arm offset %0d", offset));
+      ahb_expect(REG_IRQ_STATUS, 32'h0, $sformatf("IRQ_STATUS after a reset at arm offset %0d", offset));
     end
   endtask
 
   // rst_n in each cycle of the status copy that reports a completed packet
-  task automatic reset_across_completion(input int packet, input int step);
+  task automatic reset_across_completion(input int packet);
     longint done_cycle;
     int     span;
     logic [31:0] status;
@@ -1256,9 +1181,9 @@ module sts_combiner_tb;
     if (irq !== 1'b1) fail("irq never rose for a completed packet with IRQ_DONE_EN");
     span = int'(cycle - done_cycle) + 6;
     ahb_write(REG_IRQ_STATUS, 32'h3);
-    $display("[%t] rst_n across a completion: offsets 0 to %0d in steps of %0d", $time, span, step);
+    $display("[%t] rst_n across a completion: %0d offsets", $time, span + 1);
 
-    for (int offset = 0; offset <= span; offset += step) begin
+    for (int offset = 0; offset <= span; offset++) begin
       extend_watchdog(packet_cycles[packet] + 2 * RESULT_TIMEOUT);
       expect_packet(packet);
       drive_steps(packet_step_first[packet], packet_step_end[packet]);
@@ -1284,10 +1209,90 @@ module sts_combiner_tb;
     ahb_write(REG_CTRL, CONFIG_RESET[0]);
   endtask
 
+  task automatic test_reset_core();
+    load_scenario_case();
+    if (long_packet < 0) return;
+    fresh_start();
+    prepare_registers(long_packet);
+
+    reset_in_receive(long_packet);
+    run_packet(long_packet, CHECK_NO_IRQ);
+
+    reset_in_combine(1'b1, 1'b0, long_packet);
+    ready_mode = READY_HIGH;
+    repeat (300) @(posedge clk_cir);
+    check_disarmed(32'h0);
+    run_packet(long_packet, CHECK_NO_IRQ);
+
+    restore_registers(quick_packet);
+    reset_across_arm(1'b1, 1'b0);
+    run_packet(quick_packet, CHECK_NO_IRQ);
+    reset_across_completion(quick_packet);
+    run_packet(long_packet, CHECK_NO_IRQ);
+  endtask
+
+  // hresetn alone in RECEIVE: the packet completes, the registers return to their reset values
+  task automatic ahb_reset_in_receive(input int packet);
+    int offset = count_offset(packet);
+    logic [31:0] data;
+    $display("[%t] hresetn in RECEIVE", $time);
+    ahb_write(REG_IRQ_STATUS, 32'h3);
+    extend_watchdog(packet_cycles[packet] + 3 * RESULT_TIMEOUT);
+    hook_inside_window(packet, 50);
+    inject_tap = 1'b0;
+    expect_packet(packet);
+    fork
+      drive_steps(packet_step_first[packet], packet_step_end[packet]);
+      begin
+        wait (hook_hit);
+        // Released half a cycle before the edge that samples the fifth tap after the hook, so that a stream tap
+        // meets the release
+        #(cir_period * 4.5 - ahb_reset_ns - DRIVE_DELAY);
+        pulse_resets(1'b0, 1'b1);
+      end
+    join
+    inject_tap = 1'b1;
+    hook_step = -1;
+    wait_results();
+    check_expects(packet, CHECK_STATUS_ONLY, offset);
+    check_reset_registers("hresetn");
+    ahb_read(REG_IRQ_STATUS, data);
+    if (packet_expect(packet, REG_ERROR, 32'h0) == 32'h0 && data[1] !== 1'b0)
+      fail("IRQ_STATUS.ERROR set after hresetn in a packet without errors");
+  endtask
+
+  // hresetn alone while taps leave: the rest of the result still leaves
+  task automatic ahb_reset_in_combine(input int packet);
+    int offset = count_offset(packet);
+    reset_in_combine(1'b0, 1'b1, packet);
+    wait_results();
+    ready_mode = READY_HIGH;
+    check_expects(packet, CHECK_STATUS_ONLY, offset);
+    check_reset_registers("hresetn");
+  endtask
+
+  // hresetn right after CTRL.ARM: the crossing arm is cancelled
+  task automatic ahb_reset_cancels_arm();
+    logic [31:0] status;
+    logic [31:0] flags;
+    $display("[%t] hresetn cancels a crossing arm", $time);
+    ahb_read(REG_ERROR, flags);
+    arm_write();
+    #(1.0);
+    pulse_resets(1'b0, 1'b1);
+    wait_status_valid(status);
+    ahb_idle(40);
+    ahb_expect(REG_STATUS, status_word(PHASE_IDLE, 1'b0), "STATUS after a cancelled arm");
+    ahb_expect(REG_CTRL, CONFIG_RESET[0], "CTRL after a cancelled arm");
+    ahb_expect(REG_ERROR, flags, "ERROR after a cancelled arm");
+  endtask
+
   // hresetn in each clk_cir cycle of an arm's crossing: the arm either stands or is cancelled, and nothing follows
-  task automatic ahb_reset_across_arm(input int span);
+  task automatic ahb_reset_across_arm();
+    int span;
     logic [31:0] status;
     logic [31:0] later;
+    measure_arm_span(span);
     $display("[%t] hresetn across an arm: %0d offsets", $time, span + 1);
     extend_watchdog(span * 800);
     for (int offset = 0; offset <= span; offset++) begin
@@ -1307,48 +1312,61 @@ module sts_combiner_tb;
     end
   endtask
 
-  // A window that loses cir_valid at tap 5, aborting a packet in RECEIVE with SHORT
-  task automatic short_window();
-    logic [31:0] data;
-    bit reached;
-    cir_edge();
-    for (int tap = 0; tap < 5; tap++) begin
-      cir_valid = 1'b1;
-      cir_first = tap == 0;
-      cir_last  = 1'b0;
-      cir_data  = next_random(data_random);
-      cir_edge();
-    end
-    stream_quiet();
-    wait_phase(PHASE_IDLE, reached);
-    if (!reached) fail("a short window did not end the packet");
-    ahb_read(REG_ERROR, data);
-    if (data[0] !== 1'b1) fail($sformatf("ERROR after a short window: %08h", data));
+  task automatic test_reset_ahb();
+    load_scenario_case();
+    if (long_packet < 0) return;
+    fresh_start();
+    prepare_registers(long_packet);
+    ahb_reset_in_receive(long_packet);
+    restore_registers(long_packet);
+    ahb_reset_in_combine(long_packet);
+    ahb_reset_cancels_arm();
+    ahb_reset_across_arm();
+    restore_registers(long_packet);
+    run_packet(long_packet, CHECK_NO_IRQ);
   endtask
 
-  task automatic test_reset_transfers();
-    string names[$];
-    int packet;
-    split_names(file_list, names);
-    if (names.size() == 0) begin
-      fail("no case file named (+files=)");
-      return;
-    end
-    load_case(names[0]);
-    packet = short_packet(1);
-    if (packet < 0) begin
-      fail($sformatf("%s has no packet with a result", names[0]));
-      return;
-    end
-    $display("[%t] reset sweeps on %s packet %0d (N = %0d)", $time, names[0], packet, packet_blocks[packet]);
+  // Both resets together: no result, everything disarmed and back to reset values
+  task automatic both_resets_in_receive(input int packet);
+    $display("[%t] both resets in RECEIVE", $time);
+    ahb_write(REG_IRQ_STATUS, 32'h3);
+    extend_watchdog(packet_cycles[packet] + 3 * RESULT_TIMEOUT);
+    hook_inside_window(packet, 40);
+    inject_tap = 1'b0;
+    fork
+      drive_steps(packet_step_first[packet], packet_step_end[packet]);
+      begin
+        wait (hook_hit);
+        #(cir_period / 2.0 - DRIVE_DELAY);
+        pulse_resets(1'b1, 1'b1);
+      end
+    join
+    inject_tap = 1'b1;
+    hook_step = -1;
+    repeat (200) @(posedge clk_cir);
+  endtask
+
+  task automatic test_reset_both();
+    load_scenario_case();
+    if (long_packet < 0) return;
     fresh_start();
-    prepare_registers(packet);
-    reset_across_arm(packet);
-    run_packet(packet, CHECK_NO_IRQ);
-    reset_across_completion(packet, 2);
-    ahb_reset_across_arm(arm_span);
-    prepare_registers(packet);
-    run_packet(packet, CHECK_STATUS_ONLY);
+    prepare_registers(long_packet);
+
+    both_resets_in_receive(long_packet);
+    check_disarmed(FLAG_DROPPED);
+    check_reset_registers("both resets");
+    prepare_registers(long_packet);
+    run_packet(long_packet, CHECK_NO_IRQ);
+
+    reset_in_combine(1'b1, 1'b1, long_packet);
+    ready_mode = READY_HIGH;
+    repeat (300) @(posedge clk_cir);
+    check_disarmed(32'h0);
+    check_reset_registers("both resets");
+
+    reset_across_arm(1'b1, 1'b1);
+    prepare_registers(long_packet);
+    run_packet(long_packet, CHECK_NO_IRQ);
   endtask
 
   // AHB: reset values, byte lanes, errors, interrupts and the arm rules
@@ -1457,10 +1475,31 @@ module sts_combiner_tb;
     htrans = HTRANS_IDLE;
     hwrite = 1'b0;
     hwdata = 32'h0000_0023;
+    data_phase = 1'b1;
     hclk_edge();
+    data_phase = 1'b0;
     shadow_write(REG_BLOCKS, 3'd2, 32'h23);
     ahb_expect(REG_BLOCKS, 32'h23, "BLOCKS after a SEQ write");
     ahb_write(REG_BLOCKS, previous);
+  endtask
+
+  // A window that loses cir_valid at tap 5, aborting a packet in RECEIVE with SHORT
+  task automatic short_window();
+    logic [31:0] data;
+    bit reached;
+    cir_edge();
+    for (int tap = 0; tap < 5; tap++) begin
+      cir_valid = 1'b1;
+      cir_first = tap == 0;
+      cir_last  = 1'b0;
+      cir_data  = next_random(data_random);
+      cir_edge();
+    end
+    stream_quiet();
+    wait_phase(PHASE_IDLE, reached);
+    if (!reached) fail("a short window did not end the packet");
+    ahb_read(REG_ERROR, data);
+    if (data[0] !== 1'b1) fail($sformatf("ERROR after a short window: %08h", data));
   endtask
 
   // A window outside RECEIVE, which is dropped and flagged
@@ -1595,19 +1634,18 @@ module sts_combiner_tb;
     arm();
     ahb_idle(40);
     ahb_read(REG_STATUS, data);
-    if (data[1:0] === PHASE_IDLE || data[1:0] === PHASE_RECEIVE)
+    if (data[1:0] === PHASE_IDLE || data[1:0] === PHASE_RECEIVE || data[2] !== 1'b1)
       fail($sformatf("STATUS after an arm in TRACK: %08h", data));
     ahb_expect(REG_ERROR, flags | FLAG_REFUSED, "ERROR after an arm in TRACK");
 
-    // COMBINE, held there by res_ready. Whether STATUS.armed stays set after RECEIVE is left open.
+    // COMBINE, held there by res_ready
     wait_phase(PHASE_COMBINE, reached);
     if (!reached) fail("the packet never published COMBINE");
     arm();
     ahb_write(REG_BLOCKS, 32'd65);
     arm();
     ahb_idle(40);
-    ahb_read(REG_STATUS, data);
-    check_word("STATUS with COMBINE held by res_ready", data & ~32'h4, status_word(PHASE_COMBINE, 1'b0));
+    ahb_expect(REG_STATUS, status_word(PHASE_COMBINE, 1'b1), "STATUS with COMBINE held by res_ready");
     ahb_expect(REG_ERROR, flags | FLAG_REFUSED | FLAG_CONFIG, "ERROR after refused arms");
     ready_mode = READY_RANDOM;
     wait_results();
@@ -1631,10 +1669,6 @@ module sts_combiner_tb;
     check_errors();
     check_no_transfers();
     check_interrupts();
-    if (names.size() == 0) begin
-      fail("no case file named (+files=)");
-      return;
-    end
     load_case(names[0]);
     packet = short_packet(8);
     if (packet < 0) begin
@@ -1651,7 +1685,12 @@ module sts_combiner_tb;
     int  unsigned start_draw;
     if ($value$plusargs("period_ns=%f", period)) cir_period = period;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-    if (!$value$plusargs("files=%s", file_list)) file_list = "";
+    if (!$value$plusargs("files=%s", file_list))
+      case (test_name)
+        "cases":        file_list = "packet64,ppm_plus40,ppm_minus40,short_packets,saturation,edges,framing,arming";
+        "backpressure": file_list = "short_packets,saturation";
+        default:        file_list = "short_packets";
+      endcase
     if (!$value$plusargs("case_dir=%s", case_dir)) case_dir = "tests/cases";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("packet=%d", packet_pick)) packet_pick = -1;
@@ -1687,8 +1726,9 @@ module sts_combiner_tb;
       "workload":        test_workload();
       "cases":           test_cases(READY_HIGH);
       "backpressure":    test_cases(READY_RANDOM);
-      "resets":          test_resets();
-      "reset_transfers": test_reset_transfers();
+      "reset_core":      test_reset_core();
+      "reset_ahb":       test_reset_ahb();
+      "reset_both":      test_reset_both();
       "ahb":             test_ahb();
       default:           fail($sformatf("unknown test %s", test_name));
     endcase
