@@ -985,16 +985,19 @@ module sts_combiner_tb;
     end
   endtask
 
-  // A short packet with a result: the one with the fewest stream cycles among those with at least min_blocks
+  // A short packet with a result: the one with the fewest stream cycles among those with at least min_blocks,
+  // else among all
   function automatic int short_packet(input int min_blocks);
     int best = -1;
+    int fallback = -1;
     if (packet_pick >= 0 && packet_pick < packet_step_end.size()) return packet_pick;
     for (int packet = 0; packet < packet_step_end.size(); packet++)
-      if (!packet_noresult[packet] && packet_blocks[packet] >= min_blocks &&
-          (best < 0 || packet_cycles[packet] < packet_cycles[best]))
-        best = packet;
-    if (best < 0 && min_blocks > 1) return short_packet(1);
-    return best;
+      if (!packet_noresult[packet]) begin
+        if (fallback < 0 || packet_cycles[packet] < packet_cycles[fallback]) fallback = packet;
+        if (packet_blocks[packet] >= min_blocks && (best < 0 || packet_cycles[packet] < packet_cycles[best]))
+          best = packet;
+      end
+    return best < 0 ? fallback : best;
   endfunction
 
   // Step index of tap number tap of STS window window in a packet's stream
@@ -1729,6 +1732,11 @@ module sts_combiner_tb;
       "reset_core":      test_reset_core();
       "reset_ahb":       test_reset_ahb();
       "reset_both":      test_reset_both();
+      "resets": begin
+        test_reset_core();
+        test_reset_ahb();
+        test_reset_both();
+      end
       "ahb":             test_ahb();
       default:           fail($sformatf("unknown test %s", test_name));
     endcase
