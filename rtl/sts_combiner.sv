@@ -76,6 +76,7 @@ module sts_combiner #(
   logic [15:0] cfg_gomega;
   logic [15:0] cfg_gtau;
   logic [10:0] error_flags;
+  logic        check_flag;
   logic [3:0]  done_count;
   logic [15:0] fmt_sat;
   logic [7:0]  bank_wr_csb;
@@ -201,8 +202,10 @@ module sts_combiner #(
     .arm_cfg   (arm_cfg)
   );
 
-  // Status word, armed while a packet is open
-  assign status_word = {freq_est, check_count, out_sat, fmt_sat, error_flags, done_count, phase != 2'd0, phase};
+  // Status word, armed while a packet is open. CHECK comes from the lanes' count, since
+  // the receiver never sees a word fail.
+  assign check_flag  = check_count != 16'd0;
+  assign status_word = {freq_est, check_count, out_sat, fmt_sat, check_flag, error_flags[9:0], done_count, phase != 2'd0, phase};
 
   status_sender u_status_tx (
     .clk         (clk_cir_root),

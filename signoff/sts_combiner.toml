@@ -1,0 +1,40 @@
+include = "signoff/sts_combiner.limits.toml"
+design = "design.json"
+patience = 3
+related_clocks = [["clk_cir", "clk_rot", "clk_trk"]]
+
+[files]
+synth = "build/synth/sts_combiner.v"
+def = "build/layout/final.def"
+gds = "build/layout/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "scan"
+sdc = ["constraints/scan.sdc"]
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops and chains are inserted after the floorplan"
+
+# The kit's 0.04 ns limit on these pins is met by no cell at ss. The flow repairs them
+# against 0.08 ns (a buf_8 within 30 um gives about 0.06 ns) from a run-time copy of the
+# macro Liberty; the SDC can bound slew only on the design, ports and clocks.
+[[timing.macro_pin]]
+name = ["u_bank*.u_macro/addr0*", "u_bank*.u_macro/addr1*", "u_bank*.u_macro/wmask0*",
+        "u_feature_mem.u_macro/addr0*", "u_feature_mem.u_macro/addr1*", "u_feature_mem.u_macro/wmask0*",
+        "u_state_mem.u_macro/addr0*", "u_state_mem.u_macro/addr1*", "u_state_mem.u_macro/wmask0*"]
+reason = "SRAM address and mask pins: the kit's 0.04 ns transition limit is met by no sky130hd cell at ss"
