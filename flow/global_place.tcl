@@ -45,4 +45,22 @@ foreach port [get_ports [concat $west_pins $east_pins]] {
 }
 puts "global_place: $moved stream registers moved to their pins"
 
+# Clock roots and gates at the middle of the lane band, where clk_cir arrives
+set lower [[$block findInst [lindex $bank_lower 0]] getBBox]
+set upper [[$block findInst [lindex $bank_upper 0]] getBBox]
+set clock_pin [$block findBTerm clk_cir]
+lassign [$clock_pin getFirstPinLocation] ok center_x pin_y
+set center_y [expr {([$lower yMax] + [$upper yMin]) / 2}]
+set moved 0
+foreach inst [$block getInsts] {
+  foreach pattern $clock_center_cells {
+    if {[string match $pattern [$inst getName]]} {
+      $inst setLocation $center_x $center_y
+      incr moved
+      break
+    }
+  }
+}
+puts "global_place: $moved clock cells moved to the band centre"
+
 save_stage

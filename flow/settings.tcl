@@ -69,10 +69,31 @@ set scan_chains 8
 set scan_clock_chain 7
 set scan_slow_clocks {hclk}
 set scan_balance 0.10
-set sync_first_stage {*.stage1*}
+set sync_first_stage {*.stage1_q*}
 
 # Placement and routing
 set signal_layers met1-met4
 set clock_layers met3-met4
 set place_density 0.60
 set threads [expr {min(6, [info exists ::env(THREADS)] ? $::env(THREADS) : 6)}]
+
+# Trial clock tree
+set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_buffers {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_max_skew 0.3
+set clock_center_cells {u_clock_reset.u_mux_* u_clock_reset.u_delay_* u_clock_reset.*_div_q* u_gate_*}
+set clock_muxes {u_clock_reset.u_mux_cir.u_cell u_clock_reset.u_mux_rot.u_cell u_clock_reset.u_mux_trk.u_cell}
+set clock_head_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_delay_cells {sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1}
+set related_clocks {clk_cir clk_rot clk_trk}
+set clock_tolerance 0.05
+set clock_cluster_pitch 250.0
+set clock_leaf_fanout 48
+set clock_leaf_minimum 6
+set clock_branch_fanout 6
+set clock_root_fanout 3
+set clock_leaf_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_branch_cell sky130_fd_sc_hd__clkinv_16
+set clock_root_cell sky130_fd_sc_hd__clkinv_16
+set clock_divider_flops {u_clock_reset.*_div_q*}
+set clock_ceilings {clk_cir 3.35}

@@ -1,0 +1,307 @@
+source [file join [file dirname [info script]] load.tcl]
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+proc is_gate {inst} {
+  return [regexp {__s?dlclkp_} [[$inst getMaster] getName]]
+}
+
+proc is_tree_cell {inst} {
+  return [regexp {__(clkbuf|buf|clkinv|inv|clkdlybuf4s[0-9]+|dlygate4sd[0-9])_} [[$inst getMaster] getName]]
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+proc pin_of {iterm} {
+  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+# clk_cir trunk: a strong buffer at the pin, and strong divider flops, since
+# every root waits for them
+set clock_port [$block findBTerm clk_cir]
+lassign [$clock_port getFirstPinLocation] ok pin_x pin_y
+set core [$block getCoreArea]
+insert_buffer -buffer_cell $clock_head_buffer -net [get_nets clk_cir] \
+  -location [list [um $pin_x] [um [expr {[$core yMin] + 2 * $dbu}]]] -buffer_name clock_trunk -net_name clock_trunk
+foreach inst [$block getInsts] {
+  if {[string match $clock_divider_flops [$inst getName]]} {
+    set twin [regsub {_[0-9]+$} [[$inst getMaster] getName] _4]
+    replace_cell [get_cells [$inst getName]] $twin
+  }
+}
+
+# A head buffer behind each root mux drives all but the gates, so that every
+# group of sinks starts at a cell of its own near the band centre.
+set heads {}
+foreach name $clock_muxes {
+  set mux [$block findInst $name]
+  set net [output_net $mux]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![is_gate [$iterm getInst]]} {
+      lappend loads [pin_of $iterm]
+    }
+  }
+  lassign [$mux getLocation] x y
+  set head [insert_buffer -buffer_cell $clock_head_buffer -load_pins $loads \
+    -location [list [um $x] [um $y]] -buffer_name ${name}_head -net_name ${name}_head]
+  lappend heads [$block findInst [get_full_name $head]]
+}
+set gates {}
+foreach inst [$block getInsts] {
+  if {[is_gate $inst]} {
+    lappend gates $inst
+  }
+}
+
+# Two-level trees: leaf buffers over clusters of nearby sinks, fed by branch
+# buffers along the band. The tree builder's deeper trees were about 1 ns later
+# at ss, which the insertion limits cannot take.
+proc cluster_sinks {iterms size} {
+  set pitch [expr {round($::clock_cluster_pitch * $::dbu)}]
+  set cells [dict create]
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] ok x y
+    dict lappend cells "[expr {$x / $pitch}] [expr {$y / $pitch}]" [list $x $y $iterm]
+  }
+  set clusters {}
+  dict for {key items} $cells {
+    set items [lsort -integer -index 0 $items]
+    set parts [expr {([llength $items] + $size - 1) / $size}]
+    set step [expr {([llength $items] + $parts - 1) / $parts}]
+    for {set i 0} {$i < [llength $items]} {incr i $step} {
+      lappend clusters [lrange $items $i [expr {$i + $step - 1}]]
+    }
+  }
+  return $clusters
+}
+
+# A new cell at the centre of its loads, which move to its output
+proc drive_cluster {cluster cell name} {
+  set sum_x 0
+  set sum_y 0
+  foreach item $cluster {
+    lassign $item x y iterm
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set count [llength $cluster]
+  set x [expr {$sum_x / $count}]
+  set y [expr {$sum_y / $count}]
+  set source [[lindex $cluster 0 2] getNet]
+  set number [incr ::clock_cells]
+  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $cell] ${name}_$number]
+  set net [odb::dbNet_create $::block ${name}_$number]
+  $net setSigType CLOCK
+  foreach item $cluster {
+    set iterm [lindex $item 2]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$inst findITerm A] connect $source
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      $iterm connect $net
+    }
+  }
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return [list $x $y [$inst findITerm A]]
+}
+
+# Small clusters get no leaf buffer: their sinks hang on the branch above.
+proc build_tree {driver} {
+  set sinks {}
+  foreach iterm [[output_net $driver] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  set loads {}
+  set leaves 0
+  foreach cluster [cluster_sinks $sinks $::clock_leaf_fanout] {
+    if {[llength $cluster] < $::clock_leaf_minimum} {
+      lappend loads {*}$cluster
+    } else {
+      lappend loads [drive_cluster $cluster $::clock_leaf_buffer clock_leaf]
+      incr leaves
+    }
+  }
+  set branches 0
+  if {[llength $loads] > $::clock_branch_fanout} {
+    set loads [lsort -integer -index 0 $loads]
+    set parts [expr {([llength $loads] + $::clock_branch_fanout - 1) / $::clock_branch_fanout}]
+    set step [expr {([llength $loads] + $parts - 1) / $parts}]
+    for {set i 0} {$i < [llength $loads]} {incr i $step} {
+      drive_cluster [lrange $loads $i [expr {$i + $step - 1}]] $::clock_branch_cell clock_branch
+      incr branches
+    }
+  }
+  # Inverting roots beside the driver share out the long branch wires. Roots
+  # and branches are inverters, two stages of about a buffer's delay each, so
+  # a tree with branches always has roots too.
+  set roots 0
+  if {$branches > 0} {
+    set driven {}
+    foreach iterm [[output_net $driver] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] ok x y
+        lappend driven [list $x $y $iterm]
+      }
+    }
+    set driven [lsort -integer -index 0 $driven]
+    lassign [$driver getLocation] x y
+    for {set i 0} {$i < [llength $driven]} {incr i $::clock_root_fanout} {
+      set part [lrange $driven $i [expr {$i + $::clock_root_fanout - 1}]]
+      set centre [lmap item $part {list $x $y [lindex $item 2]}]
+      drive_cluster $centre $::clock_root_cell clock_root
+      incr roots
+    }
+  }
+  # A gate cannot drive several roots: a buffer beside it takes them.
+  if {[is_gate $driver] && $roots > 1} {
+    set loads {}
+    foreach iterm [[output_net $driver] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$driver getLocation] x y
+        lappend loads [list $x $y $iterm]
+      }
+    }
+    drive_cluster $loads $::clock_head_buffer clock_gate_buffer
+  }
+  puts [format "cts: tree %-36s %5d sinks, %3d leaves, %2d branches, %d roots" [$driver getName] \
+    [llength $sinks] $leaves $branches $roots]
+}
+
+foreach inst [concat $heads $gates] {
+  build_tree $inst
+}
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -clk_nets $scan_slow_clocks
+
+# Generated clocks once the trees stand
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Sinks of a group: clock pins reached through tree cells only
+proc group_sinks {inst} {
+  set sinks {}
+  set net [output_net $inst]
+  if {$net eq "NULL"} {
+    return {}
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set load [$iterm getInst]
+    if {[is_gate $load]} {
+      continue
+    } elseif {[is_tree_cell $load]} {
+      lappend sinks {*}[group_sinks $load]
+    } else {
+      lappend sinks [pin_of $iterm]
+    }
+  }
+  return $sinks
+}
+
+proc mean_arrival {sinks} {
+  set total 0.0
+  foreach pin $sinks {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $sinks]}]
+}
+
+# Delay cells in front of a clock pin until its sinks reach the target
+proc pad_to {input sinks target} {
+  set inst [$::block findInst [get_full_name [get_cells -of_objects $input]]]
+  set iterm [$inst findITerm [lindex [split [get_full_name $input] /] end]]
+  lassign [$iterm getAvgXY] ok x y
+  set added 0
+  foreach cell $::clock_delay_cells {
+    while {$target - [mean_arrival $sinks] > $::clock_tolerance} {
+      set delay [insert_buffer -buffer_cell $cell -load_pins $input -location [list [um $x] [um $y]] \
+        -buffer_name clock_pad -net_name clock_pad]
+      if {[mean_arrival $sinks] - $target > $::clock_tolerance} {
+        remove_buffers [list $delay]
+        break
+      }
+      set input [get_pins [get_full_name $delay]/A]
+      incr added
+    }
+  }
+  return $added
+}
+
+# Leaves first, within each tree, then whole trees against each other. clk_cir
+# groups stop at their ceiling, below the insertion limit, since the divided
+# roots start after the divider and cannot come earlier.
+proc ceiling {sinks target} {
+  set clock [get_name [lindex [get_property [lindex $sinks 0] clocks] 0]]
+  if {[dict exists $::clock_ceilings $clock]} {
+    return [expr {min($target, [dict get $::clock_ceilings $clock])}]
+  }
+  return $target
+}
+
+set groups {}
+foreach inst [concat $heads $gates] {
+  set sinks [group_sinks $inst]
+  if {[llength $sinks] > 0} {
+    lappend groups [list $inst $sinks]
+  }
+}
+set inserted 0
+foreach group $groups {
+  lassign $group inst sinks
+  set leaves {}
+  foreach pin $sinks {
+    set net [get_nets -of_objects $pin]
+    set driver [get_full_name [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]]
+    dict lappend leaves $driver $pin
+  }
+  set latest 0.0
+  dict for {leaf pins} $leaves {
+    set latest [expr {max($latest, [mean_arrival $pins])}]
+  }
+  set latest [ceiling $sinks $latest]
+  dict for {leaf pins} $leaves {
+    if {[string match clock_leaf* $leaf]} {
+      incr inserted [pad_to [get_pins $leaf/A] $pins $latest]
+    } else {
+      foreach pin $pins {
+        incr inserted [pad_to $pin [list $pin] $latest]
+      }
+    }
+  }
+}
+set target 0.0
+foreach group $groups {
+  set target [expr {max($target, [mean_arrival [lindex $group 1]])}]
+}
+foreach group $groups {
+  lassign $group inst sinks
+  set input [pin_of [$inst findITerm [expr {[is_gate $inst] ? "CLK" : "A"}]]]
+  incr inserted [pad_to $input $sinks [ceiling $sinks $target]]
+  set arrivals [lmap pin $sinks {get_property $pin arrival_max_rise}]
+  puts [format "cts: group %-36s %5d sinks, %.3f to %.3f ns" [$inst getName] [llength $sinks] \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
+puts [format "cts: %d delay cells, target arrival %.3f ns" $inserted $target]
+
+detailed_placement
+check_placement
+estimate_parasitics -placement
+report_clock_latency
+save_stage
