@@ -1104,6 +1104,12 @@ module sts_combiner_tb;
     drive_steps(packet_step_first[packet], packet_step_end[packet]);
     while (packet_tap < taps_before && expected_taps.size() != 0) @(posedge clk_cir);
     repeat (pick(0, 3)) @(posedge clk_cir);
+
+    // A core reset meets a tap held on the port, which must leave it at once
+    if (core) begin
+      ready_mode = READY_LOW;
+      while (res_valid !== 1'b1 && expected_taps.size() != 0) @(posedge clk_cir);
+    end
     @(negedge clk_cir);
     pulse_resets(core, ahb);
   endtask
@@ -1505,6 +1511,17 @@ module sts_combiner_tb;
     if (data[0] !== 1'b1) fail($sformatf("ERROR after a short window: %08h", data));
   endtask
 
+  // A valid tap with cir_last and no window open, which is ignored
+  task automatic stray_last_tap();
+    cir_edge();
+    cir_valid = 1'b1;
+    cir_first = 1'b0;
+    cir_last  = 1'b1;
+    cir_data  = next_random(data_random);
+    cir_edge();
+    stream_quiet();
+  endtask
+
   // A window outside RECEIVE, which is dropped and flagged
   task automatic dropped_window();
     cir_edge();
@@ -1520,7 +1537,10 @@ module sts_combiner_tb;
 
   task automatic check_interrupts();
     logic [31:0] data;
-    // First error event: DROPPED
+    // A stray tap raises nothing, then the first error event: DROPPED
+    stray_last_tap();
+    ahb_idle(40);
+    ahb_expect(REG_ERROR, 32'h0, "ERROR after a stray tap with cir_last in IDLE");
     ahb_expect(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS before any event");
     dropped_window();
     ahb_idle(40);
@@ -1612,6 +1632,12 @@ module sts_combiner_tb;
     ahb_idle(40);
     ahb_expect(REG_STATUS, status_word(PHASE_RECEIVE, 1'b1), "STATUS after CONFIG in RECEIVE");
     ahb_expect(REG_ERROR, FLAG_RESTART | FLAG_CONFIG, "ERROR after CONFIG in RECEIVE");
+
+    // A stray tap with cir_last before the preamble is ignored
+    stray_last_tap();
+    ahb_idle(40);
+    ahb_expect(REG_STATUS, status_word(PHASE_RECEIVE, 1'b1), "STATUS after a stray tap in RECEIVE");
+    ahb_expect(REG_ERROR, FLAG_RESTART | FLAG_CONFIG, "ERROR after a stray tap in RECEIVE");
 
     // Abort, then the case's packet with refused arms in TRACK and COMBINE
     short_window();
