@@ -166,6 +166,7 @@ proc build_tree {driver} {
       incr roots
     }
   }
+  set trunk [output_net $driver]
   # A gate cannot drive several roots: a buffer beside it takes them.
   if {[is_gate $driver] && $roots > 1} {
     set loads {}
@@ -175,12 +176,17 @@ proc build_tree {driver} {
         lappend loads [list $x $y $iterm]
       }
     }
-    drive_cluster $loads $::clock_head_buffer clock_gate_buffer
+    lassign [drive_cluster $loads $::clock_head_buffer clock_gate_buffer] x y input
+    set trunk [output_net [$input getInst]]
+  }
+  if {$roots > 0} {
+    dict set ::trunks [$driver getName] $trunk
   }
   puts [format "cts: tree %-36s %5d sinks, %3d leaves, %2d branches, %d roots" [$driver getName] \
     [llength $sinks] $leaves $branches $roots]
 }
 
+set trunks {}
 foreach inst [concat $heads $gates] {
   build_tree $inst
 }
@@ -243,6 +249,64 @@ proc pad_to {input sinks target} {
   }
   return $added
 }
+
+# The tree cells take legal places before their delays are measured.
+detailed_placement
+estimate_parasitics -placement
+
+# Sinks by the cell that drives them
+proc by_driver {sinks} {
+  set drivers {}
+  foreach pin $sinks {
+    set net [get_nets -of_objects $pin]
+    dict lappend drivers [get_full_name [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]] $pin
+  }
+  return $drivers
+}
+
+# Far leaves, and far sinks hanging on a branch, get a buffer of their own on
+# the trunk, which skips two inverter stages and their long wires.
+set expressed 0
+foreach inst [concat $heads $gates] {
+  if {![dict exists $trunks [$inst getName]]} {
+    continue
+  }
+  set trunk [dict get $trunks [$inst getName]]
+  set driver [[$trunk getFirstOutput] getInst]
+  lassign [$driver getLocation] x y
+  set drivers [by_driver [group_sinks $inst]]
+  set means [lsort -real [lmap {name pins} $drivers {mean_arrival $pins}]]
+  set limit [expr {[lindex $means [expr {[llength $means] / 2}]] + $clock_express_margin}]
+  set far {}
+  dict for {name pins} $drivers {
+    if {[string match clock_leaf* $name]} {
+      if {[mean_arrival $pins] > $limit} {
+        lappend far [[$block findInst $name] findITerm A]
+      }
+    } else {
+      foreach pin $pins {
+        if {[get_property $pin arrival_max_rise] > $limit} {
+          lappend far [[$block findInst [get_full_name [get_cells -of_objects $pin]]] findITerm [get_property $pin lib_pin_name]]
+        }
+      }
+    }
+  }
+  foreach iterm $far {
+    set express [odb::dbInst_create $block [[ord::get_db] findMaster $clock_head_buffer] clock_express_[incr clock_cells]]
+    set net [odb::dbNet_create $block clock_express_$clock_cells]
+    $net setSigType CLOCK
+    [$express findITerm A] connect $trunk
+    [$express findITerm X] connect $net
+    $iterm disconnect
+    $iterm connect $net
+    $express setLocation $x $y
+    $express setPlacementStatus PLACED
+    incr expressed
+  }
+}
+detailed_placement
+puts "cts: $expressed far leaves and sinks with express buffers"
+estimate_parasitics -placement
 
 # Leaves first, within each tree, then whole trees against each other. clk_cir
 # groups stop at their ceiling, below the insertion limit, since the divided

@@ -82,6 +82,7 @@ set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_buffers {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_max_skew 0.3
 set clock_center_cells {u_clock_reset.u_mux_* u_clock_reset.u_delay_* u_clock_reset.*_div_q* u_gate_*}
+set clock_divider_flops {u_clock_reset.*_div_q*}
 set clock_muxes {u_clock_reset.u_mux_cir.u_cell u_clock_reset.u_mux_rot.u_cell u_clock_reset.u_mux_trk.u_cell}
 set clock_head_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_delay_cells {sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1}
@@ -95,5 +96,5 @@ set clock_root_fanout 3
 set clock_leaf_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_branch_cell sky130_fd_sc_hd__clkinv_16
 set clock_root_cell sky130_fd_sc_hd__clkinv_16
-set clock_divider_flops {u_clock_reset.*_div_q*}
-set clock_ceilings {clk_cir 3.35}
+set clock_ceilings {clk_cir 3.40}
+set clock_express_margin 0.2
