@@ -148,8 +148,8 @@ module sts_combiner_tb;
       fail($sformatf("%s: read %08h, expected %08h", what, got, expected));
   endfunction
 
-  // Random numbers
-  // Own generators, so a run repeats exactly in every simulator and no process steals another's draws.
+  // Random numbers come from own generators, so that a run repeats exactly in every simulator and no process
+  // takes another's draws.
   int unsigned test_random  = 32'h1234_5678;
   int unsigned ready_random = 32'h8765_4321;
   int unsigned data_random  = 32'h0BAD_F00D;
@@ -312,7 +312,6 @@ module sts_combiner_tb;
         "arm": begin
           fields = 3;
           step.kind = STEP_ARM;
-          step.value = blocks;
           case_steps.push_back(step);
         end
         "idle": begin
@@ -413,6 +412,7 @@ module sts_combiner_tb;
     end
 
     if (monitor_on && !rst_n) begin
+      if (res_valid !== 1'b0) fail("res_valid high while rst_n is asserted");
       stalled  = 1'b0;
       tap_seen = 1'b0;
     end else if (monitor_on) begin
@@ -645,14 +645,12 @@ module sts_combiner_tb;
   logic [7:0]  sequence_addr[$];
   logic [31:0] sequence_data[$];
   logic [31:0] sequence_read[$];
-  bit          sequence_error[$];
 
   task automatic ahb_sequence();
     int count = sequence_addr.size();
     if (ahb_request || sequence_busy) fail("bench: two processes on the AHB at once");
     sequence_busy = 1'b1;
     sequence_read.delete();
-    sequence_error.delete();
     hclk_edge();
     for (int index = 0; index <= count; index++) begin
       if (index < count) begin
@@ -673,7 +671,6 @@ module sts_combiner_tb;
           fail($sformatf("back-to-back transfer %0d at %02h not OKAY in zero wait states", index - 1,
                          sequence_addr[index - 1]));
         sequence_read.push_back(hrdata);
-        sequence_error.push_back(hresp === 1'b1);
         if (sequence_write[index - 1]) shadow_write(sequence_addr[index - 1], 3'd2, sequence_data[index - 1]);
       end
       #(DRIVE_DELAY);
@@ -748,7 +745,6 @@ module sts_combiner_tb;
   bit inject_tap = 1'b1;
   logic [7:0]  first_access_addr = REG_BLOCKS;
   logic [31:0] first_access_data;
-  bit          first_access_error;
 
   task automatic assert_resets(input bit core, input bit ahb);
     if (core) begin
@@ -904,7 +900,6 @@ module sts_combiner_tb;
   // Expectations of a packet
   localparam int CHECK_ALL = 0, CHECK_NO_IRQ = 1, CHECK_STATUS_ONLY = 2;
   logic [31:0] error_extra = 32'h0;
-  logic [31:0] irq_extra = 32'h0;
 
   task automatic check_expects(input int packet, input int scope, input int offset);
     expect_t     entry;
@@ -916,10 +911,7 @@ module sts_combiner_tb;
       expected = entry.value;
       if (entry.addr == REG_STATUS) expected[7:4] = expected[7:4] + 4'(offset);
       if (entry.addr == REG_ERROR) expected |= error_extra;
-      if (entry.addr == REG_IRQ_STATUS) begin
-        if (scope != CHECK_ALL) continue;
-        expected |= irq_extra;
-      end
+      if (entry.addr == REG_IRQ_STATUS && scope != CHECK_ALL) continue;
       if (scope == CHECK_STATUS_ONLY && !(entry.addr inside {[REG_STATUS:REG_FREQ_EST]})) continue;
       ahb_read(entry.addr, data);
       check_word($sformatf("%s packet %0d register %02h", case_name, packet, entry.addr), data, expected);
@@ -975,10 +967,10 @@ module sts_combiner_tb;
     if (packet > 0) prepare_registers(packet);
   endtask
 
-  task automatic run_file(input string name, input bit fresh = 1'b1);
+  task automatic run_file(input string name);
     load_case(name);
     if (packet_step_end.size() == 0) return;
-    if (fresh) fresh_start();
+    fresh_start();
     for (int packet = 0; packet < packet_step_end.size(); packet++) begin
       run_packet(packet);
       $display("[%t] %s packet %0d (N = %0d) done", $time, name, packet, packet_blocks[packet]);
@@ -1105,10 +1097,10 @@ module sts_combiner_tb;
     while (packet_tap < taps_before && expected_taps.size() != 0) @(posedge clk_cir);
     repeat (pick(0, 3)) @(posedge clk_cir);
 
-    // A core reset meets a tap held on the port, which must leave it at once
+    // A core reset meets a tap stalled on the port, which must leave it at once
     if (core) begin
       ready_mode = READY_LOW;
-      while (res_valid !== 1'b1 && expected_taps.size() != 0) @(posedge clk_cir);
+      while (!(res_valid === 1'b1 && res_ready === 1'b0) && expected_taps.size() != 0) @(posedge clk_cir);
     end
     @(negedge clk_cir);
     pulse_resets(core, ahb);
