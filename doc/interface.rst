@@ -86,8 +86,12 @@ address    name             access reset       fields
 
 Writing ``CTRL.ARM`` with 1 copies every configuration register into the
 arm's snapshot and starts the crossing. While ``CTRL.ARM`` reads 1, a further
-write of 1 is ignored; the other bits of ``CTRL`` are written as usual. A
-write of ``CTRL.ARM`` while the core is in reset gets an ERROR response.
+write of 1 is ignored; the other bits of ``CTRL`` are written as usual.
+
+While the core is in reset, any write that covers byte 0 of ``CTRL`` gets an
+ERROR response and changes nothing, whatever its data. The response must be
+chosen in the address phase to keep transfers zero-wait, before the write data
+is known, so the slave cannot tell an arm from a write of 0.
 
 The status registers (0x20 to 0x30) are copies published by the core. They
 read 0 with ``STATUS.VALID`` low after either reset until the first copy

@@ -448,8 +448,8 @@ every synchronizer is loaded with the reset value.
 ``rst_n`` alone disarms the block and cancels any arm still crossing, at both
 ends. The AHB registers keep their values, and the status is published again
 once the core leaves reset (``STATUS.VALID`` is 0 until then). While the core
-is in reset, a write of ``CTRL.ARM`` gets an ERROR response, ``res_valid`` is
-low and the stream is ignored.
+is in reset, a write to byte 0 of ``CTRL`` gets an ERROR response,
+``res_valid`` is low and the stream is ignored.
 
 ``hresetn`` alone returns every AHB register to its reset value and cancels an
 arm that the core has not yet accepted. An accepted arm stays in force: a
