@@ -5,7 +5,6 @@ set core_left [um [$core xMin]]
 set core_bottom [um [$core yMin]]
 set core_right [um [$core xMax]]
 set core_top [um [$core yMax]]
-set site_width 0.46
 
 # Raise a macro until its top edge sits just above a gcell line.
 proc snap_bottom {bottom height} {
@@ -28,18 +27,12 @@ proc place_at {name x y orient} {
 set bank_master [[ord::get_db] findMaster $bank_cell]
 set bank_width [um [$bank_master getWidth]]
 set bank_height [um [$bank_master getHeight]]
-set row_width [expr {4 * $bank_width + 3 * $bank_gap}]
-set side [expr {($core_right - $core_left - $row_width) / 2.0}]
-set gap $bank_gap
-if {$side < $min_row_strip} {
-  set side 0.0
-  set gap [expr {($core_right - $core_left - 4 * $bank_width) / 3.0}]
-}
-set columns {}
-for {set j 0} {$j < 4} {incr j} {
-  set x [expr {$core_left + $side + $j * ($bank_width + $gap)}]
-  lappend columns [expr {floor($x / $site_width) * $site_width}]
-}
+# Banks flush with the west and east core edges; the middle gap takes the rest,
+# since it carries the traffic between the lane band and the north band.
+set columns [list $core_left [expr {$core_left + $bank_width + $bank_gap}] \
+  [expr {$core_right - 2 * $bank_width - $bank_gap}] [expr {$core_right - $bank_width}]]
+set middle_gap [expr {[lindex $columns 2] - [lindex $columns 1] - $bank_width}]
+puts [format "macros: bank gaps %.1f, %.1f and %.1f um" $bank_gap $middle_gap $bank_gap]
 
 # Bank rows: the lower row mirrored so that both port 0 edges face the lane band
 set lower_y [snap_bottom [expr {$core_bottom + $south_channel}] $bank_height]
@@ -51,7 +44,9 @@ foreach name $bank_lower x $columns {
   place_at $name $x $lower_y MX
 }
 
-# North memories above the middle banks, port 0 facing down
+# North memories flush with the west and east edges, port 0 facing down and
+# towards the middle, so that the feature unit and the tracker sit between
+# them above the middle gap. The feature memory is mirrored for that.
 lassign $north_memories feature_name state_name
 set memory_master [[[$block findInst $feature_name] getMaster] getName]
 set memory_master [[ord::get_db] findMaster $memory_master]
@@ -61,9 +56,8 @@ set north_y [snap_bottom [expr {$upper_y + $bank_height + $north_channel}] $memo
 if {$north_y + $memory_height > $core_top - $min_row_strip} {
   set north_y [expr {$core_top - $memory_height}]
 }
-set state_x [expr {floor(([lindex $columns 2] + $bank_width - $memory_width) / $site_width) * $site_width}]
-place_at $feature_name [lindex $columns 1] $north_y R0
-place_at $state_name $state_x $north_y R0
+place_at $feature_name $core_left $north_y MY
+place_at $state_name [expr {$core_right - $memory_width}] $north_y R0
 
 # Keep-outs around every macro
 foreach inst [$block getInsts] {

@@ -98,3 +98,6 @@ set clock_branch_cell sky130_fd_sc_hd__clkinv_16
 set clock_root_cell sky130_fd_sc_hd__clkinv_16
 set clock_ceilings {clk_cir 3.40}
 set clock_express_margin 0.2
+
+# Global route
+set route_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
