@@ -75,9 +75,15 @@
   "seconds": 40,
   "plusargs": [
    "+test=workload",
-   "+test=cases",
-   "+test=backpressure +seed=3",
-   "+test=resets",
+   "+test=cases +files=packet64,ppm_plus40,ppm_minus40",
+   "+test=cases +files=short_packets,saturation,edges",
+   "+test=cases +files=framing,arming",
+   "+test=backpressure +files=short_packets,saturation +seed=3",
+   "+test=backpressure +files=short_packets,arming +seed=7",
+   "+test=reset_core +seed=1",
+   "+test=reset_core +seed=2",
+   "+test=reset_ahb +seed=3",
+   "+test=reset_both +seed=4",
    "+test=ahb"
   ]
  },

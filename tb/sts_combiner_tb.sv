@@ -1392,12 +1392,12 @@ module sts_combiner_tb;
     if (irq !== 1'b0) fail("irq after reset");
     if (hreadyout !== 1'b1 || hresp !== 1'b0) fail("AHB outputs not idle after reset");
 
-    // CTRL.ARM is refused while the core is in reset, other CTRL writes are not
+    // Every write to CTRL byte 0 is refused while the core is in reset, whatever its data
     ahb_write(REG_CTRL, 32'h7, 3'd2, 1'b1);
-    ahb_write(REG_CTRL, 32'h6, 3'd2);
-    ahb_expect(REG_CTRL, 32'h6, "CTRL after ARM refused in core reset");
+    ahb_write(REG_CTRL, 32'h2, 3'd2, 1'b1);
+    ahb_expect(REG_CTRL, 32'h6, "CTRL after writes refused in core reset");
     ahb_write(REG_CTRL, 32'h7, 3'd0, 1'b1);
-    ahb_expect(REG_CTRL, 32'h6, "CTRL after a byte ARM refused in core reset");
+    ahb_expect(REG_CTRL, 32'h6, "CTRL after a byte write refused in core reset");
 
     rst_n = 1'b1;
     wait_status_valid(status);
