@@ -466,6 +466,43 @@ location: chains 0 to 6 hold the ``clk_cir``, ``clk_rot`` and ``clk_trk``
 registers, balanced within 10%, and chain 7 holds the ``hclk`` registers. No
 chain ends on a synchronizer's first stage.
 
+Corner cases
+------------
+
+These rules settle what the sections above leave open. The model and the RTL
+follow them, and the bench checks the ones that the ports can show.
+
+- ``TRACK`` starts when the features of block N-1 are written, about 11
+  cycles after ``cir_last``. In that gap the block already behaves as in
+  ``TRACK``: arms are refused and windows are dropped.
+- One abort sets one flag. Inside a window the order is ``SHORT``,
+  ``FIRST_INSIDE``, ``LAST_EARLY``, ``LAST_MISSING``; at a window start it is
+  ``TIMEOUT``, ``SPACING``, ``LAST_EARLY``. A timeout needs more than 512 (or
+  16,384) cycles since the last window start. The tap that breaks a rule
+  ends the window, and taps already taken may still be written in the next
+  two cycles with their own packet's tag.
+- An arm during the 4 idle cycles of a restart is a plain accept without
+  ``RESTART``. A window whose tap 0 arrives in the cycle of an accepted arm in
+  ``IDLE`` is dropped.
+- A block count outside 1 to 64 sets ``CONFIG`` only, in every phase.
+- ``STATUS.armed`` is 1 from an accepted arm until the packet completes or
+  aborts. ``CHECK`` is 1 while the packet's tap check count is not zero.
+  ``FREQ_EST`` is loaded when the backward pass finishes and holds until the
+  next packet's pass; after an abort it keeps the last value. Register bits
+  outside the listed fields read 0, so ``START_FREQ`` and ``FREQ_EST`` are
+  zero-extended and software sign-extends bit 25.
+- An ``hsize`` above 2 is taken as a word, and a halfword at an odd address
+  uses ``haddr[1]`` only.
+- ``combine_done`` pulses in the cycle after tap 63 transfers.
+- The restored value ``x << s`` is kept to 12 bits. The formatter never writes
+  s = 3, so the wrap cannot act on a word that passes its checks.
+- Two saturations cannot act and are kept because the arithmetic is defined
+  with them: ``sat26`` of the smoothed frequency (with G_omega below 1 the
+  result lies between its two inputs) and the 0xFFFF limit of the formatter
+  count, which clears at every arm and sees at most 4,096 taps.
+- The rotation CORDIC may hold x and y in 16 bits and z in 15: over every
+  angle the values stay within 16,388 and 16,384, so the result is the same.
+
 Unit boundaries
 ---------------
 
