@@ -50,3 +50,21 @@ layout-picture: $(LAYOUT_PICTURE)
 layout: layout-global_route layout-picture
 layout-force:
 .PHONY: layout layout-picture layout-force
+
+# Floorplan check on the placed layout, and on the case that must fail
+FLOORPLAN_CASE := tests/cases/floorplan
+
+layout-check: $(LAYOUT_BUILD)/9_detail_place.odb
+	@python3 scripts/check_floorplan.py $(LAYOUT_BUILD)/9_detail_place.def
+
+layout-check-case:
+	@mkdir -p $(LAYOUT_BUILD)
+	@python3 scripts/check_floorplan.py $(FLOORPLAN_CASE)/bad_floorplan.def > $(LAYOUT_BUILD)/check_case.log; \
+	  status=$$?; cat $(LAYOUT_BUILD)/check_case.log; \
+	  if [ $$status -ne 1 ]; then echo "layout-check-case: the check exited with $$status, not 1"; exit 1; fi; \
+	  while read -r name; do \
+	    grep -q "^FAIL $$name:" $(LAYOUT_BUILD)/check_case.log || { echo "layout-check-case: no failure for $$name"; exit 1; }; \
+	  done < $(FLOORPLAN_CASE)/expected_failures.txt; \
+	  echo "layout-check-case: every expected failure seen"
+
+.PHONY: layout-check layout-check-case

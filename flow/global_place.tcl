@@ -14,7 +14,7 @@ proc stream_registers {net forward} {
     set name [[$inst getMaster] getName]
     if {[string match *df* $name]} {
       lappend found $inst
-    } elseif {[regexp {__(buf|clkbuf|inv)_} $name]} {
+    } elseif {[regexp {__(buf|clkbuf|inv|clkinv)_} $name]} {
       foreach other [$inst getITerms] {
         if {[$other isOutputSignal] == $forward && [$other getNet] ne "NULL"} {
           lappend found {*}[stream_registers [$other getNet] $forward]
