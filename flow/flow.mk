@@ -40,16 +40,32 @@ $(eval $(call layout_stage,9_detail_place,8_scan_stitch,detail_place))
 $(eval $(call layout_stage,10_cts,9_detail_place,cts))
 $(eval $(call layout_stage,11_global_route,10_cts,global_route))
 
-# Picture of the routed placement
+# Picture of the placement after global routing
 $(LAYOUT_PICTURE): $(LAYOUT_BUILD)/11_global_route.odb $(LAYOUT_FLOW)/picture.tcl
 	@LAYOUT_DEF=$(LAYOUT_BUILD)/11_global_route.def LAYOUT_PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 	  $(PICTURE_TOOL) $(LAYOUT_FLOW)/picture.tcl > $(LAYOUT_BUILD)/picture.log 2>&1 || \
 	  { tail -20 $(LAYOUT_BUILD)/picture.log; exit 1; }
 
 layout-picture: $(LAYOUT_PICTURE)
+
+# Clock tree figures at the slow and fast corners, and on the layout before the
+# tree, which must fail
+layout-clocks: $(LAYOUT_BUILD)/10_cts.odb
+	@status=0; for corner in ss ff; do \
+	  CORNER=$$corner SDC=$(SDC) LAYOUT_IN=$(LAYOUT_BUILD)/10_cts.odb $(PNR) scripts/clock_report.tcl \
+	    > $(LAYOUT_BUILD)/clocks_$$corner.log 2>&1 || status=1; \
+	  sed -n '/^clock  /,$$p' $(LAYOUT_BUILD)/clocks_$$corner.log; \
+	done; exit $$status
+
+layout-clocks-case: $(LAYOUT_BUILD)/9_detail_place.odb
+	@CORNER=ss SDC=$(SDC) LAYOUT_IN=$(LAYOUT_BUILD)/9_detail_place.odb $(PNR) scripts/clock_report.tcl \
+	  > $(LAYOUT_BUILD)/clocks_case.log 2>&1; status=$$?; \
+	  sed -n '/^clock  /,$$p' $(LAYOUT_BUILD)/clocks_case.log; \
+	  if [ $$status -ne 1 ]; then echo "layout-clocks-case: the report exited with $$status, not 1"; exit 1; fi; \
+	  echo "layout-clocks-case: the layout without a tree fails as it must"
 layout: layout-global_route layout-picture
 layout-force:
-.PHONY: layout layout-picture layout-force
+.PHONY: layout layout-picture layout-clocks layout-clocks-case layout-force
 
 # Floorplan check on the placed layout, and on the case that must fail
 FLOORPLAN_CASE := tests/cases/floorplan

@@ -5,17 +5,7 @@ foreach lef $lef_files {
 }
 read_def $::env(LAYOUT_DEF)
 
-# Cells, macros, blockages and pins, without the grid
-gui::set_display_controls "*" visible false
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Instances/Physical/*" visible false
-gui::set_display_controls "Nets/*" visible true
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-gui::set_display_controls "Shape Types/*" visible true
-gui::set_display_controls "Misc/Instances/Pins" visible true
-gui::set_display_controls "Misc/Instances/Blockages" visible true
-gui::set_display_controls "Misc/Scale bar" visible true
-save_image -width 900 $::env(LAYOUT_PICTURE)
-exit
+# Cells, macros and pins without the supply grid; at coarser scales the
+# viewer leaves the standard cells out
+save_image -resolution $picture_resolution \
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(LAYOUT_PICTURE)

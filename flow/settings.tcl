@@ -101,3 +101,6 @@ set clock_express_margin 0.2
 
 # Global route
 set route_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
+
+# Picture
+set picture_resolution 2.5
