@@ -193,6 +193,17 @@ def case_short_packets():
     good_packet(case, 201, 64, ppm=-6.0, title="N = 64 fills every bank")
     for seed, blocks in ((202, 1), (203, 4), (204, 10), (205, 13)):
         good_packet(case, seed, blocks, ppm=8.0, title="N = %d" % blocks)
+
+    # All three features of a silent window are zero, so the timing error takes its
+    # zero-sum branch, and the later blocks show whether it did
+    case.comment("N = 8 with windows 2 and 3 silent (a fade)")
+    packet = channel.make_packet(206, 8, ppm=8.0)
+    for block in (2, 3):
+        packet.windows[block] = [(0, 0)] * len(packet.windows[block])
+    case.configure(8, ppm_setup(8.0))
+    case.arm()
+    case.send_packet(packet)
+    case.finish(expect={0x24: 0})
     return case
 
 
