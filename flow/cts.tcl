@@ -192,10 +192,15 @@ foreach inst [concat $heads $gates] {
 }
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -clk_nets $scan_slow_clocks
 
-# Generated clocks once the trees stand
+# Generated clocks once the trees stand, measured without the derates as the
+# clock report does
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+foreach type {cell_delay net_delay} {
+  set_timing_derate -early -$type 1.0
+  set_timing_derate -late -$type 1.0
+}
 estimate_parasitics -placement
 
 # Sinks of a group: clock pins reached through tree cells only
@@ -352,7 +357,9 @@ foreach group $groups {
 }
 set target 0.0
 foreach group $groups {
-  set target [expr {max($target, [mean_arrival [lindex $group 1]])}]
+  lassign $group inst sinks
+  set target [expr {max($target, [mean_arrival $sinks])}]
+  puts [format "cts: group %-36s mean %.3f ns after the leaves" [$inst getName] [mean_arrival $sinks]]
 }
 foreach group $groups {
   lassign $group inst sinks

@@ -11,7 +11,7 @@ LAYOUT_COMMON := $(LAYOUT_FLOW)/load.tcl $(LAYOUT_FLOW)/settings.tcl
 # A stage reruns only when the content of its inputs changes: the checksum file
 # is rewritten only then, and its time is what make compares.
 define layout_stage
-$(LAYOUT_BUILD)/$(1).sum: layout-force $(if $(2),$(LAYOUT_BUILD)/$(2).odb)
+$(LAYOUT_BUILD)/$(1).sum: layout-force $(if $(2),$(LAYOUT_BUILD)/$(2).odb,$$(NETLIST))
 	@mkdir -p $$(@D)
 	@sha256sum $(LAYOUT_COMMON) $(LAYOUT_FLOW)/$(3).tcl $$(SDC) $(if $(2),$(LAYOUT_BUILD)/$(2).odb,$$(NETLIST)) > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi

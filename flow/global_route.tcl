@@ -1,7 +1,5 @@
-source [file join [file dirname [info script]] load.tcl]
-
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
+source [file join [file dirname [info script]] load.tcl]
 set_propagated_clock [all_clocks]
 
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -26,7 +26,11 @@ set_thread_count $threads
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Cells added by a stage join the supplies before it is saved.
 proc save_stage {} {
+  if {[llength [$::block getGlobalConnects]] > 0} {
+    global_connect
+  }
   write_db $::env(LAYOUT_OUT).odb
   write_def $::env(LAYOUT_OUT).def
 }

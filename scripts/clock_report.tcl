@@ -2,7 +2,13 @@
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] .. flow load.tcl]
 
+# Arrivals are taken without the SDC's derates, which are margins of the
+# timing checks rather than part of the tree.
 set_propagated_clock [all_clocks]
+foreach type {cell_delay net_delay} {
+  set_timing_derate -early -$type 1.0
+  set_timing_derate -late -$type 1.0
+}
 estimate_parasitics -placement
 
 set limits {clk_cir 3.5 clk_rot 4.0 clk_trk 4.0}
@@ -58,17 +64,71 @@ foreach clock [lsort [dict keys $arrivals]] {
   puts "         earliest $first_pin, latest $last_pin"
 }
 
-# Every register and memory pin of the related clocks counts, a superset of
-# the pins on paths among them, so the spread bounds every such path.
-if {[llength $related] == 0} {
-  puts "alignment: no sinks of [dict keys $limits]"
+# Launch against capture arrival on every path between two related clocks,
+# memories included. A memory launches from the clock pin of the port that owns
+# the data pin. Scan shift paths, which the functional constraints still show,
+# enables of the clock gates at the tree roots and the divider flops are left out.
+proc clock_pin_of {pin} {
+  set cells [get_cells -quiet -of_objects $pin]
+  if {[llength $cells] == 0} {
+    return ""
+  }
+  set cell [string map {[ \\[ ] \\]} [get_full_name $cells]]
+  if {[regexp {/[a-z]+([01])(\[[0-9]+\])?$} [get_full_name $pin] all port]} {
+    return [get_pins $cell/clk$port]
+  }
+  return [get_pins $cell/CLK]
+}
+
+set worst 0.0
+set worst_path ""
+set counted 0
+set capped 0
+set clocks [dict keys $limits]
+foreach from $clocks {
+  foreach to $clocks {
+    if {$from eq $to} {
+      continue
+    }
+    set ends [dict create]
+    foreach path [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] \
+        -group_path_count 1000000 -endpoint_path_count 200 -unique_paths_to_endpoint] {
+      set launch [clock_pin_of [$path startpoint]]
+      set capture [clock_pin_of [$path pin]]
+      if {$launch eq "" || $capture eq "" || [regexp {/SC[DE]$} [get_full_name [$path pin]]] \
+          || [regexp {__s?dlclkp_} [get_property [get_cells -of_objects $capture] ref_name]] \
+          || [string match "$clock_divider_flops/*" [get_full_name $launch]] \
+          || [string match "$clock_divider_flops/*" [get_full_name $capture]]} {
+        continue
+      }
+      set gap [expr {abs([get_property $launch arrival_max_rise] - [get_property $capture arrival_max_rise])}]
+      if {$gap > $worst} {
+        set worst $gap
+        set worst_path "[get_full_name $launch] ($from) to [get_full_name $capture] ($to)"
+      }
+      dict incr ends [get_full_name [$path pin]]
+      incr counted
+    }
+    dict for {end count} $ends {
+      if {$count >= 200} {
+        incr capped
+      }
+    }
+  }
+}
+if {$counted == 0} {
+  puts "alignment: no paths among [join $clocks /]"
   set failed 1
 } else {
+  puts [format "alignment: %d paths among %s, launch and capture within %.3f ns (limit %.1f, target %.1f)  %s" \
+    $counted [join $clocks /] $worst $alignment_limit $alignment_target [judge [expr {$worst <= $alignment_limit}]]]
+  puts "         worst $worst_path"
+  if {$capped > 0} {
+    puts "alignment: $capped endpoints reached 200 paths, further paths to them are not counted"
+  }
   set sorted [lsort -real -index 0 $related]
-  set spread [expr {[lindex $sorted end 0] - [lindex $sorted 0 0]}]
-  puts [format "alignment: %d sinks of %s within %.3f ns (limit %.1f, target %.1f)  %s" \
-    [llength $sorted] [join [dict keys $limits] /] $spread $alignment_limit $alignment_target \
-    [judge [expr {$spread <= $alignment_limit}]]]
+  puts [format "spread: every sink of %s within %.3f ns" [join $clocks /] \
+    [expr {[lindex $sorted end 0] - [lindex $sorted 0 0]}]]
 }
 
 if {$failed} {
