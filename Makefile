@@ -50,6 +50,24 @@ $(LAYOUT_BUILD)/1_floorplan.sum: $(SRAM_VIEWS)
 # Checks
 ci-flow: synth eqcheck global_place
 
+# Everything that runs on a landing: the model's self-checks and its committed cases, the
+# bench with coverage and mutants, the flow through placement with scan, both equivalence
+# proofs, the early constraint check and the floorplan rules
+ci: ci-model ci-signoff ci-flow eqcheck-placed ci-early layout-check layout-check-case
+
+ci-model:
+	python3 model/test_model.py
+	@rm -rf $(BUILD)/cases && mkdir -p $(BUILD)/cases
+	python3 model/gen_cases.py --out $(BUILD)/cases > /dev/null
+	@for file in tests/cases/*.case; do cmp -s $$file $(BUILD)/cases/$$(basename $$file) || \
+	  { echo "$$file differs from what model/gen_cases.py writes"; exit 1; }; done
+
+ci-signoff:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants,goals --out $(BUILD)/signoff/ci
+
+ci-early: $(LAYOUT_BUILD)/9_detail_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_BUILD)/9_detail_place.def --out $(BUILD)/signoff/early
+
 early: $(NETLIST)
 	signoff run $(SIGNOFF_CONFIG) --early $(NETLIST) --out $(BUILD)/synth/early
 
@@ -58,4 +76,4 @@ signoff: layout
 
 force:
 
-.PHONY: all ci-flow early signoff place macro-views force $(LAYOUT_STAGES)
+.PHONY: all ci ci-model ci-signoff ci-early ci-flow early signoff place macro-views force $(LAYOUT_STAGES)
