@@ -23,10 +23,11 @@ endef
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/route.mk
 
 # Stages
 LAYOUT_STAGES := floorplan macros taps power pins scan_swap global_place scan_stitch \
-                 detail_place cts global_route
+                 detail_place cts global_route repair detail_route eco finish
 $(foreach stage,$(LAYOUT_STAGES),$(eval $(stage): layout-$(stage)))
 place: global_place detail_place
 
@@ -71,8 +72,8 @@ ci-early: $(LAYOUT_BUILD)/9_detail_place.odb
 early: $(NETLIST)
 	signoff run $(SIGNOFF_CONFIG) --early $(NETLIST) --out $(BUILD)/synth/early
 
-signoff: layout
-	signoff run $(SIGNOFF_CONFIG)
+signoff: layout layout-gds
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full
 
 force:
 

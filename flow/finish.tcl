@@ -1,0 +1,42 @@
+source [file join [file dirname [info script]] corners.tcl]
+
+report_figures finish
+foreach scene $scenes {
+  report_check_types -max_slew -max_capacitance -max_fanout -violators -scene $scene
+}
+
+# Fill, then a fresh check of the rules
+filler_placement $fill_cells
+check_placement
+save_stage
+drt::check_drc -output_file $::env(LAYOUT_OUT).drc.rpt
+set markers 0
+set report [open $::env(LAYOUT_OUT).drc.rpt]
+while {[gets $report line] >= 0} {
+  if {[string match "violation type:*" [string trim $line]]} {
+    incr markers
+  }
+}
+close $report
+puts "finish: $markers violations after fill"
+
+# A net named as an instance makes its SPEF nodes read as that instance's
+# pins, so other tools drop its wires. Such nets take a suffix.
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_net
+    incr renamed
+  }
+}
+puts "finish: $renamed nets renamed"
+
+# Final database, netlist and wires
+set final $::env(LAYOUT_FINAL)
+write_db $final.odb
+write_def $final.def
+write_verilog $final.v
+foreach corner $corners {
+  extract_parasitics -ext_model_file [dict get $rc_rules $corner]
+  write_spef $final.$corner.spef
+}
