@@ -255,6 +255,21 @@ proc pad_to {input sinks target} {
   return $added
 }
 
+# A smaller leaf buffer for the last part of a step that no delay cell fits
+proc trim_leaf {leaf sinks target} {
+  foreach cell $::clock_trim_cells {
+    if {$target - [mean_arrival $sinks] <= $::clock_tolerance} {
+      return
+    }
+    set before [get_property [get_cells $leaf] ref_name]
+    replace_cell [get_cells $leaf] $cell
+    if {[mean_arrival $sinks] - $target > $::clock_tolerance} {
+      replace_cell [get_cells $leaf] $before
+      return
+    }
+  }
+}
+
 # The tree cells take legal places before their delays are measured.
 detailed_placement
 estimate_parasitics -placement
@@ -313,13 +328,15 @@ detailed_placement
 puts "cts: $expressed far leaves and sinks with express buffers"
 estimate_parasitics -placement
 
-# Leaves first, within each tree, then whole trees against each other. clk_cir
-# groups stop at their ceiling, below the insertion limit, since the divided
-# roots start after the divider and cannot come earlier.
+# Leaves first, within each tree, then whole trees against each other. The
+# latest clk_cir sink stops at its ceiling, below the insertion limit, since
+# the divided roots start after the divider and cannot come earlier.
 proc ceiling {sinks target} {
   set clock [get_name [lindex [get_property [lindex $sinks 0] clocks] 0]]
   if {[dict exists $::clock_ceilings $clock]} {
-    return [expr {min($target, [dict get $::clock_ceilings $clock])}]
+    set latest [tcl::mathfunc::max {*}[lmap pin $sinks {get_property $pin arrival_max_rise}]]
+    set room [expr {[dict get $::clock_ceilings $clock] - ($latest - [mean_arrival $sinks])}]
+    return [expr {min($target, $room)}]
   }
   return $target
 }
@@ -348,6 +365,7 @@ foreach group $groups {
   dict for {leaf pins} $leaves {
     if {[string match clock_leaf* $leaf]} {
       incr inserted [pad_to [get_pins $leaf/A] $pins $latest]
+      trim_leaf $leaf $pins $latest
     } else {
       foreach pin $pins {
         incr inserted [pad_to $pin [list $pin] $latest]

@@ -48,6 +48,12 @@ $(LAYOUT_PICTURE): $(LAYOUT_BUILD)/11_global_route.odb $(LAYOUT_FLOW)/picture.tc
 
 layout-picture: $(LAYOUT_PICTURE)
 
+# Static drop at the typical corner, with default activity
+layout-ir: $(LAYOUT_BUILD)/11_global_route.odb
+	@CORNER=tt SDC=$(SDC) LAYOUT_IN=$< LAYOUT_OUT=$(LAYOUT_BUILD)/ir $(PNR) $(LAYOUT_FLOW)/ir_drop.tcl \
+	  > $(LAYOUT_BUILD)/ir.log 2>&1 || { tail -20 $(LAYOUT_BUILD)/ir.log; exit 1; }
+	@grep -E "^(Net|Total power|Worstcase IR drop|Percentage drop)" $(LAYOUT_BUILD)/ir.log
+
 # Clock tree figures at the slow and fast corners, and on the layout before the
 # tree, which must fail
 layout-clocks: $(LAYOUT_BUILD)/10_cts.odb
@@ -65,7 +71,7 @@ layout-clocks-case: $(LAYOUT_BUILD)/9_detail_place.odb
 	  echo "layout-clocks-case: the layout without a tree fails as it must"
 layout: layout-global_route layout-picture
 layout-force:
-.PHONY: layout layout-picture layout-clocks layout-clocks-case layout-force
+.PHONY: layout layout-picture layout-ir layout-clocks layout-clocks-case layout-force
 
 # Floorplan check on the placed layout, and on the case that must fail
 FLOORPLAN_CASE := tests/cases/floorplan

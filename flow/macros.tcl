@@ -29,10 +29,11 @@ set bank_width [um [$bank_master getWidth]]
 set bank_height [um [$bank_master getHeight]]
 # Banks flush with the west and east core edges; the middle gap takes the rest,
 # since it carries the traffic between the lane band and the north band.
-set columns [list $core_left [expr {$core_left + $bank_width + $bank_gap}] \
-  [expr {$core_right - 2 * $bank_width - $bank_gap}] [expr {$core_right - $bank_width}]]
+lassign $bank_gaps west_gap east_gap
+set columns [list $core_left [expr {$core_left + $bank_width + $west_gap}] \
+  [expr {$core_right - 2 * $bank_width - $east_gap}] [expr {$core_right - $bank_width}]]
 set middle_gap [expr {[lindex $columns 2] - [lindex $columns 1] - $bank_width}]
-puts [format "macros: bank gaps %.1f, %.1f and %.1f um" $bank_gap $middle_gap $bank_gap]
+puts [format "macros: bank gaps %.1f, %.1f and %.1f um" $west_gap $middle_gap $east_gap]
 
 # Bank rows: the lower row mirrored so that both port 0 edges face the lane band
 set lower_y [snap_bottom [expr {$core_bottom + $south_channel}] $bank_height]
@@ -44,9 +45,9 @@ foreach name $bank_lower x $columns {
   place_at $name $x $lower_y MX
 }
 
-# North memories flush with the west and east edges, port 0 facing down and
-# towards the middle, so that the feature unit and the tracker sit between
-# them above the middle gap. The feature memory is mirrored for that.
+# North memories over the two middle banks with port 0 facing down and towards
+# the middle gap, so that the feature unit and the tracker sit between them
+# above it. The feature memory is mirrored for that.
 lassign $north_memories feature_name state_name
 set memory_master [[[$block findInst $feature_name] getMaster] getName]
 set memory_master [[ord::get_db] findMaster $memory_master]
@@ -56,8 +57,8 @@ set north_y [snap_bottom [expr {$upper_y + $bank_height + $north_channel}] $memo
 if {$north_y + $memory_height > $core_top - $min_row_strip} {
   set north_y [expr {$core_top - $memory_height}]
 }
-place_at $feature_name $core_left $north_y MY
-place_at $state_name [expr {$core_right - $memory_width}] $north_y R0
+place_at $feature_name [lindex $columns 1] $north_y MY
+place_at $state_name [expr {[lindex $columns 2] + $bank_width - $memory_width}] $north_y R0
 
 # Keep-outs around every macro
 foreach inst [$block getInsts] {

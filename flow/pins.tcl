@@ -14,8 +14,10 @@ set core [$block getCoreArea]
 set die [$block getDieArea]
 set lower [$block findInst [lindex $bank_lower 0]]
 set upper [$block findInst [lindex $bank_upper 0]]
-set band_bottom [um [[$lower getBBox] yMax]]
-set band_top [um [[$upper getBBox] yMin]]
+# The stream pins keep clear of the macro corners, where the edge column has
+# few vertical tracks.
+set band_bottom [expr {[um [[$lower getBBox] yMax]] + $pin_corner_clearance}]
+set band_top [expr {[um [[$upper getBBox] yMin]] - $pin_corner_clearance}]
 
 # Stream pins on the lane band's ends
 set_io_pin_constraint -pin_names [ports_matching $west_pins] -region left:${band_bottom}-${band_top}

@@ -14,9 +14,15 @@ set corner_libs {
   tt {sky130_fd_sc_hd__tt_025C_1v80.lib}
   ff {sky130_fd_sc_hd__ff_n40C_1v95.lib}
 }
+# The SRAM views come from the run-time copies with 0.08 ns on the address and
+# mask pins where the Makefile has made them.
+set macro_view_dir $sram_dir/lib
+if {[info exists ::env(MACRO_VIEWS)] && [file isdirectory $::env(MACRO_VIEWS)]} {
+  set macro_view_dir $::env(MACRO_VIEWS)
+}
 set macro_libs [list \
-  $sram_dir/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
-  $sram_dir/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib]
+  $macro_view_dir/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
+  $macro_view_dir/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib]
 set dont_use {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd__lpflow_*}
 
 # Supplies
@@ -39,7 +45,7 @@ set bank_cell sky130_sram_2kbyte_1rw1r_32x512_8
 set bank_upper {u_bank0.u_macro u_bank1.u_macro u_bank2.u_macro u_bank3.u_macro}
 set bank_lower {u_bank4.u_macro u_bank5.u_macro u_bank6.u_macro u_bank7.u_macro}
 set north_memories {u_feature_mem.u_macro u_state_mem.u_macro}
-set bank_gap 70.0
+set bank_gaps {105.0 55.0}
 set lane_band 350.0
 set south_channel 90.0
 set north_channel 110.0
@@ -56,6 +62,7 @@ set south_pins {clk_cir rst_n test_mode scan_en scan_in* scan_out*}
 set hor_pin_layer met3
 set ver_pin_layer met2
 set io_register_reach 50.0
+set pin_corner_clearance 40.0
 
 # Power grid
 set rail_width 0.48
@@ -87,16 +94,17 @@ set clock_muxes {u_clock_reset.u_mux_cir.u_cell u_clock_reset.u_mux_rot.u_cell u
 set clock_head_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_delay_cells {sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1}
 set related_clocks {clk_cir clk_rot clk_trk}
-set clock_tolerance 0.05
+set clock_tolerance 0.03
+set clock_trim_cells {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4}
 set clock_cluster_pitch 250.0
 set clock_leaf_fanout 48
 set clock_leaf_minimum 6
-set clock_branch_fanout 6
+set clock_branch_fanout 8
 set clock_root_fanout 3
 set clock_leaf_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_branch_cell sky130_fd_sc_hd__clkinv_16
 set clock_root_cell sky130_fd_sc_hd__clkinv_16
-set clock_ceilings {clk_cir 3.40}
+set clock_ceilings {clk_cir 3.43}
 set clock_express_margin 0.2
 
 # Global route
@@ -104,3 +112,6 @@ set route_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
 
 # Picture
 set picture_resolution 2.5
+
+# Drop estimate
+set macro_power {sky130_sram_2kbyte_1rw1r_32x512_8 0.004 sky130_sram_1kbyte_1rw1r_32x256_8 0.002}

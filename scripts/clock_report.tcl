@@ -70,7 +70,7 @@ foreach clock [lsort [dict keys $arrivals]] {
 # enables of the clock gates at the tree roots and the divider flops are left out.
 proc clock_pin_of {pin} {
   set cells [get_cells -quiet -of_objects $pin]
-  if {[llength $cells] == 0} {
+  if {[llength $cells] == 0 || [get_full_name $cells] eq ""} {
     return ""
   }
   set cell [string map {[ \\[ ] \\]} [get_full_name $cells]]
