@@ -3,6 +3,8 @@ source [file join [file dirname [info script]] settings.tcl]
 
 # Repair and routing
 set hold_margin 0.12
+set slew_margin 10
+set cap_margin 10
 set scan_delay_cell sky130_fd_sc_hd__dlygate4sd3_1
 set pad_setup_reserve 2.0
 set diode_cell sky130_fd_sc_hd__diode_2
@@ -220,7 +222,7 @@ proc repair_design_free {} {
     set_mode $mode
     unset_case_analysis [get_ports [dict keys [dict get $::test_constants $mode]]]
   }
-  repair_design -case_ports
+  repair_design -case_ports -slew_margin $::slew_margin -cap_margin $::cap_margin
   foreach {mode sdc} $::modes {
     set_mode $mode
     dict for {port value} [dict get $::test_constants $mode] {
