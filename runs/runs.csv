@@ -1,0 +1,6 @@
+run,stage reached,setup WNS ns,TNS ns,hold WNS ns,overflow,DRC count,cell area um2,notes
+route_modes (separate scan session),13_detail_route,-2.953,-299.421,0.101,101 tracks on 95 gcell edges,0,422909,scan hold cells on the hclk crossing broke the 12 ns max delay; ss and ff only
+route_extraction (before ECO),13_detail_route,-1.483,-1.483,0.071,57 tracks on 55 gcell edges,0,423671,global-route estimate had +0.98 ns; cir_data[11] pin wire of 0.36 pF
+route_extraction (after ECO),14_eco,1.206,0.000,0.160,57 tracks on 55 gcell edges,0,426032,four scenes on extracted wires
+route_signoff_quick (first layout),15_finish,1.173,0.000,-0.116,,0,426619,sign-off quick: 180 clock nets lost their wires; SCE slew 2.349 ns; 48 ports unbuffered
+route_signoff_quick (fixed),15_finish,1.247,0.000,0.164,45 tracks on 40 gcell edges,0,426527,sign-off quick passes slack and electrical; six scenes in the flow
