@@ -3,7 +3,8 @@ source [file join [file dirname [info script]] load.tcl]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 global_placement -timing_driven -routability_driven -density $place_density
 
-# Stream registers next to their pins, found through buffers from the port
+# Stream registers next to their pins, found through buffers from the port.
+# The buffers that the timing-driven placement put on the way go with them.
 proc stream_registers {net forward} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -15,6 +16,7 @@ proc stream_registers {net forward} {
     if {[string match *df* $name]} {
       lappend found $inst
     } elseif {[regexp {__(buf|clkbuf|inv|clkinv)_} $name]} {
+      lappend found $inst
       foreach other [$inst getITerms] {
         if {[$other isOutputSignal] == $forward && [$other getNet] ne "NULL"} {
           lappend found {*}[stream_registers [$other getNet] $forward]
@@ -43,7 +45,7 @@ foreach port [get_ports [concat $west_pins $east_pins]] {
     incr moved
   }
 }
-puts "global_place: $moved stream registers moved to their pins"
+puts "global_place: $moved stream registers and their buffers moved to their pins"
 
 # Clock roots and gates at the middle of the lane band, where clk_cir arrives
 set lower [[$block findInst [lindex $bank_lower 0]] getBBox]
