@@ -48,13 +48,15 @@ def main():
     for gds in args.gds:
         layout.read(gds, merge)
 
-    missing = sorted(name for name, index in abstracts.items() if layout.cell(index).is_empty())
-    if missing:
-        sys.exit(f"merge_gds: no layout for {len(missing)} cells, such as {', '.join(missing[:5])}")
-
+    # Cells of the kit that the design does not use go, but not the cells that
+    # they share with it.
     for cell in list(layout.top_cells()):
         if cell.cell_index() != top.cell_index():
-            layout.delete_cell_rec(cell.cell_index())
+            layout.prune_cell(cell.cell_index(), -1)
+
+    missing = sorted(name for name in abstracts if layout.cell(name) is None or layout.cell(name).is_empty())
+    if missing:
+        sys.exit(f"merge_gds: no layout for {len(missing)} cells, such as {', '.join(missing[:5])}")
 
     # Block pins on drawn metal too
     copied = 0
