@@ -379,15 +379,39 @@ foreach group $groups {
   set target [expr {max($target, [mean_arrival $sinks])}]
   puts [format "cts: group %-36s mean %.3f ns after the leaves" [$inst getName] [mean_arrival $sinks]]
 }
+set goals {}
 foreach group $groups {
   lassign $group inst sinks
   set input [pin_of [$inst findITerm [expr {[is_gate $inst] ? "CLK" : "A"}]]]
-  incr inserted [pad_to $input $sinks [ceiling $sinks $target]]
+  lappend goals [ceiling $sinks $target]
+  incr inserted [pad_to $input $sinks [lindex $goals end]]
+}
+puts [format "cts: %d delay cells, target arrival %.3f ns" $inserted $target]
+
+# Legalizing moves the new cells: leaves that came out early are brought up to
+# their tree's goal once more.
+detailed_placement
+estimate_parasitics -placement
+set touched 0
+foreach group $groups goal $goals {
+  lassign $group inst sinks
+  dict for {leaf pins} [by_driver $sinks] {
+    if {[mean_arrival $pins] >= $goal - $clock_tolerance} {
+      continue
+    }
+    if {[string match clock_leaf* $leaf]} {
+      incr touched [pad_to [get_pins $leaf/A] $pins $goal]
+    } else {
+      foreach pin $pins {
+        incr touched [pad_to $pin [list $pin] $goal]
+      }
+    }
+  }
   set arrivals [lmap pin $sinks {get_property $pin arrival_max_rise}]
   puts [format "cts: group %-36s %5d sinks, %.3f to %.3f ns" [$inst getName] [llength $sinks] \
     [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 }
-puts [format "cts: %d delay cells, target arrival %.3f ns" $inserted $target]
+puts "cts: $touched delay cells after legalizing"
 
 detailed_placement
 check_placement

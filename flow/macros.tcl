@@ -81,6 +81,22 @@ foreach row [list $bank_upper $bank_lower] {
   }
 }
 
+# The middle gaps carry most of the traffic into the lane band: soft blockages
+# keep their mouths free, so that wires find room where they turn. A partial
+# blockage there fails check_placement over the taps.
+set reach [expr {round($gap_mouth * $dbu)}]
+foreach row [list $bank_upper $bank_lower] side {below above} {
+  set left [[$block findInst [lindex $row 1]] getBBox]
+  set right [[$block findInst [lindex $row 2]] getBBox]
+  if {$side eq "below"} {
+    set box [list [expr {[$left xMax] - $reach}] [expr {[$left yMin] - $reach}] [expr {[$right xMin] + $reach}] [$left yMin]]
+  } else {
+    set box [list [expr {[$left xMax] - $reach}] [$left yMax] [expr {[$right xMin] + $reach}] [expr {[$left yMax] + $reach}]]
+  }
+  set blockage [odb::dbBlockage_create $block {*}$box]
+  $blockage setSoft
+}
+
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set box [$inst getBBox]

@@ -53,6 +53,7 @@ set min_row_strip 14.0
 set gcell_pitch 6.9
 set macro_top_offset 0.8
 set macro_halo 4.0
+set gap_mouth 60.0
 
 # Pins
 set west_pins {cir_*}
@@ -105,7 +106,7 @@ set clock_leaf_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_branch_cell sky130_fd_sc_hd__clkinv_16
 set clock_root_cell sky130_fd_sc_hd__clkinv_16
 set clock_ceilings {clk_cir 3.43}
-set clock_express_margin 0.2
+set clock_express_margin 0.1
 
 # Global route
 set route_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
