@@ -4,7 +4,7 @@ ROUTE_COMMON := $(LAYOUT_FLOW)/settings.tcl $(LAYOUT_FLOW)/corners.tcl
 PYTHON_EXE ?= python3
 FINAL := $(LAYOUT_BUILD)/final
 
-# Stages after the global route time both modes at both corners. As with the
+# Stages after the global route time both modes at every corner. As with the
 # stages before them, each reruns only when the content of its inputs changes.
 # Arguments: stage, previous stage, script, stage whose SPEF is read.
 define route_stage
