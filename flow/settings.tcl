@@ -52,7 +52,7 @@ set north_channel 110.0
 set min_row_strip 14.0
 set gcell_pitch 6.9
 set macro_top_offset 0.8
-set macro_halo 4.0
+set macro_halo 8.0
 set gap_mouth 60.0
 
 # Pins
