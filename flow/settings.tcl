@@ -35,9 +35,11 @@ set target_utilization 48.0
 set utilization_tolerance 1.0
 set aspect_ratio 1.4
 set core_margin 10.0
+# Core width and height once the outline is frozen; while empty, the netlist sizes it.
 set frozen_core {}
 set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
 set tap_distance 14
+# Share of the free rows that the taps take, as measured on the first outlines
 set tap_share 0.0163
 
 # Macros
@@ -88,13 +90,11 @@ set threads [expr {min(6, [info exists ::env(THREADS)] ? $::env(THREADS) : 6)}]
 # Trial clock tree
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_buffers {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-set clock_max_skew 0.3
 set clock_center_cells {u_clock_reset.u_mux_* u_clock_reset.u_delay_* u_clock_reset.*_div_q* u_gate_*}
 set clock_divider_flops {u_clock_reset.*_div_q*}
 set clock_muxes {u_clock_reset.u_mux_cir.u_cell u_clock_reset.u_mux_rot.u_cell u_clock_reset.u_mux_trk.u_cell}
 set clock_head_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_delay_cells {sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1}
-set related_clocks {clk_cir clk_rot clk_trk}
 set clock_tolerance 0.03
 set clock_trim_cells {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4}
 set clock_cluster_pitch 250.0
