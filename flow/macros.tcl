@@ -49,8 +49,7 @@ foreach name $bank_lower x $columns {
 # the middle gap, so that the feature unit and the tracker sit between them
 # above it. The feature memory is mirrored for that.
 lassign $north_memories feature_name state_name
-set memory_master [[[$block findInst $feature_name] getMaster] getName]
-set memory_master [[ord::get_db] findMaster $memory_master]
+set memory_master [[$block findInst $feature_name] getMaster]
 set memory_width [um [$memory_master getWidth]]
 set memory_height [um [$memory_master getHeight]]
 set north_y [snap_bottom [expr {$upper_y + $bank_height + $north_channel}] $memory_height]
