@@ -38,3 +38,31 @@ name = ["u_bank*.u_macro/addr0*", "u_bank*.u_macro/addr1*", "u_bank*.u_macro/wma
         "u_feature_mem.u_macro/addr0*", "u_feature_mem.u_macro/addr1*", "u_feature_mem.u_macro/wmask0*",
         "u_state_mem.u_macro/addr0*", "u_state_mem.u_macro/addr1*", "u_state_mem.u_macro/wmask0*"]
 reason = "SRAM address and mask pins: the kit's 0.04 ns transition limit is met by no sky130hd cell at ss"
+
+# Crossings with hclk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.cfg_req*", "u_config_rx.cfg_ack*", "u_status_tx.status_req*", "u_ahb.status_ack*"]
+reason = "request and acknowledge of the four-phase configuration and status handshakes, each into a sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.cfg_data*"]
+reason = "configuration transfer register, held while the request is up; the core loads it on the synchronized request edge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_status_tx.status_data*"]
+reason = "status word, held while the request is up; the bus side loads it on the synchronized request edge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "hresetn"]
+modes = ["func"]
+reason = "outside pins, each released through a reset_sync in every domain it clears"
+
+# NONSEQ and SEQ both have htrans[1] set and IDLE and BUSY both clear, so bit 0 decides nothing
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "an AHB-Lite slave with zero wait states starts a transfer on htrans[1] alone; bit 0 only tells SEQ from NONSEQ and BUSY from IDLE"
