@@ -5,3 +5,4 @@ route_extraction (after ECO),14_eco,1.206,0.000,0.160,57 tracks on 55 gcell edge
 route_signoff_quick (first layout),15_finish,1.173,0.000,-0.116,,0,426619,sign-off quick: 180 clock nets lost their wires; SCE slew 2.349 ns; 48 ports unbuffered
 route_signoff_quick (fixed),15_finish,1.247,0.000,0.164,45 tracks on 40 gcell edges,0,426527,sign-off quick passes slack and electrical; six scenes in the flow
 route_gds (whole sign-off),final.gds,1.247,0.000,0.164,45 tracks on 40 gcell edges,0,426527,drc and lvs pass after the merge fix; fails structure (htrans[0]) crossings (1496 unlisted) clocks (tt clock-pin slew 476 ps) record
+route_latest_tree (quick),15_finish,1.427,0.000,0.162,5 tracks on 5 gcell edges,0,425000,layout's later tree and global route; slack and electrical pass; clocks fail on tt clock-pin slew 474 ps (4749 of 5640 pins)
