@@ -147,3 +147,31 @@ Rows S1 to S5 come from a second reading of the plan.
        cancels an arm the core has not accepted and leaves an accepted one
        in force.
      - bench runs ``reset_core`` and ``reset_ahb``
+   * - S6
+     - (From the model, after the review.) At +40 ppm on channel 9 the offset
+       is 0.655 turn per block. A 24-bit frequency state wraps it to -0.345,
+       so the coupled drift has the wrong sign, the timing loop stalls and the
+       phase loop breaks; no single coupling value serves both signs.
+     - high
+     - The frequency state, ``START_FREQ`` and ``FREQ_EST`` are 26 bits and
+       keep two bits of whole turns per block; software loads the unwrapped
+       estimate.
+     - model check ``test_tracking_plus_minus_40_ppm``; cases ``ppm_plus40``
+       and ``ppm_minus40`` at the default coupling
+   * - S7
+     - (From the first clock trees.) The tool's tree builder put the divided
+       domains about 1 ns behind ``clk_cir`` at ss, because their roots start
+       after the divider's clock-to-output.
+     - high
+     - The flow builds its own shallow trees behind the root muxes and aligns
+       leaves and trees with delay cells.
+     - ``scripts/clock_report.tcl`` at ss and ff; sign-off ``clocks``
+   * - S8
+     - (From placement.) Confining each lane between its banks j and j+4 made
+       timing, size and routing much worse than letting the placer gather the
+       lanes at the band's centre, and bank gaps of 70 um overflowed.
+     - medium
+     - Lanes are placed freely in the lane band; bank gaps are 105, 111 and
+       55 um with soft blockages at their mouths.
+     - sign-off ``electrical`` (dout loads), global route overflow in
+       ``runs/runs.csv``

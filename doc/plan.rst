@@ -562,10 +562,12 @@ freeze.
   to 7 the lower row (MX, port 0 edge facing up), bank j directly above bank
   j+4. The lane band between the rows, about 350 um tall, faces every din0 and
   dout0 pin.
-- Lane j sits in the band between banks j and j+4 with its lane table. The
-  input register and formatter sit at the band's west end beside the stream
-  pins, ``clock_reset`` and the sequencer at its centre, and the lane sum and
-  output at its east end beside the result pins.
+- The lanes and their tables sit in the lane band, gathered at its centre by
+  the placer: confining lane j between banks j and j+4 made timing, size and
+  routing worse. The input registers sit beside the stream pins on the west
+  edge and the output registers beside the result pins on the east edge.
+- The bank gaps are 105, 111 and 55 um, wider than the first estimate of
+  70 um, because the first global route overflowed at the gap mouths.
 - Port 1's pins face the north and south channels, where port 1's capture
   registers and address drivers sit.
 - The north band holds the feature and state memories, the feature unit, the
