@@ -1,4 +1,7 @@
 run,stage reached,setup WNS ns,TNS ns,hold WNS ns,overflow,DRC count,cell area um2,notes
+synth_first (full RTL LANES=4),synthesis,0.02 (estimate),,,,,337415,28835 cells of which 5640 registers; LANES kept at 4 (about 35500 placed cells against the 38000 planned)
+layout_trial (tool's tree builder),10_cts,,,,1661 tracks,,,divided domains about 1 ns behind clk_cir at ss; own shallow trees followed
+layout_placed (ci),9_detail_place,0.235,0.000,,,,399025,clk_rot +0.259 clk_trk +3.719 hclk +7.117 ns at ss before the tree; floorplan check 7 of 7
 route_modes (separate scan session),13_detail_route,-2.953,-299.421,0.101,101 tracks on 95 gcell edges,0,422909,scan hold cells on the hclk crossing broke the 12 ns max delay; ss and ff only
 route_extraction (before ECO),13_detail_route,-1.483,-1.483,0.071,57 tracks on 55 gcell edges,0,423671,global-route estimate had +0.98 ns; cir_data[11] pin wire of 0.36 pF
 route_extraction (after ECO),14_eco,1.206,0.000,0.160,57 tracks on 55 gcell edges,0,426032,four scenes on extracted wires
