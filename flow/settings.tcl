@@ -35,8 +35,8 @@ set target_utilization 48.0
 set utilization_tolerance 1.0
 set aspect_ratio 1.4
 set core_margin 10.0
-# Core width and height once the outline is frozen; while empty, the netlist sizes it.
-set frozen_core {}
+# Core width and height, frozen with the RTL; with an empty list the netlist sizes it.
+set frozen_core {3003.34 2146.08}
 set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
 set tap_distance 14
 # Share of the free rows that the taps take, as measured on the first outlines
