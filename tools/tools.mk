@@ -98,4 +98,72 @@ sim:
 	  else echo "FAIL $$run (exit $$status, $(SIM_DIR)/$$name.log)"; failed=1; fi; IFS=';'; \
 	done; exit $$failed
 
-.PHONY: synth eqcheck eqcheck-placed sim
+# Scan shift on the final netlist with the kit's cell models, from X. The netlist and DEF
+# are copied first because the layout may be rebuilt meanwhile, and the chain lengths are
+# traced in the DEF. The case breaks links in a copy of the netlist and must fail on exactly
+# the chains that it lists.
+LAYOUT_BUILD ?= $(BUILD)/layout
+SCAN_SIM_DIR := $(BUILD)/scansim
+SCAN_CASE := tests/cases/scan_sim
+CELL_MODELS := $(KIT)/sky130_fd_sc_hd/verilog
+SCAN_SIM := poppy sim -DFUNCTIONAL -DUNIT_DELAY= -nospecify --top scan_shift_tb --threads $(THREADS) \
+              $(CELL_MODELS)/primitives.v $(CELL_MODELS)/sky130_fd_sc_hd.v $(MACRO_MODELS) tb/scan_shift_tb.sv
+
+$(SCAN_SIM_DIR)/final.v $(SCAN_SIM_DIR)/final.def: $(SCAN_SIM_DIR)/%: $(LAYOUT_BUILD)/%
+	@mkdir -p $(@D)
+	@cp $< $@.next && mv $@.next $@
+
+$(SCAN_SIM_DIR)/chains.f: $(SCAN_SIM_DIR)/final.def scripts/scan_chains.py
+	@python3 scripts/scan_chains.py $< --plusargs $@
+
+scan-sim: $(SCAN_SIM_DIR)/final.v $(SCAN_SIM_DIR)/chains.f
+	@start=$$(date +%s); $(SCAN_SIM) -f $(SCAN_SIM_DIR)/chains.f $(SCAN_SIM_DIR)/final.v \
+	  > $(SCAN_SIM_DIR)/scan_sim.log 2>&1; status=$$?; \
+	  grep -E '^chain [0-9]+' $(SCAN_SIM_DIR)/scan_sim.log | sort -s -n -k2,2; \
+	  echo "scan-sim: exit $$status after $$(( $$(date +%s) - start )) s"; \
+	  [ $$status -eq 0 ] && grep -qx 'SCAN PASS' $(SCAN_SIM_DIR)/scan_sim.log || \
+	  { echo "scan-sim: FAIL ($(SCAN_SIM_DIR)/scan_sim.log)"; exit 1; }
+
+scan-sim-case: $(SCAN_SIM_DIR)/final.v $(SCAN_SIM_DIR)/final.def
+	@mkdir -p $(SCAN_SIM_DIR)/case
+	@python3 scripts/scan_chains.py $(SCAN_SIM_DIR)/final.def --plusargs $(SCAN_SIM_DIR)/case/chains.f \
+	  --netlist $(SCAN_SIM_DIR)/final.v --edits $(SCAN_CASE)/broken_links.txt --out $(SCAN_SIM_DIR)/case/broken.v
+	@$(SCAN_SIM) -f $(SCAN_SIM_DIR)/case/chains.f $(SCAN_SIM_DIR)/case/broken.v > $(SCAN_SIM_DIR)/case/scan_sim.log 2>&1; \
+	  status=$$?; grep -E '^chain [0-9]+' $(SCAN_SIM_DIR)/case/scan_sim.log | sort -s -n -k2,2; \
+	  failed=$$(sed -nE 's/^chain ([0-9]+): .* ([0-9]+) errors$$/\1 \2/p' $(SCAN_SIM_DIR)/case/scan_sim.log | \
+	    awk '$$2 > 0 { print $$1 }' | sort -n | xargs); \
+	  expected=$$(grep -v '^#' $(SCAN_CASE)/expected_failures.txt | sort -n | xargs); \
+	  if [ $$status -ne 1 ] || ! grep -qx 'SCAN FAIL' $(SCAN_SIM_DIR)/case/scan_sim.log; then \
+	    echo "scan-sim-case: the testbench exited with $$status and did not fail"; exit 1; fi; \
+	  if [ "$$failed" != "$$expected" ]; then \
+	    echo "scan-sim-case: chains [$$failed] failed, expected [$$expected]"; exit 1; fi; \
+	  echo "scan-sim-case: chains $$failed fail as they must"
+
+# Four-state reset check of the RTL with its own testbench. The case removes the reset of one
+# register in a copy of the RTL and must fail on the outputs that it lists.
+XCHECK_DIR := $(SCAN_SIM_DIR)/xcheck
+XCHECK_CASE := tests/cases/xcheck
+XCHECK_SIM := poppy sim --top reset_xcheck_tb --threads $(THREADS) $(MACRO_MODELS) \
+                $(wildcard tb/models/sky130_fd_sc_hd__*) tb/reset_xcheck_tb.sv
+
+xcheck:
+	@mkdir -p $(XCHECK_DIR)
+	@$(XCHECK_SIM) $(RTL) > $(XCHECK_DIR)/xcheck.log 2>&1; status=$$?; \
+	  grep -E '^reset_xcheck:|^[0-9.]+ ns:' $(XCHECK_DIR)/xcheck.log; \
+	  [ $$status -eq 0 ] && grep -qx 'XCHECK PASS' $(XCHECK_DIR)/xcheck.log || \
+	  { echo "xcheck: FAIL (exit $$status, $(XCHECK_DIR)/xcheck.log)"; exit 1; }
+
+xcheck-case:
+	@rm -rf $(XCHECK_DIR)/case && mkdir -p $(XCHECK_DIR)/case
+	@cp -r rtl $(XCHECK_DIR)/case/
+	@patch -s -p1 -d $(XCHECK_DIR)/case < $(XCHECK_CASE)/lost_reset.patch
+	@$(XCHECK_SIM) $(addprefix $(XCHECK_DIR)/case/,$(RTL)) > $(XCHECK_DIR)/case/xcheck.log 2>&1; status=$$?; \
+	  grep -E '^reset_xcheck:|^[0-9.]+ ns:' $(XCHECK_DIR)/case/xcheck.log; \
+	  if [ $$status -ne 1 ] || ! grep -qx 'XCHECK FAIL' $(XCHECK_DIR)/case/xcheck.log; then \
+	    echo "xcheck-case: the testbench exited with $$status and did not fail"; exit 1; fi; \
+	  while read -r name; do \
+	    grep -qE "^[0-9.]+ ns: $$name is" $(XCHECK_DIR)/case/xcheck.log || { echo "xcheck-case: no unknown $$name"; exit 1; }; \
+	  done < $(XCHECK_CASE)/expected_failures.txt; \
+	  echo "xcheck-case: the RTL without that reset fails as it must"
+
+.PHONY: synth eqcheck eqcheck-placed sim scan-sim scan-sim-case xcheck xcheck-case
