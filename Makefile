@@ -72,9 +72,13 @@ ci-early: $(LAYOUT_BUILD)/9_detail_place.odb
 early: $(NETLIST)
 	signoff run $(SIGNOFF_CONFIG) --early $(NETLIST) --out $(BUILD)/synth/early
 
-signoff: layout layout-gds
+# Our own checks ahead of the sign-off run: scan shift on the final netlist and reset in four
+# states, each with the case that must fail
+signoff-own: scan-sim scan-sim-case xcheck xcheck-case
+
+signoff: layout layout-gds signoff-own
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full
 
 force:
 
-.PHONY: all ci ci-model ci-signoff ci-early ci-flow early signoff place macro-views force $(LAYOUT_STAGES)
+.PHONY: all ci ci-model ci-signoff ci-early ci-flow early signoff signoff-own place macro-views force $(LAYOUT_STAGES)
