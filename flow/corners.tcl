@@ -14,6 +14,11 @@ set route_bottom_layer met1
 set route_top_layer met4
 set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 
+# SRAM address and mask pins
+set sram_pin_slew 0.08
+set sram_pin_buffer sky130_fd_sc_hd__buf_12
+set sram_pin_reach 30.0
+
 foreach lef $lef_files {
   read_lef $lef
 }
@@ -230,4 +235,29 @@ proc repair_design_free {} {
     }
   }
   set_scene [lindex $::scenes 0]
+}
+
+# Address and mask pins of every macro that a logic cell drives. Pins tied by a
+# constant cell never switch and are left out.
+proc sram_slew_pins {} {
+  set pins {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![regexp {^(addr0|addr1|wmask0)\[} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set driver [[$iterm getNet] getFirstOutput]
+      if {$driver ne "NULL" && ![string match *__conb_* [[[$driver getInst] getMaster] getName]]} {
+        lappend pins $iterm
+      }
+    }
+  }
+  return $pins
+}
+
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
