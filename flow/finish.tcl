@@ -5,6 +5,32 @@ foreach scene $scenes {
   report_check_types -max_slew -max_capacitance -max_fanout -violators -scene $scene
 }
 
+# SRAM address and mask pins on the extracted wires. The timer gives each pin
+# its worst slew over the loaded scenes, which is the ss one.
+if {!$routed || "ss" ni $corners} {
+  error "finish: the SRAM pin check needs extracted wires at ss"
+}
+set sram_pins [sram_slew_pins]
+set worst 0.0
+set over 0
+foreach iterm $sram_pins {
+  set name [pin_name $iterm]
+  set slew [get_property [get_pins $name] slew_max]
+  if {![string is double -strict $slew]} {
+    error "finish: no slew at $name"
+  }
+  set worst [expr {max($worst, $slew)}]
+  if {$slew > $sram_pin_slew} {
+    puts [format "finish: %s slew %.4f ns" $name $slew]
+    incr over
+  }
+}
+puts [format "finish: %d SRAM address and mask pins, worst slew %.4f ns, %d over %.2f ns" \
+  [llength $sram_pins] $worst $over $sram_pin_slew]
+if {[llength $sram_pins] == 0 || $over > 0} {
+  error "finish: SRAM address and mask pins over [format %.2f $sram_pin_slew] ns"
+}
+
 # Fill, then a fresh check of the rules
 filler_placement $fill_cells
 check_placement
