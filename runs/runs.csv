@@ -9,3 +9,5 @@ route_signoff_quick (first layout),15_finish,1.173,0.000,-0.116,,0,426619,sign-o
 route_signoff_quick (fixed),15_finish,1.247,0.000,0.164,45 tracks on 40 gcell edges,0,426527,sign-off quick passes slack and electrical; six scenes in the flow
 route_gds (whole sign-off),final.gds,1.247,0.000,0.164,45 tracks on 40 gcell edges,0,426527,drc and lvs pass after the merge fix; fails structure (htrans[0]) crossings (1496 unlisted) clocks (tt clock-pin slew 476 ps) record
 route_latest_tree (quick),15_finish,1.427,0.000,0.162,5 tracks on 5 gcell edges,0,425000,layout's later tree and global route; slack and electrical pass; clocks fail on tt clock-pin slew 474 ps (4749 of 5640 pins)
+sram_pin_slew (before),15_finish,1.235,0.000,0.180,5 tracks on 5 gcell edges,0,425000,75 of 176 driven SRAM address pins over 0.08 ns at ss on extracted wires; worst 0.1824 ns at u_bank4.u_macro/addr1[2] behind an inverter fed by a clkbuf_1
+sram_pin_slew (buf_12 beside each pin),14_eco,1.241,0.000,0.180,4 tracks on 4 gcell edges,0,427982,152 inner pins at 0.0655 ns worst; 21 of the 24 pins on the corner banks' outer sides still over 0.08 ns (worst 0.1298 ns); the finish check stops the flow there
