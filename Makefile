@@ -72,12 +72,16 @@ ci-early: $(LAYOUT_BUILD)/9_detail_place.odb
 early: $(NETLIST)
 	signoff run $(SIGNOFF_CONFIG) --early $(NETLIST) --out $(BUILD)/synth/early
 
-# Our own checks ahead of the sign-off run: scan shift on the final netlist and reset in four
-# states, each with the case that must fail
-signoff-own: scan-sim scan-sim-case xcheck xcheck-case
+# Our own checks beside the sign-off run: scan shift on the final netlist, reset in four
+# states, clock figures, floorplan rules and SRAM pin slew, each check with a case that
+# must fail where it has one
+signoff-own: scan-sim scan-sim-case xcheck xcheck-case layout-clocks layout-clocks-case \
+             layout-check layout-check-case layout-sram-pins
 
-signoff: layout layout-gds signoff-own
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full
+# Both the sign-off run and every own check run, and either failing fails the target
+signoff: layout layout-gds
+	@status=0; signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full || status=1; \
+	  $(MAKE) --no-print-directory -k signoff-own || status=1; exit $$status
 
 force:
 

@@ -25,11 +25,18 @@ foreach iterm $sram_pins {
     incr over
   }
 }
-puts [format "finish: %d SRAM address and mask pins, worst slew %.4f ns, %d over %.2f ns" \
+set summary [format "finish: %d SRAM address and mask pins, worst slew %.4f ns, %d over %.2f ns" \
   [llength $sram_pins] $worst $over $sram_pin_slew]
-if {[llength $sram_pins] == 0 || $over > 0} {
-  error "finish: SRAM address and mask pins over [format %.2f $sram_pin_slew] ns"
+puts $summary
+if {[llength $sram_pins] == 0} {
+  error "finish: no SRAM address or mask pins found"
 }
+
+# Pins over the limit do not stop the layout: make layout-sram-pins fails on this
+# record instead, so the GDS and the other checks still build while it is open.
+set record [open $::env(LAYOUT_OUT).sram_pins.txt w]
+puts $record $summary
+close $record
 
 # Fill, then a fresh check of the rules
 filler_placement $fill_cells

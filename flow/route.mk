@@ -87,3 +87,11 @@ signoff-quick: $(LAYOUT_BUILD)/15_finish.odb
 	signoff run $(SIGNOFF_CONFIG) --only slack,electrical --out $(BUILD)/signoff/quick
 
 .PHONY: layout-gds route views signoff-quick
+
+# SRAM address and mask pins against the flow's 0.08 ns, from the finish stage's record
+layout-sram-pins: $(LAYOUT_BUILD)/15_finish.odb
+	@cat $(LAYOUT_BUILD)/15_finish.sram_pins.txt
+	@grep -Eq ' 0 over ' $(LAYOUT_BUILD)/15_finish.sram_pins.txt || \
+	  { echo "layout-sram-pins: pins over the limit"; exit 1; }
+
+.PHONY: layout-sram-pins
