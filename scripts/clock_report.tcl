@@ -9,7 +9,13 @@ foreach type {cell_delay net_delay} {
   set_timing_derate -early -$type 1.0
   set_timing_derate -late -$type 1.0
 }
-estimate_parasitics -placement
+# Routed wires where the stage's SPEF is given, estimates from the placement
+# otherwise
+if {[info exists ::env(LAYOUT_SPEF)] && $::env(LAYOUT_SPEF) ne ""} {
+  read_spef $::env(LAYOUT_SPEF).$corner.spef
+} else {
+  estimate_parasitics -placement
+}
 
 set limits {clk_cir 3.5 clk_rot 4.0 clk_trk 4.0}
 set skew_limit 0.6
@@ -129,6 +135,93 @@ if {$counted == 0} {
   set sorted [lsort -real -index 0 $related]
   puts [format "spread: every sink of %s within %.3f ns" [join $clocks /] \
     [expr {[lindex $sorted end 0] - [lindex $sorted 0 0]}]]
+}
+
+# Slew at every input of the clock network, from the clock ports through the
+# dividers, muxes, gates and tree cells to the clock pins. A divider output is
+# followed into its root mux only. The tt limit is sign-off's. The ss limit is
+# 150 ps times 1.40, the smallest ratio of ss to tt output slew in the tables
+# of the clock cells, so that a pass at ss with its larger wire RC holds at tt.
+# The ff limit is 150 ps times 0.685, the smallest ratio of ff to tt. The
+# smaller wire RC at ff can hide a tt miss, so only tt and ss bind.
+set slew_limits {tt 0.150 ss 0.210 ff 0.103}
+proc carries_clock {iterm} {
+  set inst [$iterm getInst]
+  set cell [[$inst getMaster] getName]
+  set pin [[$iterm getMTerm] getName]
+  if {[regexp {__(clkbuf|buf|clkinv|inv|clkdlybuf4s[0-9]+|dlygate4sd[0-9]|dlymetal6s[0-9]s)_} $cell]} {
+    return [expr {$pin eq "A"}]
+  }
+  if {[regexp {__mux2i?_} $cell]} {
+    return [expr {$pin in {A0 A1}}]
+  }
+  if {[regexp {__s?dlclkp_} $cell] || [string match $::clock_divider_flops [$inst getName]]} {
+    return [expr {$pin eq "CLK"}]
+  }
+  return 0
+}
+
+set queue [lmap port {clk_cir hclk} {[$block findBTerm $port] getNet}]
+set visited [dict create]
+set slews {}
+while {[llength $queue] > 0} {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  set driver [$net getFirstOutput]
+  set divider [expr {$driver ne "NULL" && [string match $clock_divider_flops [[$driver getInst] getName]]}]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    set pin_name [[$iterm getMTerm] getName]
+    set sink [expr {[[$iterm getMTerm] getSigType] eq "CLOCK" || ([$master isBlock] && [regexp {^clk[0-9]$} $pin_name])}]
+    set inner [carries_clock $iterm]
+    if {$divider && ![regexp {__mux2i?_} [$master getName]]} {
+      continue
+    }
+    if {!$sink && !$inner} {
+      continue
+    }
+    set pin [get_pins "[$inst getName]/$pin_name"]
+    lappend slews [list [get_property $pin slew_max] [get_full_name $pin] $sink]
+    if {$inner && ![dict exists $visited [$inst getName]]} {
+      dict set visited [$inst getName] 1
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+}
+set slew_limit [dict get $slew_limits $corner]
+if {[llength $slews] == 0} {
+  puts "slew: no pins found on the clock network"
+  set failed 1
+} else {
+  set slews [lsort -real -decreasing -index 0 $slews]
+  set over 0
+  set sinks_over 0
+  set sink_worst 0.0
+  foreach item $slews {
+    lassign $item slew pin sink
+    if {$sink} {
+      set sink_worst [expr {max($sink_worst, $slew)}]
+    }
+    if {$slew > $slew_limit} {
+      incr over
+      incr sinks_over $sink
+    }
+  }
+  lassign [lindex $slews 0] worst worst_pin
+  puts [format "slew: %d clock network pins, worst %.0f ps, %d over the %.0f ps limit at %s  %s" \
+    [llength $slews] [expr {$worst * 1e3}] $over [expr {$slew_limit * 1e3}] $corner [judge [expr {$over == 0}]]]
+  puts [format "         clock pins of registers and memories: worst %.0f ps, %d over" [expr {$sink_worst * 1e3}] $sinks_over]
+  foreach item [lrange $slews 0 4] {
+    puts [format "         %4.0f ps  %s" [expr {[lindex $item 0] * 1e3}] [lindex $item 1]]
+  }
 }
 
 if {$failed} {
