@@ -30,7 +30,7 @@ set clock_port [$block findBTerm clk_cir]
 lassign [$clock_port getFirstPinLocation] ok pin_x pin_y
 set core [$block getCoreArea]
 insert_buffer -buffer_cell $clock_head_buffer -net [get_nets clk_cir] \
-  -location [list [um $pin_x] [um [expr {[$core yMin] + 2 * $dbu}]]] -buffer_name clock_trunk -net_name clock_trunk
+  -location [list [um $pin_x] [um [expr {[$core yMin] + 2 * $dbu}]]] -buffer_name clock_trunk -net_name clock_trunk_net
 foreach inst [$block getInsts] {
   if {[string match $clock_divider_flops [$inst getName]]} {
     set twin [regsub {_[0-9]+$} [[$inst getMaster] getName] _4]
@@ -52,7 +52,7 @@ foreach name $clock_muxes {
   }
   lassign [$mux getLocation] x y
   set head [insert_buffer -buffer_cell $clock_head_buffer -load_pins $loads \
-    -location [list [um $x] [um $y]] -buffer_name ${name}_head -net_name ${name}_head]
+    -location [list [um $x] [um $y]] -buffer_name ${name}_head -net_name ${name}_head_net]
   lappend heads [$block findInst [get_full_name $head]]
 }
 set gates {}
@@ -66,22 +66,43 @@ foreach inst [$block getInsts] {
 # buffers along the band. The tree builder's deeper trees were about 1 ns later
 # at ss, which the insertion limits cannot take.
 proc cluster_sinks {iterms size} {
-  set pitch [expr {round($::clock_cluster_pitch * $::dbu)}]
-  set cells [dict create]
+  set items {}
   foreach iterm $iterms {
     lassign [$iterm getAvgXY] ok x y
-    dict lappend cells "[expr {$x / $pitch}] [expr {$y / $pitch}]" [list $x $y $iterm]
+    lappend items [list $x $y $iterm]
   }
-  set clusters {}
-  dict for {key items} $cells {
-    set items [lsort -integer -index 0 $items]
-    set parts [expr {([llength $items] + $size - 1) / $size}]
-    set step [expr {([llength $items] + $parts - 1) / $parts}]
-    for {set i 0} {$i < [llength $items]} {incr i $step} {
-      lappend clusters [lrange $items $i [expr {$i + $step - 1}]]
+  return [bisect $items $size $::clock_leaf_span]
+}
+
+# Compact groups of at most size items and at most span um across, each cut
+# across its longer side. The cut falls on a multiple of size, which leaves no
+# small remainder.
+proc bisect {items size {span 0}} {
+  set count [llength $items]
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set wide [expr {$span > 0 && $width + $height > $span * $::dbu}]
+  if {$count <= 1 || ($count <= $size && !$wide)} {
+    return [list $items]
+  }
+  set items [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $items]
+  set parts [expr {max(2, ($count + $size - 1) / $size)}]
+  set cut [expr {max(1, round(double($count) * ($parts / 2) / $parts))}]
+  return [concat [bisect [lrange $items 0 [expr {$cut - 1}]] $size $span] \
+    [bisect [lrange $items $cut end] $size $span]]
+}
+
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] ok x y
+      lappend loads [list $x $y $iterm]
     }
   }
-  return $clusters
+  return $loads
 }
 
 # A new cell at the centre of its loads, which move to its output
@@ -99,7 +120,7 @@ proc drive_cluster {cluster cell name} {
   set source [[lindex $cluster 0 2] getNet]
   set number [incr ::clock_cells]
   set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $cell] ${name}_$number]
-  set net [odb::dbNet_create $::block ${name}_$number]
+  set net [odb::dbNet_create $::block ${name}_${number}_net]
   $net setSigType CLOCK
   foreach item $cluster {
     set iterm [lindex $item 2]
@@ -117,7 +138,11 @@ proc drive_cluster {cluster cell name} {
   return [list $x $y [$inst findITerm A]]
 }
 
-# Small clusters get no leaf buffer: their sinks hang on the branch above.
+# Leaf buffers over compact clusters of sinks, inverting branches over compact
+# groups of leaves, and inverting roots halfway between the driver and their
+# branches. Each root has a buffer of its own beside the driver, since a
+# root's input is large. Express buffers for far leaves hang on a trunk buffer
+# of their own.
 proc build_tree {driver} {
   set sinks {}
   foreach iterm [[output_net $driver] getITerms] {
@@ -126,60 +151,43 @@ proc build_tree {driver} {
     }
   }
   set loads {}
-  set leaves 0
   foreach cluster [cluster_sinks $sinks $::clock_leaf_fanout] {
-    if {[llength $cluster] < $::clock_leaf_minimum} {
-      lappend loads {*}$cluster
-    } else {
-      lappend loads [drive_cluster $cluster $::clock_leaf_buffer clock_leaf]
-      incr leaves
-    }
+    lappend loads [drive_cluster $cluster $::clock_leaf_buffer clock_leaf]
   }
+  set leaves [llength $loads]
   set branches 0
-  if {[llength $loads] > $::clock_branch_fanout} {
-    set loads [lsort -integer -index 0 $loads]
-    set parts [expr {([llength $loads] + $::clock_branch_fanout - 1) / $::clock_branch_fanout}]
-    set step [expr {([llength $loads] + $parts - 1) / $parts}]
-    for {set i 0} {$i < [llength $loads]} {incr i $step} {
-      drive_cluster [lrange $loads $i [expr {$i + $step - 1}]] $::clock_branch_cell clock_branch
+  set parts [bisect $loads $::clock_branch_fanout $::clock_branch_span]
+  if {[llength $parts] > 1} {
+    foreach part $parts {
+      drive_cluster $part $::clock_branch_cell clock_branch
       incr branches
     }
   }
-  # Inverting roots beside the driver share out the long branch wires. Roots
-  # and branches are inverters, two stages of about a buffer's delay each, so
-  # a tree with branches always has roots too.
   set roots 0
+  lassign [$driver getLocation] driver_x driver_y
   if {$branches > 0} {
-    set driven {}
-    foreach iterm [[output_net $driver] getITerms] {
-      if {[$iterm isInputSignal]} {
-        lassign [$iterm getAvgXY] ok x y
-        lappend driven [list $x $y $iterm]
+    foreach part [bisect [net_loads [output_net $driver]] $::clock_root_fanout] {
+      set sum_x 0
+      set sum_y 0
+      foreach item $part {
+        incr sum_x [lindex $item 0]
+        incr sum_y [lindex $item 1]
       }
-    }
-    set driven [lsort -integer -index 0 $driven]
-    lassign [$driver getLocation] x y
-    for {set i 0} {$i < [llength $driven]} {incr i $::clock_root_fanout} {
-      set part [lrange $driven $i [expr {$i + $::clock_root_fanout - 1}]]
-      set centre [lmap item $part {list $x $y [lindex $item 2]}]
-      drive_cluster $centre $::clock_root_cell clock_root
+      set x [expr {($sum_x / [llength $part] + $driver_x) / 2}]
+      set y [expr {($sum_y / [llength $part] + $driver_y) / 2}]
+      drive_cluster [lmap item $part {list $x $y [lindex $item 2]}] $::clock_root_cell clock_root
       incr roots
     }
-  }
-  set trunk [output_net $driver]
-  # A gate cannot drive several roots: a buffer beside it takes them.
-  if {[is_gate $driver] && $roots > 1} {
-    set loads {}
-    foreach iterm [[output_net $driver] getITerms] {
-      if {[$iterm isInputSignal]} {
-        lassign [$driver getLocation] x y
-        lappend loads [list $x $y $iterm]
-      }
+    foreach item [net_loads [output_net $driver]] {
+      drive_cluster [list [list $driver_x $driver_y [lindex $item 2]]] $::clock_head_buffer clock_root_buffer
     }
-    lassign [drive_cluster $loads $::clock_head_buffer clock_gate_buffer] x y input
-    set trunk [output_net [$input getInst]]
-  }
-  if {$roots > 0} {
+    set trunk [odb::dbNet_create $::block clock_express_trunk_[incr ::clock_cells]_net]
+    $trunk setSigType CLOCK
+    set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $::clock_head_buffer] clock_express_trunk_$::clock_cells]
+    [$buffer findITerm A] connect [output_net $driver]
+    [$buffer findITerm X] connect $trunk
+    $buffer setLocation $driver_x $driver_y
+    $buffer setPlacementStatus PLACED
     dict set ::trunks [$driver getName] $trunk
   }
   puts [format "cts: tree %-36s %5d sinks, %3d leaves, %2d branches, %d roots" [$driver getName] \
@@ -243,7 +251,7 @@ proc pad_to {input sinks target} {
   foreach cell $::clock_delay_cells {
     while {$target - [mean_arrival $sinks] > $::clock_tolerance} {
       set delay [insert_buffer -buffer_cell $cell -load_pins $input -location [list [um $x] [um $y]] \
-        -buffer_name clock_pad -net_name clock_pad]
+        -buffer_name clock_pad -net_name clock_pad_net]
       if {[mean_arrival $sinks] - $target > $::clock_tolerance} {
         remove_buffers [list $delay]
         break
@@ -255,6 +263,10 @@ proc pad_to {input sinks target} {
   return $added
 }
 
+proc worst_slew {pins} {
+  return [tcl::mathfunc::max 0.0 {*}[lmap pin $pins {get_property $pin slew_max}]]
+}
+
 # A smaller leaf buffer for the last part of a step that no delay cell fits
 proc trim_leaf {leaf sinks target} {
   foreach cell $::clock_trim_cells {
@@ -263,7 +275,7 @@ proc trim_leaf {leaf sinks target} {
     }
     set before [get_property [get_cells $leaf] ref_name]
     replace_cell [get_cells $leaf] $cell
-    if {[mean_arrival $sinks] - $target > $::clock_tolerance} {
+    if {[mean_arrival $sinks] - $target > $::clock_tolerance || [worst_slew $sinks] > $::clock_slew_target} {
       replace_cell [get_cells $leaf] $before
       return
     }
@@ -313,7 +325,7 @@ foreach inst [concat $heads $gates] {
   }
   foreach iterm $far {
     set express [odb::dbInst_create $block [[ord::get_db] findMaster $clock_head_buffer] clock_express_[incr clock_cells]]
-    set net [odb::dbNet_create $block clock_express_$clock_cells]
+    set net [odb::dbNet_create $block clock_express_${clock_cells}_net]
     $net setSigType CLOCK
     [$express findITerm A] connect $trunk
     [$express findITerm X] connect $net
@@ -325,6 +337,13 @@ foreach inst [concat $heads $gates] {
   }
 }
 detailed_placement
+dict for {name trunk} $trunks {
+  if {[llength [net_loads $trunk]] == 0} {
+    set buffer [[$trunk getFirstOutput] getInst]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $trunk
+  }
+}
 puts "cts: $expressed far leaves and sinks with express buffers"
 estimate_parasitics -placement
 

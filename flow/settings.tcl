@@ -97,16 +97,18 @@ set clock_head_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_delay_cells {sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1}
 set clock_tolerance 0.03
 set clock_trim_cells {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4}
-set clock_cluster_pitch 250.0
-set clock_leaf_fanout 48
-set clock_leaf_minimum 6
+set clock_leaf_fanout 20
+set clock_leaf_span 200.0
 set clock_branch_fanout 8
+set clock_branch_span 800.0
 set clock_root_fanout 3
 set clock_leaf_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_branch_cell sky130_fd_sc_hd__clkinv_16
 set clock_root_cell sky130_fd_sc_hd__clkinv_16
 set clock_ceilings {clk_cir 3.43}
-set clock_express_margin 0.1
+set clock_express_margin 0.2
+# Leaf trims stop at this slew, at ss on the placement estimate, 1.6 times the 130 ps aimed at tt
+set clock_slew_target 0.21
 
 # Global route
 set route_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
