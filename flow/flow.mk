@@ -54,11 +54,12 @@ layout-ir: $(LAYOUT_BUILD)/11_global_route.odb
 	  > $(LAYOUT_BUILD)/ir.log 2>&1 || { tail -20 $(LAYOUT_BUILD)/ir.log; exit 1; }
 	@grep -E "^(Net|Total power|Worstcase IR drop|Percentage drop)" $(LAYOUT_BUILD)/ir.log
 
-# Clock tree figures at the slow and fast corners, and on the layout before the
-# tree, which must fail
-layout-clocks: $(LAYOUT_BUILD)/10_cts.odb
-	@status=0; for corner in ss ff; do \
-	  CORNER=$$corner SDC=$(SDC) LAYOUT_IN=$(LAYOUT_BUILD)/10_cts.odb $(PNR) scripts/clock_report.tcl \
+# Clock tree figures on the routed layout with its extracted wires at every corner, and
+# on the layout before the tree, which must fail
+layout-clocks: $(LAYOUT_BUILD)/15_finish.odb
+	@status=0; for corner in ss tt ff; do \
+	  CORNER=$$corner SDC=$(SDC) LAYOUT_IN=$(LAYOUT_BUILD)/final.odb LAYOUT_SPEF=$(LAYOUT_BUILD)/final \
+	    $(PNR) scripts/clock_report.tcl \
 	    > $(LAYOUT_BUILD)/clocks_$$corner.log 2>&1 || status=1; \
 	  sed -n '/^clock  /,$$p' $(LAYOUT_BUILD)/clocks_$$corner.log; \
 	done; exit $$status

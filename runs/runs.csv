@@ -13,3 +13,4 @@ sram_pin_slew (before),15_finish,1.235,0.000,0.180,5 tracks on 5 gcell edges,0,4
 sram_pin_slew (buf_12 beside each pin),14_eco,1.241,0.000,0.180,4 tracks on 4 gcell edges,0,427982,152 inner pins at 0.0655 ns worst; 21 of the 24 pins on the corner banks' outer sides still over 0.08 ns (worst 0.1298 ns); the finish check stops the flow there
 clock_slew (before),15_finish,1.235,0.000,0.180,8 tracks on 8 gcell edges,0,425000,clock report at tt on extracted wires: 5011 of 6049 clock network pins over 150 ps; worst 589 ps at u_feature_mem.u_macro/clk1
 clock_slew (compact leaves),15_finish,1.152,0.000,0.161,8 tracks on 8 gcell edges,0,437152,sign-off clocks slack and electrical pass (clock slew 133 ps); clock report at tt: clock pins worst 140 ps and 78 branch inputs over 150 ps (worst 296 ps); insertion 3.457 ns clk_cir and alignment 0.460 ns at ss
+signoff_final (whole sign-off),final.gds,1.190,0.000,0.160,,0,437152,SIGNOFF OPEN: 28 checks pass and mutants open; own clock report fails on 78 tree-internal pins over 150 ps at tt; 22 SRAM address pins over 0.08 ns at ss
