@@ -167,3 +167,9 @@ xcheck-case:
 	  echo "xcheck-case: the RTL without that reset fails as it must"
 
 .PHONY: synth eqcheck eqcheck-placed sim scan-sim scan-sim-case xcheck xcheck-case
+
+# Tool-neutral names for the equivalence targets
+equivalence: eqcheck
+equivalence-placed: eqcheck-placed
+
+.PHONY: equivalence equivalence-placed
