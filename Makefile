@@ -49,12 +49,12 @@ macro-views: $(SRAM_VIEWS)
 $(LAYOUT_BUILD)/1_floorplan.sum: $(SRAM_VIEWS)
 
 # Checks
-ci-flow: synth eqcheck global_place
+ci-flow: synth equivalence global_place
 
 # Everything that runs on a landing: the model's self-checks and its committed cases, the
 # bench with coverage and mutants, the flow through placement with scan, both equivalence
 # proofs, the early constraint check and the floorplan rules
-ci: ci-model ci-signoff ci-flow eqcheck-placed ci-early layout-check layout-check-case
+ci: ci-model ci-signoff ci-flow equivalence-placed ci-early layout-check layout-check-case
 
 ci-model:
 	python3 model/test_model.py

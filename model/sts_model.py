@@ -10,7 +10,7 @@ BANK_WORDS = 512
 CORDIC_ANGLES = (8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1)
 
 
-# Integer helpers
+# Integer arithmetic
 
 def wrap(value, bits):
     """Keep the low bits of value as a signed number."""

@@ -688,7 +688,7 @@ module sts_combiner_tb;
     sequence_data.push_back(data);
   endfunction
 
-  // Status helpers
+  // Status reads
   task automatic wait_status_valid(output logic [31:0] status);
     int polls = 0;
     do begin
