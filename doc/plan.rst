@@ -581,7 +581,7 @@ freeze.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit 5bd6969, and the outline with it. The die is
+The RTL is frozen at commit 904233a, and the outline with it. The die is
 3,023.58 by 2,167.84 um (6,554,638 um2) and the core 3,003.34 by 2,146.08 um
 (6,445,408 um2), which ``frozen_core`` in ``flow/settings.tcl`` now fixes. The
 synthesized netlist fills 47.0% of the core before taps, and the routed layout

@@ -2,7 +2,7 @@ Whole sign-off on the frozen RTL
 ================================
 
 ``make layout layout-gds`` rebuilt the layout from the floorplan on commit
-70e9735, with the compact clock tree and a buf_12 beside every driven SRAM
+06317f5, with the compact clock tree and a buf_12 beside every driven SRAM
 address pin, and ``signoff run signoff/sts_combiner.toml --record`` ran every
 check on it. The verdict is SIGNOFF OPEN: 28 checks pass and ``mutants`` is
 open on its listed row.
