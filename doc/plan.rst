@@ -367,16 +367,21 @@ reads without a stall: tap k+1's reads start the cycle after tap k's last.
 Memories and collisions
 -----------------------
 
-=============== ====================================== =========================================
-instance        port 0 (clk0)                          port 1 (clk1)
-=============== ====================================== =========================================
-bank0 to bank7  ``clk_cir``: formatter writes in       ``clk_rot``: lane reads tap k+d
-                ``RECEIVE``, lane reads tap k+d+1 in
-                ``COMBINE``
-feature memory  ``clk_cir``: preamble writes, reference ``clk_trk``: smoother reads
-                reads, feature writes
-state memory    ``clk_trk``: smoother writes            ``clk_trk``: backward pass reads
-=============== ====================================== =========================================
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - port 0 (clk0)
+     - port 1 (clk1)
+   * - bank0 to bank7
+     - ``clk_cir``: formatter writes in ``RECEIVE``, lane reads tap k+d+1 in ``COMBINE``
+     - ``clk_rot``: lane reads tap k+d
+   * - feature memory
+     - ``clk_cir``: preamble writes, reference reads, feature writes
+     - ``clk_trk``: smoother reads
+   * - state memory
+     - ``clk_trk``: smoother writes
+     - ``clk_trk``: backward pass reads
 
 Read data changes after the port's falling edge, so a read gets half a cycle
 of its port's clock. No port pair ever reads and writes one address in the
