@@ -98,3 +98,8 @@ load_ff = 20.0
 figure = "combine_tap_rate"
 value = "bench_combine_cycles * bench_lanes"
 max = 4096
+
+# Outline fixed at RTL freeze: 1.4:1 at 48% starting utilization, die 3,023.58 x 2,167.84 um
+[[goal]]
+figure = "die_area_um2"
+max = 6554700
