@@ -63,8 +63,11 @@ ci-model:
 	@for file in tests/cases/*.case; do cmp -s $$file $(BUILD)/cases/$$(basename $$file) || \
 	  { echo "$$file differs from what model/gen_cases.py writes"; exit 1; }; done
 
-ci-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants,goals --out $(BUILD)/signoff/ci
+# The goals need the bench's figures and the die area, which the placement check gives on the
+# placed stage.
+ci-signoff: $(LAYOUT_BUILD)/9_detail_place.odb
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants,placement,goals \
+	  -D layout=$(LAYOUT_BUILD)/9_detail_place --out $(BUILD)/signoff/ci
 
 ci-early: $(LAYOUT_BUILD)/9_detail_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_BUILD)/9_detail_place.def --out $(BUILD)/signoff/early

@@ -3,10 +3,14 @@ design = "design.json"
 patience = 3
 related_clocks = [["clk_cir", "clk_rot", "clk_trk"]]
 
+# Landing checks point this at the placed stage
+[vars]
+layout = "build/layout/final"
+
 [files]
 synth = "build/synth/sts_combiner.v"
-def = "build/layout/final.def"
-gds = "build/layout/final.gds"
+def = "$layout.def"
+gds = "$layout.gds"
 
 [[mode]]
 name = "func"
