@@ -58,29 +58,140 @@ $(FINAL).gds: $(LAYOUT_BUILD)/15_finish.odb $(LAYOUT_FLOW)/merge_gds.py
 layout-gds: $(FINAL).gds
 route: layout-gds
 
-# Hand-off views. Each Liberty view is written with one corner loaded, from
-# constraints without the driving cells, which would count into every arc.
+# Hand-off views, each rebuilt from the final layout on its own
 VIEW_DIR := $(BUILD)/views
-VIEW_SDC := $(LAYOUT_BUILD)/views_func.sdc
+VIEW_LOGS := $(LAYOUT_BUILD)/views
+VIEW_CORNERS := ss ff
+VIEW_THREADS ?= 4
+VIEWS := $(addprefix $(VIEW_DIR)/sts_combiner,.gds .lef .v _func.sdc _scan.sdc \
+           $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef _alignment_$(corner).txt))
 
-$(VIEW_DIR)/sts_combiner.lef: $(LAYOUT_BUILD)/15_finish.odb $(FINAL).gds $(LAYOUT_FLOW)/views.tcl $(SDC) $(SCAN_SDC)
-	@echo "layout: views"
-	@mkdir -p $(VIEW_DIR)
-	@sed '/set_driving_cell/d' $(SDC) > $(VIEW_SDC)
-	@for corner in ss ff; do \
-	  CORNERS=$$corner SDC=$(VIEW_SDC) THREADS=$(ROUTE_THREADS) LAYOUT_IN=$(FINAL).odb LAYOUT_SPEF=$(FINAL) \
-	    VIEW_DIR=$(VIEW_DIR) $(PNR) $(LAYOUT_FLOW)/views.tcl > $(LAYOUT_BUILD)/views_$$corner.log 2>&1 || \
-	    { tail -20 $(LAYOUT_BUILD)/views_$$corner.log; exit 1; }; \
+define copy_view
+@mkdir -p $(@D)
+@cp $< $@.next && mv $@.next $@
+endef
+
+$(VIEW_DIR)/sts_combiner.gds: $(FINAL).gds
+	$(copy_view)
+$(VIEW_DIR)/sts_combiner.v: $(FINAL).v
+	$(copy_view)
+$(VIEW_DIR)/sts_combiner_%.spef: $(FINAL).%.spef
+	$(copy_view)
+
+# Each Liberty view is written with one corner loaded, from constraints without the
+# driving cells, which would count into every arc. The ss session writes the LEF too.
+VIEW_MODEL_SDC := $(VIEW_LOGS)/func_without_drivers.sdc
+
+$(VIEW_MODEL_SDC): $(SDC)
+	@mkdir -p $(@D)
+	@sed '/set_driving_cell/d' $< > $@
+
+$(VIEW_DIR)/sts_combiner_%.lib: $(FINAL).odb $(FINAL).%.spef $(VIEW_MODEL_SDC) $(LAYOUT_FLOW)/views.tcl
+	@echo "views: Liberty at $*"
+	@mkdir -p $(@D) $(VIEW_LOGS)
+	@CORNERS=$* SDC=$(VIEW_MODEL_SDC) THREADS=$(VIEW_THREADS) LAYOUT_IN=$(FINAL).odb LAYOUT_SPEF=$(FINAL) \
+	  VIEW_DIR=$(VIEW_DIR) $(PNR) $(LAYOUT_FLOW)/views.tcl > $(VIEW_LOGS)/model_$*.log 2>&1 || \
+	  { tail -20 $(VIEW_LOGS)/model_$*.log; exit 1; }
+
+$(VIEW_DIR)/sts_combiner.lef: $(VIEW_DIR)/sts_combiner_ss.lib
+	@test -f $@
+
+# Constraints of each mode as the timer holds them on the routed layout at ss. Each
+# port delay keeps the register nearest the mean clock arrival at ss as its reference.
+# With a second corner loaded, the driving cells would name the ss library.
+$(VIEW_DIR)/sts_combiner_func.sdc: $(SDC)
+$(VIEW_DIR)/sts_combiner_scan.sdc: $(SCAN_SDC)
+$(VIEW_DIR)/sts_combiner_%.sdc: $(FINAL).odb $(FINAL).ss.spef $(LAYOUT_FLOW)/views.tcl
+	@echo "views: $* constraints"
+	@mkdir -p $(@D) $(VIEW_LOGS)
+	@CORNERS=ss SDC=$(filter %.sdc,$^) THREADS=$(VIEW_THREADS) LAYOUT_IN=$(FINAL).odb LAYOUT_SPEF=$(FINAL) \
+	  VIEW_SDC=$@.next $(PNR) $(LAYOUT_FLOW)/views.tcl > $(VIEW_LOGS)/sdc_$*.log 2>&1 || \
+	  { tail -20 $(VIEW_LOGS)/sdc_$*.log; exit 1; }
+	@mv $@.next $@
+
+# Launch and capture arrivals among the related clocks. The listing is taken whatever
+# the clock report's verdicts, which layout-clocks judges, but not from a report that
+# stopped before its end.
+$(VIEW_DIR)/sts_combiner_alignment_%.txt: $(FINAL).odb $(FINAL).%.spef scripts/clock_report.tcl $(SDC)
+	@echo "views: alignment at $*"
+	@mkdir -p $(@D) $(VIEW_LOGS)
+	@rm -f $@
+	@CORNER=$* SDC=$(SDC) LAYOUT_IN=$(FINAL).odb LAYOUT_SPEF=$(FINAL) ALIGNMENT_REPORT=$@ \
+	  $(PNR) scripts/clock_report.tcl > $(VIEW_LOGS)/alignment_$*.log 2>&1; \
+	  grep -q '^clock_report: .* at $*$$' $(VIEW_LOGS)/alignment_$*.log && test -f $@ || \
+	  { tail -20 $(VIEW_LOGS)/alignment_$*.log; rm -f $@; exit 1; }
+	@grep -h '^alignment: [0-9]* paths' $(VIEW_LOGS)/alignment_$*.log
+
+views: $(VIEWS)
+	@ls -l $(VIEWS)
+
+# Views read back as the upper level reads them: the timer on the netlist, SPEF and
+# constraints of each mode and corner, then on each Liberty view against the port
+# budgets of the limits; the LEF against the floorplan; the GDS against the LEF and
+# netlist; each alignment listing for every memory clock pin. Each part runs, and any
+# failing fails the target.
+VIEW_CHECK := $(BUILD)/views_check
+LIMITS := signoff/sts_combiner.limits.toml
+TIMER ?= sta -no_splash -exit
+LEF_READER ?= openroad -exit -no_init
+
+define check_views
+VIEW_DIR=$(VIEW_DIR) CHECK_DIR=$(VIEW_CHECK) BUDGETS=$(VIEW_CHECK)/budgets.tcl $(TIMER) scripts/check_views.tcl
+endef
+
+views-check: $(VIEWS)
+	@rm -rf $(VIEW_CHECK) && mkdir -p $(VIEW_CHECK)
+	@python3 scripts/port_budgets.py $(LIMITS) > $(VIEW_CHECK)/budgets.tcl
+	@for corner in $(VIEW_CORNERS); do for mode in func scan; do \
+	  CORNER=$$corner PART=netlist MODE=$$mode $(check_views) > $(VIEW_CHECK)/netlist_$${mode}_$$corner.log 2>&1 & \
+	done; done; wait
+	@for corner in $(VIEW_CORNERS); do \
+	  CORNER=$$corner PART=model $(check_views) > $(VIEW_CHECK)/model_$$corner.log 2>&1; \
 	done
-	@cp $(FINAL).gds $(VIEW_DIR)/sts_combiner.gds
-	@cp $(FINAL).v $(VIEW_DIR)/sts_combiner.v
-	@cp $(FINAL).ss.spef $(VIEW_DIR)/sts_combiner_ss.spef
-	@cp $(FINAL).ff.spef $(VIEW_DIR)/sts_combiner_ff.spef
-	@cp $(SDC) $(VIEW_DIR)/sts_combiner_func.sdc
-	@cp $(SCAN_SDC) $(VIEW_DIR)/sts_combiner_scan.sdc
-	@ls $(VIEW_DIR)
+	@VIEW_DIR=$(VIEW_DIR) $(LEF_READER) scripts/check_lef.tcl > $(VIEW_CHECK)/lef.log 2>&1; \
+	  $(PYTHON_EXE) scripts/check_gds.py --gds $(VIEW_DIR)/sts_combiner.gds --lef $(VIEW_DIR)/sts_combiner.lef \
+	    --netlist $(VIEW_DIR)/sts_combiner.v > $(VIEW_CHECK)/gds.log 2>&1; true
+	@status=0; \
+	for log in $(foreach corner,$(VIEW_CORNERS),netlist_func_$(corner) netlist_scan_$(corner)) \
+	           $(foreach corner,$(VIEW_CORNERS),model_$(corner)) lef gds; do \
+	  grep -hE '^(pass|FAIL) |^check_views: .*ports,|^check_views: .*reference|^ports |^[a-z_*]+ .* (input|output) |^Error' \
+	    $(VIEW_CHECK)/$$log.log; \
+	  sed -n '/^check_views: reading the constraints/,/^check_views: constraints read/p' $(VIEW_CHECK)/$$log.log | \
+	    grep -v '^check_views:' | grep . && { echo "views-check: messages while reading the constraints ($$log)"; status=1; }; \
+	  tail -1 $(VIEW_CHECK)/$$log.log | grep -Eq '^check_(views|lef|gds): pass' || \
+	    { echo "views-check: $$log did not pass ($(VIEW_CHECK)/$$log.log)"; status=1; }; \
+	done; \
+	memories=$$(grep -cE '^ *sky130_sram_' $(VIEW_DIR)/sts_combiner.v); \
+	for corner in $(VIEW_CORNERS); do \
+	  listing=$(VIEW_DIR)/sts_combiner_alignment_$$corner.txt; \
+	  listed=$$(sed -n '/^Memory clock pins/,/^$$/p' $$listing | grep -c '/clk[01] '); \
+	  pairs=$$(sed -n 's/^the data pin. \([0-9]*\) pairs from.*/\1/p' $$listing); \
+	  echo "alignment at $$corner: $$listed memory clock pins listed for $$memories memories, $$pairs pairs"; \
+	  [ "$$listed" -eq $$((2 * memories)) ] && [ "$$memories" -gt 0 ] || { echo "views-check: memory clock pins missing from $$listing"; status=1; }; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "views-check: pass"; else echo "views-check: FAIL"; fi; exit $$status
 
-views: $(VIEW_DIR)/sts_combiner.lef
+# The Liberty check must fail on budgets beyond what the views leave: every 5.4 ns input
+# budget of the limits raised to 10.5 ns, which the correlator stream and res_ready miss.
+VIEW_CASE := $(VIEW_CHECK)/case
+
+views-check-case: $(VIEWS)
+	@mkdir -p $(VIEW_CASE)
+	@sed 's/^input_ns = \[0.0, 5.4\]$$/input_ns = [0.0, 10.5]/' $(LIMITS) > $(VIEW_CASE)/limits.toml
+	@python3 scripts/port_budgets.py $(VIEW_CASE)/limits.toml > $(VIEW_CASE)/budgets.tcl
+	@grep -q '10.5' $(VIEW_CASE)/budgets.tcl || { echo "views-check-case: no budget raised"; exit 1; }
+	@CORNER=ss PART=netlist MODE=func VIEW_DIR=$(VIEW_DIR) CHECK_DIR=$(VIEW_CASE) BUDGETS=$(VIEW_CASE)/budgets.tcl \
+	  $(TIMER) scripts/check_views.tcl > $(VIEW_CASE)/netlist_func_ss.log 2>&1
+	@CORNER=ss PART=model VIEW_DIR=$(VIEW_DIR) CHECK_DIR=$(VIEW_CASE) BUDGETS=$(VIEW_CASE)/budgets.tcl \
+	  $(TIMER) scripts/check_views.tcl > $(VIEW_CASE)/model_ss.log 2>&1; status=$$?; \
+	  grep -E '^FAIL ' $(VIEW_CASE)/model_ss.log; \
+	  if [ $$status -ne 1 ]; then echo "views-check-case: the check exited with $$status, not 1"; exit 1; fi; \
+	  for budget in 'cir_\* input' 'res_\* input'; do \
+	    grep -q "^FAIL model ss $$budget: " $(VIEW_CASE)/model_ss.log || { echo "views-check-case: no failure for $$budget"; exit 1; }; \
+	  done; \
+	  echo "views-check-case: the raised input budgets fail as they must"
+
+.PHONY: views-check views-check-case
 
 # Timing and electrical checks between layouts
 signoff-quick: $(LAYOUT_BUILD)/15_finish.odb

@@ -88,6 +88,7 @@ proc clock_pin_of {pin} {
 
 set worst 0.0
 set worst_path ""
+set pairs [dict create]
 set counted 0
 set capped 0
 set clocks [dict keys $limits]
@@ -114,6 +115,11 @@ foreach from $clocks {
       }
       dict incr ends [get_full_name [$path pin]]
       incr counted
+      set pair [list [get_full_name $launch] [get_full_name $capture]]
+      if {![dict exists $pairs $pair]} {
+        dict set pairs $pair [list $from $to [get_property $launch arrival_max_rise] \
+          [get_property $capture arrival_max_rise] $gap]
+      }
     }
     dict for {end count} $ends {
       if {$count >= 200} {
@@ -135,6 +141,78 @@ if {$counted == 0} {
   set sorted [lsort -real -index 0 $related]
   puts [format "spread: every sink of %s within %.3f ns" [join $clocks /] \
     [expr {[lindex $sorted end 0] - [lindex $sorted 0 0]}]]
+}
+
+# Listing of every launch and capture pair, for the hand-off
+if {[info exists ::env(ALIGNMENT_REPORT)] && $::env(ALIGNMENT_REPORT) ne ""} {
+  set rows {}
+  dict for {pair values} $pairs {
+    lappend rows [concat $values $pair]
+  }
+  set rows [lsort -real -decreasing -index 4 $rows]
+  set listing [open $::env(ALIGNMENT_REPORT).next w]
+  puts $listing "Launch and capture clock arrivals among [join $clocks {, }] at $corner"
+  puts $listing ""
+  puts $listing "Arrivals are late rising arrivals at the clock pins, in ns from the clk_cir port edge,"
+  puts $listing "without derates. A memory launches or captures at the clock pin of the port that owns"
+  puts $listing [format "the data pin. %d pairs from %d paths, worst gap %.3f ns against the limit of %.1f ns." \
+    [llength $rows] $counted $worst $alignment_limit]
+  if {$capped > 0} {
+    puts $listing "$capped endpoints reached 200 paths, and further paths to them are not listed."
+  }
+
+  puts $listing ""
+  puts $listing "Worst pair for each pair of clocks"
+  puts $listing [format "%-8s %-8s %6s %7s %9s %10s  %s" from to pairs gap_ns launch_ns capture_ns "launch pin, capture pin"]
+  foreach from $clocks {
+    foreach to $clocks {
+      set group [lsearch -all -inline -exact -index 0 [lsearch -all -inline -exact -index 1 $rows $to] $from]
+      if {[llength $group] == 0} {
+        continue
+      }
+      lassign [lindex $group 0] - - launch_at capture_at gap launch capture
+      puts $listing [format "%-8s %-8s %6d %7.3f %9.3f %10.3f  %s, %s" $from $to [llength $group] $gap \
+        $launch_at $capture_at $launch $capture]
+    }
+  }
+
+  # Every memory clock pin, whether or not a listed path reaches it
+  puts $listing ""
+  puts $listing "Memory clock pins"
+  puts $listing [format "%-28s %-8s %10s %6s %7s  %s" pin clock arrival_ns pairs gap_ns "worst partner"]
+  foreach clock $clocks {
+    set sinks [expr {[dict exists $arrivals $clock] ? [dict get $arrivals $clock] : {}}]
+    foreach sink [lsort -index 1 $sinks] {
+      lassign $sink arrival pin
+      if {![regexp {/clk[0-9]$} $pin]} {
+        continue
+      }
+      set found 0
+      set partner "no path to another of these clocks"
+      set gap 0.0
+      foreach row $rows {
+        if {$pin eq [lindex $row 5] || $pin eq [lindex $row 6]} {
+          if {$found == 0} {
+            set gap [lindex $row 4]
+            set partner [expr {$pin eq [lindex $row 5] ? [lindex $row 6] : [lindex $row 5]}]
+          }
+          incr found
+        }
+      }
+      puts $listing [format "%-28s %-8s %10.3f %6d %7.3f  %s" $pin $clock $arrival $found $gap $partner]
+    }
+  }
+
+  puts $listing ""
+  puts $listing "Every pair, largest gap first"
+  puts $listing [format "%7s %9s %10s %-8s %-8s %s" gap_ns launch_ns capture_ns from to "launch pin, capture pin"]
+  foreach row $rows {
+    lassign $row from to launch_at capture_at gap launch capture
+    puts $listing [format "%7.3f %9.3f %10.3f %-8s %-8s %s, %s" $gap $launch_at $capture_at $from $to $launch $capture]
+  }
+  close $listing
+  file rename -force $::env(ALIGNMENT_REPORT).next $::env(ALIGNMENT_REPORT)
+  puts "alignment: [llength $rows] pairs listed in $::env(ALIGNMENT_REPORT)"
 }
 
 # Slew at every input of the clock network, from the clock ports through the
