@@ -4,8 +4,9 @@ BUILD ?= build
 THREADS ?= 6
 LAYOUT_BUILD ?= $(BUILD)/layout
 PNR ?= openroad -exit
-PICTURE_TOOL ?= openroad -exit -no_init
+PICTURE_TOOL ?= openroad -gui -no_init
 LAYOUT_PICTURE ?= $(LAYOUT_BUILD)/layout.png
+PICTURE_WIDTH ?= 800
 LAYOUT_COMMON := $(LAYOUT_FLOW)/load.tcl $(LAYOUT_FLOW)/settings.tcl
 
 # A stage reruns only when the content of its inputs changes: the checksum file
@@ -40,10 +41,12 @@ $(eval $(call layout_stage,9_detail_place,8_scan_stitch,detail_place))
 $(eval $(call layout_stage,10_cts,9_detail_place,cts))
 $(eval $(call layout_stage,11_global_route,10_cts,global_route))
 
-# Picture of the placement after global routing
-$(LAYOUT_PICTURE): $(LAYOUT_BUILD)/11_global_route.odb $(LAYOUT_FLOW)/picture.tcl
-	@LAYOUT_DEF=$(LAYOUT_BUILD)/11_global_route.def LAYOUT_PICTURE=$@ QT_QPA_PLATFORM=offscreen \
-	  $(PICTURE_TOOL) $(LAYOUT_FLOW)/picture.tcl > $(LAYOUT_BUILD)/picture.log 2>&1 || \
+# Picture of the routed layout with the memories named, small enough for the README.
+# The viewer runs without a screen and reports a failed write only in its log.
+$(LAYOUT_PICTURE): $(LAYOUT_BUILD)/final.def $(LAYOUT_FLOW)/picture.tcl
+	@rm -f $@
+	@LAYOUT_DEF=$< LAYOUT_PICTURE=$@ LAYOUT_PICTURE_WIDTH=$(PICTURE_WIDTH) QT_QPA_PLATFORM=offscreen \
+	  $(PICTURE_TOOL) $(LAYOUT_FLOW)/picture.tcl > $(LAYOUT_BUILD)/picture.log 2>&1 && test -s $@ || \
 	  { tail -20 $(LAYOUT_BUILD)/picture.log; exit 1; }
 
 layout-picture: $(LAYOUT_PICTURE)
@@ -70,7 +73,7 @@ layout-clocks-case: $(LAYOUT_BUILD)/9_detail_place.odb
 	  sed -n '/^clock  /,$$p' $(LAYOUT_BUILD)/clocks_case.log; \
 	  if [ $$status -ne 1 ]; then echo "layout-clocks-case: the report exited with $$status, not 1"; exit 1; fi; \
 	  echo "layout-clocks-case: the layout without a tree fails as it must"
-layout: layout-global_route layout-picture
+layout: layout-global_route
 layout-force:
 .PHONY: layout layout-picture layout-ir layout-clocks layout-clocks-case layout-force
 

@@ -4,8 +4,24 @@ foreach lef $lef_files {
   read_lef $lef
 }
 read_def $::env(LAYOUT_DEF)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
-# Cells, macros and pins without the supply grid; at coarser scales the
-# viewer leaves the standard cells out
-save_image -resolution $picture_resolution \
-  -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(LAYOUT_PICTURE)
+# Each memory named at its centre by the instance that holds it. Labels exist
+# only in the viewer, so this script runs in the viewer's mode.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    gui::add_label [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] \
+      [lindex [split [$inst getName] .] 0] center white 11
+  }
+}
+
+# Cells, macros, wires and pins without the supply grid. The viewer draws an
+# empty picture unless the area is given.
+set die [$block getDieArea]
+save_image -width $::env(LAYOUT_PICTURE_WIDTH) \
+  -area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] \
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Misc/Instances/Names false} [file normalize $::env(LAYOUT_PICTURE)]
+exit
