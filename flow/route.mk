@@ -173,6 +173,7 @@ views-check: $(VIEWS)
 
 # The Liberty check must fail on budgets beyond what the views leave: every 5.4 ns input
 # budget of the limits raised to 10.5 ns, which the correlator stream and res_ready miss.
+# The LEF and GDS checks must fail on a LEF with one pin on the wrong layer and met5 open.
 VIEW_CASE := $(VIEW_CHECK)/case
 
 views-check-case: $(VIEWS)
@@ -190,6 +191,22 @@ views-check-case: $(VIEWS)
 	    grep -q "^FAIL model ss $$budget: " $(VIEW_CASE)/model_ss.log || { echo "views-check-case: no failure for $$budget"; exit 1; }; \
 	  done; \
 	  echo "views-check-case: the raised input budgets fail as they must"
+	@mkdir -p $(VIEW_CASE)/lef
+	@sed -e '/^  PIN cir_valid$$/,/^  END cir_valid$$/s/LAYER met3/LAYER met4/' \
+	  -e '/^  OBS/,/^  END$$/{/LAYER met5/,+1d}' $(VIEW_DIR)/sts_combiner.lef > $(VIEW_CASE)/lef/sts_combiner.lef
+	@ln -sf $(abspath $(VIEW_DIR))/sts_combiner.v $(VIEW_CASE)/lef/sts_combiner.v
+	@VIEW_DIR=$(VIEW_CASE)/lef $(LEF_READER) scripts/check_lef.tcl > $(VIEW_CASE)/lef.log 2>&1; status=$$?; \
+	  grep -E '^FAIL ' $(VIEW_CASE)/lef.log; \
+	  if [ $$status -ne 1 ]; then echo "views-check-case: the LEF check exited with $$status, not 1"; exit 1; fi; \
+	  for item in 'signal pins' obstructions; do \
+	    grep -q "^FAIL $$item: " $(VIEW_CASE)/lef.log || { echo "views-check-case: no LEF failure for $$item"; exit 1; }; \
+	  done
+	@$(PYTHON_EXE) scripts/check_gds.py --gds $(VIEW_DIR)/sts_combiner.gds --lef $(VIEW_CASE)/lef/sts_combiner.lef \
+	    --netlist $(VIEW_DIR)/sts_combiner.v > $(VIEW_CASE)/gds.log 2>&1; status=$$?; \
+	  grep -E '^FAIL |^         ' $(VIEW_CASE)/gds.log; \
+	  if [ $$status -ne 1 ] || ! grep -q '^FAIL pins: ' $(VIEW_CASE)/gds.log; then \
+	    echo "views-check-case: the GDS check exited with $$status and no pin failure"; exit 1; fi; \
+	  echo "views-check-case: the LEF with cir_valid on met4 and met5 left open fails both checks as it must"
 
 .PHONY: views-check views-check-case
 

@@ -132,8 +132,8 @@ foreach name [dict keys $ports] {
   }
 }
 judge "signal pins" [expr {[llength $wrong] == 0 && [llength $missing] == 0 && $pins > 0}] \
-  "$pins pins on their sides and layers ($hor_pin_layer west and east, $ver_pin_layer north and south),\
-  [llength $wrong] wrong, [llength $missing] ports of the netlist missing"
+  "$pins pins, [llength $wrong] off the side or layer of the settings ($hor_pin_layer west and east,\
+  $ver_pin_layer north and south) or unlike the netlist, [llength $missing] ports of the netlist missing"
 foreach item [lrange [concat $wrong $missing] 0 9] {
   puts "         $item"
 }
