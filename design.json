@@ -84,7 +84,8 @@
    "+test=reset_core +seed=2",
    "+test=reset_ahb +seed=3",
    "+test=reset_both +seed=4",
-   "+test=ahb"
+   "+test=ahb",
+   "+test=test_mode +files=packet64"
   ]
  },
  "spec": "doc/plan.rst",

@@ -118,7 +118,7 @@ module sts_combiner_tb;
   result_stream_checker stream_checker (
     .clk       (clk_cir),
     .active    (monitor_on),
-    .rst_n     (rst_n),
+    .rst_n     (rst_n | test_mode),
     .res_valid (res_valid),
     .res_ready (res_ready),
     .res_last  (res_last),
@@ -393,6 +393,10 @@ module sts_combiner_tb;
   longint deadline = 200000;
   longint last_transfer_cycle = 0;
   longint tap0_cycle = 0;
+  longint stream_last_cycle = 0;
+  longint transfer_cycles[$];
+  bit     record_transfers = 1'b0;
+  bit     tap_values_known = 1'b1;
   longint tap63_cycle = 0;
   int     transfers = 0;
   int     packet_tap = 0;
@@ -411,7 +415,7 @@ module sts_combiner_tb;
       $finish;
     end
 
-    if (monitor_on && !rst_n) begin
+    if (monitor_on && !rst_n && !test_mode) begin
       if (res_valid !== 1'b0) fail("res_valid high while rst_n is asserted");
       stalled  = 1'b0;
       tap_seen = 1'b0;
@@ -429,12 +433,13 @@ module sts_combiner_tb;
       if (res_valid === 1'b1 && res_ready === 1'b1) begin
         transfers++;
         last_transfer_cycle = cycle;
+        if (record_transfers) transfer_cycles.push_back(cycle);
         tap_seen = 1'b0;
         if (expected_taps.size() == 0) begin
           fail($sformatf("extra result tap %0d: i %05h q %05h last %b", packet_tap, res_i, res_q, res_last));
         end else begin
           expected = expected_taps.pop_front();
-          if (res_i !== expected.i || res_q !== expected.q || res_last !== expected.last)
+          if (res_last !== expected.last || tap_values_known && (res_i !== expected.i || res_q !== expected.q))
             fail($sformatf("result tap %0d: i %05h q %05h last %b, expected i %05h q %05h last %b", packet_tap,
                            res_i, res_q, res_last, expected.i, expected.q, expected.last));
         end
@@ -856,6 +861,7 @@ module sts_combiner_tb;
             cir_first = step.first;
             cir_last  = step.last;
             cir_data  = step.value[23:0];
+            if (step.last) stream_last_cycle = cycle + 1;
             cir_edge();
           end
           STEP_IDLE: begin
@@ -1008,13 +1014,20 @@ module sts_combiner_tb;
 
   task automatic test_workload();
     int figure = 0;
+    longint latency;
     ready_mode = READY_HIGH;
     load_case("workload");
     fresh_start();
     for (int packet = 0; packet < packet_step_end.size(); packet++) begin
       combine_cycles = 0;
       run_packet(packet);
-      $display("[%t] workload packet %0d done, combine %0d clk_rot cycles", $time, packet, combine_cycles);
+      latency = tap0_cycle - stream_last_cycle;
+      $display("[%t] workload packet %0d done, combine %0d clk_rot cycles, tap 0 %0d cycles after cir_last", $time,
+               packet, combine_cycles, latency);
+      // The backward pass alone takes 4 clk_trk cycles, so 16 clk_cir cycles, per block
+      if (latency < 16 * packet_blocks[packet])
+        fail($sformatf("workload packet %0d: tap 0 only %0d cycles after cir_last, under %0d for the backward pass",
+                       packet, latency, 16 * packet_blocks[packet]));
       if (packet_blocks[packet] == 64 && combine_cycles > figure) figure = combine_cycles;
     end
     if (figure == 0) fail("workload: no 64-block packet completed");
@@ -1700,6 +1713,95 @@ module sts_combiner_tb;
     check_arm_rules(packet);
   endtask
 
+  // Test mode: every root is clk_cir through its own mux, the clock gates pass and both resets are held off, so the
+  // block runs as one clk_cir domain and its timing is exact. TEST_MODE_TAP0_CYCLES is the RTL's count from the tap
+  // with cir_last to tap 0 of a 64-block packet with the roots aligned; a divided root on the falling edge of clk_cir
+  // makes it one less. Bank port 0 reads only in the second clk_cir cycle of a clk_rot cycle, which test mode lacks,
+  // so result values and tap checks are not judged here.
+  localparam int TEST_MODE_TAP0_CYCLES = 324;
+
+  task automatic test_test_mode();
+    string       names[$];
+    int          packet;
+    int          groups;
+    int          offset;
+    longint      latency;
+    logic [31:0] expected;
+    logic [31:0] data;
+
+    split_names(file_list, names);
+    load_case(names[0]);
+    packet = short_packet(64);
+    if (packet < 0 || packet_blocks[packet] != 64) begin
+      fail($sformatf("%s has no 64-block packet with a result", names[0]));
+      return;
+    end
+    groups = (packet_blocks[packet] + 3) / 4;
+    fresh_start();
+    prepare_registers(packet);
+    offset = count_offset(packet);
+
+    // Entered in IDLE while clk_cir is low, so that no root gets an extra rising edge
+    @(negedge clk_cir);
+    test_mode = 1'b1;
+    tap_values_known = 1'b0;
+    $display("[%t] test mode on, %s packet %0d (N = %0d)", $time, names[0], packet, packet_blocks[packet]);
+
+    // Both resets inside a window, which must change nothing
+    ready_mode = READY_HIGH;
+    extend_watchdog(packet_cycles[packet] + 4 * RESULT_TIMEOUT);
+    expect_packet(packet);
+    hook_inside_window(packet, 40);
+    transfer_cycles.delete();
+    record_transfers = 1'b1;
+    fork
+      drive_steps(packet_step_first[packet], packet_step_end[packet]);
+      begin
+        wait (hook_hit);
+        #(cir_period / 2.0 - DRIVE_DELAY);
+        rst_n = 1'b0;
+        hresetn = 1'b0;
+        #(core_reset_ns);
+        rst_n = 1'b1;
+        hresetn = 1'b1;
+      end
+    join
+    hook_step = -1;
+    wait_results();
+    record_transfers = 1'b0;
+
+    // Divided clocks bypassed: with res_ready high a tap leaves every G clk_cir cycles
+    if (transfer_cycles.size() != 64) begin
+      fail($sformatf("test mode: %0d result taps", transfer_cycles.size()));
+    end else begin
+      for (int tap = 1; tap < 64; tap++)
+        if (transfer_cycles[tap] - transfer_cycles[tap - 1] != groups)
+          fail($sformatf("test mode: tap %0d left %0d cycles after tap %0d, expected %0d", tap,
+                         transfer_cycles[tap] - transfer_cycles[tap - 1], tap - 1, groups));
+    end
+
+    // Roots aligned with clk_cir: a root on the other edge moves every crossing by half a cycle
+    latency = tap0_cycle - stream_last_cycle;
+    $display("[%t] test mode: tap 0 %0d cycles after cir_last, taps %0d cycles apart", $time, latency,
+             transfer_cycles.size() > 1 ? transfer_cycles[1] - transfer_cycles[0] : 0);
+    if (latency != TEST_MODE_TAP0_CYCLES)
+      fail($sformatf("test mode: tap 0 %0d cycles after cir_last, expected %0d", latency, TEST_MODE_TAP0_CYCLES));
+
+    // The tracker's results, the counts and the registers are as in normal operation
+    wait_settled();
+    expected = packet_expect(packet, REG_STATUS, 32'h0);
+    expected[7:4] = expected[7:4] + 4'(offset);
+    ahb_expect(REG_STATUS, expected, "STATUS after a packet in test mode");
+    ahb_read(REG_ERROR, data);
+    check_word("ERROR after a packet in test mode, CHECK aside", data & ~32'h400,
+               packet_expect(packet, REG_ERROR, 32'h0));
+    ahb_read(REG_SATURATION, data);
+    check_word("formatter saturations in test mode", data & 32'hFFFF,
+               packet_expect(packet, REG_SATURATION, 32'h0) & 32'hFFFF);
+    ahb_expect(REG_FREQ_EST, packet_expect(packet, REG_FREQ_EST, 32'h0), "FREQ_EST after a packet in test mode");
+    check_config_registers("after both resets in test mode");
+  endtask
+
   // Main
   initial begin : main
     real period;
@@ -1733,10 +1835,13 @@ module sts_combiner_tb;
     $display("test %s, seed %0d, clk_cir %.4f ns, hclk %.4f ns from %.3f ns", test_name, seed, cir_period,
              hclk_period, hclk_start);
 
+    // From a random start the resets are asserted after 300 ns of running clocks, so that the registers behind
+    // a closed clock gate also see the reset edge
     shadow_reset();
+    clocks_on = 1'b1;
+    #(300.0);
     rst_n = 1'b0;
     hresetn = 1'b0;
-    clocks_on = 1'b1;
     #(core_reset_ns);
     rst_n = 1'b1;
     hresetn = 1'b1;
@@ -1756,6 +1861,7 @@ module sts_combiner_tb;
         test_reset_both();
       end
       "ahb":             test_ahb();
+      "test_mode":       test_test_mode();
       default:           fail($sformatf("unknown test %s", test_name));
     endcase
 
