@@ -45,6 +45,21 @@ proc read_text {path} {
   return $text
 }
 
+# Nominal conditions and supply voltage that a Liberty file states in its head
+proc nominal_conditions {path} {
+  set found {}
+  foreach line [split [read_text $path] \n] {
+    if {[regexp {^\s*nom_(process|voltage|temperature)\s*:\s*([-0-9.]+)} $line all name value]} {
+      dict set found $name $value
+    } elseif {[regexp {^\s*voltage_map\("?vccd1"?,\s*([0-9.]+)\)} $line all value]} {
+      dict set found supply $value
+    } elseif {[regexp {^\s*cell\s*\(} $line]} {
+      break
+    }
+  }
+  return $found
+}
+
 proc format_slack {slack} {
   if {$slack eq ""} {
     return none
@@ -200,6 +215,17 @@ if {$part eq "netlist"} {
   source $check_dir/netlist_func_$corner.tcl
   read_liberty $cell_lib_dir/[dict get $corner_libs $corner]
   read_liberty $view_dir/sts_combiner_$corner.lib
+
+  # The view states the conditions of its corner's cell library.
+  set kit [nominal_conditions $cell_lib_dir/[dict get $corner_libs $corner]]
+  set view [nominal_conditions $view_dir/sts_combiner_$corner.lib]
+  set same [expr {[dict size $kit] == 3 && [dict exists $view supply] && [dict get $view supply] == [dict get $kit voltage]}]
+  foreach name {process voltage temperature} {
+    if {![dict exists $kit $name] || ![dict exists $view $name] || [dict get $view $name] != [dict get $kit $name]} {
+      set same 0
+    }
+  }
+  judge "model $corner conditions" $same "view $view, cell library $kit"
 
   # A top of its own with the block's ports
   set cell [get_lib_cells */sts_combiner]
