@@ -3,6 +3,7 @@ module result_stream_checker (
   input logic        clk,
   input logic        active,
   input logic        rst_n,
+  input logic        values_known,
   input logic        res_valid,
   input logic        res_ready,
   input logic        res_last,
@@ -25,8 +26,14 @@ module result_stream_checker (
   valid_known_check: assert property (valid_known)
     else $error("result stream: res_valid unknown");
 
+  property last_known;
+    @(posedge clk) disable iff (!active || !rst_n) res_valid |-> !$isunknown(res_last);
+  endproperty
+  last_known_check: assert property (last_known)
+    else $error("result stream: res_last unknown in a valid tap");
+
   property tap_known;
-    @(posedge clk) disable iff (!active || !rst_n) res_valid |-> !$isunknown({res_last, res_i, res_q});
+    @(posedge clk) disable iff (!active || !rst_n || !values_known) res_valid |-> !$isunknown({res_i, res_q});
   endproperty
   tap_known_check: assert property (tap_known)
     else $error("result stream: unknown bits in a valid tap");

@@ -80,6 +80,7 @@ module sts_combiner_tb;
   wire         irq;
 
   bit monitor_on = 1'b0;
+  bit tap_values_known = 1'b1;
 
   // Single slave: the bus is ready when the slave is, unless a test holds it
   assign hready = hreadyout & ~hready_hold;
@@ -116,14 +117,15 @@ module sts_combiner_tb;
   );
 
   result_stream_checker stream_checker (
-    .clk       (clk_cir),
-    .active    (monitor_on),
-    .rst_n     (rst_n | test_mode),
-    .res_valid (res_valid),
-    .res_ready (res_ready),
-    .res_last  (res_last),
-    .res_i     (res_i),
-    .res_q     (res_q)
+    .clk          (clk_cir),
+    .active       (monitor_on),
+    .rst_n        (rst_n | test_mode),
+    .values_known (tap_values_known),
+    .res_valid    (res_valid),
+    .res_ready    (res_ready),
+    .res_last     (res_last),
+    .res_i        (res_i),
+    .res_q        (res_q)
   );
 
   // Run options
@@ -396,7 +398,6 @@ module sts_combiner_tb;
   longint stream_last_cycle = 0;
   longint transfer_cycles[$];
   bit     record_transfers = 1'b0;
-  bit     tap_values_known = 1'b1;
   longint tap63_cycle = 0;
   int     transfers = 0;
   int     packet_tap = 0;
