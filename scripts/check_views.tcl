@@ -158,6 +158,8 @@ if {$part eq "netlist"} {
   judge "$mode $corner parasitics" [expr {$loaded == 0}] \
     "$bare drivers without wires, $loaded of them with a load"
 
+  # The design is timed here, ahead of the arrivals asked for below: this
+  # timer crashes on an arrival asked for before it has timed the design.
   set setup [worst_slack -max]
   set hold [worst_slack -min]
   judge "$mode $corner slack" [expr {$setup >= 0 && $hold >= 0}] [format \
