@@ -1,89 +1,252 @@
 Integration notes
 =================
 
-These notes are for the chip team that places ``sts_combiner`` at the top
-level. The block is hard: a fixed outline with pins on all four edges, its own
-clock trees and power grid up to met5, and timing views for both corners.
+``sts_combiner`` is delivered as a hard block. It has a fixed outline of
+3,023.58 by 2,167.84 um with pins on all four edges, its own clock trees, and
+its own power grid up to the supply pins on met5. These notes tell the chip
+team how to clock, reset, constrain, test and supply it, and which views to
+load. The figures measured on the layout are kept in ``runs/views.rst``, which
+also names the layout that they come from.
 
-Hand-off views
---------------
+Clocks
+------
 
-``make views`` writes them under ``build/views/`` from the final layout:
+Only ``clk_cir`` and ``hclk`` enter the block. Every port is timed on one of
+them, and the divided clocks stay inside.
 
-================== =============================================================
-view               contents
-================== =============================================================
-GDS                the block with the kit's cells and SRAM macros merged
-LEF                abstract with pins, obstructions and met5 supply pins
-Liberty            one view each for ss (1.60 V, 100 C) and ff (1.95 V, -40 C),
-                   each written with only its corner loaded
-netlist            the final Verilog netlist with scan
-SPEF               parasitics at both corners
-SDC                ``func.sdc`` and ``scan.sdc`` as signed off
-================== =============================================================
+============ ========================= =========== ==================================
+clock        source                    period (ns) ports timed on it
+============ ========================= =========== ==================================
+``clk_cir``  pin in the middle of the  12.0192     ``cir_*``, ``res_*``, ``scan_en``,
+             south edge                            scan chains 0 to 6
+``hclk``     pin on the north edge     26.0417     AHB ports, ``irq``, scan chain 7
+``clk_rot``  ``clk_cir`` divided by 2  24.0385     none
+``clk_trk``  ``clk_cir`` divided by 4  48.0769     none
+============ ========================= =========== ==================================
 
-Figures from the SRAM macros rest on their typical-only timing model, with a
-10% derate on both corners, and are estimates.
+``hclk`` is asynchronous to ``clk_cir``, and every crossing between them is
+inside the block. The divider holds both divided clocks low while it is in
+reset. Both then rise on the same ``clk_cir`` edge, the first one after
+``rst_n`` has been released through its synchronizer, and after that on every
+second and every fourth ``clk_cir`` edge. The three trees are balanced, so on
+every path between two of these clocks the launch and capture edges arrive
+within 0.5 ns of each other (the alignment listing shows each pair). At the
+boundary the divided clocks therefore show up only in the cycle in which a
+result tap leaves, never in the timing of a port. ``clk_cir`` must run
+whenever ``rst_n`` is released, because the divided clocks stop while the
+divider is in reset.
 
-Clocks and resets
------------------
+The trees add about 3.2 to 3.5 ns from the ``clk_cir`` pin to its registers at
+ss and about 1.1 to 1.3 ns at ff, and about 1.2 and 0.5 ns on ``hclk``. The
+Liberty views carry the extremes as clock tree paths of each clock pin, and
+``runs/views.rst`` has the measured figures.
 
-Only ``clk_cir`` and ``hclk`` enter the block. ``clk_rot`` and ``clk_trk`` are
-divided inside, so the top never balances against them. ``clk_cir`` must be
-free-running whenever ``rst_n`` is released, because the divided clocks stop
-while the divider is in reset. ``hclk`` is asynchronous to ``clk_cir``, and
-every crossing between them is inside the block.
+Resets
+------
 
-``rst_n`` needs at least 100 ns low and ``hresetn`` at least 2 ``hclk``
-cycles. Both may be asserted at any time and released in any order. A
-simulation that starts with random state should first hold both resets high
-for about 300 ns and then assert them, so that flip-flops behind a closed
-clock gate also see a reset edge.
+=========== ================================================== ==================
+reset       what it clears                                     minimum length
+=========== ================================================== ==================
+``rst_n``   divider, the three core domains, and the AHB ends  100 ns
+            of both handshakes (through a synchronizer on
+            ``hclk``)
+``hresetn`` AHB registers, and the core ends of both           2 ``hclk`` cycles
+            handshakes (through a synchronizer on ``clk_cir``)
+=========== ================================================== ==================
+
+Both are active low and may be asserted at any time, together or apart, and
+released in any order. Each is released through a two-stage synchronizer in
+every domain that it clears, and the divided domains leave reset after the
+divider restarts. ``rst_n`` alone disarms the block and keeps the AHB
+registers. ``hresetn`` alone returns the AHB registers to their reset values
+and cancels an arm that the core has not yet accepted. The constraints treat
+both as asynchronous. Their assertion must reach every synchronizer within
+12 ns, and no hold is checked. In scan, ``test_mode`` holds every synchronizer
+released.
+
+A simulation that starts from random state should run the clocks for about
+300 ns before it asserts the resets, so that registers behind a closed clock
+gate also see a reset edge. The top-level testbench does this.
 
 Port timing
 -----------
 
-Budgets count from the mean clock arrival at the block's registers. The top
-gets the remainder of each period.
+Each budget is the share of its clock period that the top may use, counted
+from the mean clock arrival at the block's own registers rather than at the
+pin. An input budget of 5.4 ns means that the top may let the input settle up
+to 5.4 ns after that mean arrival, and the block meets timing with what is
+left of the period. An output budget of 4.8 ns means that the top needs the
+output 4.8 ns before the next edge at that mean arrival. Every budget starts
+at 0, so an input must hold until the mean arrival, and an output may change
+right after it.
 
-================ ====================== =========================================
-ports            edge                   budget inside the block
-================ ====================== =========================================
-``cir_*``        west                   input delay up to 5.4 ns of 12.02 ns
-``res_*``        east                   output delay up to 4.8 ns, ``res_ready``
-                                        input delay up to 5.4 ns
-AHB ``h*``       north                  13.0 ns in and out on ``hclk``
-scan ports       south                  40% of the period in both modes
-================ ====================== =========================================
+.. list-table::
+   :header-rows: 1
 
+   * - ports
+     - edge
+     - clock
+     - input (ns)
+     - output (ns)
+   * - ``cir_valid``, ``cir_first``, ``cir_last``, ``cir_data``
+     - west
+     - clk_cir
+     - 5.4
+     -
+   * - ``res_ready``
+     - east
+     - clk_cir
+     - 5.4
+     -
+   * - ``res_valid``, ``res_last``, ``res_i``, ``res_q``
+     - east
+     - clk_cir
+     -
+     - 4.8
+   * - ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``, ``hwdata``, ``hready``
+     - north
+     - hclk
+     - 13.0
+     -
+   * - ``hrdata``, ``hreadyout``, ``hresp``, ``irq``
+     - north
+     - hclk
+     -
+     - 13.0
+   * - ``scan_en``, ``scan_in[6:0]``, ``scan_out[6:0]``
+     - south
+     - clk_cir
+     - 4.81 (40%)
+     - 4.81 (40%)
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - south
+     - hclk
+     - 10.42 (40%)
+     - 10.42 (40%)
+
+In scan every port has 40% of the 50 ns period. ``rst_n`` (south) and
+``hresetn`` (north) are asynchronous, and ``test_mode`` (south) is static.
 Every input is characterized with a ``sky130_fd_sc_hd__buf_2`` driver
-(``clkbuf_4`` on the clocks) and every output with a 20 fF load. Registers on
-``cir_*`` and ``res_*`` sit within 50 um of their pins.
-
-Software sequence
------------------
-
-For each packet, software writes the block count, the start frequency from
-the preamble's frequency estimate and any gains it changes, then sets
-``CTRL.ARM`` and waits until it reads 0 again. The correlator's preamble
-window must come after that. The interrupt reports completion and errors, and
-``FREQ_EST`` holds the packet's refined frequency once it completes. For
-example, at +40 ppm on channel 9 the offset is 0.655 turn per block, so
-``START_FREQ`` is round(0.655 x 2^24) = 0x0A7BBF2 (or the nearest estimate)
-and ``TIMING_GAIN[31:16]`` keeps its reset value of 256.
-
-Power
------
-
-The grid has met4 vertical and met5 horizontal straps, with the block's supply
-pins on met5. The IR-drop figure counts 4 mW per 512x32 and 2 mW per 256x32
-memory while active. The block's own drop adds to the top's, so the top must
-leave the block its share of the 3% limit.
+(``clkbuf_4`` on the clocks) and every output with a 20 fF load. The registers
+on ``cir_*`` and ``res_*`` sit within 50 um of their pins. ``runs/views.rst``
+lists, for each interface, the largest budget that the views leave.
 
 Scan
 ----
 
-Eight chains, ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6 hold the core
-registers and shift on ``clk_cir``, chain 7 holds the ``hclk`` registers and
-shifts on ``hclk``. In scan, ``test_mode`` and ``scan_en`` are 1, both clocks
-run at 20 MHz, the dividers are bypassed and the resets are held released.
+Every flip-flop is a scan flip-flop in one of eight chains, from
+``scan_in[i]`` to ``scan_out[i]``, stitched by location after placement. In
+scan, ``test_mode`` and ``scan_en`` are 1, ``clk_cir`` and ``hclk`` run at
+20 MHz, the divided roots carry ``clk_cir`` through their delay cells, the
+clock gates pass and the resets are held released.
+
+========== ============ =========================================== =================
+chains     shift clock  registers                                   flops
+========== ============ =========================================== =================
+0 to 6     ``clk_cir``  ``clk_cir``, ``clk_rot`` and ``clk_trk``    747 each in 0 to
+                        registers, balanced within 10%              5, 748 in 6
+7          ``hclk``     ``hclk`` registers                          410
+========== ============ =========================================== =================
+
+The lengths are those of the layout in ``runs/views.rst``. Stitching follows
+placement, so the lengths can change with a new layout, and
+``scripts/scan_chains.py`` traces them in the final DEF. No chain ends on the
+first stage of a synchronizer. The shift simulation of the final netlist is
+recorded in ``runs/scan_and_xcheck.rst``.
+
+Power
+-----
+
+The supply pins ``vccd1`` and ``vssd1`` are on met5, 39 horizontal straps for
+each net, 3.2 um wide at a pitch of 54.4 um and running across the core from
+x = 10.12 to 3,013.46 um. Below them, met4 straps run upright outside the
+macros over the met1 rails, and the met5 straps reach the memories' met4
+supply pins. The top joins its supply to these straps on met5.
+
+The IR-drop analysis feeds each net over its met5 pins, so its figure is the
+drop inside the block from the pins inward. Beside the cells' power on the
+workload at the typical corner, it counts 4 mW for each 512x32 bank and 2 mW
+for each 256x32 memory, 36 mW for the ten memories. The limit is 3% on each
+rail, and the block's drop adds to the drop of the top's grid at the pins, so
+the top must keep its own share within 3% less the block's. The figures are in
+the README and in ``runs/signoff_final.rst``. They rest on the memories'
+assumed power and typical-only model, so they are estimates.
+
+Hand-off views
+--------------
+
+``make views`` writes the views into ``build/views/`` from the final layout,
+and ``make views-check`` reads each one back as the top would.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``sts_combiner.gds``
+     - the block with the kit's cells and the SRAMs merged, pins drawn in metal with their
+       pin shapes and labels
+   * - ``sts_combiner.lef``
+     - abstract with 171 signal pins (met3 on the west and east edges, met2 on the north
+       and south) and their antenna areas, ``vccd1`` and ``vssd1`` on met5, and every
+       layer in use closed over the die
+   * - ``sts_combiner_ss.lib``, ``sts_combiner_ff.lib``
+     - timing model at ss (1.60 V, 100 C) and at ff (1.95 V, -40 C), each written with only
+       its corner loaded, without derates
+   * - ``sts_combiner.v``
+     - final netlist with scan, fill and tap cells
+   * - ``sts_combiner_ss.spef``, ``sts_combiner_ff.spef``
+     - parasitics of the routed layout at ss and ff
+   * - ``sts_combiner_func.sdc``, ``sts_combiner_scan.sdc``
+     - constraints of both modes as the timer holds them on the routed layout
+   * - ``sts_combiner_alignment_ss.txt``, ``sts_combiner_alignment_ff.txt``
+     - launch and capture clock arrivals on every path among ``clk_cir``, ``clk_rot`` and
+       ``clk_trk``, the worst pair for each pair of clocks, and every memory clock pin
+
+At the top, load the cell Liberty of the corner and the block's view of the
+same corner. The view holds the block's delays without the 5% derate, so set
+the top's own early and late derate on it as on every cell, as the block's
+constraints do. With that derate, the views' slack at the functional ports
+came within 0.02 ns of the flat netlist's in the run record. The abstract goes after the
+technology LEF, and the GDS takes its place at the merge.
+
+To time the block flat, a plain timer needs only the views and the kit's
+Liberty files, for example at ss::
+
+  read_liberty $PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+  read_liberty $PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+  read_liberty $PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
+  read_verilog sts_combiner.v
+  link_design sts_combiner
+  read_spef sts_combiner_ss.spef
+  read_sdc sts_combiner_func.sdc
+
+The two constraint files are the signed-off ``constraints/func.sdc`` and
+``constraints/scan.sdc`` as the timer holds them after reading them on the
+routed layout at ss with the tree built. Clocks, uncertainties, derates, case
+analysis, exceptions, drivers and loads are the same, written out port by port
+and pin by pin. The signed-off files find the reference of each port delay on
+the layout itself, the register nearest the mean clock arrival, with a helper
+of the sign-off installation, and ``func.sdc`` also reads an environment
+variable of the layout flow. The hand-off files name the register that was
+found at ss and hold ``test_mode`` and ``scan_en`` at the values that sign-off
+uses, so they need neither. Sign-off picks its register at each corner by the
+same rule, and
+``runs/views.rst`` gives how far the named register lies from the mean at ss
+and ff. The SPEF files come from the layout flow's extraction, and sign-off
+extracts again, so slacks from the views can differ a little from those of
+sign-off.
+
+Timing through the SRAMs rests on their typical-only model with a 10% derate
+at both corners, so memory paths and the memory clock-pin arrivals are
+estimates.
+
+What was run and what was not
+-----------------------------
+
+``runs/views.rst`` records ``make views``, ``make views-check`` and the bad
+cases of ``make views-check-case`` on the layout that it names, and
+``runs/signoff_final.rst`` the whole sign-off. Nothing has yet been placed,
+routed or timed at a top with these views, and no top-level DRC or LVS has
+used the abstract. The views were read back with OpenSTA, OpenROAD's LEF
+reader and KLayout only. The Liberty views carry no power tables.
