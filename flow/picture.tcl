@@ -7,8 +7,8 @@ read_def $::env(LAYOUT_DEF)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Each memory named at its centre by the instance that holds it. Labels exist
-# only in the viewer, so this script runs in the viewer's mode.
+# Memory names. Labels exist only in the viewer's own mode, which the make
+# rule starts without a screen.
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set box [$inst getBBox]
@@ -17,8 +17,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Cells, macros, wires and pins without the supply grid. The viewer draws an
-# empty picture unless the area is given.
+# Without the supply grid. In its own mode the viewer writes no image unless
+# the area is given.
 set die [$block getDieArea]
 save_image -width $::env(LAYOUT_PICTURE_WIDTH) \
   -area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] \

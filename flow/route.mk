@@ -125,11 +125,8 @@ $(VIEW_DIR)/sts_combiner_alignment_%.txt: $(FINAL).odb $(FINAL).%.spef scripts/c
 views: $(VIEWS)
 	@ls -l $(VIEWS)
 
-# Views read back as the upper level reads them: the timer on the netlist, SPEF and
-# constraints of each mode and corner, then on each Liberty view against the port
-# budgets of the limits; the LEF against the floorplan; the GDS against the LEF and
-# netlist; each alignment listing for every memory clock pin. Each part runs, and any
-# failing fails the target.
+# Views read back as the upper level reads them. Every part runs, and any that fails
+# fails the target.
 VIEW_CHECK := $(BUILD)/views_check
 LIMITS := signoff/sts_combiner.limits.toml
 TIMER ?= sta -no_splash -exit
@@ -171,9 +168,9 @@ views-check: $(VIEWS)
 	done; \
 	if [ $$status -eq 0 ]; then echo "views-check: pass"; else echo "views-check: FAIL"; fi; exit $$status
 
-# The Liberty check must fail on budgets beyond what the views leave: every 5.4 ns input
-# budget of the limits raised to 10.5 ns, which the correlator stream and res_ready miss.
-# The LEF and GDS checks must fail on a LEF with one pin on the wrong layer and met5 open.
+# Bad cases. The Liberty check must fail once both 5.4 ns input budgets of the limits
+# are raised to 10.5 ns, which the correlator stream and res_ready miss, and the LEF
+# and GDS checks on a LEF with one pin on the wrong layer and met5 left open.
 VIEW_CASE := $(VIEW_CHECK)/case
 
 views-check-case: $(VIEWS)

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] corners.tcl]
 
-# Nominal process, voltage and temperature that a Liberty file states in its head
+# Nominal conditions of a Liberty file
 proc nominal_conditions {path} {
   set file [open $path]
   set found {}

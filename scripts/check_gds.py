@@ -1,7 +1,5 @@
 #!/usr/bin/env python3
-"""Read the hand-off GDS back and hold it to the LEF and netlist beside it: one top cell of the
-LEF's size, every cell drawn, the instance counts of the netlist, and every LEF pin drawn in metal
-with its pin shape and label."""
+"""Read the hand-off GDS back and hold it to the LEF and netlist beside it."""
 
 import argparse
 import re
@@ -88,13 +86,13 @@ def main():
                  f"top cells {tops}, box {box.left:.2f} {box.bottom:.2f} {box.right:.2f} {box.top:.2f} um, "
                  f"LEF size {size[0]:.2f} x {size[1]:.2f} um")
 
-    # Every cell below the top has layout of its own or below it.
+    # Cells drawn
     empty = [cell.name for cell in layout.each_cell() if cell.cell_index() != top.cell_index() and cell.bbox().empty()]
     report.judge("cells drawn", not empty,
                  f"{layout.cells() - 1} cells under the top, {len(empty)} empty"
                  + (f", such as {', '.join(sorted(empty)[:5])}" if empty else ""))
 
-    # Placed instances against the netlist, cell by cell; vias are the router's own.
+    # Instances against the netlist, vias aside
     placed = Counter()
     for instance in top.each_inst():
         name = instance.cell.name
@@ -107,8 +105,7 @@ def main():
                  f"{sum(placed.values())} placed, {sum(counts.values())} in the netlist, {memories} memories, "
                  f"{len(differ)} cells whose counts differ" + (f", such as {differ[:5]}" if differ else ""))
 
-    # Each LEF pin shape is drawn metal and pin shape on its layer, and each pin has its
-    # label on one of its shapes.
+    # Pins drawn and labelled
     texts = {}
     for layer, number in METAL_LAYERS.items():
         index = layout.find_layer(number, LABEL)

@@ -1,6 +1,4 @@
-# Hand-off LEF read back and held to the floorplan: the frozen outline, the
-# pin sides and layers of the settings, supply pins on met5 within the core,
-# and every routing layer closed over the core.
+# Hand-off LEF read back and held to the floorplan
 source [file join [file dirname [info script]] .. flow settings.tcl]
 set site_name $site
 set view_dir $::env(VIEW_DIR)
@@ -38,7 +36,7 @@ if {$master eq "" || $site_master eq ""} {
   exit 1
 }
 
-# Outline as the floorplan derives it from the frozen core
+# Outline of the frozen core
 if {[llength $frozen_core] != 2} {
   puts "check_lef: the settings hold no frozen core"
   exit 1
@@ -67,7 +65,7 @@ proc contains {outer inner} {
   return [expr {$ax0 <= $bx0 + 0.001 && $ay0 <= $by0 + 0.001 && $ax1 >= $bx1 - 0.001 && $ay1 >= $by1 - 0.001}]
 }
 
-# Ports of the hand-off netlist, by direction
+# Netlist ports
 set ports [dict create]
 set file [open $view_dir/sts_combiner.v]
 while {[gets $file line] >= 0} {
@@ -97,7 +95,7 @@ proc side_of {name} {
   return ""
 }
 
-# Signal pins: one side each, on the layer of that side, touching the die edge
+# Signal pin sides and layers
 set pins 0
 set wrong {}
 set signals {}
@@ -138,8 +136,7 @@ foreach item [lrange [concat $wrong $missing] 0 9] {
   puts "         $item"
 }
 
-# Every input has a gate area and every output a diffusion area for the upper
-# level's antenna check.
+# Antenna areas
 set antenna_missing {}
 set file [open $lef]
 set pin ""
@@ -173,7 +170,7 @@ judge "antenna areas" [expr {[llength $antenna_missing] == [llength $unread]}] \
   "[expr {[llength $signals] - [llength $antenna_missing]}] of [llength $signals] signal pins carry a gate or diffusion area,\
   [expr {[llength $unread] ? "unread inputs without one: $unread" : "every other input is read"}]"
 
-# Supply pins on met5 inside the core
+# Supply pins
 foreach {net use} [list $power_net POWER $ground_net GROUND] {
   set mterm [$master findMTerm $net]
   if {$mterm eq "NULL"} {
@@ -194,7 +191,7 @@ foreach {net use} [list $power_net POWER $ground_net GROUND] {
     "[$mterm getSigType], $shapes shapes, $bad off met5 or outside the core"
 }
 
-# Obstructions inside the die, closing every routing layer over the core
+# Obstructions
 set die [list 0.0 0.0 $width $height]
 set outside 0
 set closed {}

@@ -1,7 +1,4 @@
-# Hand-off views read back in a plain timer, one corner a session. The netlist
-# part times the netlist, SPEF and constraints of one mode. The model part
-# puts the Liberty view into a top of its own and holds it to the port budgets
-# of the limits, counted from the clock arrivals that the netlist part found.
+# Hand-off views read back in a plain timer, one corner a session
 set view_dir $::env(VIEW_DIR)
 set check_dir $::env(CHECK_DIR)
 set corner $::env(CORNER)
@@ -15,7 +12,7 @@ proc judge {name ok detail} {
   }
 }
 
-# Settings for the kit's file names, and the limits as written by port_budgets.py
+# Kit files and limits
 source [file join [file dirname [info script]] .. flow settings.tcl]
 source $::env(BUDGETS)
 
@@ -28,7 +25,7 @@ proc matches {name patterns} {
   return 0
 }
 
-# The first entry of the limits that matches a port and holds the key binds it.
+# First matching entry with the key
 proc port_limit {port key} {
   foreach {patterns fields} $::port_limits {
     if {[dict exists $fields $key] && [matches $port $patterns]} {
@@ -45,7 +42,7 @@ proc read_text {path} {
   return $text
 }
 
-# Nominal conditions and supply voltage that a Liberty file states in its head
+# Nominal conditions of a Liberty file
 proc nominal_conditions {path} {
   set found {}
   foreach line [split [read_text $path] \n] {
@@ -67,7 +64,7 @@ proc format_slack {slack} {
   return [format %+.3f $slack]
 }
 
-# Clock and port of every port delay in the constraints that the views carry
+# Port delays of a constraint file
 proc port_clocks {sdc} {
   set found [dict create]
   set file [open $sdc]
@@ -81,8 +78,7 @@ proc port_clocks {sdc} {
   return $found
 }
 
-# Worst slack of the paths that start or end at the given ports, empty where
-# none is constrained
+# Worst slack at ports, empty if untimed
 proc port_slack {ports kind delay} {
   set where [expr {$kind eq "input" ? "-from" : "-to"}]
   set worst ""
@@ -95,8 +91,7 @@ proc port_slack {ports kind delay} {
   return $worst
 }
 
-# Ports of each budget entry, by direction and clock, without clocks and
-# without ports that the constraints give no delay (the resets)
+# Budgeted ports by entry, direction and clock
 proc budget_groups {ports clocks} {
   set groups {}
   foreach port $ports {
@@ -136,7 +131,7 @@ if {$part eq "netlist"} {
   read_sdc $view_dir/sts_combiner_$mode.sdc
   puts "check_views: constraints read"
 
-  # Every net with a load has its wires
+  # Wires of loaded nets
   sta::redirect_string_begin
   report_parasitic_annotation -report_unannotated
   set text [sta::redirect_string_end]
@@ -166,8 +161,7 @@ if {$part eq "netlist"} {
     "setup %+.3f ns (TNS %.3f), hold %+.3f ns (TNS %.3f)" $setup [total_negative_slack -max] \
     $hold [total_negative_slack -min]]
 
-  # Worst slack at each budget's ports, and the arrival at each reference pin,
-  # for the model part
+  # Slack by budget, for the model part
   set record [open $check_dir/netlist_${mode}_$corner.tcl w]
   dict for {key names} [budget_groups [get_ports *] [port_clocks $view_dir/sts_combiner_$mode.sdc]] {
     lassign $key patterns kind clock
@@ -190,9 +184,8 @@ if {$part eq "netlist"} {
     dict set references $clock [list pin $pin late $late early $early]
     puts $record [list dict set references $clock [list pin $pin late $late early $early]]
 
-    # Mean arrival over the clock's rising-edge registers, midway between early
-    # and late, as the constraints count it. Memories and the divider flops
-    # are no registers of the tree.
+    # Offset from the mean arrival. Memories and the divider flops are left
+    # out, as the constraints leave them out of the mean.
     set sum 0.0
     set count 0
     foreach sink [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
@@ -218,7 +211,7 @@ if {$part eq "netlist"} {
   read_liberty $cell_lib_dir/[dict get $corner_libs $corner]
   read_liberty $view_dir/sts_combiner_$corner.lib
 
-  # The view states the conditions of its corner's cell library.
+  # Corner conditions
   set kit [nominal_conditions $cell_lib_dir/[dict get $corner_libs $corner]]
   set view [nominal_conditions $view_dir/sts_combiner_$corner.lib]
   set same [expr {[dict size $kit] == 3 && [dict exists $view supply] && [dict get $view supply] == [dict get $kit voltage]}]
@@ -229,7 +222,7 @@ if {$part eq "netlist"} {
   }
   judge "model $corner conditions" $same "view $view, cell library $kit"
 
-  # A top of its own with the block's ports
+  # Top around the view
   set cell [get_lib_cells */sts_combiner]
   set buses {}
   set scalars {}
@@ -262,7 +255,7 @@ if {$part eq "netlist"} {
   read_verilog $check_dir/model_top_$corner.v
   link_design model_top
 
-  # Clocks at the specification's periods and uncertainties
+  # Clocks of the limits
   foreach {name values} $clock_limits {
     if {[llength [get_ports -quiet $name]] == 0} {
       continue
@@ -321,10 +314,8 @@ if {$part eq "netlist"} {
     dict set budgets $key [list $low $high [llength $names]]
   }
 
-  # Slack at each budget's ports, the budget that the model leaves, and the
-  # slack that the netlist part found at the same ports. Where the view times
-  # a port more than 0.05 ns better than the netlist, it hides that much at the
-  # upper level.
+  # Budgets against the view and the netlist. A view that times a port
+  # better than the netlist hides that much at the upper level.
   set agreement 0.05
   puts [format "%-10s %-6s %-7s %5s %11s %11s %10s %10s %11s %11s" ports kind clock count budget_ns \
     allowed_ns setup_ns hold_ns netlist_set netlist_hold]
@@ -342,7 +333,7 @@ if {$part eq "netlist"} {
     puts [format "%-10s %-6s %-7s %5d %5.2f-%-5.2f %11s %10s %10s %11s %11s" $patterns $kind $clock $count \
       $low $high $allowed [format_slack $setup] [format_slack $hold] \
       [format_slack [dict get $netlist setup]] [format_slack [dict get $netlist hold]]]
-    # Ports that the netlist times must be timed in the model too.
+    # Untimed in both
     if {$setup eq "" && $hold eq "" && [dict get $netlist setup] eq "" && [dict get $netlist hold] eq ""} {
       puts "check_views: $patterns $kind on $clock is timed in neither the netlist nor the model in this mode"
       continue

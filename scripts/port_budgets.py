@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
-"""Clock periods, uncertainties, port budgets, drivers and loads of one mode from the
-sign-off limits, written as Tcl for the timer."""
+"""Clock and port limits of one mode, as Tcl for the timer."""
 
 import argparse
 import sys
