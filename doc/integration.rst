@@ -11,8 +11,8 @@ also names the layout that they come from.
 Clocks
 ------
 
-Only ``clk_cir`` and ``hclk`` enter the block. Every port is timed on one of
-them, and the divided clocks stay inside.
+Only ``clk_cir`` and ``hclk`` enter the block. Every clocked port is timed on
+one of them, and the divided clocks stay inside.
 
 ============ ========================= =========== ==================================
 clock        source                    period (ns) ports timed on it
