@@ -3,10 +3,9 @@ Integration notes
 
 ``sts_combiner`` is delivered as a hard block. It has a fixed outline of
 3,023.58 by 2,167.84 um with pins on all four edges, its own clock trees, and
-its own power grid up to the supply pins on met5. These notes tell the chip
-team how to clock, reset, constrain, test and supply it, and which views to
-load. The figures measured on the layout are kept in ``runs/views.rst``, which
-also names the layout that they come from.
+its own power grid up to the supply pins on met5, so the top places it whole
+and joins its pins and straps. The figures measured on the layout are kept in
+``runs/views.rst``, which also names the layout that they come from.
 
 Clocks
 ------
@@ -204,11 +203,12 @@ and ``make views-check`` reads each one back as the top would.
        ``clk_trk``, the worst pair for each pair of clocks, and every memory clock pin
 
 At the top, load the cell Liberty of the corner and the block's view of the
-same corner. The view holds the block's delays without the 5% derate, so set
-the top's own early and late derate on it as on every cell, as the block's
-constraints do. With that derate, the views' slack at the functional ports
-came within 0.02 ns of the flat netlist's in the run record. The abstract goes after the
-technology LEF, and the GDS takes its place at the merge.
+same corner. The view holds the block's delays without the 5% derate, so the
+top's early and late cell derate must apply to it as to every other cell,
+which is what the block's constraints set. With that derate, the views' slack
+at the functional ports came within 0.02 ns of the flat netlist's in the run
+record. The abstract goes after the technology LEF, and the GDS takes its
+place at the merge.
 
 To time the block flat, a plain timer needs only the views and the kit's
 Liberty files, for example at ss::
@@ -231,11 +231,10 @@ of the sign-off installation, and ``func.sdc`` also reads an environment
 variable of the layout flow. The hand-off files name the register that was
 found at ss and hold ``test_mode`` and ``scan_en`` at the values that sign-off
 uses, so they need neither. Sign-off picks its register at each corner by the
-same rule, and
-``runs/views.rst`` gives how far the named register lies from the mean at ss
-and ff. The SPEF files come from the layout flow's extraction, and sign-off
-extracts again, so slacks from the views can differ a little from those of
-sign-off.
+same rule, and ``runs/views.rst`` gives how far the named register lies from
+the mean at ss and ff. The SPEF files come from the layout flow's extraction,
+and sign-off extracts again, so slacks from the views can differ a little from
+those of sign-off.
 
 Timing through the SRAMs rests on their typical-only model with a 10% derate
 at both corners, so memory paths and the memory clock-pin arrivals are
