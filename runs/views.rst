@@ -16,7 +16,7 @@ Cause and fix
 The delivered constraints were copies of ``constraints/func.sdc`` and
 ``constraints/scan.sdc``. Both source the sign-off installation's helper for
 their port delays, and ``func.sdc`` reads an environment variable of the
-layout flow, so neither loaded in a timer outside this machine. The timer now
+layout flow, so neither loaded in a timer that has only the views. The timer now
 writes each mode from the routed layout after reading the signed-off file with
 the tree built. A first try with ss and ff loaded named the ss library on
 every driving cell, which a timer holding only the ff library refused::
@@ -43,8 +43,8 @@ the delivered constraints and fails where the view times a port more than
 
 The earlier abstract was 21.9 MB. It held 486,000 obstruction rectangles on
 the wells, only the block's own shapes, merged, on li1 to met4, and met5
-closed over the strap span alone, so a top could route through the block. The LEF check fails
-on it::
+closed over the strap span alone, so a top could route through the block. The
+LEF check fails on it::
 
   FAIL obstructions: 495218 shapes, 0 outside the die, routing layers open over the core: li1 met1 met2 met3 met4 met5
 
