@@ -129,16 +129,20 @@ divider                                                               expected 1
 Results
 -------
 
-The check ran as ``signoff run signoff/sts_combiner.toml --only
-lock,design,bench,coverage,mutants``::
+The last run, ``signoff run signoff/sts_combiner.toml --only
+lock,design,bench,coverage,mutants``, on the committed bench::
 
-  PASS  bench        16 of 16 items passed, 48 s
-  PASS  coverage     3 of 3 items passed, 48 s
-  FAIL  mutants      2 of 3 items passed, 205 s
-          fail pending/all: nothing fails under the pending row sts_combiner:mutants:all: remove the row
+  PASS  bench        16 of 16 items passed, 52 s
+  PASS  coverage     3 of 3 items passed, 53 s
+  PASS  mutants      2 of 2 items passed, 234 s
           note: survivor 9 (all): rtl/lane_table.sv:27: u_combiner.g_lane[2].u_table.entry is never reset
+          note: survivor 30 (all): rtl/sram_256x32.sv:16: u_clock_reset.u_rst_trk.u_sync.clk inverted at pin clk0 of u_state_mem.u_macro
+          note: survivor 31 (all): rtl/write_formatter.sv:253: u_receiver.u_write_formatter.write_index is never reset
+  SIGNOFF PARTIAL sts_combiner (not signed off): 5 passed; not run: gatesim, ...
 
-That run still had the row, which has since been removed.
+Gate simulation ran on its own (``--only gatesim``) and passed 24 of 24, the
+test-mode run included. The simulator's own runs of the bench (``make sim``)
+passed all 12.
 
 ============================ ================ ================
 figure                       before           after
@@ -146,7 +150,7 @@ figure                       before           after
 mutants over all modules     24 of 30 (80%)   27 of 30 (90%)
 mutants in control logic     18 of 20 (90%)   18 of 20 (90%)
 bench runs                   11               12
-bench run time               2.95 s           2.66 s
+bench run time               2.95 s           3.09 s
 line and branch coverage     99.6%, 97.4%     99.6%, 97.4%
 gate simulation              passed           passed (24 of 24)
 ============================ ================ ================
