@@ -226,7 +226,7 @@ The two constraint files are the signed-off ``constraints/func.sdc`` and
 routed layout at ss with the tree built. Clocks, uncertainties, derates, case
 analysis, exceptions, drivers and loads are the same, written out port by port
 and pin by pin. The signed-off files find the reference of each port delay on
-the layout itself, the register nearest the mean clock arrival, with a helper
+the layout itself, the register nearest the mean clock arrival, with a procedure
 of the sign-off installation, and ``func.sdc`` also reads an environment
 variable of the layout flow. The hand-off files name the register that was
 found at ss and hold ``test_mode`` and ``scan_en`` at the values that sign-off

@@ -471,6 +471,16 @@ location: chains 0 to 6 hold the ``clk_cir``, ``clk_rot`` and ``clk_trk``
 registers, balanced within 10%, and chain 7 holds the ``hclk`` registers. No
 chain ends on a synchronizer's first stage.
 
+With ``test_mode`` at 1 and ``scan_en`` at 0 (scan capture) every root runs at
+the ``clk_cir`` rate, the clock gates pass and the resets are held off. The
+block still takes a packet and sends 64 taps G cycles apart, and the tracker's
+status and frequency estimate match the model, but the combined values are not
+defined, because ``port0_blank`` sees ``clk_rot`` toggle in every cycle and
+blanks every bank port 0 read. With the roots aligned, tap 0 leaves 324 cycles
+after ``cir_last``. That count is the RTL's own, measured and not derived, and
+the bench's ``test_mode`` run holds the block to it, so that a change in the
+bypass clocks shows.
+
 Corner cases
 ------------
 
