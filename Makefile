@@ -31,8 +31,10 @@ LAYOUT_STAGES := floorplan macros taps power pins scan_swap global_place scan_st
 $(foreach stage,$(LAYOUT_STAGES),$(eval $(stage): layout-$(stage)))
 place: global_place detail_place
 
-# Layout reads copies of the SRAM views in which the address and mask pins carry 0.08 ns in
-# place of the kit's 0.04 ns, which no cell meets at ss and which stops the repair there.
+# Layout repair reads copies of the SRAM views with 0.08 ns on the address and mask pins in
+# place of the kit's 0.04 ns, which it cannot reach with buffers and on which it stops at ss.
+# The inverter pairs that drive those pins are placed by script, and the finish stage and
+# sign-off hold the pins to the kit's 0.04 ns.
 MACRO_VIEWS := $(BUILD)/macro_views
 SRAM_VIEWS := $(addprefix $(MACRO_VIEWS)/,sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
                                            sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib)
@@ -79,11 +81,13 @@ early: $(NETLIST)
 # states, clock figures, floorplan rules and SRAM pin slew, each check with a case that
 # must fail where it has one
 signoff-own: scan-sim scan-sim-case xcheck xcheck-case layout-clocks layout-clocks-case \
-             layout-check layout-check-case layout-sram-pins
+             layout-check layout-check-case layout-sram-pins layout-sram-pins-case
 
-# Both the sign-off run and every own check run, and either failing fails the target
+# Both the sign-off run and every own check run, and either failing fails the target. A
+# release run records its figures with SIGNOFF_FLAGS=--record.
+SIGNOFF_FLAGS ?=
 signoff: layout layout-gds
-	@status=0; signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full || status=1; \
+	@status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full || status=1; \
 	  $(MAKE) --no-print-directory -k signoff-own || status=1; exit $$status
 
 force:

@@ -60,10 +60,8 @@ set_driving_cell -lib_cell sky130_fd_sc_hd__clkbuf_4 -pin X $clock_ports
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs -no_clocks]
 set_load 0.020 [all_outputs]
 
-# The SRAM address and mask pins carry 0.04 ns in the kit's view, which no cell meets at ss. A timer
-# takes slew limits on the design, ports and clocks only, so the design limit below is what sign-off
-# holds those listed pins to, and layout reads a copy of the macro view with 0.08 ns on them: a buf_8
-# within 30 um of the pin gives 0.06 ns at ss, a buf_4 0.09 ns.
+# The SRAM address and mask pins keep the kit's 0.04 ns. Each has a clkinv_16 beside it, fed by a
+# second clkinv_16, which meets that at ss; no buffer does (a buf_16 gives about 0.05 ns).
 set_max_transition 1.5 [current_design]
 
 # Port budgets

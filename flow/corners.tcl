@@ -14,10 +14,11 @@ set route_bottom_layer met1
 set route_top_layer met4
 set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 
-# SRAM address and mask pins
-set sram_pin_slew 0.08
-set sram_pin_buffer sky130_fd_sc_hd__buf_12
-set sram_pin_reach 30.0
+# SRAM address and mask pins, held to the kit's limit
+set sram_pin_slew 0.04
+set sram_pin_driver sky130_fd_sc_hd__clkinv_16
+set sram_pin_reach 20.0
+set sram_pin_feed sky130_fd_sc_hd__buf_12
 
 foreach lef $lef_files {
   read_lef $lef

@@ -24,17 +24,81 @@ proc pin_of {iterm} {
   return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
 
-# clk_cir trunk: a strong buffer at the pin, and strong divider flops, since
-# every root waits for them
-set clock_port [$block findBTerm clk_cir]
-lassign [$clock_port getFirstPinLocation] ok pin_x pin_y
+# Trunks: two inverters at each clock pin, whose clkinv_16 gives the long net
+# into the block a sharper edge than a buffer. The divider flops drive only
+# their root muxes, where the _2 size is faster than the _4, and every divided
+# root waits for them.
 set core [$block getCoreArea]
-insert_buffer -buffer_cell $clock_head_buffer -net [get_nets clk_cir] \
-  -location [list [um $pin_x] [um [expr {[$core yMin] + 2 * $dbu}]]] -buffer_name clock_trunk -net_name clock_trunk_net
+foreach port {clk_cir hclk} {
+  set clock_port [$block findBTerm $port]
+  lassign [$clock_port getFirstPinLocation] ok pin_x pin_y
+  set x [expr {max([$core xMin], min([$core xMax] - 20 * $dbu, $pin_x))}]
+  set y [expr {max([$core yMin] + 2 * $dbu, min([$core yMax] - 5 * $dbu, $pin_y))}]
+  set source [$clock_port getNet]
+  set trunk_loads {}
+  foreach iterm [$source getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend trunk_loads $iterm
+    }
+  }
+  set trunk_input [odb::dbInst_create $block [[ord::get_db] findMaster $clock_pair_input] ${port}_trunk_in]
+  set trunk_middle [odb::dbNet_create $block ${port}_trunk_in_net]
+  set trunk [odb::dbInst_create $block [[ord::get_db] findMaster $clock_pair_output] ${port}_trunk]
+  set trunk_net [odb::dbNet_create $block ${port}_trunk_net]
+  foreach net [list $trunk_middle $trunk_net] {
+    $net setSigType CLOCK
+  }
+  foreach iterm $trunk_loads {
+    $iterm disconnect
+    $iterm connect $trunk_net
+  }
+  [$trunk_input findITerm A] connect $source
+  [$trunk_input findITerm Y] connect $trunk_middle
+  [$trunk findITerm A] connect $trunk_middle
+  [$trunk findITerm Y] connect $trunk_net
+  foreach inst [list $trunk_input $trunk] {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+}
 foreach inst [$block getInsts] {
   if {[string match $clock_divider_flops [$inst getName]]} {
-    set twin [regsub {_[0-9]+$} [[$inst getMaster] getName] _4]
+    set twin [regsub {_[0-9]+$} [[$inst getMaster] getName] $clock_divider_size]
     replace_cell [get_cells [$inst getName]] $twin
+  }
+}
+
+# Each root mux takes its divider and bypass delay cell beside it, and the
+# delay cell takes its _2 size, since the _1 output cannot drive a long wire. Other loads of a divider
+# move behind a small buffer, so that its output carries the mux alone.
+foreach name $clock_muxes {
+  replace_cell [get_cells $name] $clock_mux_cell
+  set mux [$block findInst $name]
+  lassign [$mux getLocation] mux_x mux_y
+  foreach pin {A0 A1} {
+    set driver [[[$mux findITerm $pin] getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {[string match $clock_divider_flops [$inst getName]] || [string match $clock_bypass_cells [$inst getName]]} {
+      $inst setLocation $mux_x $mux_y
+    }
+    if {[string match $clock_bypass_cells [$inst getName]]} {
+      replace_cell [get_cells [$inst getName]] [regsub {_[0-9]+$} [[$inst getMaster] getName] $clock_bypass_size]
+    }
+    if {[string match $clock_divider_flops [$inst getName]]} {
+      set others {}
+      foreach iterm [[$driver getNet] getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getInst] ne $mux} {
+          lappend others [pin_of $iterm]
+        }
+      }
+      if {[llength $others] > 0} {
+        insert_buffer -buffer_cell $clock_divider_buffer -load_pins $others -location [list [um $mux_x] [um $mux_y]] \
+          -buffer_name clock_divider_load -net_name clock_divider_load_net
+      }
+    }
   }
 }
 
@@ -138,11 +202,172 @@ proc drive_cluster {cluster cell name} {
   return [list $x $y [$inst findITerm A]]
 }
 
-# Leaf buffers over compact clusters of sinks, inverting branches over compact
-# groups of leaves, and inverting roots halfway between the driver and their
-# branches. Each root has a buffer of its own beside the driver, since a
-# root's input is large. Express buffers for far leaves hang on a trunk buffer
-# of their own.
+# A non-inverting stage of two inverters beside (x, y): a small one at the
+# input and a clkinv_16 on the loads, which drives a long net with a sharper
+# edge than any buffer.
+proc drive_pair {items x y name} {
+  set number [incr ::clock_cells]
+  set source [[lindex $items 0 2] getNet]
+  set first [odb::dbInst_create $::block [[ord::get_db] findMaster $::clock_pair_input] ${name}_in_$number]
+  set middle [odb::dbNet_create $::block ${name}_in_${number}_net]
+  $middle setSigType CLOCK
+  [$first findITerm A] connect $source
+  [$first findITerm Y] connect $middle
+  $first setLocation $x $y
+  $first setPlacementStatus PLACED
+  drive_cluster_to [lmap item $items {list $x $y [lindex $item 2]}] $::clock_pair_output $name $middle
+  return [list $x $y [$first findITerm A]]
+}
+
+# Like drive_cluster, with the new cell's input on a given net
+proc drive_cluster_to {cluster cell name source} {
+  set sum_x 0
+  set sum_y 0
+  foreach item $cluster {
+    incr sum_x [lindex $item 0]
+    incr sum_y [lindex $item 1]
+  }
+  set x [expr {$sum_x / [llength $cluster]}]
+  set y [expr {$sum_y / [llength $cluster]}]
+  set number [incr ::clock_cells]
+  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $cell] ${name}_$number]
+  set net [odb::dbNet_create $::block ${name}_${number}_net]
+  $net setSigType CLOCK
+  foreach item $cluster {
+    set iterm [lindex $item 2]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$inst findITerm A] connect $source
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      $iterm connect $net
+    }
+  }
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return [list $x $y [$inst findITerm A]]
+}
+
+# A point at the given share of the way from (x0, y0) to (x1, y1). One that
+# falls on a macro moves on towards (x1, y1) until it clears the macro and its
+# halo, since the legalizer would otherwise put it on the nearer side.
+proc clear_of_macros {x0 y0 x1 y1 share} {
+  while {$share < 1.0} {
+    set x [expr {round($x0 + $share * ($x1 - $x0))}]
+    set y [expr {round($y0 + $share * ($y1 - $y0))}]
+    if {![on_macro $x $y]} {
+      return [list $x $y]
+    }
+    set share [expr {$share + 0.02}]
+  }
+  return [list $x1 $y1]
+}
+
+proc on_macro {x y} {
+  set halo [expr {($::macro_halo + 5.0) * $::dbu}]
+  foreach box $::macro_boxes {
+    lassign $box left bottom right top
+    if {$x > $left - $halo && $x < $right + $halo && $y > $bottom - $halo && $y < $top + $halo} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The way from (x0, y0) to (x1, y1) for a repeated net. Where the straight
+# line crosses a macro, the way turns up the bank gap or edge strip between
+# the two points, or the one nearest to them, so that no repeater falls on a
+# macro and the router need not go round one.
+proc clock_way {x0 y0 x1 y1} {
+  set clear 1
+  for {set share 0.0} {$share <= 1.0} {set share [expr {$share + 0.01}]} {
+    if {[on_macro [expr {$x0 + $share * ($x1 - $x0)}] [expr {$y0 + $share * ($y1 - $y0)}]]} {
+      set clear 0
+      break
+    }
+  }
+  if {$clear} {
+    return [list [list $x0 $y0] [list $x1 $y1]]
+  }
+  set best {}
+  foreach corridor $::clock_corridors {
+    set length [expr {abs($x0 - $corridor) + abs($corridor - $x1)}]
+    if {$best eq "" || $length < [lindex $best 1] - 1} {
+      set best [list $corridor $length]
+    }
+  }
+  set corridor [lindex $best 0]
+  return [list [list $x0 $y0] [list $corridor $y0] [list $corridor $y1] [list $x1 $y1]]
+}
+
+# Repeater places along a way, one at each reach of its length. The count is
+# made even, since the repeaters invert, by one more halfway along the longest net.
+proc repeater_points {way} {
+  set reach [expr {$::clock_pair_reach * $::dbu}]
+  set legs {}
+  set total 0.0
+  foreach from [lrange $way 0 end-1] to [lrange $way 1 end] {
+    set length [expr {double(abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1]))}]
+    lappend legs [list $from $to $total $length]
+    set total [expr {$total + $length}]
+  }
+  set marks {}
+  for {set mark $reach} {$mark < $total} {set mark [expr {$mark + $reach}]} {
+    lappend marks $mark
+  }
+  if {[llength $marks] % 2 == 1} {
+    set bounds [concat 0.0 $marks $total]
+    set longest 0
+    for {set index 1} {$index < [llength $bounds] - 1} {incr index} {
+      if {[lindex $bounds [expr {$index + 1}]] - [lindex $bounds $index] > \
+          [lindex $bounds [expr {$longest + 1}]] - [lindex $bounds $longest]} {
+        set longest $index
+      }
+    }
+    lappend marks [expr {([lindex $bounds $longest] + [lindex $bounds [expr {$longest + 1}]]) / 2.0}]
+    set marks [lsort -real $marks]
+  }
+  set points {}
+  foreach mark $marks {
+    foreach leg $legs {
+      lassign $leg from to start length
+      if {$mark <= $start + $length && $length > 0} {
+        set share [expr {($mark - $start) / $length}]
+        lappend points [list [expr {round([lindex $from 0] + $share * ([lindex $to 0] - [lindex $from 0]))}] \
+                             [expr {round([lindex $from 1] + $share * ([lindex $to 1] - [lindex $from 1]))}]]
+        break
+      }
+    }
+  }
+  return $points
+}
+
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+# Corridors across the bank rows: the middle of each bank gap and edge strip
+set edges [list [$core xMin]]
+foreach name $bank_upper {
+  set box [[$block findInst $name] getBBox]
+  lappend edges [$box xMin] [$box xMax]
+}
+lappend edges [$core xMax]
+set clock_corridors [lmap {left right} $edges {expr {($left + $right) / 2}}]
+
+# Leaf buffers over compact clusters of sinks and inverting branches over
+# compact groups of leaves. A cluster of a few sinks, such as a lone memory
+# clock pin, hangs on its branch without a leaf, which brings the far ones in. Each pair of nearby branches gets an inverting root
+# part of the way out from the driver, and each root a pair stage beside the
+# driver, so that no net carries more than one long wire and two large inputs.
+# Roots beyond the reach of a pair get an even number of inverting repeaters
+# on the way, each driving one long net. Drivers with many roots reach their
+# pairs through head buffers.
 proc build_tree {driver} {
   set sinks {}
   foreach iterm [[output_net $driver] getITerms] {
@@ -151,54 +376,65 @@ proc build_tree {driver} {
     }
   }
   set loads {}
+  set leaves 0
   foreach cluster [cluster_sinks $sinks $::clock_leaf_fanout] {
-    lappend loads [drive_cluster $cluster $::clock_leaf_buffer clock_leaf]
-  }
-  set leaves [llength $loads]
-  set branches 0
-  set parts [bisect $loads $::clock_branch_fanout $::clock_branch_span]
-  if {[llength $parts] > 1} {
-    foreach part $parts {
-      drive_cluster $part $::clock_branch_cell clock_branch
-      incr branches
+    if {[llength $cluster] <= $::clock_leaf_minimum} {
+      lappend loads {*}$cluster
+    } else {
+      lappend loads [drive_cluster $cluster $::clock_leaf_buffer clock_leaf]
+      incr leaves
     }
   }
-  set roots 0
+  set branches {}
+  foreach part [bisect $loads $::clock_branch_fanout $::clock_branch_span] {
+    lappend branches [drive_cluster $part $::clock_branch_cell clock_branch]
+  }
   lassign [$driver getLocation] driver_x driver_y
-  if {$branches > 0} {
-    foreach part [bisect [net_loads [output_net $driver]] $::clock_root_fanout] {
-      set sum_x 0
-      set sum_y 0
-      foreach item $part {
-        incr sum_x [lindex $item 0]
-        incr sum_y [lindex $item 1]
-      }
-      set x [expr {($sum_x / [llength $part] + $driver_x) / 2}]
-      set y [expr {($sum_y / [llength $part] + $driver_y) / 2}]
-      drive_cluster [lmap item $part {list $x $y [lindex $item 2]}] $::clock_root_cell clock_root
-      incr roots
+  set roots {}
+  foreach part [bisect $branches $::clock_root_fanout $::clock_root_span] {
+    set sum_x 0
+    set sum_y 0
+    foreach item $part {
+      incr sum_x [lindex $item 0]
+      incr sum_y [lindex $item 1]
     }
-    foreach item [net_loads [output_net $driver]] {
-      drive_cluster [list [list $driver_x $driver_y [lindex $item 2]]] $::clock_head_buffer clock_root_buffer
-    }
-    set trunk [odb::dbNet_create $::block clock_express_trunk_[incr ::clock_cells]_net]
-    $trunk setSigType CLOCK
-    set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $::clock_head_buffer] clock_express_trunk_$::clock_cells]
-    [$buffer findITerm A] connect [output_net $driver]
-    [$buffer findITerm X] connect $trunk
-    $buffer setLocation $driver_x $driver_y
-    $buffer setPlacementStatus PLACED
-    dict set ::trunks [$driver getName] $trunk
+    set centre_x [expr {$sum_x / [llength $part]}]
+    set centre_y [expr {$sum_y / [llength $part]}]
+    lassign [clear_of_macros $driver_x $driver_y $centre_x $centre_y $::clock_root_share] x y
+    lappend roots [drive_cluster [lmap item $part {list $x $y [lindex $item 2]}] $::clock_root_cell clock_root]
   }
-  puts [format "cts: tree %-36s %5d sinks, %3d leaves, %2d branches, %d roots" [$driver getName] \
-    [llength $sinks] $leaves $branches $roots]
+  set stages {}
+  set repeaters 0
+  foreach root $roots {
+    lassign $root x y
+    set distance [um [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
+    set stage $root
+    foreach point [lreverse [repeater_points [clock_way $driver_x $driver_y $x $y]]] {
+      set stage [drive_cluster [list [list {*}$point [lindex $stage 2]]] $::clock_repeater_cell clock_repeater]
+      incr repeaters
+    }
+    set offset [expr {min($::clock_pair_offset * $::dbu, 0.1 * $distance * $::dbu)}]
+    set share [expr {$distance > 0 ? $offset / ($distance * $::dbu) : 0.0}]
+    lappend stages [drive_pair [list $stage] [expr {round($driver_x + $share * ($x - $driver_x))}] \
+      [expr {round($driver_y + $share * ($y - $driver_y))}] clock_root_pair]
+  }
+  set heads 0
+  set fanout [expr {[is_gate $driver] ? $::clock_gate_fanout : $::clock_head_fanout}]
+  if {[llength $stages] > $fanout} {
+    foreach part [bisect $stages $::clock_head_fanout] {
+      drive_cluster [lmap item $part {list $driver_x $driver_y [lindex $item 2]}] $::clock_head_buffer clock_head
+      incr heads
+    }
+  }
+  puts [format "cts: tree %-36s %5d sinks, %3d leaves, %2d branches, %2d roots, %d repeaters, %d heads" \
+    [$driver getName] [llength $sinks] $leaves [llength $branches] [llength $roots] $repeaters $heads]
 }
 
-set trunks {}
 foreach inst [concat $heads $gates] {
   build_tree $inst
 }
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -clk_nets $scan_slow_clocks
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -clk_nets [lmap clock $scan_slow_clocks {string cat $clock _trunk_net}]
 
 # Generated clocks once the trees stand, measured without the derates as the
 # clock report does
@@ -295,57 +531,6 @@ proc by_driver {sinks} {
   }
   return $drivers
 }
-
-# Far leaves, and far sinks hanging on a branch, get a buffer of their own on
-# the trunk, which skips two inverter stages and their long wires.
-set expressed 0
-foreach inst [concat $heads $gates] {
-  if {![dict exists $trunks [$inst getName]]} {
-    continue
-  }
-  set trunk [dict get $trunks [$inst getName]]
-  set driver [[$trunk getFirstOutput] getInst]
-  lassign [$driver getLocation] x y
-  set drivers [by_driver [group_sinks $inst]]
-  set means [lsort -real [lmap {name pins} $drivers {mean_arrival $pins}]]
-  set limit [expr {[lindex $means [expr {[llength $means] / 2}]] + $clock_express_margin}]
-  set far {}
-  dict for {name pins} $drivers {
-    if {[string match clock_leaf* $name]} {
-      if {[mean_arrival $pins] > $limit} {
-        lappend far [[$block findInst $name] findITerm A]
-      }
-    } else {
-      foreach pin $pins {
-        if {[get_property $pin arrival_max_rise] > $limit} {
-          lappend far [[$block findInst [get_full_name [get_cells -of_objects $pin]]] findITerm [get_property $pin lib_pin_name]]
-        }
-      }
-    }
-  }
-  foreach iterm $far {
-    set express [odb::dbInst_create $block [[ord::get_db] findMaster $clock_head_buffer] clock_express_[incr clock_cells]]
-    set net [odb::dbNet_create $block clock_express_${clock_cells}_net]
-    $net setSigType CLOCK
-    [$express findITerm A] connect $trunk
-    [$express findITerm X] connect $net
-    $iterm disconnect
-    $iterm connect $net
-    $express setLocation $x $y
-    $express setPlacementStatus PLACED
-    incr expressed
-  }
-}
-detailed_placement
-dict for {name trunk} $trunks {
-  if {[llength [net_loads $trunk]] == 0} {
-    set buffer [[$trunk getFirstOutput] getInst]
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $trunk
-  }
-}
-puts "cts: $expressed far leaves and sinks with express buffers"
-estimate_parasitics -placement
 
 # Leaves first, within each tree, then whole trees against each other. The
 # latest clk_cir sink stops at its ceiling, below the insertion limit, since

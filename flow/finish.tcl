@@ -5,37 +5,40 @@ foreach scene $scenes {
   report_check_types -max_slew -max_capacitance -max_fanout -violators -scene $scene
 }
 
-# SRAM address and mask pins on the extracted wires. The timer gives each pin
-# its worst slew over the loaded scenes, which is the ss one.
-if {!$routed || "ss" ni $corners} {
-  error "finish: the SRAM pin check needs extracted wires at ss"
+# SRAM address and mask pins on the extracted wires, at every corner
+if {!$routed || [lsort $corners] ne [lsort {ss tt ff}]} {
+  error "finish: the SRAM pin check needs extracted wires at ss, tt and ff"
 }
 set sram_pins [sram_slew_pins]
-set worst 0.0
-set over 0
-foreach iterm $sram_pins {
-  set name [pin_name $iterm]
-  set slew [get_property [get_pins $name] slew_max]
-  if {![string is double -strict $slew]} {
-    error "finish: no slew at $name"
-  }
-  set worst [expr {max($worst, $slew)}]
-  if {$slew > $sram_pin_slew} {
-    puts [format "finish: %s slew %.4f ns" $name $slew]
-    incr over
-  }
-}
-set summary [format "finish: %d SRAM address and mask pins, worst slew %.4f ns, %d over %.2f ns" \
-  [llength $sram_pins] $worst $over $sram_pin_slew]
-puts $summary
 if {[llength $sram_pins] == 0} {
   error "finish: no SRAM address or mask pins found"
 }
+set summaries {}
+foreach corner $corners {
+  set worst 0.0
+  set over 0
+  foreach iterm $sram_pins {
+    set name [pin_name $iterm]
+    with_output_to_variable text {report_slews -scene func_$corner -digits 4 [get_pins $name]}
+    if {![regexp {\^ [0-9.]+:([0-9.]+) v [0-9.]+:([0-9.]+)} $text match rise fall]} {
+      error "finish: no slew at $name in func_$corner"
+    }
+    set slew [expr {max($rise, $fall)}]
+    set worst [expr {max($worst, $slew)}]
+    if {$slew > $sram_pin_slew} {
+      puts [format "finish: %s slew %.4f ns at %s" $name $slew $corner]
+      incr over
+    }
+  }
+  lappend summaries [format "finish: %d SRAM address and mask pins at %s, worst slew %.4f ns, %d over %.2f ns" \
+    [llength $sram_pins] $corner $worst $over $sram_pin_slew]
+}
+puts [join $summaries \n]
 
 # Pins over the limit do not stop the layout: make layout-sram-pins fails on this
 # record instead, so the GDS and the other checks still build while it is open.
 set record [open $::env(LAYOUT_OUT).sram_pins.txt w]
-puts $record $summary
+puts $record [join $summaries \n]
 close $record
 
 # Fill, then a fresh check of the rules

@@ -27,11 +27,14 @@ proc place_at {name x y orient} {
 set bank_master [[ord::get_db] findMaster $bank_cell]
 set bank_width [um [$bank_master getWidth]]
 set bank_height [um [$bank_master getHeight]]
-# Banks flush with the west and east core edges; the middle gap takes the rest,
-# since it carries the traffic between the lane band and the north band.
+# The corner banks stand a strip of rows in from the core edge, since their
+# outer address pins need a driver within a few microns. The middle gap takes
+# the rest, because it carries the traffic between the lane band and the north band.
 lassign $bank_gaps west_gap east_gap
-set columns [list $core_left [expr {$core_left + $bank_width + $west_gap}] \
-  [expr {$core_right - 2 * $bank_width - $east_gap}] [expr {$core_right - $bank_width}]]
+set west_edge [expr {$core_left + $edge_strip}]
+set east_edge [expr {$core_right - $edge_strip}]
+set columns [list $west_edge [expr {$west_edge + $bank_width + $west_gap}] \
+  [expr {$east_edge - 2 * $bank_width - $east_gap}] [expr {$east_edge - $bank_width}]]
 set middle_gap [expr {[lindex $columns 2] - [lindex $columns 1] - $bank_width}]
 puts [format "macros: bank gaps %.1f, %.1f and %.1f um" $west_gap $middle_gap $east_gap]
 
@@ -78,6 +81,18 @@ foreach row [list $bank_upper $bank_lower] {
     set blockage [odb::dbBlockage_create $block [$left xMax] [$left yMin] [$right xMin] [$left yMax]]
     $blockage setSoft
   }
+}
+
+# Edge strips beside the corner banks stay free for the SRAM pin drivers
+foreach name [list [lindex $bank_upper 0] [lindex $bank_lower 0]] {
+  set box [[$block findInst $name] getBBox]
+  set blockage [odb::dbBlockage_create $block [$core xMin] [$box yMin] [$box xMin] [$box yMax]]
+  $blockage setSoft
+}
+foreach name [list [lindex $bank_upper end] [lindex $bank_lower end]] {
+  set box [[$block findInst $name] getBBox]
+  set blockage [odb::dbBlockage_create $block [$box xMax] [$box yMin] [$core xMax] [$box yMax]]
+  $blockage setSoft
 }
 
 # The middle gaps carry most of the traffic into the lane band: soft blockages

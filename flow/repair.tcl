@@ -35,28 +35,94 @@ report_figures repair_before
 global_route -start_incremental
 buffer_ports -inputs -outputs
 
-# A buffer beside every SRAM address and mask pin. An inverter passes much of
-# a slow input edge on, so an inv_16 at the pin fed by a distant clkbuf_1 still
-# gave 0.18 ns at ss, and repair left it because each net met its own limit.
-# The buffers and their pin nets are held so that later repairs keep them.
-set pin_step [expr {round(($macro_halo + 2.0) * $dbu)}]
-set sram_buffers {}
+# Two inverters beside every SRAM address and mask pin. Only an inverter as
+# strong as clkinv_16 meets the kit's 0.04 ns at ss, and only when its own input
+# edge is sharp, so a second clkinv_16 feeds it from the next site, and a
+# buf_12 feeds that one, since a buffer gives the same edge whatever its input.
+# A buffer alone stops at about 0.05 ns. These cells and their nets are held
+# from later repair, which would otherwise put slow buffers between them.
+proc sram_pin_cell {master name x y} {
+  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+set driver_master [[ord::get_db] findMaster $sram_pin_driver]
+set driver_width [$driver_master getWidth]
+set driver_height [$driver_master getHeight]
+# Pins on a top or bottom edge can stand closer than a driver is wide, so
+# neighbours take alternate rows, and the first inverters go two rows further out.
+set clearance [expr {round(($macro_halo + 0.5) * $dbu)}]
+set pins {}
 foreach iterm [sram_slew_pins] {
   set box [[$iterm getInst] getBBox]
   lassign [$iterm getAvgXY] found x y
   set edges [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] \
                   [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
   set edge [lsearch -exact $edges [tcl::mathfunc::min {*}$edges]]
-  lassign [lindex [list [list -$pin_step 0] [list $pin_step 0] [list 0 -$pin_step] [list 0 $pin_step]] $edge] dx dy
-  insert_buffer -buffer_cell $sram_pin_buffer -load_pins [get_pins [pin_name $iterm]] \
-    -location [list [um [expr {$x + $dx}]] [um [expr {$y + $dy}]]] \
-    -buffer_name sram_pin_buffer -net_name sram_pin_net
-  set buffer [[[$iterm getNet] getFirstOutput] getInst]
-  set_dont_touch [get_cells [$buffer getName]]
-  set_dont_touch [get_nets [[$iterm getNet] getName]]
-  lappend sram_buffers $buffer $iterm
+  lappend pins [list [$iterm getInst] $edge [expr {$edge < 2 ? $y : $x}] $iterm]
 }
-puts "repair: [expr {[llength $sram_buffers] / 2}] SRAM address and mask pins buffered"
+set sram_drivers {}
+set count 0
+set last_edge {}
+set last_along 0
+set row 0
+foreach pin [lsort -index 0 [lsort -index 1 -integer [lsort -index 2 -integer $pins]]] {
+  lassign $pin macro edge along iterm
+  set box [$macro getBBox]
+  lassign [$iterm getAvgXY] found x y
+  if {[list $macro $edge] eq $last_edge && $along - $last_along < $driver_width + $dbu} {
+    set row [expr {1 - $row}]
+  } else {
+    set row 0
+  }
+  set last_edge [list $macro $edge]
+  set last_along $along
+  set step [expr {$row * $driver_height}]
+  switch $edge {
+    0 {
+      set near [list [expr {[$box xMin] - $clearance - $driver_width}] [expr {$y - $driver_height / 2}]]
+      set far [list [expr {[lindex $near 0] - $driver_width}] [lindex $near 1]]
+    }
+    1 {
+      set near [list [expr {[$box xMax] + $clearance}] [expr {$y - $driver_height / 2}]]
+      set far [list [expr {[lindex $near 0] + $driver_width}] [lindex $near 1]]
+    }
+    2 {
+      set near [list [expr {$x - $driver_width / 2}] [expr {[$box yMin] - $clearance - $driver_height - $step}]]
+      set far [list [lindex $near 0] [expr {[$box yMin] - $clearance - (3 + $row) * $driver_height}]]
+    }
+    3 {
+      set near [list [expr {$x - $driver_width / 2}] [expr {[$box yMax] + $clearance + $step}]]
+      set far [list [lindex $near 0] [expr {[$box yMax] + $clearance + (2 + $row) * $driver_height}]]
+    }
+  }
+  incr count
+  set source [$iterm getNet]
+  set feed [sram_pin_cell $sram_pin_feed sram_pin_feed_$count {*}$far]
+  set first [sram_pin_cell $sram_pin_driver sram_pin_first_$count {*}$far]
+  set second [sram_pin_cell $sram_pin_driver sram_pin_driver_$count {*}$near]
+  set fed [odb::dbNet_create $block sram_pin_fed_$count]
+  set middle [odb::dbNet_create $block sram_pin_middle_$count]
+  set output [odb::dbNet_create $block sram_pin_net_$count]
+  [$feed findITerm A] connect $source
+  [$feed findITerm X] connect $fed
+  [$first findITerm A] connect $fed
+  [$first findITerm Y] connect $middle
+  [$second findITerm A] connect $middle
+  [$second findITerm Y] connect $output
+  $iterm disconnect
+  $iterm connect $output
+  foreach name [list [$feed getName] [$first getName] [$second getName]] {
+    set_dont_touch [get_cells $name]
+  }
+  foreach name [list [$fed getName] [$middle getName] [$output getName]] {
+    set_dont_touch [get_nets $name]
+  }
+  lappend sram_drivers $second $iterm
+}
+puts "repair: $count SRAM address and mask pins driven by inverter pairs"
 
 repair_design_free
 
@@ -69,13 +135,12 @@ detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $::env(LAYOUT_OUT).congestion.rpt
 
-# Pins on the outer side of a corner bank face the core edge, where the
-# nearest row is beyond the bank's corner, so their buffers can't come within
-# reach. They are counted here and left to the check at the finish.
+# Drivers that legalizing moved out of reach are counted here and left to the
+# check at the finish.
 set farthest 0.0
 set far 0
-foreach {buffer iterm} $sram_buffers {
-  lassign [[$buffer findITerm X] getAvgXY] found bx by
+foreach {driver iterm} $sram_drivers {
+  lassign [[$driver findITerm Y] getAvgXY] found bx by
   lassign [$iterm getAvgXY] found px py
   set distance [um [expr {abs($bx - $px) + abs($by - $py)}]]
   set farthest [expr {max($farthest, $distance)}]
@@ -83,7 +148,7 @@ foreach {buffer iterm} $sram_buffers {
     incr far
   }
 }
-puts [format "repair: SRAM pin buffers at most %.1f um from their pins, %d beyond %.0f um" \
+puts [format "repair: SRAM pin drivers at most %.1f um from their pins, %d beyond %.0f um" \
   $farthest $far $sram_pin_reach]
 
 estimate_parasitics -global_routing

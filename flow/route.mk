@@ -213,10 +213,22 @@ signoff-quick: $(LAYOUT_BUILD)/15_finish.odb
 
 .PHONY: layout-gds route views signoff-quick
 
-# SRAM address and mask pins against the flow's 0.08 ns, from the finish stage's record
+# SRAM address and mask pins against the kit's 0.04 ns at every corner, from the finish
+# stage's record, and on a record that must fail
+define sram_pins_check
+for corner in ss tt ff; do \
+  grep -Eq " at $$corner, .* 0 over 0\.04 ns$$" $(1) || \
+    { echo "layout-sram-pins: pins over the limit, or no figure, at $$corner"; exit 1; }; \
+done
+endef
+
 layout-sram-pins: $(LAYOUT_BUILD)/15_finish.odb
 	@cat $(LAYOUT_BUILD)/15_finish.sram_pins.txt
-	@grep -Eq ' 0 over ' $(LAYOUT_BUILD)/15_finish.sram_pins.txt || \
-	  { echo "layout-sram-pins: pins over the limit"; exit 1; }
+	@$(call sram_pins_check,$(LAYOUT_BUILD)/15_finish.sram_pins.txt)
 
-.PHONY: layout-sram-pins
+layout-sram-pins-case:
+	@if ( $(call sram_pins_check,tests/cases/sram_pins/over_at_ss.txt) ); then \
+	  echo "layout-sram-pins-case: the record with pins over passed"; exit 1; fi
+	@echo "layout-sram-pins-case: the record with pins over fails as it must"
+
+.PHONY: layout-sram-pins layout-sram-pins-case

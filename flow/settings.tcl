@@ -47,14 +47,15 @@ set bank_cell sky130_sram_2kbyte_1rw1r_32x512_8
 set bank_upper {u_bank0.u_macro u_bank1.u_macro u_bank2.u_macro u_bank3.u_macro}
 set bank_lower {u_bank4.u_macro u_bank5.u_macro u_bank6.u_macro u_bank7.u_macro}
 set north_memories {u_feature_mem.u_macro u_state_mem.u_macro}
-set bank_gaps {105.0 55.0}
+set bank_gaps {88.0 48.0}
+set edge_strip 24.0
 set lane_band 350.0
 set south_channel 90.0
 set north_channel 110.0
 set min_row_strip 14.0
 set gcell_pitch 6.9
 set macro_top_offset 0.8
-set macro_halo 8.0
+set macro_halo 4.0
 set gap_mouth 60.0
 
 # Pins
@@ -92,6 +93,9 @@ set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_buffers {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_center_cells {u_clock_reset.u_mux_* u_clock_reset.u_delay_* u_clock_reset.*_div_q* u_gate_*}
 set clock_divider_flops {u_clock_reset.*_div_q*}
+set clock_bypass_cells {u_clock_reset.u_delay_*}
+set clock_bypass_size _2
+set clock_divider_buffer sky130_fd_sc_hd__buf_2
 set clock_muxes {u_clock_reset.u_mux_cir.u_cell u_clock_reset.u_mux_rot.u_cell u_clock_reset.u_mux_trk.u_cell}
 set clock_head_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_delay_cells {sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1}
@@ -99,16 +103,27 @@ set clock_tolerance 0.03
 set clock_trim_cells {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4}
 set clock_leaf_fanout 20
 set clock_leaf_span 200.0
-set clock_branch_fanout 8
-set clock_branch_span 800.0
-set clock_root_fanout 3
+set clock_leaf_minimum 1
+set clock_branch_fanout 6
+set clock_branch_span 400.0
+set clock_root_fanout 2
+set clock_root_span 400.0
+set clock_root_share 0.7
+set clock_pair_reach 750.0
+set clock_pair_offset 40.0
+set clock_gate_fanout 2
+set clock_head_fanout 7
 set clock_leaf_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_branch_cell sky130_fd_sc_hd__clkinv_16
 set clock_root_cell sky130_fd_sc_hd__clkinv_16
-set clock_ceilings {clk_cir 3.43}
-set clock_express_margin 0.2
-# Leaf trims stop at this slew, at ss on the placement estimate, 1.6 times the 130 ps aimed at tt
-set clock_slew_target 0.21
+set clock_repeater_cell sky130_fd_sc_hd__clkinv_16
+set clock_pair_input sky130_fd_sc_hd__clkinv_4
+set clock_pair_output sky130_fd_sc_hd__clkinv_16
+set clock_divider_size _2
+set clock_mux_cell sky130_fd_sc_hd__mux2_4
+set clock_ceilings {clk_cir 3.36}
+# Leaf trims stop at this slew at ss on the placement estimate, which leaves room for the routed wires
+set clock_slew_target 0.17
 
 # Global route
 set route_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
