@@ -92,12 +92,16 @@ Rows S1 to S5 come from a second reading of the plan.
        preamble estimate.
      - model and bench cases ``ppm_plus40`` and ``ppm_minus40``
    * - R10
-     - The macros' 0.04 ns limit on address and mask pins is met by no cell
-       at ss, and dout's 27.6 fF limit allows about 300 um of wire.
+     - The macros' 0.04 ns limit on address and mask pins is the top of their
+       slew index, and dout's 27.6 fF limit allows about 300 um of wire. (The
+       first reading said that no cell meets 0.04 ns at ss. A ``clkinv_16``
+       with a sharp input does, and the layout now shows it.)
      - medium
-     - Those pins are driven by a buf_8 or larger within 30 um under an SDC
-       limit and listed as macro pins; capture registers sit at the pins.
-     - sign-off electrical at every corner
+     - Each driven address and mask pin has a ``clkinv_16`` within about
+       25 um, fed by a second one, and the corner banks stand 24 um in from
+       the core edge so that their outer pins have rows. Capture registers sit
+       at the dout pins.
+     - ``make layout-sram-pins`` at ss, tt and ff; sign-off electrical
    * - R11
      - With about 5,100 core flip-flops and 250 on ``hclk``, an
        ``hclk``-only chain 7 cannot be within 10% of the others.
@@ -163,15 +167,18 @@ Rows S1 to S5 come from a second reading of the plan.
        domains about 1 ns behind ``clk_cir`` at ss, because their roots start
        after the divider's clock-to-output.
      - high
-     - The flow builds its own shallow trees behind the root muxes and aligns
-       leaves and trees with delay cells.
-     - ``scripts/clock_report.tcl`` at ss and ff; sign-off ``clocks``
+     - The flow builds its own trees behind the root muxes and gates from
+       inverters that each drive one long net, with repeaters on far roots,
+       and aligns leaves and trees with delay cells (see the clock budget in
+       ``plan.rst``).
+     - ``scripts/clock_report.tcl`` at ss, tt and ff; sign-off ``clocks``
    * - S8
      - (From placement.) Confining each lane between its banks j and j+4 made
        timing, size and routing much worse than letting the placer gather the
        lanes at the band's centre, and bank gaps of 70 um overflowed.
      - medium
-     - Lanes are placed freely in the lane band; bank gaps are 105, 111 and
-       55 um with soft blockages at their mouths.
+     - Lanes are placed freely in the lane band; bank gaps are 88, 87 and
+       48 um beside 24 um edge strips, with soft blockages in the gaps and at
+       their mouths.
      - sign-off ``electrical`` (dout loads), global route overflow in
        ``runs/runs.csv``

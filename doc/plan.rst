@@ -581,8 +581,15 @@ freeze.
   the placer: confining lane j between banks j and j+4 made timing, size and
   routing worse. The input registers sit beside the stream pins on the west
   edge and the output registers beside the result pins on the east edge.
-- The bank gaps are 105, 111 and 55 um, wider than the first estimate of
-  70 um, because the first global route overflowed at the gap mouths.
+- The corner banks stand 24 um in from the west and east core edges, and
+  the bank gaps are 88, 87 and 48 um. The edge strips hold the drivers of the
+  corner banks' outer address pins, and soft blockages keep other logic out of
+  them and out of the gaps, whose mouths overflowed in the first global route.
+- Every driven SRAM address and mask pin has a ``clkinv_16`` within about
+  25 um, fed by a second ``clkinv_16`` and a ``buf_12`` beside it, because the macros' 0.04 ns limit is the top of
+  their slew index and no buffer reaches it at ss (a ``buf_16`` gives about
+  0.05 ns into the pin). The macro keep-outs are 4 um, so that the driver
+  stands close.
 - Port 1's pins face the north and south channels, where port 1's capture
   registers and address drivers sit.
 - The north band holds the feature and state memories, the feature unit, the
