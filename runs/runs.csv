@@ -14,3 +14,7 @@ sram_pin_slew (buf_12 beside each pin),14_eco,1.241,0.000,0.180,4 tracks on 4 gc
 clock_slew (before),15_finish,1.235,0.000,0.180,8 tracks on 8 gcell edges,0,425000,clock report at tt on extracted wires: 5011 of 6049 clock network pins over 150 ps; worst 589 ps at u_feature_mem.u_macro/clk1
 clock_slew (compact leaves),15_finish,1.152,0.000,0.161,8 tracks on 8 gcell edges,0,437152,sign-off clocks slack and electrical pass (clock slew 133 ps); clock report at tt: clock pins worst 140 ps and 78 branch inputs over 150 ps (worst 296 ps); insertion 3.457 ns clk_cir and alignment 0.460 ns at ss
 signoff_final (whole sign-off),final.gds,1.190,0.000,0.160,,0,437152,SIGNOFF OPEN: 28 checks pass and mutants open; own clock report fails on 78 tree-internal pins over 150 ps at tt; 22 SRAM address pins over 0.08 ns at ss
+closure_sram_strips (trial),15_finish,0.924,0.000,0.177,27 tracks on 26 gcell edges,0,444112,edge strips and clkinv_16 pairs at every SRAM address pin: 2 of 176 pins over 0.04 ns at ss (worst 0.0407 ns); old clock tree
+closure_tree_pairs (trial),15_finish,0.962,0.000,0.178,12 tracks on 12 gcell edges,0,449775,inverter pairs at the drivers and roots of two: clock report 48/10/36 pins over at ss/tt/ff; clk_cir insertion 3.545 ns over its limit
+closure_tree_gaps (trial),15_finish,1.060,0.000,0.170,41 tracks on 41 gcell edges,0,448959,repeaters up the bank gaps: clock report passes at ss/tt/ff (worst 207/125/93 ps); 2 SRAM pins over at ss after the ECO stage put a buf_2 ahead of their pairs
+closure_sram_feed (trial),15_finish,0.996,0.000,0.171,41 tracks on 41 gcell edges,0,447016,buf_12 feed held ahead of every pair and drivers placed first: SRAM pins 0 over (worst 0.0389 ns at ss); clock report 2 branch inputs at 216 ps at ss

@@ -14,7 +14,7 @@ Cause and fix
 -------------
 
 The delivered constraints were copies of ``constraints/func.sdc`` and
-``constraints/scan.sdc``. Both source the sign-off installation's helper for
+``constraints/scan.sdc``. Both source the sign-off installation's procedure for
 their port delays, and ``func.sdc`` reads an environment variable of the
 layout flow, so neither loaded in a timer that has only the views. The timer now
 writes each mode from the routed layout after reading the signed-off file with
@@ -24,7 +24,7 @@ every driving cell, which a timer holding only the ff library refused::
   Error 115: sts_combiner_func.sdc line 470, library 'sky130_fd_sc_hd__ss_100C_1v60' not found.
 
 The constraints are therefore written with ss alone. Each port delay keeps the
-register that the helper found nearest the mean clock arrival at ss.
+register that the procedure found nearest the mean clock arrival at ss.
 
 The Liberty views stated 1.8 V and 25 C at both corners, an SRAM view's
 conditions. They now state their corner's, as its cell library does, and the
