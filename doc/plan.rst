@@ -613,10 +613,45 @@ reason from a report, a review or a failing test.
 Clock budget
 ~~~~~~~~~~~~
 
-Counting from the ``clk_cir`` pin at ss: about 0.35 ns of trunk and 0.4 ns
-of mux for every clock, 0.8 ns more for the divided roots, a divided tree of
-at most 1.8 ns and a ``clk_cir`` tree 0.8 ns longer. Every clock then arrives
-at about 3.35 ns, under the 3.5 ns limit on ``clk_cir`` and 4.0 ns on the
-divided clocks. Every SRAM clock pin and every register on a path between
-related domains is balanced to within 0.4 ns of one arrival, which leaves
-0.1 ns of the 0.5 ns alignment limit for the corners.
+Each clock tree is built from stages that drive one long net each, with at
+most two large inputs on it, so that every stage's output edge stays under
+about 0.17 ns at ss on the placement estimate. The table gives each segment's
+budget at ss without derates, counted from the ``clk_cir`` pin, for a sink of
+the ``clk_trk`` gate's tree, which is the latest group.
+
+===================== ================================================ ========
+segment               cells                                            budget
+===================== ================================================ ========
+pin and trunk         ``clkinv_4`` and ``clkinv_16`` at the pin, about  0.40 ns
+                      700 um up the middle gap to the band's centre
+divider               ``sdfrtp_2`` clock to output, driving its mux     0.75 ns
+                      alone (other loads sit behind a ``buf_2``)
+root mux              ``mux2_4``                                         0.40 ns
+clock gate            ``sdlclkp_4`` driving at most three heads          0.45 ns
+head                  ``clkbuf_16`` driving at most seven pairs          0.35 ns
+pair                  ``clkinv_4`` and ``clkinv_16``, up to 750 um       0.35 ns
+root                  ``clkinv_16`` at 60% of the way to two branches,   0.20 ns
+                      and within 150 um of them
+branch                ``clkinv_16`` over at most six leaves in 400 um    0.18 ns
+leaf                  ``clkbuf_16`` over at most 20 sinks in 200 um      0.30 ns
+===================== ================================================ ========
+
+That adds up to 3.38 ns. A root beyond a pair's 750 um gets an even number of
+``clkinv_16`` repeaters at 0.18 ns each, and where a bank row lies in the
+way, the repeaters run up the bank gap or edge strip between. Lone sinks,
+such as a far memory clock pin, hang on their branch without a leaf. The
+``clk_cir`` tree has no divider and no gate, so it is 1.2 ns shorter, and the
+divided trees without a gate 0.45 ns shorter. Delay cells in front of the
+leaves bring every group of sinks to the latest group's mean, and the
+``clk_cir`` tree's latest sink to no more than 3.34 ns, which leaves 0.16 ns
+of its 3.5 ns limit for the routed wires and the divided clocks 0.5 ns of
+their 4.0 ns. Every SRAM clock pin and every register on a path between
+related domains then lies within about 0.35 ns at ss, under the clock
+report's 0.4 ns target and the 0.5 ns alignment limit.
+
+The clock report (``scripts/clock_report.tcl``) holds every input of the
+clock network, from the ports through the dividers, muxes, gates and tree
+cells to the clock pins, to 150 ps at tt, which is sign-off's clock-pin
+limit, to 210 ps at ss and to 103 ps at ff. The ss and ff limits scale the tt
+one by the smallest ratio of corner to tt output slew in the clock cells'
+tables (1.40 and 0.685).

@@ -102,6 +102,18 @@ foreach name $clock_muxes {
   }
 }
 
+# The muxes, their dividers and delay cells and the gates take legal sites at
+# the centre and keep them, so that the tree cells placed there later cannot
+# push them apart.
+detailed_placement
+foreach inst [$block getInsts] {
+  foreach pattern [concat $clock_muxes $clock_divider_flops $clock_bypass_cells] {
+    if {[string match $pattern [$inst getName]]} {
+      $inst setPlacementStatus FIRM
+    }
+  }
+}
+
 # A head buffer behind each root mux drives all but the gates, so that every
 # group of sinks starts at a cell of its own near the band centre.
 set heads {}
@@ -361,13 +373,14 @@ lappend edges [$core xMax]
 set clock_corridors [lmap {left right} $edges {expr {($left + $right) / 2}}]
 
 # Leaf buffers over compact clusters of sinks and inverting branches over
-# compact groups of leaves. A cluster of a few sinks, such as a lone memory
-# clock pin, hangs on its branch without a leaf, which brings the far ones in. Each pair of nearby branches gets an inverting root
-# part of the way out from the driver, and each root a pair stage beside the
-# driver, so that no net carries more than one long wire and two large inputs.
-# Roots beyond the reach of a pair get an even number of inverting repeaters
-# on the way, each driving one long net. Drivers with many roots reach their
-# pairs through head buffers.
+# compact groups of leaves. A lone sink, such as a far memory clock pin, hangs
+# on its branch without a leaf, which brings the far ones in. Each pair of
+# nearby branches gets an inverting root part of the way out from the driver,
+# but no further than its reach from them, and each root a pair stage beside
+# the driver, so that no net carries more than one long wire and two large
+# inputs. Roots beyond the reach of a pair get an even number of inverting
+# repeaters on the way, each driving one long net. Drivers with many roots
+# reach their pairs through head buffers.
 proc build_tree {driver} {
   set sinks {}
   foreach iterm [[output_net $driver] getITerms] {
@@ -400,7 +413,12 @@ proc build_tree {driver} {
     }
     set centre_x [expr {$sum_x / [llength $part]}]
     set centre_y [expr {$sum_y / [llength $part]}]
-    lassign [clear_of_macros $driver_x $driver_y $centre_x $centre_y $::clock_root_share] x y
+    set distance [expr {abs($centre_x - $driver_x) + abs($centre_y - $driver_y)}]
+    set share $::clock_root_share
+    if {$distance > 0} {
+      set share [expr {max($share, 1.0 - $::clock_root_reach * $::dbu / $distance)}]
+    }
+    lassign [clear_of_macros $driver_x $driver_y $centre_x $centre_y $share] x y
     lappend roots [drive_cluster [lmap item $part {list $x $y [lindex $item 2]}] $::clock_root_cell clock_root]
   }
   set stages {}

@@ -64,6 +64,7 @@ foreach iterm [sram_slew_pins] {
   lappend pins [list [$iterm getInst] $edge [expr {$edge < 2 ? $y : $x}] $iterm]
 }
 set sram_drivers {}
+set sram_feeds {}
 set count 0
 set last_edge {}
 set last_along 0
@@ -100,27 +101,34 @@ foreach pin [lsort -index 0 [lsort -index 1 -integer [lsort -index 2 -integer $p
   }
   incr count
   set source [$iterm getNet]
-  set feed [sram_pin_cell $sram_pin_feed sram_pin_feed_$count {*}$far]
-  set first [sram_pin_cell $sram_pin_driver sram_pin_first_$count {*}$far]
   set second [sram_pin_cell $sram_pin_driver sram_pin_driver_$count {*}$near]
-  set fed [odb::dbNet_create $block sram_pin_fed_$count]
   set middle [odb::dbNet_create $block sram_pin_middle_$count]
   set output [odb::dbNet_create $block sram_pin_net_$count]
-  [$feed findITerm A] connect $source
-  [$feed findITerm X] connect $fed
-  [$first findITerm A] connect $fed
-  [$first findITerm Y] connect $middle
   [$second findITerm A] connect $middle
   [$second findITerm Y] connect $output
   $iterm disconnect
   $iterm connect $output
-  foreach name [list [$feed getName] [$first getName] [$second getName]] {
-    set_dont_touch [get_cells $name]
-  }
-  foreach name [list [$fed getName] [$middle getName] [$output getName]] {
-    set_dont_touch [get_nets $name]
-  }
   lappend sram_drivers $second $iterm
+  lappend sram_feeds [list $count $source $middle $far]
+}
+
+# The drivers take the sites nearest their pins first and stay there; the
+# cells that feed them are placed after.
+detailed_placement
+foreach {second iterm} $sram_drivers {
+  $second setPlacementStatus FIRM
+}
+foreach item $sram_feeds {
+  lassign $item count source middle far
+  set feed [sram_pin_cell $sram_pin_feed sram_pin_feed_$count {*}$far]
+  set first [sram_pin_cell $sram_pin_driver sram_pin_first_$count {*}$far]
+  set fed [odb::dbNet_create $block sram_pin_fed_$count]
+  [$feed findITerm A] connect $source
+  [$feed findITerm X] connect $fed
+  [$first findITerm A] connect $fed
+  [$first findITerm Y] connect $middle
+  set_dont_touch [get_cells [list [$feed getName] [$first getName] sram_pin_driver_$count]]
+  set_dont_touch [get_nets [list [$fed getName] [$middle getName] sram_pin_net_$count]]
 }
 puts "repair: $count SRAM address and mask pins driven by inverter pairs"
 

@@ -107,8 +107,9 @@ set clock_leaf_minimum 1
 set clock_branch_fanout 6
 set clock_branch_span 400.0
 set clock_root_fanout 2
-set clock_root_span 400.0
-set clock_root_share 0.7
+set clock_root_span 450.0
+set clock_root_share 0.6
+set clock_root_reach 150.0
 set clock_pair_reach 750.0
 set clock_pair_offset 40.0
 set clock_gate_fanout 2
@@ -121,7 +122,7 @@ set clock_pair_input sky130_fd_sc_hd__clkinv_4
 set clock_pair_output sky130_fd_sc_hd__clkinv_16
 set clock_divider_size _2
 set clock_mux_cell sky130_fd_sc_hd__mux2_4
-set clock_ceilings {clk_cir 3.36}
+set clock_ceilings {clk_cir 3.34}
 # Leaf trims stop at this slew at ss on the placement estimate, which leaves room for the routed wires
 set clock_slew_target 0.17
 

@@ -34,15 +34,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops and chains are inserted after the floorplan"
 
-# The kit's 0.04 ns limit on these pins is met by no cell at ss. The flow repairs them
-# against 0.08 ns (a buf_8 within 30 um gives about 0.06 ns) from a run-time copy of the
-# macro Liberty; the SDC can bound slew only on the design, ports and clocks.
-[[timing.macro_pin]]
-name = ["u_bank*.u_macro/addr0*", "u_bank*.u_macro/addr1*", "u_bank*.u_macro/wmask0*",
-        "u_feature_mem.u_macro/addr0*", "u_feature_mem.u_macro/addr1*", "u_feature_mem.u_macro/wmask0*",
-        "u_state_mem.u_macro/addr0*", "u_state_mem.u_macro/addr1*", "u_state_mem.u_macro/wmask0*"]
-reason = "SRAM address and mask pins: the kit's 0.04 ns transition limit is met by no sky130hd cell at ss"
-
 # Crossings with hclk
 [[crossing]]
 scheme = "synchroniser"
