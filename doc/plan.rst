@@ -643,7 +643,7 @@ such as a far memory clock pin, hang on their branch without a leaf. The
 ``clk_cir`` tree has no divider and no gate, so it is 1.2 ns shorter, and the
 divided trees without a gate 0.45 ns shorter. Delay cells in front of the
 leaves bring every group of sinks to the latest group's mean, and the
-``clk_cir`` tree's latest sink to no more than 3.34 ns, which leaves 0.16 ns
+``clk_cir`` tree's latest sink to no more than 3.36 ns, which leaves 0.14 ns
 of its 3.5 ns limit for the routed wires and the divided clocks 0.5 ns of
 their 4.0 ns. Every SRAM clock pin and every register on a path between
 related domains then lies within about 0.35 ns at ss, under the clock

@@ -122,7 +122,7 @@ set clock_pair_input sky130_fd_sc_hd__clkinv_4
 set clock_pair_output sky130_fd_sc_hd__clkinv_16
 set clock_divider_size _2
 set clock_mux_cell sky130_fd_sc_hd__mux2_4
-set clock_ceilings {clk_cir 3.34}
+set clock_ceilings {clk_cir 3.36}
 # Leaf trims stop at this slew at ss on the placement estimate, which leaves room for the routed wires
 set clock_slew_target 0.17
 
