@@ -27,18 +27,22 @@ clock        source                    period (ns) ports timed on it
 inside the block. The divider holds both divided clocks low while it is in
 reset. Both then rise on the same ``clk_cir`` edge, the first one after
 ``rst_n`` has been released through its synchronizer, and after that on every
-second and every fourth ``clk_cir`` edge. The three trees are balanced, so on
-every path between two of these clocks the launch and capture edges arrive
-within 0.5 ns of each other (the alignment listing shows each pair). At the
-boundary the divided clocks therefore show up only in the cycle in which a
-result tap leaves, never in the timing of a port. ``clk_cir`` must run
-whenever ``rst_n`` is released, because the divided clocks stop while the
-divider is in reset.
+second and every fourth ``clk_cir`` edge. The three trees are balanced so that
+on every path between two of these clocks the launch and capture edges arrive
+within 0.5 ns of each other, and the alignment listing shows each pair. On the
+release layout the worst pair is 0.151 ns apart at ff but 0.527 ns at ss,
+where 23 pairs from the sequencer on ``clk_cir`` to the combiner's counters
+and read scheduler on ``clk_rot`` exceed the 0.5 ns. Setup and hold still
+pass on those paths. At the boundary the divided clocks show up only in the
+cycle in which a result tap leaves, never in the timing of a port.
+``clk_cir`` must run whenever ``rst_n`` is released, because the divided
+clocks stop while the divider is in reset.
 
-The trees add about 3.2 to 3.5 ns from the ``clk_cir`` pin to its registers at
-ss and about 1.1 to 1.3 ns at ff, and about 1.2 and 0.5 ns on ``hclk``. The
-Liberty views carry the extremes as clock tree paths of each clock pin, and
-``runs/views.rst`` has the measured figures.
+On the release layout the trees add 3.02 to 3.60 ns from the ``clk_cir`` pin
+to its registers and memory clock pins at ss and 1.12 to 1.30 ns at ff, and
+1.30 to 1.32 ns and 0.50 to 0.51 ns on ``hclk``, without derates. The Liberty
+views carry the extremes as clock tree paths of each clock pin, and
+``runs/views.rst`` has the figures of each clock.
 
 Resets
 ------
@@ -206,9 +210,9 @@ At the top, load the cell Liberty of the corner and the block's view of the
 same corner. The view holds the block's delays without the 5% derate, so the
 top's early and late cell derate must apply to it as to every other cell,
 which is what the block's constraints set. With that derate, the views' slack
-at the functional ports came within 0.02 ns of the flat netlist's in the run
-record. The abstract goes after the technology LEF, and the GDS takes its
-place at the merge.
+at the functional ports came within 0.022 ns of the flat netlist's on the
+release layout. The abstract goes after the technology LEF, and the GDS takes
+its place at the merge.
 
 To time the block flat, a plain timer needs only the views and the kit's
 Liberty files, for example at ss::
