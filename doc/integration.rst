@@ -30,16 +30,14 @@ reset. Both then rise on the same ``clk_cir`` edge, the first one after
 second and every fourth ``clk_cir`` edge. The three trees are balanced so that
 on every path between two of these clocks the launch and capture edges arrive
 within 0.5 ns of each other, and the alignment listing shows each pair. On the
-release layout the worst pair is 0.151 ns apart at ff but 0.527 ns at ss,
-where 23 pairs from the sequencer on ``clk_cir`` to the combiner's counters
-and read scheduler on ``clk_rot`` exceed the 0.5 ns. Setup and hold still
-pass on those paths. At the boundary the divided clocks show up only in the
-cycle in which a result tap leaves, never in the timing of a port.
-``clk_cir`` must run whenever ``rst_n`` is released, because the divided
-clocks stop while the divider is in reset.
+release layout the worst pair is 0.347 ns apart at ss and 0.103 ns at ff. At
+the boundary the divided clocks show up only in the cycle in which a result
+tap leaves, never in the timing of a port. ``clk_cir`` must run whenever
+``rst_n`` is released, because the divided clocks stop while the divider is
+in reset.
 
-On the release layout the trees add 3.02 to 3.60 ns from the ``clk_cir`` pin
-to its registers and memory clock pins at ss and 1.12 to 1.30 ns at ff, and
+On the release layout the trees add 3.19 to 3.59 ns from the ``clk_cir`` pin
+to its registers and memory clock pins at ss and 1.16 to 1.30 ns at ff, and
 1.30 to 1.32 ns and 0.50 to 0.51 ns on ``hclk``, without derates. The Liberty
 views carry the extremes as clock tree paths of each clock pin, and
 ``runs/views.rst`` has the figures of each clock.

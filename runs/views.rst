@@ -1,18 +1,19 @@
 Hand-off views read back
 ========================
 
-We built the hand-off views from the release layout of commit 0cdb651 and read
+We built the hand-off views from the release layout of commit 917c242 and read
 each one back as the top would. The run was made in a clean checkout of that
 commit whose layout was complete, with the layout stages held back::
 
   make -o build/layout/15_finish.odb -o build/layout/final.gds \
     views views-check views-check-case layout-picture VIEW_THREADS=4
 
-All four targets passed and took 82 s together. A dry run of the same targets
-without ``-o`` lists every layout stage, because each stage's checksum file has
-a forced prerequisite and a dry run cannot see that the checksum is unchanged.
-We compared the checksums by hand first, and every stage from the floorplan to
-the finish matched, with each database newer than its checksum.
+All four targets passed and took 79 s together. A dry run of the same targets
+without ``-o`` lists synthesis and every layout stage, because each of them has
+a checksum step that always runs and a dry run cannot see that the checksum is
+unchanged. With ``-o`` the dry run lists none of them. We compared the
+checksums by hand first, and synthesis and every stage from the floorplan to
+the finish matched, with each output newer than its checksum.
 
 Cause and fix
 -------------
@@ -43,22 +44,21 @@ layout, whose slack check passed 42 of 42 items:
 ============ ============= ================ ============ ===============
 mode, corner setup (views) setup (sign-off) hold (views) hold (sign-off)
 ============ ============= ================ ============ ===============
-func, ss     +1.051 ns     +1.260 ns        +0.635 ns    +0.624 ns
-func, ff     +4.346 ns     +4.320 ns        +0.171 ns    +0.165 ns
-scan, ss     +7.188 ns     +7.651 ns        +0.706 ns    +0.691 ns
-scan, ff     +22.068 ns    +22.032 ns       +0.171 ns    +0.165 ns
+func, ss     +0.960 ns     +1.170 ns        +0.637 ns    +0.637 ns
+func, ff     +4.269 ns     +4.259 ns        +0.168 ns    +0.164 ns
+scan, ss     +6.153 ns     +6.674 ns        +0.638 ns    +0.662 ns
+scan, ff     +22.083 ns    +22.039 ns       +0.168 ns    +0.164 ns
 ============ ============= ================ ============ ===============
 
 Neither constraint file gave a message while it was read, at either corner.
-Sign-off extracts its own parasitics, and the largest gap, 0.46 ns in scan at
-ss, is on the same endpoint in both, ``u_tracker.u_rotator.u_cordic.x[14]``.
-Its data arrives at 44.44 ns on the delivered SPEF and at 43.99 ns on
+Sign-off extracts its own parasitics, and the largest gap, 0.52 ns in scan at
+ss, is on the same endpoint in both, ``u_tracker.u_rotator.u_cordic.y[15]``.
+Its data arrives at 45.38 ns on the delivered SPEF and at 44.87 ns on
 sign-off's. In func at ss the views' worst path ends on
-``u_receiver.u_feature_unit.prod_ii[1][20]``, while sign-off's worst is the
-12 ns ``hclk`` to
-``clk_cir`` bound into ``u_receiver.u_sequencer.snapshot[16]``, which has
-+1.170 ns in the views. 163 drivers have no wires in the SPEF, and none of
-them drives a load.
+``u_receiver.u_feature_unit.prod_ii[1][20]`` (+1.193 ns in sign-off), while
+sign-off's worst is the 12 ns ``hclk`` to ``clk_cir`` bound into
+``u_receiver.u_sequencer.snapshot[130]``, which has +1.056 ns in the views.
+165 drivers have no wires in the SPEF, and none of them drives a load.
 
 The reference registers of the delivered constraints, with their distance
 from the mean late arrival of the clock's registers:
@@ -66,14 +66,14 @@ from the mean late arrival of the clock's registers:
 =========== ============================================== ========= ========= =========
 clock       register                                       ss        ff        registers
 =========== ============================================== ========= ========= =========
-``clk_cir`` ``u_receiver.u_feature_unit.acc_im[1][10]``    +0.074 ns +0.016 ns 1,124
-``hclk``    ``u_ahb.blocks[0]``                            +0.006 ns +0.003 ns 410
+``clk_cir`` ``u_receiver.u_write_formatter.peak_1024``     -0.029 ns +0.005 ns 1,124
+``hclk``    ``u_ahb.blocks[0]``                            +0.005 ns +0.003 ns 410
 =========== ============================================== ========= ========= =========
 
-Sign-off's own ss session chose ``u_receiver.u_sequencer.snapshot[119]`` for
-``clk_cir``. On the delivered SPEF its late arrival is 3.32 ns, against
-3.43 ns for ours, so the delivered port delays count from a point about
-0.1 ns later than sign-off's.
+Sign-off's own ss session chose ``u_receiver.u_write_formatter.in_valid`` for
+``clk_cir``. On the delivered SPEF its late arrival is 3.45 ns, against
+3.41 ns for ours, so the delivered port delays count from a point about
+0.04 ns earlier than sign-off's.
 
 Each Liberty view in OpenSTA, inside a top of its own with the clocks at the
 specification's periods and uncertainties, the budgets of the limits counted
@@ -84,17 +84,17 @@ column is the view's slack less the netlist's, at ss and ff:
 ========================= ======= ============== ============== ===============
 ports                     budget  largest at ss  largest at ff  view - netlist
 ========================= ======= ============== ============== ===============
-``cir_*`` inputs          5.4 ns  9.069 ns       10.861 ns      -0.021, -0.007
-``res_ready``             5.4 ns  6.856 ns       10.161 ns      -0.022, -0.007
-``res_*`` outputs         4.8 ns  9.884 ns       11.058 ns      -0.020, -0.007
-AHB inputs                13.0 ns 21.114 ns      24.087 ns      +0.001, +0.000
-AHB outputs and ``irq``   13.0 ns 20.405 ns      23.744 ns      +0.002, +0.000
+``cir_*`` inputs          5.4 ns  9.437 ns       10.959 ns      -0.021, -0.006
+``res_ready``             5.4 ns  6.829 ns       10.119 ns      -0.022, -0.007
+``res_*`` outputs         4.8 ns  9.701 ns       11.019 ns      -0.020, -0.007
+AHB inputs                13.0 ns 21.161 ns      24.101 ns      +0.001, +0.000
+AHB outputs and ``irq``   13.0 ns 20.441 ns      23.750 ns      +0.002, +0.000
 ========================= ======= ============== ============== ===============
 
-Hold holds at every port with the budgets' zero minimum, by +0.811 ns at ss
-(``cir_*``) and +0.213 ns at ff (AHB inputs) at the worst. The scan ports pass
-too. On the ``clk_cir`` scan inputs the view is 0.36 ns better than the
-netlist at ss and 0.84 ns better at ff (+5.668 against +4.828 ns), because
+Hold holds at every port with the budgets' zero minimum, by +0.609 ns at ss
+and +0.205 ns at ff at the worst, both on ``cir_*``. The scan ports pass
+too. On the ``clk_cir`` scan inputs the view is 0.51 ns better than the
+netlist at ss and 0.85 ns better at ff (+5.718 against +4.867 ns), because
 ``scan_in`` reaches registers of the divided clocks, whose larger setup
 uncertainty the view cannot carry, so the scan ports are not held to the
 0.05 ns.
@@ -108,53 +108,52 @@ against the LEF and the netlist::
   pass supply vccd1: POWER, 39 shapes, 0 off met5 or outside the core
   pass obstructions: 8 shapes, 0 outside the die, routing layers open over the core: none
   pass cells drawn: 530 cells under the top, 0 empty
-  pass instances: 494543 placed, 494543 in the netlist, 10 memories, 0 cells whose counts differ
+  pass instances: 494553 placed, 494553 in the netlist, 10 memories, 0 cells whose counts differ
   pass pins: 173 LEF pins (171 signal), 249 shapes, 0 not drawn as metal and pin, 0 without a label
 
 Clock alignment
 ---------------
 
-The alignment listings hold 7,403 launch and capture pairs at ss and 7,884 at
+The alignment listings hold 7,417 launch and capture pairs at ss and 7,664 at
 ff, from 28,293 paths. 112 endpoints reached the 200 paths that the report
 follows for each. The worst pair of each pair of clocks:
 
 =================== ========= ========= ================================================
 launch, capture     gap at ss gap at ff worst pair at ss
 =================== ========= ========= ================================================
-clk_cir, clk_rot    0.527 ns  0.151 ns  ``u_receiver.u_sequencer.tag`` to
+clk_rot, clk_cir    0.347 ns  0.053 ns  ``u_combiner.u_scheduler.read_group[3]`` to
+                                        ``u_bank4.u_macro/clk0``
+clk_cir, clk_rot    0.332 ns  0.103 ns  ``u_receiver.u_sequencer.tag`` to
                                         ``u_combiner.u_counters.out_sat[14]``
-clk_cir, clk_trk    0.497 ns  0.119 ns  ``u_receiver.u_sequencer.snapshot[2]`` to
+clk_cir, clk_trk    0.300 ns  0.055 ns  ``u_receiver.u_sequencer.snapshot[2]`` to
                                         ``u_tracker.u_backward.block[4]``
-clk_rot, clk_cir    0.483 ns  0.113 ns  ``u_combiner.u_scheduler.far_read[1]`` to
-                                        ``u_bank1.u_macro/clk0``
-clk_trk, clk_cir    0.439 ns  0.093 ns  ``u_tracker.u_rotator.track_done`` to
+clk_trk, clk_cir    0.243 ns  0.054 ns  ``u_tracker.u_rotator.track_done`` to
                                         ``u_receiver.u_sequencer.phase_age[0]``
-clk_trk, clk_rot    0.198 ns  0.085 ns  ``u_combiner.g_lane[1].u_table.entry[15][32]`` to
+clk_trk, clk_rot    0.197 ns  0.086 ns  ``u_combiner.g_lane[1].u_table.entry[6][32]`` to
                                         ``u_combiner.u_scheduler.far_tap[1][0]``
 =================== ========= ========= ================================================
 
-At ss the clock report fails its alignment limit::
+The clock report passes its alignment limit at both corners, at ss with::
 
-  alignment: 28293 paths among clk_cir/clk_rot/clk_trk, launch and capture within 0.527 ns (limit 0.5, target 0.4)  FAIL
-  clock_report: FAIL at ss
+  alignment: 28293 paths among clk_cir/clk_rot/clk_trk, launch and capture within 0.347 ns (limit 0.5, target 0.4)  pass
+  clock_report: pass at ss
 
-23 pairs lie over 0.5 ns, all from ``clk_cir`` to ``clk_rot``. They launch
-from the sequencer's ``tag``, ``phase`` and ``snapshot`` registers at about
-3.04 ns and are captured at 3.55 to 3.57 ns by the combiner's saturation and
-check counters and by the read scheduler's ``far_read`` and ``near_read``.
-205 pairs lie over the 0.4 ns target. At ff the worst gap is 0.151 ns and the
-report passes. The slews pass at both corners (184 ps against 210 ps at ss,
-86 ps against 103 ps at ff).
+No pair lies over the 0.4 ns target at either corner. The worst pairs at ss
+launch from the read scheduler's ``read_group`` registers at 3.53 ns and are
+captured at 3.19 ns by bank 4's ``clk0`` pin, the earliest ``clk_cir`` sink.
+At ff the worst gap is 0.103 ns, from the sequencer's ``snapshot[1]`` to the
+read scheduler's ``far_read[2]``. The slews pass at both corners (185 ps
+against 210 ps at ss, 86 ps against 103 ps at ff).
 
 The clock arrivals in the same reports, without derates:
 
 =========== ======= ================= =================
 clock       sinks   ss                ff
 =========== ======= ================= =================
-``clk_cir`` 1,133   3.021 to 3.341 ns 1.122 to 1.227 ns
-``clk_rot`` 1,350   3.336 to 3.601 ns 1.161 to 1.295 ns
-``clk_trk`` 2,765   3.373 to 3.579 ns 1.185 to 1.266 ns
-``hclk``    410     1.303 to 1.323 ns 0.502 to 0.512 ns
+``clk_cir`` 1,133   3.186 to 3.479 ns 1.161 to 1.289 ns
+``clk_rot`` 1,350   3.335 to 3.587 ns 1.161 to 1.299 ns
+``clk_trk`` 2,765   3.376 to 3.570 ns 1.184 to 1.270 ns
+``hclk``    410     1.303 to 1.321 ns 0.502 to 0.511 ns
 =========== ======= ================= =================
 
 All 20 memory clock pins are listed. Each bank's ``clk0`` pin is in 41 pairs
@@ -175,8 +174,8 @@ Bad inputs
 10.5 ns, and writes a copy of the LEF with ``cir_valid`` on met4 and met5 left
 open. Every check fails where it must::
 
-  FAIL model ss cir_* input: budget 10.50 ns against clk_cir, setup -1.431, hold +0.811
-  FAIL model ss res_* input: budget 10.50 ns against clk_cir, setup -3.644, hold +1.460
+  FAIL model ss cir_* input: budget 10.50 ns against clk_cir, setup -1.063, hold +0.609
+  FAIL model ss res_* input: budget 10.50 ns against clk_cir, setup -3.671, hold +1.282
   FAIL signal pins: 171 pins, 1 off the side or layer of the settings ...
   FAIL obstructions: 7 shapes, 0 outside the die, routing layers open over the core: met5
   FAIL pins: 173 LEF pins (171 signal), 249 shapes, 2 not drawn as metal and pin, 1 without a label
@@ -184,11 +183,11 @@ open. Every check fails where it must::
 What is open
 ------------
 
-The clock alignment at ss is 0.527 ns against the 0.5 ns limit, and
-``views`` takes its listing whatever the verdict, so the target passed. We did
-not run ``layout-clocks``, which judges the same report, nor any other part
-of the sign-off. The sign-off timing figures above were read while the rest of
-that run was still going, and no verdict of it is quoted here.
+The clock report was run here at ss and ff only, and passed at both. We did
+not run ``layout-clocks``, which also judges the same report at tt, nor any
+other part of the sign-off. The sign-off timing figures above were read while
+the rest of that run was still going, and of its verdicts only the slack
+check's is quoted here.
 
 Paths through the memories and the memory clock-pin arrivals rest on the
 SRAMs' typical-only model with a 10% derate, so they are estimates. Nothing
