@@ -1,17 +1,17 @@
 name,figure,value
 sts_combiner,bench_combine_cycles,1024
 sts_combiner,bench_lanes,4
-sts_combiner,cell_area_um2,437152
+sts_combiner,cell_area_um2,447926
 sts_combiner,combine_tap_rate,4096
 sts_combiner,core_area_um2,6.44541e+06
 sts_combiner,die_area_um2,6.55464e+06
 sts_combiner,excepted_endpoints,566
 sts_combiner,exceptions,10
-sts_combiner,hold_slack_ns,0.160204
+sts_combiner,hold_slack_ns,0.163844
 sts_combiner,max_delays_ns,38
 sts_combiner,period_ns,12.0192
-sts_combiner,power_mw,88.4638
-sts_combiner,setup_slack_ns,1.18976
+sts_combiner,power_mw,89.5677
+sts_combiner,setup_slack_ns,1.1702
 sts_combiner,synth_cells,28825
 sts_combiner,timed_endpoints,29374
-sts_combiner,wire_length_um,2.47245e+06
+sts_combiner,wire_length_um,2.42724e+06
