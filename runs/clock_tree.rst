@@ -64,6 +64,8 @@ no leaf for lone sinks, repeaters     14, 283 ps   5, 168 ps   7, 120 ps   3.38/
 repeaters every 550 um                11, 271 ps   3, 161 ps   8, 115 ps   3.41/3.60/3.66        0.44/0.10
 repeaters backed off the macros       7, 263 ps    2, 155 ps   5, 113 ps   3.44/3.50/3.55        0.29/0.10
 repeaters up the bank gaps            0, 205 ps    0, 124 ps   0, 92 ps    3.33/3.45/3.47        0.28/0.09
+roots within 150 um, centre fixed     0, 185 ps    0, 117 ps   0, 86 ps    3.48/3.59/3.57        0.35/0.10
+same, ``clk_cir`` ceiling 3.34 ns     0, 184 ps    0, 117 ps   0, 86 ps    3.34/3.60/3.58        0.53/0.15
 ===================================== ============ =========== =========== ===================== ===========
 
 The second row is the first with the new stages. The roots of the third row
@@ -79,6 +81,14 @@ the gaps, where every net stays within its reach.
 A trial that also dropped the leaf of clusters of two and three sinks needed
 440 delay cells and took ``clk_cir`` to 3.65 ns, so only lone sinks lose it.
 
-The worst pins left are two branch inputs behind one root at ss (205 ps
-against 210 ps). The figures of the released layout, and sign-off's own
-clocks check on it, are in ``runs/signoff_final.rst``.
+The gap routing left two branch inputs behind one root at 205 ps at ss, and
+a rerun with other SRAM drivers took them to 216 ps, so each root now stands
+within 150 um of its branches. That costs repeaters and made the divided trees
+0.16 ns later, and the mux, divider and delay cells are fixed at the centre
+before the tree cells are placed, which took a divider output from 220 ps to
+under 185 ps. The eighth row is the release layout of commit 917c242, on
+which sign-off's clocks check passes 28 of 28 items with 114 ps at the clock
+pins (``runs/signoff_final.rst``). Its ``clk_cir`` insertion keeps 0.021 ns.
+The last row shows why no lower ceiling was taken: the delay cells come in
+steps of about 0.15 ns, and 0.02 ns less moved the whole ``clk_cir`` tree
+0.16 ns earlier and the alignment over its limit.

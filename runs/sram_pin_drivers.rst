@@ -59,7 +59,7 @@ neighbours on alternate rows                            0.0426 ns 1
 new clock tree, feed buffer only on slow inputs         0.0450 ns 4
 same, after the ECO stage's repair                      0.0450 ns 2
 ``buf_12`` feed on every pair, all held                 0.0398 ns 0
-drivers placed and fixed before their feeds             see below
+drivers placed and fixed before their feeds, 917c242    0.0388 ns 0
 ======================================================= ========= ============
 
 With every input edge sharp (0.057 ns at each driver's input), the slew at
@@ -73,4 +73,13 @@ finish stage, within 0.001 ns::
 
   fail slew/func/ss_100C_1v60: 4 pins over; worst u_bank2.u_macro/addr0[0] 0.04439 ns (at most 0.04)
 
-The figures of the released layout are in ``runs/signoff_final.rst``.
+On the release layout of commit 917c242 the finish stage gives::
+
+  finish: 176 SRAM address and mask pins at ss, worst slew 0.0388 ns, 0 over 0.04 ns
+  finish: 176 SRAM address and mask pins at tt, worst slew 0.0254 ns, 0 over 0.04 ns
+  finish: 176 SRAM address and mask pins at ff, worst slew 0.0193 ns, 0 over 0.04 ns
+
+and sign-off's electrical check, now without the ``[[timing.macro_pin]]``
+entry, passes 19 of 19 items (``runs/signoff_final.rst``). The worst pin keeps
+only 0.0012 ns of the limit, and the drivers still stand up to 29 um from
+their pins where several pins share one edge.
