@@ -606,8 +606,8 @@ RTL freeze
 The RTL is frozen at commit 904233a, and the outline with it. The die is
 3,023.58 by 2,167.84 um (6,554,638 um2) and the core 3,003.34 by 2,146.08 um
 (6,445,408 um2), which ``frozen_core`` in ``flow/settings.tcl`` now fixes. The
-synthesized netlist fills 47.0% of the core before taps, and the routed layout
-48.8% (cells, taps and macros over the core). A later RTL change needs its
+synthesized netlist fills 47.0% of the core before taps, and the released
+layout 49.1% (cells, taps and macros over the core). A later RTL change needs its
 reason from a report, a review or a failing test.
 
 Clock budget

@@ -18,3 +18,5 @@ closure_sram_strips (trial),15_finish,0.924,0.000,0.177,27 tracks on 26 gcell ed
 closure_tree_pairs (trial),15_finish,0.962,0.000,0.178,12 tracks on 12 gcell edges,0,449775,inverter pairs at the drivers and roots of two: clock report 48/10/36 pins over at ss/tt/ff; clk_cir insertion 3.545 ns over its limit
 closure_tree_gaps (trial),15_finish,1.060,0.000,0.170,41 tracks on 41 gcell edges,0,448959,repeaters up the bank gaps: clock report passes at ss/tt/ff (worst 207/125/93 ps); 2 SRAM pins over at ss after the ECO stage put a buf_2 ahead of their pairs
 closure_sram_feed (trial),15_finish,0.996,0.000,0.171,41 tracks on 41 gcell edges,0,447016,buf_12 feed held ahead of every pair and drivers placed first: SRAM pins 0 over (worst 0.0389 ns at ss); clock report 2 branch inputs at 216 ps at ss
+signoff_release (make signoff on a clean checkout of 917c242),final.gds,1.170,0.000,0.164,,0,447926,SIGNOFF PASS (28 checks) and every own check passing; clock report passes at ss/tt/ff (185/117/86 ps); alignment 0.347 ns ss; SRAM pins worst 0.0388 ns
+release_1.0 (signoff --release at 701b950 on that build),final.gds,1.170,0.000,0.164,,0,447926,SIGNOFF PASS with 30 checks; lock and record pass; nothing open
