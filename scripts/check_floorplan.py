@@ -18,6 +18,10 @@ GATE_CELL = re.compile(r"__s?dlclkp_")
 SCAN_FLOP = re.compile(r"__s(e?)df")
 PLAIN_FLOP = re.compile(r"__(e?)df")
 FLOP = re.compile(r"__s?e?df")
+# Spare flops have their clock and data tied low, so they cannot shift and stay
+# out of the chains until a metal-only change takes one up. Only the name prefix
+# marks a spare, and every other flop without scan still fails.
+SPARE_PREFIX = "spare_"
 
 
 # Settings and libraries
@@ -407,6 +411,10 @@ def next_link(design, netlist, loads, net, flops, seen, pin_out):
     return None, None
 
 
+def is_spare(name):
+    return name.startswith(SPARE_PREFIX)
+
+
 def check_chains(design, masters, settings, report):
     netlist = Netlist(design, masters)
     chains = int(settings["scan_chains"])
@@ -421,10 +429,13 @@ def check_chains(design, masters, settings, report):
                 loads[net].append((comp, pin))
 
     problems = []
-    plain = [n for n, c in design["components"].items() if PLAIN_FLOP.search(c[0]) and not SCAN_FLOP.search(c[0])]
+    every_flop = [n for n, c in design["components"].items() if FLOP.search(c[0])]
+    spares = [n for n in every_flop if is_spare(n)]
+    plain = [n for n in every_flop if PLAIN_FLOP.search(design["components"][n][0])
+             and not SCAN_FLOP.search(design["components"][n][0]) and not is_spare(n)]
     if plain:
         problems.append(f"{len(plain)} flops without scan, such as {plain[0]}")
-    flops = {n for n, c in design["components"].items() if SCAN_FLOP.search(c[0])}
+    flops = {n for n in every_flop if SCAN_FLOP.search(design["components"][n][0]) and not is_spare(n)}
     lengths = []
     seen = set()
     for chain in range(chains):
@@ -464,7 +475,8 @@ def check_chains(design, masters, settings, report):
         if spread > balance:
             problems.append(f"chains {fast} differ by {100 * spread:.1f}%, over {100 * balance:.0f}%")
     report.judge("scan chains", not problems, "; ".join(problems[:10]) if problems
-                 else f"{chains} chains of {' '.join(map(str, lengths))} flops, none ending on a first stage")
+                 else f"{chains} chains of {' '.join(map(str, lengths))} flops, none ending on a first stage"
+                 + (f", {len(spares)} spare flops outside them" if spares else ""))
     return netlist
 
 

@@ -22,7 +22,9 @@ def trace_chains(def_file, settings_file):
         for comp, pin in terms:
             if comp != "PIN" and netlist.direction(comp, pin) != "OUTPUT":
                 loads[net].append((comp, pin))
-    flops = {n for n, c in design["components"].items() if floorplan.SCAN_FLOP.search(c[0])}
+    # Spares are tied off and belong to no chain
+    flops = {n for n, c in design["components"].items()
+             if floorplan.SCAN_FLOP.search(c[0]) and not floorplan.is_spare(n)}
 
     chains = []
     seen = set()
