@@ -26,6 +26,20 @@ $(NETLIST): $(SYNTH_DIR)/inputs.sha256
 
 synth: $(NETLIST)
 
+# Synthesis of the patched 1.1 copy, with the same script
+ECO_SYNTH_DIR := $(BUILD)/eco/synth
+
+$(ECO_SYNTH_DIR)/inputs.sha256: force $(BUILD)/eco/design.json
+	$(call content_hash,$(BUILD)/eco/design.json $(shell python3 -c 'import json; print(" ".join(json.load(open("$(BUILD)/eco/design.json"))["files"]))' 2>/dev/null) $(SDC) $(TOOLS)/synth.tcl,$(SYNTH_VERSION))
+
+$(ECO_SYNTH_DIR)/sts_combiner.v: $(ECO_SYNTH_DIR)/inputs.sha256
+	@echo "synthesis of the 1.1 copy: $(SYNTH_VERSION)"
+	@rm -rf $(ECO_SYNTH_DIR)/stages
+	@gatesyn --run-record $(ECO_SYNTH_DIR)/run.json $(TOOLS)/synth.tcl $@ $(ECO_SYNTH_DIR)/stages $(ECO_SYNTH_DIR)/reports \
+	  $(THREADS) $(SDC) $$(python3 -c 'import json; print(" ".join(json.load(open("$(BUILD)/eco/design.json"))["files"]))') \
+	  > $(ECO_SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
+	@cat $(ECO_SYNTH_DIR)/reports/units.txt
+
 # Equivalence of the netlist with the RTL. eqcheck refuses paths through links and inputs in
 # its own folder, so it runs in the real folder with its inputs one level below.
 EQ_DIR := $(SYNTH_DIR)/eq
@@ -109,7 +123,9 @@ CELL_MODELS := $(KIT)/sky130_fd_sc_hd/verilog
 SCAN_SIM := poppy sim -DFUNCTIONAL -DUNIT_DELAY= -nospecify --top scan_shift_tb --threads $(THREADS) \
               $(CELL_MODELS)/primitives.v $(CELL_MODELS)/sky130_fd_sc_hd.v $(MACRO_MODELS) tb/scan_shift_tb.sv
 
-$(SCAN_SIM_DIR)/final.v $(SCAN_SIM_DIR)/final.def: $(SCAN_SIM_DIR)/%: $(LAYOUT_BUILD)/%
+SCAN_SOURCE ?= $(LAYOUT_BUILD)
+
+$(SCAN_SIM_DIR)/final.v $(SCAN_SIM_DIR)/final.def: $(SCAN_SIM_DIR)/%: $(SCAN_SOURCE)/%
 	@mkdir -p $(@D)
 	@cp $< $@.next && mv $@.next $@
 
@@ -141,10 +157,11 @@ scan-sim-case: $(SCAN_SIM_DIR)/final.v $(SCAN_SIM_DIR)/final.def
 
 # Four-state reset check of the RTL with its own testbench. The case removes the reset of one
 # register in a copy of the RTL and must fail on the outputs that it lists.
-XCHECK_DIR := $(SCAN_SIM_DIR)/xcheck
+XCHECK_DIR ?= $(SCAN_SIM_DIR)/xcheck
 XCHECK_CASE := tests/cases/xcheck
+XCHECK_BENCH_DIR ?= tb
 XCHECK_SIM := poppy sim --top reset_xcheck_tb --threads $(THREADS) $(MACRO_MODELS) \
-                $(wildcard tb/models/sky130_fd_sc_hd__*) tb/reset_xcheck_tb.sv
+                $(wildcard $(XCHECK_BENCH_DIR)/models/sky130_fd_sc_hd__*) $(XCHECK_BENCH_DIR)/reset_xcheck_tb.sv
 
 xcheck:
 	@mkdir -p $(XCHECK_DIR)
