@@ -198,23 +198,46 @@ def covers(outer, inner, tolerance=0.01):
             and outer[2] >= inner[2] - tolerance and outer[3] >= inner[3] - tolerance)
 
 
-def check_utilization(design, masters, settings, report):
+def utilization(design, masters):
     rows = design["rows"]
     if not rows:
-        report.judge("utilization", False, "no rows in the DEF")
-        return
+        raise ValueError("no rows in the DEF")
     height = max(masters_site_height(masters), 0.0)
     core = (min(r[0] for r in rows), min(r[1] for r in rows), max(r[2] for r in rows), max(r[1] for r in rows) + height)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     used = 0.0
     for master, *_ in design["components"].values():
-        width, tall = masters.get(master, {"size": (0.0, 0.0)})["size"]
+        cell = masters.get(master, {"size": (0.0, 0.0), "class": ""})
+        if cell["class"] == "CORE SPACER":
+            continue
+        width, tall = cell["size"]
         used += width * tall
-    share = 100.0 * used / core_area
+    return 100.0 * used / core_area, core
+
+
+def check_utilization(design, masters, settings, report):
+    try:
+        share, core = utilization(design, masters)
+    except ValueError as error:
+        report.judge("utilization", False, str(error))
+        return
     target = float(settings["target_utilization"])
     tolerance = float(settings["utilization_tolerance"])
     report.judge("utilization", abs(share - target) <= tolerance,
                  f"{share:.2f}% of a {core[2] - core[0]:.1f} x {core[3] - core[1]:.1f} um core, target {target}% +/- {tolerance}")
+
+
+# An ECO on a routed layout keeps the placement that met the target, so its own
+# utilization is held to the layout that it started from, filler cells aside.
+def check_utilization_increase(design, baseline, masters, limit, report):
+    try:
+        share, _ = utilization(design, masters)
+        start, _ = utilization(baseline, masters)
+    except ValueError as error:
+        report.judge("utilization", False, str(error))
+        return
+    report.judge("utilization", share - start <= limit,
+                 f"{share:.3f}% against {start:.3f}% before the change, {share - start:+.3f} points, at most {limit:+.3f}")
 
 
 def masters_site_height(masters):
@@ -520,6 +543,8 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--settings", default=str(ROOT / "flow" / "settings.tcl"))
     parser.add_argument("--limits", default=str(ROOT / "signoff" / "sts_combiner.limits.toml"))
+    parser.add_argument("--baseline", help="layout that an ECO started from")
+    parser.add_argument("--max-increase", type=float, default=0.0, help="utilization points that the ECO may add")
     args = parser.parse_args()
 
     report = Report()
@@ -528,12 +553,16 @@ def main():
         limits = tomllib.loads(Path(args.limits).read_text())
         masters = read_lef(tcl_list(settings["lef_files"]))
         design = read_def(args.def_file)
+        baseline = read_def(args.baseline) if args.baseline else None
     except (OSError, subprocess.CalledProcessError, AttributeError, KeyError, ValueError) as error:
         print(f"FAIL inputs: {error}")
         print("check_floorplan: 0 passed, 1 failed")
         return 1
 
-    check_utilization(design, masters, settings, report)
+    if baseline:
+        check_utilization_increase(design, baseline, masters, args.max_increase, report)
+    else:
+        check_utilization(design, masters, settings, report)
     check_macros(design, masters, settings, report)
     check_keepouts(design, masters, settings, report)
     check_pins(design, masters, settings, report)
