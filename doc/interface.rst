@@ -82,7 +82,25 @@ address    name             access reset       fields
 0x2C       ``CHECKS``       RO     0x00000000  [15:0] tap check failures
 0x30       ``FREQ_EST``     RO     0x00000000  [25:0] omega_s(0), signed
 0x34       ``IRQ_STATUS``   W1C    0x00000000  [0] DONE, [1] ERROR
+0x38       ``ID``           RO     0x53540100  [31:16] block code 0x5354, [15:8] base-layer revision,
+                                               [7:0] metal revision (release 1.1 and later)
 ========== ================ ====== =========== ===========================================================
+
+``ID`` tells one release of the block from another. Release 1.0 has no ``ID``
+and answers a transfer to 0x38 with ERROR, as for any unmapped address, so
+software that reads ERROR there knows it has release 1.0. From release 1.1 a
+read returns the value in every phase and while ``rst_n`` holds the core in
+reset, and a write of any size gets the two-cycle ERROR response and changes
+nothing. Addresses 0x3C and above stay unmapped. The revision fields are
+changed only by a new layout: a base-layer change raises bits [15:8] and
+clears [7:0], and a metal-only change raises bits [7:0].
+
+The AHB registers leave reset through a two-stage synchronizer, so they are
+still in reset for the first two ``hclk`` edges after ``hresetn`` rises. A
+transfer whose address phase falls in that time gets OKAY and reads the reset
+value of ``CTRL`` (0x00000006) whatever its address, and a write in it is
+lost. Every register, ``ID`` included, answers as the table says from the
+first transfer after that.
 
 Writing ``CTRL.ARM`` with 1 copies every configuration register into the
 arm's snapshot and starts the crossing. While ``CTRL.ARM`` reads 1, a further

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Find the endpoints whose logic differs between two netlists and write the new
-netlist's fan-in cones of those endpoints as edits for the layout database."""
+netlist's fan-in cones of those endpoints as edits for the layout database. A net
+of the new cones that the layout already has, with the same values, is reused."""
 
 import argparse
 import random
@@ -123,14 +124,18 @@ class Logic:
         for port in netlist.outputs:
             self.endpoints[("port", port)] = port
 
-    def cone(self, net, gates, leaves):
+    def cone(self, net, gates, leaves, reused=None):
         stack = [net]
+        first = True
         while stack:
             net = stack.pop()
             if net in self.leaves:
                 leaves.add(self.leaves[net])
+            elif reused is not None and not first and net in reused:
+                leaves.add(("layout", reused[net]))
             elif net in self.driver:
                 name = self.driver[net][0]
+                first = False
                 if name not in gates:
                     gates.add(name)
                     master, pins = self.netlist.instances[name]
@@ -184,6 +189,7 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--before", required=True)
     parser.add_argument("--after", required=True)
+    parser.add_argument("--layout", help="netlist of the layout that the change is made on")
     parser.add_argument("--out", required=True)
     parser.add_argument("--vectors", type=int, default=1 << 16)
     parser.add_argument("--prefix", default="eco_")
@@ -233,10 +239,38 @@ def main():
     if missing:
         sys.exit(f"cones: endpoints gone from the new netlist: {missing[:5]}")
 
+    # A net of the new cones whose values equal those of a net of the old netlist,
+    # which the layout still has with the same driver, is taken from the layout.
+    # Constant-looking nets are left out, since a rare term would hide in them.
+    reused = {}
+    if args.layout:
+        layout = Netlist(args.layout)
+        layout_driver = {}
+        for name, (master, pins) in layout.instances.items():
+            cell = cells.get(master)
+            if cell is None:
+                continue
+            for pin, net in pins.items():
+                if cell["pins"].get(pin, ("input", None))[0] == "output":
+                    layout_driver[net] = name
+        signatures = {}
+        for net, (name, pin) in sorted(before.driver.items()):
+            if layout_driver.get(net) == name:
+                value = value_before(net)
+                if 0 < value < mask:
+                    signatures.setdefault(value, net)
+        candidates, leaves = set(), set()
+        for endpoint in changed:
+            after.cone(after.endpoints[endpoint], candidates, leaves)
+        for name in candidates:
+            for pin, net in after.netlist.instances[name][1].items():
+                if after.driver.get(net) == (name, pin) and value_after(net) in signatures:
+                    reused[net] = signatures[value_after(net)]
+
     # The new cones, gates shared between endpoints once
     gates, leaves = set(), set()
     for endpoint in changed:
-        after.cone(after.endpoints[endpoint], gates, leaves)
+        after.cone(after.endpoints[endpoint], gates, leaves, reused)
     names = {}
     for gate in sorted(gates):
         unit, _, local = gate.rpartition(".")
@@ -244,6 +278,8 @@ def main():
     nets = {}
 
     def net_reference(net):
+        if net in reused and net not in [after.endpoints[endpoint] for endpoint in changed]:
+            return "{layout " + reused[net] + "}"
         if net in after.leaves:
             leaf = after.leaves[net]
             return "{" + " ".join(str(part) for part in leaf) + "}"
@@ -271,7 +307,8 @@ def main():
             out.write(f"  {{{instance} {after.netlist.instances[instance][0]}}}\n")
         out.write("}\n")
     print(f"cones: {len(changed)} endpoints changed, {len(gates)} gates in their new cones, "
-          f"{len(tie_leaves)} new tie outputs, {args.vectors} vectors")
+          f"{len(tie_leaves)} new tie outputs, {len(set(reused.values()) & {leaf[1] for leaf in leaves if leaf[0] == 'layout'})} "
+          f"nets of the layout reused, {args.vectors} vectors")
     for endpoint in changed:
         print("cones: changed " + " ".join(endpoint))
 

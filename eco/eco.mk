@@ -1,7 +1,7 @@
 # Release 1.1, made on the routed 1.0 database. Included by the top Makefile after
 # the flow; synthesis of the patched copy is in tools/tools.mk.
 
-ECO_BUILD := $(BUILD)/eco
+ECO_BUILD ?= $(BUILD)/eco
 ECO_SRC := $(ECO_BUILD)/src
 ECO_LAYOUT := $(ECO_BUILD)/layout
 ECO_FINAL := $(ECO_LAYOUT)/final
@@ -30,8 +30,9 @@ $(ECO_DESIGN): $(ECO_SRC)/inputs.sha256
 eco-src: $(ECO_DESIGN)
 
 # Changed endpoints and their new cones, from the 1.0 and 1.1 netlists
-$(ECO_BUILD)/cones.tcl: $(NETLIST) $(ECO_NETLIST) eco/cones.py
-	@python3 eco/cones.py --liberty $(CELL_LIB) --before $(NETLIST) --after $(ECO_NETLIST) --out $@.next \
+$(ECO_BUILD)/cones.tcl: $(NETLIST) $(ECO_NETLIST) $(FINAL).v eco/cones.py
+	@python3 eco/cones.py --liberty $(CELL_LIB) --before $(NETLIST) --after $(ECO_NETLIST) --layout $(FINAL).v \
+	  --out $@.next \
 	  > $(ECO_BUILD)/cones.log || { cat $(ECO_BUILD)/cones.log; exit 1; }
 	@mv $@.next $@
 	@grep -v '^cones: changed' $(ECO_BUILD)/cones.log

@@ -58,13 +58,21 @@ proc new_cell {name master_name} {
   return $inst
 }
 
-# A leaf of the new cones is a net of the 1.0 database. An input port is taken
-# after its buffer, and a constant from a tie cell of the change.
+# A leaf of the new cones is a net of the 1.0 database: a register's output, a
+# net that the old netlist had with the same values, an input port after its
+# buffer, or a constant from a tie cell of the change.
 proc leaf_net {leaf} {
   lassign $leaf kind name pin
   switch $kind {
     net {
       return [new_net $name]
+    }
+    layout {
+      set net [$::block findNet [db_name $name]]
+      if {$net eq "NULL"} {
+        error "eco: no net $name in the database"
+      }
+      return $net
     }
     cell {
       if {![dict exists $::by_register $name]} {
@@ -303,9 +311,11 @@ foreach name $logic_cells {
   }
 }
 
-# Repair of the new nets only. Every 1.0 cell and net is held meanwhile, and
-# locked in place, since repair and the placer would otherwise shift
-# neighbours by a site to make room.
+# Repair of the new nets only, on legal places. Every 1.0 cell and net is held
+# meanwhile, and locked in place, since repair and the placer would otherwise
+# shift neighbours by a site to make room. The new nets are routed around a
+# finished layout and detour more than the estimate allows, so the margins
+# are wider than the flow's.
 set locked {}
 foreach inst [$block getInsts] {
   if {[dict exists $start_insts [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
@@ -327,8 +337,11 @@ foreach net [$block getNets] {
     lappend held_nets $net
   }
 }
+detailed_placement
 estimate_parasitics -placement
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+set slew_margin 30
+set cap_margin 30
+repair_design_free
 repair_timing -setup -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
 foreach inst [$block getInsts] {

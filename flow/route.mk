@@ -58,9 +58,11 @@ $(FINAL).gds: $(LAYOUT_BUILD)/15_finish.odb $(LAYOUT_FLOW)/merge_gds.py
 layout-gds: $(FINAL).gds
 route: layout-gds
 
-# Hand-off views, each rebuilt from the final layout on its own
-VIEW_DIR := $(BUILD)/views
-VIEW_LOGS := $(LAYOUT_BUILD)/views
+# Hand-off views, each rebuilt from the final layout on its own. They are those of
+# release 1.1; VIEW_SOURCE=$(FINAL) with a VIEW_DIR of its own gives release 1.0's.
+VIEW_SOURCE ?= $(BUILD)/eco/layout/final
+VIEW_DIR ?= $(BUILD)/views
+VIEW_LOGS := $(VIEW_DIR)/logs
 VIEW_CORNERS := ss ff
 VIEW_THREADS ?= 4
 VIEWS := $(addprefix $(VIEW_DIR)/sts_combiner,.gds .lef .v _func.sdc _scan.sdc \
@@ -71,11 +73,11 @@ define copy_view
 @cp $< $@.next && mv $@.next $@
 endef
 
-$(VIEW_DIR)/sts_combiner.gds: $(FINAL).gds
+$(VIEW_DIR)/sts_combiner.gds: $(VIEW_SOURCE).gds
 	$(copy_view)
-$(VIEW_DIR)/sts_combiner.v: $(FINAL).v
+$(VIEW_DIR)/sts_combiner.v: $(VIEW_SOURCE).v
 	$(copy_view)
-$(VIEW_DIR)/sts_combiner_%.spef: $(FINAL).%.spef
+$(VIEW_DIR)/sts_combiner_%.spef: $(VIEW_SOURCE).%.spef
 	$(copy_view)
 
 # Each Liberty view is written with one corner loaded, from constraints without the
@@ -86,10 +88,10 @@ $(VIEW_MODEL_SDC): $(SDC)
 	@mkdir -p $(@D)
 	@sed '/set_driving_cell/d' $< > $@
 
-$(VIEW_DIR)/sts_combiner_%.lib: $(FINAL).odb $(FINAL).%.spef $(VIEW_MODEL_SDC) $(LAYOUT_FLOW)/views.tcl
+$(VIEW_DIR)/sts_combiner_%.lib: $(VIEW_SOURCE).odb $(VIEW_SOURCE).%.spef $(VIEW_MODEL_SDC) $(LAYOUT_FLOW)/views.tcl
 	@echo "views: Liberty at $*"
 	@mkdir -p $(@D) $(VIEW_LOGS)
-	@CORNERS=$* SDC=$(VIEW_MODEL_SDC) THREADS=$(VIEW_THREADS) LAYOUT_IN=$(FINAL).odb LAYOUT_SPEF=$(FINAL) \
+	@CORNERS=$* SDC=$(VIEW_MODEL_SDC) THREADS=$(VIEW_THREADS) LAYOUT_IN=$(VIEW_SOURCE).odb LAYOUT_SPEF=$(VIEW_SOURCE) \
 	  VIEW_DIR=$(VIEW_DIR) $(PNR) $(LAYOUT_FLOW)/views.tcl > $(VIEW_LOGS)/model_$*.log 2>&1 || \
 	  { tail -20 $(VIEW_LOGS)/model_$*.log; exit 1; }
 
@@ -101,10 +103,10 @@ $(VIEW_DIR)/sts_combiner.lef: $(VIEW_DIR)/sts_combiner_ss.lib
 # With a second corner loaded, the driving cells would name the ss library.
 $(VIEW_DIR)/sts_combiner_func.sdc: $(SDC)
 $(VIEW_DIR)/sts_combiner_scan.sdc: $(SCAN_SDC)
-$(VIEW_DIR)/sts_combiner_%.sdc: $(FINAL).odb $(FINAL).ss.spef $(LAYOUT_FLOW)/views.tcl
+$(VIEW_DIR)/sts_combiner_%.sdc: $(VIEW_SOURCE).odb $(VIEW_SOURCE).ss.spef $(LAYOUT_FLOW)/views.tcl
 	@echo "views: $* constraints"
 	@mkdir -p $(@D) $(VIEW_LOGS)
-	@CORNERS=ss SDC=$(filter %.sdc,$^) THREADS=$(VIEW_THREADS) LAYOUT_IN=$(FINAL).odb LAYOUT_SPEF=$(FINAL) \
+	@CORNERS=ss SDC=$(filter %.sdc,$^) THREADS=$(VIEW_THREADS) LAYOUT_IN=$(VIEW_SOURCE).odb LAYOUT_SPEF=$(VIEW_SOURCE) \
 	  VIEW_SDC=$@.next $(PNR) $(LAYOUT_FLOW)/views.tcl > $(VIEW_LOGS)/sdc_$*.log 2>&1 || \
 	  { tail -20 $(VIEW_LOGS)/sdc_$*.log; exit 1; }
 	@mv $@.next $@
@@ -112,11 +114,11 @@ $(VIEW_DIR)/sts_combiner_%.sdc: $(FINAL).odb $(FINAL).ss.spef $(LAYOUT_FLOW)/vie
 # Launch and capture arrivals among the related clocks. The listing is taken whatever
 # the clock report's verdicts, which layout-clocks judges, but not from a report that
 # stopped before its end.
-$(VIEW_DIR)/sts_combiner_alignment_%.txt: $(FINAL).odb $(FINAL).%.spef scripts/clock_report.tcl $(SDC)
+$(VIEW_DIR)/sts_combiner_alignment_%.txt: $(VIEW_SOURCE).odb $(VIEW_SOURCE).%.spef scripts/clock_report.tcl $(SDC)
 	@echo "views: alignment at $*"
 	@mkdir -p $(@D) $(VIEW_LOGS)
 	@rm -f $@
-	@CORNER=$* SDC=$(SDC) LAYOUT_IN=$(FINAL).odb LAYOUT_SPEF=$(FINAL) ALIGNMENT_REPORT=$@ \
+	@CORNER=$* SDC=$(SDC) LAYOUT_IN=$(VIEW_SOURCE).odb LAYOUT_SPEF=$(VIEW_SOURCE) ALIGNMENT_REPORT=$@ \
 	  $(PNR) scripts/clock_report.tcl > $(VIEW_LOGS)/alignment_$*.log 2>&1; \
 	  grep -q '^clock_report: .* at $*$$' $(VIEW_LOGS)/alignment_$*.log && test -f $@ || \
 	  { tail -20 $(VIEW_LOGS)/alignment_$*.log; rm -f $@; exit 1; }
@@ -127,7 +129,7 @@ views: $(VIEWS)
 
 # Views read back as the upper level reads them. Every part runs, and any that fails
 # fails the target.
-VIEW_CHECK := $(BUILD)/views_check
+VIEW_CHECK ?= $(VIEW_DIR)_check
 LIMITS := signoff/sts_combiner.limits.toml
 TIMER ?= sta -no_splash -exit
 LEF_READER ?= openroad -exit -no_init
