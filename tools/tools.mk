@@ -27,16 +27,17 @@ $(NETLIST): $(SYNTH_DIR)/inputs.sha256
 synth: $(NETLIST)
 
 # Synthesis of the patched 1.1 copy, with the same script
-ECO_SYNTH_DIR := $(BUILD)/eco/synth
+ECO_BUILD ?= $(BUILD)/eco
+ECO_SYNTH_DIR := $(ECO_BUILD)/synth
 
-$(ECO_SYNTH_DIR)/inputs.sha256: force $(BUILD)/eco/design.json
-	$(call content_hash,$(BUILD)/eco/design.json $(shell python3 -c 'import json; print(" ".join(json.load(open("$(BUILD)/eco/design.json"))["files"]))' 2>/dev/null) $(SDC) $(TOOLS)/synth.tcl,$(SYNTH_VERSION))
+$(ECO_SYNTH_DIR)/inputs.sha256: force $(ECO_BUILD)/design.json
+	$(call content_hash,$(ECO_BUILD)/design.json $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_BUILD)/design.json"))["files"]))' 2>/dev/null) $(SDC) $(TOOLS)/synth.tcl,$(SYNTH_VERSION))
 
 $(ECO_SYNTH_DIR)/sts_combiner.v: $(ECO_SYNTH_DIR)/inputs.sha256
 	@echo "synthesis of the 1.1 copy: $(SYNTH_VERSION)"
 	@rm -rf $(ECO_SYNTH_DIR)/stages
 	@gatesyn --run-record $(ECO_SYNTH_DIR)/run.json $(TOOLS)/synth.tcl $@ $(ECO_SYNTH_DIR)/stages $(ECO_SYNTH_DIR)/reports \
-	  $(THREADS) $(SDC) $$(python3 -c 'import json; print(" ".join(json.load(open("$(BUILD)/eco/design.json"))["files"]))') \
+	  $(THREADS) $(SDC) $$(python3 -c 'import json; print(" ".join(json.load(open("$(ECO_BUILD)/design.json"))["files"]))') \
 	  > $(ECO_SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
 	@cat $(ECO_SYNTH_DIR)/reports/units.txt
 
