@@ -242,6 +242,50 @@ Timing through the SRAMs rests on their typical-only model with a 10% derate
 at both corners, so memory paths and the memory clock-pin arrivals are
 estimates.
 
+Releases and the ID register
+----------------------------
+
+Release 1.1 is the current layout. It adds the read-only ``ID`` register at
+0x38, which returns 0x53540100: block code 0x5354 in bits [31:16], the
+base-layer revision in [15:8] and the metal revision in [7:0]. Release 1.0
+answers ERROR at 0x38, so driver software can read ``ID`` once after
+``hresetn`` and treat an ERROR response as release 1.0. The AHB registers
+leave reset two ``hclk`` edges after ``hresetn`` rises, and a transfer in
+those two cycles reads ``CTRL``'s reset value with OKAY, so the first ``ID``
+read should come after them. ``interface.rst`` has the details.
+
+Both releases have the same outline, pins, port timing and power grid. The
+1.1 views replace the 1.0 views without any change at the top other than the
+new cells inside the block. Release 1.0's views can still be built with
+``make views VIEW_SOURCE=build/layout/final VIEW_DIR=build/views_1.0``.
+
+Release 1.1 also carries 336 spare cells in 28 clusters over the logic
+(inverters, NAND, NOR, AOI, OAI, mux, buffer and a resettable flip-flop in
+each, with a ``conb_1`` that ties their inputs). A later functional fix can
+then be made in metal: the spare's inputs move from the tie net to the
+signals that the fix needs, and its output joins the load.
+
+A metal revision
+~~~~~~~~~~~~~~~~
+
+Each revision bit is driven by a ``conb_1`` of its own,
+``u_ahb.g_revision[N].u_bit.u_cell``, placed beside the read logic and set
+dont_touch. The bit is 1 when its net leaves the HI output and 0 when it
+leaves the LO output. A metal revision is made as follows:
+
+1. The fix itself is made with the spare cells, on met1 to met4 and their
+   vias only, and the base layers stay as in the release.
+2. The metal revision field [7:0] is raised by one. For every bit that
+   changes, the net of that bit is disconnected from one output of its tie
+   cell and connected to the other, and the net is routed again. The HI and
+   LO pins lie on li1 inside the cell, so only the contact to met1 and the
+   wires above it change.
+3. The RTL gets the same change as a patch (``REVISION`` in ``ahb_slave``),
+   and the layout is signed off against it with a ``[frozen]`` table that
+   keeps ``base_layers``, which proves that the cells and fill are unchanged.
+
+A base-layer revision raises [15:8], clears [7:0], and may move any cell.
+
 What was run and what was not
 -----------------------------
 

@@ -466,8 +466,8 @@ Modes
 ``func`` is normal operation with ``test_mode`` and ``scan_en`` at 0. In
 ``scan`` both are 1, ``clk_cir`` and ``hclk`` run at 20 MHz, the divided roots
 carry ``clk_cir`` through the delay cell, clock gates pass and resets are held
-off. Every flip-flop is a scan flip-flop in one of eight chains stitched by
-location: chains 0 to 6 hold the ``clk_cir``, ``clk_rot`` and ``clk_trk``
+off. Every flip-flop (but the spares of release 1.1) is a scan flip-flop in
+one of eight chains stitched by location: chains 0 to 6 hold the ``clk_cir``, ``clk_rot`` and ``clk_trk``
 registers, balanced within 10%, and chain 7 holds the ``hclk`` registers. No
 chain ends on a synchronizer's first stage.
 
@@ -655,3 +655,160 @@ cells to the clock pins, to 150 ps at tt, which is sign-off's clock-pin
 limit, to 210 ps at ss and to 103 ps at ff. The ss and ff limits scale the tt
 one by the smallest ratio of corner to tt output slew in the clock cells'
 tables (1.40 and 0.685).
+
+Release 1.1
+-----------
+
+Release 1.1 adds the read-only ``ID`` register at 0x38 (``interface.rst``),
+so that software can tell one release from another. It returns 0x53540100:
+the block code 0x5354, base-layer revision 1 and metal revision 0. Release
+1.0 stays as it was built, and 1.1 is made as an engineering change on its
+routed database, as a production block would be, so that every 1.0 cell
+keeps its place and every 1.0 wire that the change does not touch keeps its
+shape.
+
+The change
+~~~~~~~~~~
+
+The RTL change is small. ``ahb_slave`` maps word 0x0E as read-only, which
+moves it out of the unmapped range for reads and gives writes the usual
+ERROR, and its read multiplexer returns the block code and the sixteen
+revision bits there. Each revision bit comes from a ``conb_1`` tie cell of its
+own behind the ``revision_bit`` wrapper, and the parameter picks the HI or the
+LO output. A later revision then changes only metal: the bit's net moves from
+one output of its tie cell to the other. The register has no flip-flops, so
+the clock trees and the scan chains stay as they are.
+
+The frozen RTL, bench, constraints and layout scripts are not edited.
+``eco/rtl.patch`` and ``eco/bench.patch`` hold the change and the bench's
+new checks, and make applies them to a copy in ``build/eco/src``.
+
+How the change is made
+~~~~~~~~~~~~~~~~~~~~~~
+
+No tool computes a functional patch, so we derive it from the netlists.
+The patched copy is synthesized with the 1.0 script. ``eco/cones.py`` then
+simulates the 1.0 and 1.1 netlists side by side on 65,536 random vectors,
+with registers, ports and macros as the common leaves, and lists every
+endpoint whose value differs or which reads a new tie cell. For 1.1 these
+are 25: ``hrdata`` bits 0 to 15 (the revision bits), bits 18, 20, 22, 24,
+25, 28 and 30 (the ones of the block code) and the D inputs of ``hresp``
+and ``hreadyout``. ``write_q`` is not among them, because a write to 0x38
+was refused before and still is. The script writes the 1.1 fan-in cones of
+those endpoints. A cone net whose values equal those of a net that the 1.0
+layout still has, with the same driver, is taken from the layout instead,
+which keeps 48 nets and leaves 156 new gates. The simulation only chooses
+what to carry, and the equivalence checks of sign-off prove the result.
+
+The layout stages run on ``build/layout/15_finish.odb``:
+
+=========== ================================================================
+stage       what it does
+=========== ================================================================
+place       creates the tie cells and the new gates, moves each changed
+            endpoint to its new cone (an output port keeps its buffer),
+            removes the cells left without loads, takes out the fillers,
+            adds the spare cells, places the new cells at the mean of what
+            they connect to and legalizes them with every 1.0 cell locked,
+            repairs the new nets, and puts back every filler that no new
+            cell overlaps, under its 1.0 name
+route       removes the wires of the nets whose pins changed, routes them
+            again globally and in detail, with diodes where a new wire
+            breaks the antenna rule
+finish      the 1.0 finish stage: SRAM pin slews, fill, DRC, final netlist
+            and parasitics, then the GDS merge
+=========== ================================================================
+
+Repair sees only the new nets, since every 1.0 cell and net is held. Its
+slew and capacitance margins are 30% rather than the flow's 10%, because the
+new nets are routed around a finished layout and detour more than the
+placement estimate expects.
+
+Bounds of the change
+~~~~~~~~~~~~~~~~~~~~
+
+The 1.1 sign-off configuration holds the layout to bounds derived here.
+
+- Cells moved: none. Every 1.0 cell is locked while new cells are placed.
+- Cells added: at most 620. The new cones are at most the 215 gates that
+  synthesis gives for the 25 endpoints, with 16 revision ties and 336 spares
+  (567), and repair may add about one buffer for every four cone cells.
+  Release 1.1 adds 535.
+- Cells removed: at most 240. Only cells of the 1.0 cones of the 25
+  endpoints can lose every load, which are 202 gates in the 1.0 netlist plus
+  the buffers that the 1.0 repair put on them (33). Fillers are not counted.
+  Release 1.1 removes 149, and each is named in the configuration's
+  ``except`` list.
+- Nets routed again: at most 1,000. About 510 nets have a pin that changed,
+  and the global router may move as many neighbours out of crowded cells.
+  Release 1.1 routes 869 again.
+- Utilization: at most 0.1 points over the 1.0 layout's, fill aside. The
+  spares take 0.042 points and the cones about 0.01. The floorplan check
+  holds the 1.1 layout to this instead of the placement target, because the
+  change keeps the 1.0 placement that met that target.
+
+The met5 supply wiring, the pins, the outline, the ports and the clock tree
+(cells, places and sinks) are frozen, and sign-off compares them with the
+1.0 layout. The spare flip-flops are not clock sinks, and the configuration
+names them.
+
+Spare cells
+~~~~~~~~~~~
+
+The 1.1 base layers change anyway, so 336 spare cells are added now, and
+the next functional change can be made in metal alone. Each of the 28
+clusters holds eleven spare gates and a ``conb_1``, whose LO output ties every
+spare input (flip-flop data and clock too) and whose HI output holds the
+flip-flop's reset inactive. Outputs stay open. The cells are named
+``spare_<region>_<kind>_<n>``, are set dont_touch and are created by
+``eco/spares.tcl``.
+
+value, and now and then a register. Of the 28,232 logic cells of 1.0, AOI and
+OAI gates make up 22%, flip-flops 20%, NAND gates 12%, and inverters, NOR, AND
+and OR gates 14%. Adders and XOR gates (15%) are left out, because NAND gates
+can stand in. Synthesis maps muxes into AO gates, but a spare ``mux2`` makes the
+commonest fix in one cell. All 5,626 registers have an asynchronous reset or
+set, so the spare flip-flop is a ``dfrtp_1`` rather than a ``dfxtp_1``, and its
+reset pin moves from HI to the domain's reset when it is used. The ``buf_4``
+drives the longer routes.
+
+========== ============ =========== ====== ======== ======= ===== =====
+kind       cell         per cluster lane   receiver tracker ahb   total
+========== ============ =========== ====== ======== ======= ===== =====
+inverter   ``inv_2``    2           30     12       10      4     56
+NAND       ``nand2_2``  2           30     12       10      4     56
+NOR        ``nor2_2``   2           30     12       10      4     56
+AOI        ``a21oi_2``  1           15     6        5       2     28
+OAI        ``o21ai_2``  1           15     6        5       2     28
+mux        ``mux2_2``   1           15     6        5       2     28
+buffer     ``buf_4``    1           15     6        5       2     28
+flip-flop  ``dfrtp_1``  1           15     6        5       2     28
+tie        ``conb_1``   1           15     6        5       2     28
+all                     12          180    72       60      24    336
+========== ============ =========== ====== ======== ======= ===== =====
+
+A region gets one cluster for every 1,000 of its logic cells, rounded, and at
+least two. Its extent is the box around the cells whose names begin with its
+units' names. The script lays over it the coarsest square grid (in 5 um steps)
+in which as many tiles as the region has clusters hold 30 of its cells or more.
+The fullest of these tiles get a cluster each, at the region's cell nearest the
+centroid of the tile's cells. The reach is the x plus y distance from a logic
+cell to the nearest cluster of any region. The receiver's grid is the coarsest,
+because its cells lie mostly in the north band west of the feature memory and
+partly by the west edge.
+
+========== ============================================ ============ ======== ========== ===================
+region     units                                        logic cells  clusters grid pitch reach, all and 95%
+========== ============================================ ============ ======== ========== ===================
+lane       ``u_combiner``                               15,458       15       313 um     386 and 211 um
+receiver   ``u_receiver``                               6,495        6        726 um     515 and 190 um
+tracker    ``u_tracker``, ``u_feature_mem``,            4,701        5        553 um     448 and 190 um
+           ``u_state_mem``
+ahb        ``u_ahb``, ``u_config_rx``, ``u_status_tx``  1,634        2        365 um     232 and 118 um
+========== ============================================ ============ ======== ========== ===================
+
+The AHB region counts the new cone cells too, since the spares are placed
+after them. The spares take 2,733 um2, or 0.042% of the core. The spare
+flip-flops stay out of the scan chains, because their clock is tied off and
+they hold nothing to test, and the floorplan and chain checks skip
+instances whose names begin with ``spare_`` for that reason alone.

@@ -2,7 +2,6 @@
 source [file join [file dirname [info script]] .. flow corners.tcl]
 source $::env(ECO_CONES)
 
-report_figures eco_before
 set start_insts [dict create]
 foreach inst [$block getInsts] {
   dict set start_insts [$inst getName] 1
