@@ -4,6 +4,7 @@ netlist's fan-in cones of those endpoints as edits for the layout database. A ne
 of the new cones that the layout already has, with the same values, is reused."""
 
 import argparse
+import fnmatch
 import random
 import re
 import sys
@@ -88,8 +89,10 @@ def register_name(instance):
     return instance.split("$")[0]
 
 
+# Ties that synthesis or the layout made, such as _1908_ or u_bank0.u_macro_4816,
+# are constants. A tie that the RTL places by name is a leaf of its own.
 def generated(instance):
-    return re.fullmatch(r'_\d+_', instance.split(".")[-1]) is not None
+    return re.search(r'_\d+_?$', instance) is not None
 
 
 class Logic:
@@ -190,7 +193,10 @@ def main():
     parser.add_argument("--before", required=True)
     parser.add_argument("--after", required=True)
     parser.add_argument("--layout", help="netlist of the layout that the change is made on")
-    parser.add_argument("--out", required=True)
+    parser.add_argument("--out", help="edits for the layout database")
+    parser.add_argument("--check", action="store_true",
+                        help="only compare the endpoints that both netlists have, and fail on any difference")
+    parser.add_argument("--skip", nargs="*", default=[], help="ports left out of the check, such as scan outputs")
     parser.add_argument("--vectors", type=int, default=1 << 16)
     parser.add_argument("--prefix", default="eco_")
     args = parser.parse_args()
@@ -216,6 +222,18 @@ def main():
     value_before = before.simulate(leaf_value, mask, functions)
     value_after = after.simulate(leaf_value, mask, functions)
 
+    # A finished layout against its netlist: every common endpoint must agree
+    if args.check:
+        common = sorted(endpoint for endpoint in set(before.endpoints) & set(after.endpoints)
+                        if not (endpoint[0] == "port" and any(fnmatch.fnmatchcase(endpoint[1], pattern)
+                                                              for pattern in args.skip)))
+        differ = [endpoint for endpoint in common
+                  if value_before(before.endpoints[endpoint]) != value_after(after.endpoints[endpoint])]
+        for endpoint in differ:
+            print("cones: differs " + " ".join(endpoint))
+        print(f"cones: {len(common)} common endpoints, {len(differ)} differ, {args.vectors} vectors")
+        sys.exit(1 if differ or not common else 0)
+
     # Endpoints that differ, or that read a leaf the old netlist lacks
     old_leaves = set(before.leaves.values())
     changed = []
@@ -239,33 +257,30 @@ def main():
     if missing:
         sys.exit(f"cones: endpoints gone from the new netlist: {missing[:5]}")
 
-    # A net of the new cones whose values equal those of a net of the old netlist,
-    # which the layout still has with the same driver, is taken from the layout.
-    # Constant-looking nets are left out, since a rare term would hide in them.
+    # A net of the new cones whose values equal those of a net of the layout is
+    # taken from the layout. The layout's own netlist is simulated, since repair
+    # may have moved a net of the old netlist to another function under the
+    # same name. Constant-looking nets are left out, since a rare term would
+    # hide in them, and a net of the same unit is preferred.
     reused = {}
     if args.layout:
-        layout = Netlist(args.layout)
-        layout_driver = {}
-        for name, (master, pins) in layout.instances.items():
-            cell = cells.get(master)
-            if cell is None:
-                continue
-            for pin, net in pins.items():
-                if cell["pins"].get(pin, ("input", None))[0] == "output":
-                    layout_driver[net] = name
+        layout = Logic(Netlist(args.layout), cells)
+        value_layout = layout.simulate(leaf_value, mask, functions)
         signatures = {}
-        for net, (name, pin) in sorted(before.driver.items()):
-            if layout_driver.get(net) == name:
-                value = value_before(net)
-                if 0 < value < mask:
-                    signatures.setdefault(value, net)
+        for net in sorted(layout.driver):
+            value = value_layout(net)
+            if 0 < value < mask:
+                signatures.setdefault(value, []).append(net)
         candidates, leaves = set(), set()
         for endpoint in changed:
             after.cone(after.endpoints[endpoint], candidates, leaves)
         for name in candidates:
+            unit = name.rpartition(".")[0]
             for pin, net in after.netlist.instances[name][1].items():
                 if after.driver.get(net) == (name, pin) and value_after(net) in signatures:
-                    reused[net] = signatures[value_after(net)]
+                    matches = signatures[value_after(net)]
+                    local = [match for match in matches if unit and match.startswith(unit + ".")]
+                    reused[net] = (local or matches)[0]
 
     # The new cones, gates shared between endpoints once
     gates, leaves = set(), set()

@@ -74,7 +74,24 @@ $(ECO_FINAL).gds: $(ECO_LAYOUT)/3_finish.odb $(LAYOUT_FLOW)/merge_gds.py
 	@mv $(ECO_FINAL).next.gds $@
 	@cat $(ECO_LAYOUT)/gds.log
 
-eco-layout: $(ECO_FINAL).gds
+# The finished layout against the 1.1 netlist on random vectors, so that a wrong
+# carry shows before sign-off. Scan outputs are wired only in the layout.
+$(ECO_LAYOUT)/final.check: $(ECO_FINAL).v $(ECO_NETLIST) eco/cones.py
+	@python3 eco/cones.py --check --liberty $(CELL_LIB) --before $(ECO_NETLIST) --after $(ECO_FINAL).v \
+	  --skip 'scan_out*' --vectors 4096 > $@.next || { cat $@.next; exit 1; }
+	@mv $@.next $@
+	@tail -1 $@
+
+eco-layout: $(ECO_FINAL).gds $(ECO_LAYOUT)/final.check
+
+# Picture of the 1.1 layout, drawn as the 1.0 one
+$(ECO_LAYOUT)/layout.png: $(ECO_FINAL).def $(LAYOUT_FLOW)/picture.tcl
+	@rm -f $@
+	@LAYOUT_DEF=$< LAYOUT_PICTURE=$@ LAYOUT_PICTURE_WIDTH=$(PICTURE_WIDTH) QT_QPA_PLATFORM=offscreen \
+	  $(PICTURE_TOOL) $(LAYOUT_FLOW)/picture.tcl > $(ECO_LAYOUT)/picture.log 2>&1 && test -s $@ || \
+	  { tail -20 $(ECO_LAYOUT)/picture.log; exit 1; }
+
+eco-picture: $(ECO_LAYOUT)/layout.png
 
 # Own checks on the 1.1 layout: clock figures, scan shift, reset in four states on
 # the patched RTL, floorplan rules against the 1.0 layout, SRAM pins
@@ -99,4 +116,4 @@ eco-signoff: eco-layout
 ci-eco: $(ECO_DESIGN)
 	signoff run $(ECO_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci_eco
 
-.PHONY: eco-src eco-layout eco-own eco-signoff ci-eco
+.PHONY: eco-src eco-layout eco-picture eco-own eco-signoff ci-eco

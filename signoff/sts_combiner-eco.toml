@@ -87,20 +87,20 @@ except = [
   "u_ahb._1020_", "u_ahb._1021_", "u_ahb._1022_", "u_ahb._1023_", "u_ahb._1024_",
   "u_ahb._1025_", "u_ahb._1026_", "u_ahb._1027_", "u_ahb._1028_", "u_ahb._1029_",
   "u_ahb._1030_", "u_ahb._1031_", "u_ahb._1032_", "u_ahb._1033_", "u_ahb._1034_",
-  "u_ahb._1035_", "u_ahb._1036_", "u_ahb._1037_", "u_ahb._1038_", "u_ahb._1042_",
-  "u_ahb._1043_", "u_ahb._1044_", "u_ahb._1045_", "u_ahb._1048_", "u_ahb._1049_",
-  "u_ahb._1051_", "u_ahb._1052_", "u_ahb._1053_", "u_ahb._1054_", "u_ahb._1055_",
-  "u_ahb._1056_", "u_ahb._1059_", "u_ahb._1060_", "u_ahb._1061_", "u_ahb._1062_",
-  "u_ahb._1064_", "u_ahb._1065_", "u_ahb._1066_", "u_ahb._1067_", "u_ahb._1068_",
-  "u_ahb._1071_", "u_ahb._1072_", "u_ahb._1074_", "u_ahb._1075_", "u_ahb._1078_",
-  "u_ahb._1079_", "u_ahb._1081_", "u_ahb._1082_", "u_ahb._1085_", "u_ahb._1086_",
-  "u_ahb._1087_", "u_ahb._1088_", "u_ahb._1089_", "u_ahb._1092_", "u_ahb._1093_",
-  "u_ahb._1095_", "u_ahb._1096_", "u_ahb._1097_", "u_ahb._1099_", "u_ahb._1100_",
-  "u_ahb._1124_", "u_ahb._1125_", "u_ahb._1126_", "u_ahb._1127_", "u_ahb._1139_",
-  "u_ahb._1140_", "u_ahb._1141_", "u_ahb._1155_", "u_ahb._1156_", "u_ahb._1157_",
-  "u_ahb._1158_", "u_ahb._1171_", "u_ahb._1172_", "u_ahb._1173_", "u_ahb._1179_",
-  "u_ahb._1180_", "u_ahb._1181_", "u_ahb._1182_", "u_ahb._1187_", "u_ahb._1188_",
-  "u_ahb._1191_", "u_ahb._1192_", "u_ahb._1933_", "u_ahb._1935_"
+  "u_ahb._1035_", "u_ahb._1036_", "u_ahb._1037_", "u_ahb._1038_", "u_ahb._1041_",
+  "u_ahb._1042_", "u_ahb._1043_", "u_ahb._1044_", "u_ahb._1045_", "u_ahb._1048_",
+  "u_ahb._1049_", "u_ahb._1051_", "u_ahb._1052_", "u_ahb._1053_", "u_ahb._1054_",
+  "u_ahb._1055_", "u_ahb._1056_", "u_ahb._1059_", "u_ahb._1060_", "u_ahb._1061_",
+  "u_ahb._1062_", "u_ahb._1064_", "u_ahb._1065_", "u_ahb._1066_", "u_ahb._1067_",
+  "u_ahb._1068_", "u_ahb._1071_", "u_ahb._1072_", "u_ahb._1074_", "u_ahb._1075_",
+  "u_ahb._1078_", "u_ahb._1079_", "u_ahb._1081_", "u_ahb._1082_", "u_ahb._1085_",
+  "u_ahb._1086_", "u_ahb._1087_", "u_ahb._1088_", "u_ahb._1089_", "u_ahb._1092_",
+  "u_ahb._1093_", "u_ahb._1095_", "u_ahb._1096_", "u_ahb._1097_", "u_ahb._1099_",
+  "u_ahb._1100_", "u_ahb._1124_", "u_ahb._1125_", "u_ahb._1126_", "u_ahb._1127_",
+  "u_ahb._1139_", "u_ahb._1140_", "u_ahb._1141_", "u_ahb._1155_", "u_ahb._1156_",
+  "u_ahb._1157_", "u_ahb._1158_", "u_ahb._1171_", "u_ahb._1172_", "u_ahb._1173_",
+  "u_ahb._1179_", "u_ahb._1180_", "u_ahb._1181_", "u_ahb._1182_", "u_ahb._1187_",
+  "u_ahb._1188_", "u_ahb._1191_", "u_ahb._1192_", "u_ahb._1933_", "u_ahb._1935_"
 ]
 reason = "a functional ECO on the routed 1.0 database: new cells are placed around locked 1.0 cells, the old cones' dead cells are removed, spare flip-flops have their clock tied off, and only nets whose pins changed are routed again"
 
