@@ -6,7 +6,8 @@ through it: packets of awkward lengths, backpressure, resets in the middle of
 transfers, the clock and alignment budgets, and the memories' pin limits.
 Each row gives the failing case as found, how serious it was, what the
 specification now does about it, and the test or run that shows the fix.
-Rows S1 to S5 come from a second reading of the plan.
+Rows S1 to S5 come from a second reading of the plan, and rows E1 to E4 from
+working the release 1.1 change through the plan and the routed 1.0 layout.
 
 .. list-table::
    :header-rows: 1
@@ -182,3 +183,43 @@ Rows S1 to S5 come from a second reading of the plan.
        their mouths.
      - sign-off ``electrical`` (dout loads), global route overflow in
        ``runs/runs.csv``
+   * - E1
+     - A read of ``ID`` in the first cycle after ``hresetn`` rises returns
+       0x00000006 with OKAY: the AHB registers, the latched address included,
+       are held by their reset synchronizer for two ``hclk`` edges, as for
+       every register in 1.0.
+     - low
+     - Kept and specified in ``interface.rst``. Reading ``ID`` there would
+       need a flip-flop outside that reset, which the metal-friendly change
+       avoids; ``ID`` answers from the first transfer after the release.
+     - bench runs ``reset_ahb`` and ``reset_both`` (response of the first
+       transfer, ``ID`` in the next)
+   * - E2
+     - Mapping 0x38 for reads must not let a write through: in 1.0 the write
+       was refused as unmapped, and a write-enable cone that changes would
+       touch the configuration registers.
+     - medium
+     - Word 0x0E is read-only, so ``write_q`` keeps its function and only
+       ``hrdata``, ``hresp`` and ``hreadyout`` change.
+     - bench run ``ahb`` (writes of every size and lane, value read back);
+       ``eco/cones.py`` lists exactly 25 changed endpoints
+   * - E3
+     - (From the first 1.1 sign-off.) Taking a net of the 1.0 synthesis
+       netlist into the new cones by name picked ``u_ahb._0082_``, which the
+       1.0 repair had left under the same name and driver but with the other
+       polarity, and the 1.1 netlist read ``STATUS`` with bit 24 set.
+     - high
+     - Nets are reused only by their simulated values in the layout's own
+       netlist, and the finished layout is simulated against the 1.1
+       netlist before sign-off.
+     - sign-off ``gatesim`` and ``equiv`` on 1.1; ``final.check`` of
+       ``make eco-layout`` (it found the same nine ``hrdata`` bits)
+   * - E4
+     - Spare flip-flops with their clock tied off are plain flip-flops in no
+       chain, which the floorplan and scan rules fail, and which sign-off's
+       frozen clock tree counts as added sinks.
+     - low
+     - The rules skip instances named ``spare_*`` and still fail any other
+       plain flip-flop; the 1.1 configuration names the spares in its
+       ``except`` list.
+     - ``scripts/check_floorplan.py`` on the 1.1 layout; sign-off ``frozen``

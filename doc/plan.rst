@@ -695,10 +695,12 @@ are 25: ``hrdata`` bits 0 to 15 (the revision bits), bits 18, 20, 22, 24,
 25, 28 and 30 (the ones of the block code) and the D inputs of ``hresp``
 and ``hreadyout``. ``write_q`` is not among them, because a write to 0x38
 was refused before and still is. The script writes the 1.1 fan-in cones of
-those endpoints. A cone net whose values equal those of a net that the 1.0
-layout still has, with the same driver, is taken from the layout instead,
-which keeps 48 nets and leaves 156 new gates. The simulation only chooses
-what to carry, and the equivalence checks of sign-off prove the result.
+those endpoints. A cone net whose values equal those of a net of the 1.0
+layout's own netlist is taken from the layout instead, which reuses 48 nets
+and leaves 156 new gates. The layout's netlist is simulated rather than the
+synthesized one, because repair can leave a net's name in place while moving
+its function (``runs/eco.rst``). The simulation only chooses what to carry,
+and the equivalence checks of sign-off prove the result.
 
 The layout stages run on ``build/layout/15_finish.odb``:
 
@@ -716,7 +718,9 @@ route       removes the wires of the nets whose pins changed, routes them
             again globally and in detail, with diodes where a new wire
             breaks the antenna rule
 finish      the 1.0 finish stage: SRAM pin slews, fill, DRC, final netlist
-            and parasitics, then the GDS merge
+            and parasitics, then the GDS merge and a simulation of the final
+            netlist against the 1.1 netlist, which fails on any endpoint that
+            differs (scan outputs aside)
 =========== ================================================================
 
 Repair sees only the new nets, since every 1.0 cell and net is held. Its
@@ -737,7 +741,7 @@ The 1.1 sign-off configuration holds the layout to bounds derived here.
 - Cells removed: at most 240. Only cells of the 1.0 cones of the 25
   endpoints can lose every load, which are 202 gates in the 1.0 netlist plus
   the buffers that the 1.0 repair put on them (33). Fillers are not counted.
-  Release 1.1 removes 149, and each is named in the configuration's
+  Release 1.1 removes 150, and each is named in the configuration's
   ``except`` list.
 - Nets routed again: at most 1,000. About 510 nets have a pin that changed,
   and the global router may move as many neighbours out of crowded cells.

@@ -20,3 +20,8 @@ closure_tree_gaps (trial),15_finish,1.060,0.000,0.170,41 tracks on 41 gcell edge
 closure_sram_feed (trial),15_finish,0.996,0.000,0.171,41 tracks on 41 gcell edges,0,447016,buf_12 feed held ahead of every pair and drivers placed first: SRAM pins 0 over (worst 0.0389 ns at ss); clock report 2 branch inputs at 216 ps at ss
 signoff_release (make signoff on a clean checkout of 917c242),final.gds,1.170,0.000,0.164,,0,447926,SIGNOFF PASS (28 checks) and every own check passing; clock report passes at ss/tt/ff (185/117/86 ps); alignment 0.347 ns ss; SRAM pins worst 0.0388 ns
 release_1.0 (signoff --release at 701b950 on that build),final.gds,1.170,0.000,0.164,,0,447926,SIGNOFF PASS with 30 checks; lock and record pass; nothing open
+eco_first_carry (whole 1.1 cones; 215 gates),eco final.gds,1.125,0.000,0.164,,0,451224,1.1 sign-off: 29 checks pass; electrical fails on a copied reset gate fed from the test_mode root (3.51 ns slew) and another new net; 157 cells removed; 979 nets routed again
+eco_reuse_by_name (nets of the 1.0 synthesis netlist reused),eco final.gds,1.124,0.000,0.164,,0,450805,156 cone gates; gatesim fails on every run (STATUS read with bit 24 set): u_ahb._0082_ carries the other polarity in the layout; electrical fails at 1.83 ns on a new gate
+eco_no_spares (trial),eco final.gds,1.140,0.000,0.164,,0,,spares left out to weigh their coupling onto the snapshot crossing path: 16 ps of the 46 ps lost
+eco_spacing (trial: double spacing on every changed net),eco 2_route,,,,,5249,,detailed routing did not converge (5249 violations after 3 minutes) and was stopped
+eco_layout (reuse from the layout netlist; repair on legal places),eco final.gds,1.130,0.000,0.164,,,450827,random-vector check of the final netlist: 0 of 17588 endpoints differ; frozen and electrical pass; drc and lvs read a stale GDS in that run
