@@ -745,7 +745,7 @@ The 1.1 sign-off configuration holds the layout to bounds derived here.
   ``except`` list.
 - Nets routed again: at most 1,000. About 510 nets have a pin that changed,
   and the global router may move as many neighbours out of crowded cells.
-  Release 1.1 routes 869 again.
+  Release 1.1 routes 849 again.
 - Utilization: at most 0.1 points over the 1.0 layout's, fill aside. The
   spares take 0.042 points and the cones about 0.01. The floorplan check
   holds the 1.1 layout to this instead of the placement target, because the
