@@ -50,7 +50,7 @@ diff -ruN a/tb/sts_combiner_tb.sv b/tb/sts_combiner_tb.sv
  
    task automatic assert_resets(input bit core, input bit ahb);
      if (core) begin
-@@ -764,9 +767,12 @@
+@@ -764,16 +767,19 @@
    endtask
  
    // Each reset at its minimum length. A tap and an AHB read follow in the first cycle after a release, the read
@@ -64,21 +64,39 @@ diff -ruN a/tb/sts_combiner_tb.sv b/tb/sts_combiner_tb.sv
      fork
        begin
          if (ahb) begin
-@@ -803,13 +809,19 @@
+           #(ahb_reset_ns);
+           hresetn = 1'b1;
+           if (inject_tap && !core) first_tap(1'b0);
+-          first_access(1'b0);
++          first_access();
+         end
+       end
+       begin
+@@ -781,7 +787,7 @@
+           #(core_reset_ns);
+           rst_n = 1'b1;
+           if (inject_tap) first_tap(1'b1);
+-          if (!ahb) first_access(1'b1);
++          if (!ahb) first_access();
+         end
+       end
+     join
+@@ -803,13 +809,18 @@
      join_none
    endtask
  
 -  // After hresetn the slave may still hold its own synchronized reset, so only the response is judged
-+  // After hresetn the slave may still hold its own synchronized reset, so only the response is judged. The other
-+  // of BLOCKS and ID is read next, with its value judged after either reset.
-   task automatic first_access(input bit check_value);
+-  task automatic first_access(input bit check_value);
++  // The slave holds its own synchronized reset for two hclk edges after hresetn, yet the read must return the
++  // addressed register. The other of BLOCKS and ID is read next.
++  task automatic first_access();
      logic [7:0] addr = first_access_addr;
      ahb_start(1'b0, addr, 3'd2, 32'h0, 1'b0, 1'b1);
      first_access_data = reply_data;
-     if (check_value)
+-    if (check_value)
 -      check_word("AHB read in the first cycle after rst_n", first_access_data, config_shadow[addr[4:2]]);
-+      check_word($sformatf("AHB read of %02h in the first cycle after rst_n", addr), first_access_data,
-+                 addr == REG_ID ? ID_VALUE : config_shadow[addr[4:2]]);
++    check_word($sformatf("AHB read of %02h in the first cycle after a reset", addr), first_access_data,
++               addr == REG_ID ? ID_VALUE : config_shadow[addr[4:2]]);
 +    if (addr == REG_ID)
 +      ahb_expect(REG_BLOCKS, config_shadow[1], "BLOCKS read after a reset");
 +    else
@@ -86,7 +104,7 @@ diff -ruN a/tb/sts_combiner_tb.sv b/tb/sts_combiner_tb.sv
    endtask
  
    task automatic reset_both();
-@@ -947,12 +959,21 @@
+@@ -947,12 +958,21 @@
      return STATUS_VALID | {24'h0, 4'(done_since_reset), 1'b0, armed, phase};
    endfunction
  
@@ -110,7 +128,7 @@ diff -ruN a/tb/sts_combiner_tb.sv b/tb/sts_combiner_tb.sv
      wait_results();
      check_expects(packet, scope, offset);
    endtask
-@@ -1010,6 +1031,22 @@
+@@ -1010,6 +1030,22 @@
      return -1;
    endfunction
  
@@ -133,7 +151,7 @@ diff -ruN a/tb/sts_combiner_tb.sv b/tb/sts_combiner_tb.sv
    // Tests
    bit irq_before = 1'b0;
  
-@@ -1403,6 +1440,7 @@
+@@ -1403,6 +1439,7 @@
        ahb_expect(8'(4 * index), CONFIG_RESET[index], "reset value");
      for (logic [7:0] addr = REG_STATUS; addr <= REG_IRQ_STATUS; addr += 4)
        ahb_expect(addr, 32'h0, "status register with the core in reset");
@@ -141,7 +159,7 @@ diff -ruN a/tb/sts_combiner_tb.sv b/tb/sts_combiner_tb.sv
      if (irq !== 1'b0) fail("irq after reset");
      if (hreadyout !== 1'b1 || hresp !== 1'b0) fail("AHB outputs not idle after reset");
  
-@@ -1412,12 +1450,15 @@
+@@ -1412,12 +1449,15 @@
      ahb_expect(REG_CTRL, 32'h6, "CTRL after writes refused in core reset");
      ahb_write(REG_CTRL, 32'h7, 3'd0, 1'b1);
      ahb_expect(REG_CTRL, 32'h6, "CTRL after a byte write refused in core reset");
@@ -157,7 +175,7 @@ diff -ruN a/tb/sts_combiner_tb.sv b/tb/sts_combiner_tb.sv
      if (irq !== 1'b0) fail("irq after the first status copy");
    endtask
  
-@@ -1438,19 +1479,27 @@
+@@ -1438,19 +1478,27 @@
    endtask
  
    task automatic check_errors();
@@ -187,7 +205,7 @@ diff -ruN a/tb/sts_combiner_tb.sv b/tb/sts_combiner_tb.sv
      check_config_registers("after ERROR responses");
    endtask
  
-@@ -1800,6 +1849,7 @@
+@@ -1800,6 +1848,7 @@
      check_word("formatter saturations in test mode", data & 32'hFFFF,
                 packet_expect(packet, REG_SATURATION, 32'h0) & 32'hFFFF);
      ahb_expect(REG_FREQ_EST, packet_expect(packet, REG_FREQ_EST, 32'h0), "FREQ_EST after a packet in test mode");

@@ -43,7 +43,33 @@ diff -ruN a/rtl/ahb_slave.sv b/rtl/ahb_slave.sv
  
    // Any write reaching CTRL.ARM is refused while the core is in reset, since the
    // written value is not known until the data phase.
-@@ -248,6 +254,15 @@
+@@ -119,17 +125,23 @@
+   always_ff @(posedge hclk or negedge hrst_n) begin
+     if (!hrst_n) begin
+       write_q <= 1'b0;
+-      word_q <= 6'd0;
+       lanes_q <= 4'd0;
+     end else begin
+       write_q <= select & hwrite & ~refused;
+       if (select) begin
+-        word_q <= word;
+         lanes_q <= lanes;
+       end
+     end
+   end
+ 
++  // The read address has no reset. The registers leave reset two hclk edges after
++  // hresetn rises, and a read in that time must still return the addressed one.
++  always_ff @(posedge hclk) begin
++    if (select) begin
++      word_q <= word;
++    end
++  end
++
+   // Two-cycle error response
+   always_ff @(posedge hclk or negedge hrst_n) begin
+     if (!hrst_n) begin
+@@ -248,6 +260,15 @@
  
    assign irq = (irq_status[0] & irq_done_en) | (irq_status[1] & irq_error_en);
  
@@ -59,7 +85,7 @@ diff -ruN a/rtl/ahb_slave.sv b/rtl/ahb_slave.sv
    // Read data
    always_comb begin
      case (word_q)
-@@ -264,6 +279,7 @@
+@@ -264,6 +285,7 @@
        WORD_CHECKS: hrdata = {16'd0, copy_checks};
        WORD_FREQ_EST: hrdata = {6'd0, copy_freq_est};
        WORD_IRQ_STATUS: hrdata = {30'd0, irq_status};
