@@ -122,6 +122,15 @@ class Logic:
                         self.leaves[net] = ("cell", register_name(name), pin)
                 elif not combinational:
                     self.endpoints[("cell", register_name(name), pin)] = net
+        # An enable flip-flop's next state is its D when DE is high and its own
+        # output otherwise, so it compares with a plain flip-flop behind a mux.
+        self.enables = {}
+        for name, (master, pins) in netlist.instances.items():
+            cell = cells.get(master)
+            if cell and cell["sequential"] and "DE" in pins and "D" in pins:
+                register = register_name(name)
+                self.enables[("cell", register, "D")] = (pins["DE"], ("cell", register, "Q"))
+                self.endpoints.pop(("cell", register, "DE"), None)
         for port in netlist.inputs:
             self.leaves[port] = ("port", port)
         for port in netlist.outputs:
@@ -222,13 +231,21 @@ def main():
     value_before = before.simulate(leaf_value, mask, functions)
     value_after = after.simulate(leaf_value, mask, functions)
 
+    def next_state(logic, value, endpoint):
+        result = value(logic.endpoints[endpoint])
+        if endpoint in logic.enables:
+            enable_net, output = logic.enables[endpoint]
+            enable = value(enable_net)
+            result = (enable & result) | (~enable & mask & leaf_value(output))
+        return result
+
     # A finished layout against its netlist: every common endpoint must agree
     if args.check:
         common = sorted(endpoint for endpoint in set(before.endpoints) & set(after.endpoints)
                         if not (endpoint[0] == "port" and any(fnmatch.fnmatchcase(endpoint[1], pattern)
                                                               for pattern in args.skip)))
         differ = [endpoint for endpoint in common
-                  if value_before(before.endpoints[endpoint]) != value_after(after.endpoints[endpoint])]
+                  if next_state(before, value_before, endpoint) != next_state(after, value_after, endpoint)]
         for endpoint in differ:
             print("cones: differs " + " ".join(endpoint))
         print(f"cones: {len(common)} common endpoints, {len(differ)} differ, {args.vectors} vectors")
@@ -239,8 +256,6 @@ def main():
     changed = []
     for endpoint, net in sorted(after.endpoints.items()):
         if endpoint not in before.endpoints:
-            if endpoint[0] == "cell" and not cells.get(after.netlist.instances.get(endpoint[1], ("", {}))[0]):
-                pass
             print(f"cones: {endpoint} is new", file=sys.stderr)
             changed.append(endpoint)
             continue
@@ -251,11 +266,29 @@ def main():
             sys.exit(f"cones: {endpoint} reads undriven nets {undriven[:3]}")
         if leaves - old_leaves - {leaf for leaf in leaves if leaf[0] == "const"}:
             changed.append(endpoint)
-        elif value_before(before.endpoints[endpoint]) != value_after(net):
+        elif next_state(before, value_before, endpoint) != next_state(after, value_after, endpoint):
             changed.append(endpoint)
-    missing = [endpoint for endpoint in before.endpoints if endpoint not in after.endpoints]
+    # A register that lost its reset or set keeps its cell, with the pin held
+    # inactive from a tie
+    registers = {endpoint[1] for endpoint in after.endpoints if endpoint[0] == "cell"}
+    tied = {}
+    missing = []
+    for endpoint in before.endpoints:
+        if endpoint in after.endpoints:
+            continue
+        if endpoint[0] == "cell" and endpoint[1] in registers and endpoint[2] in ("RESET_B", "SET_B"):
+            if value_before(before.endpoints[endpoint]) != mask:
+                tied[endpoint] = "{const 1}"
+                changed.append(endpoint)
+        else:
+            missing.append(endpoint)
     if missing:
         sys.exit(f"cones: endpoints gone from the new netlist: {missing[:5]}")
+    carried = [endpoint for endpoint in changed if endpoint not in tied]
+    unsupported = [endpoint for endpoint in carried if endpoint in after.enables and endpoint not in before.enables]
+    if unsupported:
+        sys.exit(f"cones: the next state of enable flip-flops changed, which needs a mux ahead of the layout's "
+                 f"flip-flop: {unsupported[:3]}")
 
     # A net of the new cones whose values equal those of a net of the layout is
     # taken from the layout. The layout's own netlist is simulated, since repair
@@ -272,7 +305,7 @@ def main():
             if 0 < value < mask:
                 signatures.setdefault(value, []).append(net)
         candidates, leaves = set(), set()
-        for endpoint in changed:
+        for endpoint in carried:
             after.cone(after.endpoints[endpoint], candidates, leaves)
         for name in candidates:
             unit = name.rpartition(".")[0]
@@ -284,7 +317,7 @@ def main():
 
     # The new cones, gates shared between endpoints once
     gates, leaves = set(), set()
-    for endpoint in changed:
+    for endpoint in carried:
         after.cone(after.endpoints[endpoint], gates, leaves, reused)
     names = {}
     for gate in sorted(gates):
@@ -293,7 +326,7 @@ def main():
     nets = {}
 
     def net_reference(net):
-        if net in reused and net not in [after.endpoints[endpoint] for endpoint in changed]:
+        if net in reused and net not in [after.endpoints[endpoint] for endpoint in carried]:
             return "{layout " + reused[net] + "}"
         if net in after.leaves:
             leaf = after.leaves[net]
@@ -307,7 +340,8 @@ def main():
         out.write(f"# Written by eco/cones.py from {args.before} and {args.after}\n")
         out.write(f"set eco_endpoints {{\n")
         for endpoint in changed:
-            out.write("  {" + " ".join(endpoint) + " " + net_reference(after.endpoints[endpoint]) + "}\n")
+            source = tied[endpoint] if endpoint in tied else net_reference(after.endpoints[endpoint])
+            out.write("  {" + " ".join(endpoint) + " " + source + "}\n")
         out.write("}\n")
         out.write("set eco_gates {\n")
         for gate in sorted(gates):

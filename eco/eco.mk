@@ -54,7 +54,8 @@ endef
 
 $(eval $(call eco_stage,1_place,$(LAYOUT_BUILD)/15_finish.odb,eco/place.tcl,$(ECO_BUILD)/cones.tcl eco/spares.tcl,\
   ECO_CONES=$(ECO_BUILD)/cones.tcl))
-$(eval $(call eco_stage,2_route,$(ECO_LAYOUT)/1_place.odb,eco/route.tcl,,ECO_NETS=$(ECO_LAYOUT)/1_place.nets))
+$(eval $(call eco_stage,2_route,$(ECO_LAYOUT)/1_place.odb,eco/route.tcl,,\
+  ECO_NETS=$(ECO_LAYOUT)/1_place.nets ECO_CELLS=$(ECO_LAYOUT)/1_place.cells))
 $(eval $(call eco_stage,3_finish,$(ECO_LAYOUT)/2_route.odb,$(LAYOUT_FLOW)/finish.tcl,\
   $(foreach corner,ss tt ff,$(ECO_LAYOUT)/2_route.$(corner).spef),LAYOUT_SPEF=$(ECO_LAYOUT)/2_route LAYOUT_FINAL=$(ECO_FINAL)))
 

@@ -349,6 +349,7 @@ foreach inst [$block getInsts] {
     touch_inst_nets $inst
   }
 }
+set new_cells [lmap name $new_cells {expr {[$block findInst $name] ne "NULL" ? $name : [continue]}}]
 foreach inst $held_insts {
   $inst setDoNotTouch 0
 }

@@ -62,7 +62,41 @@ foreach net $nets {
 global_route -end_incremental
 puts "route: [llength $nets] nets routed again"
 
-# Detailed routing, with diodes where the new wires break the antenna rule
+# Cells and nets of the change; everything else is held during repair
+set eco_cells [dict create]
+set list [open $::env(ECO_CELLS)]
+while {[gets $list line] >= 0} {
+  if {[lindex $line 0] eq "added"} {
+    dict set eco_cells [lindex $line 1] 1
+  }
+}
+close $list
+set eco_nets [dict create]
+foreach net $nets {
+  dict set eco_nets [$net getName] 1
+}
+
+proc hold_start_design {value} {
+  foreach inst [$::block getInsts] {
+    if {![dict exists $::eco_cells [$inst getName]] && [$inst isDoNotTouch] != $value} {
+      $inst setDoNotTouch $value
+      lappend ::held $inst
+    }
+  }
+  foreach net [$::block getNets] {
+    if {![dict exists $::eco_nets [$net getName]] && ![$net isSpecial] && [$net isDoNotTouch] != $value} {
+      $net setDoNotTouch $value
+      lappend ::held $net
+    }
+  }
+}
+
+# Detailed routing. The changed nets are then repaired on their extracted wires,
+# since they detour around the finished layout more than the placement estimate
+# allowed, and diodes go where a new wire breaks the antenna rule. A further
+# round routes what the repairs added.
+set slew_margin 30
+set cap_margin 30
 for {set round 1} {$round <= 3} {incr round} {
   detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
     -output_drc $::env(LAYOUT_OUT).drc.rpt -verbose 1
@@ -75,12 +109,35 @@ for {set round 1} {$round <= 3} {incr round} {
     }
   }
   close $report
-  puts "route: round $round, $markers router violations, $antennas antenna violations"
-  if {$antennas == 0} {
+
+  extract_parasitics -ext_model_file [dict get $rc_rules [lindex $corners 0]] -for_timing
+  set before [llength [$block getInsts]]
+  set sizes [lmap name [dict keys $eco_cells] {
+    expr {[$block findInst $name] eq "NULL" ? "" : [[[$block findInst $name] getMaster] getName]}
+  }]
+  global_route -start_incremental
+  set held {}
+  hold_start_design 1
+  repair_design_free
+  foreach object $held {
+    $object setDoNotTouch 0
+  }
+  set repaired [expr {[llength [$block getInsts]] - $before}]
+  set resized 0
+  foreach name [dict keys $eco_cells] size $sizes {
+    if {[$block findInst $name] ne "NULL" && [[[$block findInst $name] getMaster] getName] ne $size} {
+      incr resized
+    }
+  }
+  puts "route: round $round, $markers router violations, $antennas antenna violations,\
+    $repaired cells added and $resized resized by repair"
+  if {$antennas == 0 && $repaired == 0 && $resized == 0} {
+    global_route -end_incremental
     break
   }
-  global_route -start_incremental
-  repair_antennas $diode_cell -ratio_margin $antenna_margin
+  if {$antennas > 0} {
+    repair_antennas $diode_cell -ratio_margin $antenna_margin
+  }
   hold_placed_cells PLACED LOCKED
   detailed_placement
   hold_placed_cells LOCKED PLACED
