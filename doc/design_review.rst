@@ -184,16 +184,18 @@ working the release 1.1 change through the plan and the routed 1.0 layout.
      - sign-off ``electrical`` (dout loads), global route overflow in
        ``runs/runs.csv``
    * - E1
-     - A read of ``ID`` in the first cycle after ``hresetn`` rises returns
-       0x00000006 with OKAY: the AHB registers, the latched address included,
-       are held by their reset synchronizer for two ``hclk`` edges, as for
-       every register in 1.0.
-     - low
-     - Kept and specified in ``interface.rst``. Reading ``ID`` there would
-       need a flip-flop outside that reset, which the metal-friendly change
-       avoids; ``ID`` answers from the first transfer after the release.
-     - bench runs ``reset_ahb`` and ``reset_both`` (response of the first
-       transfer, ``ID`` in the next)
+     - A read of ``ID`` in the first cycle after ``hresetn`` rises returned
+       0x00000006 with OKAY: the AHB registers, the latched read address
+       included, are held by their reset synchronizer for two ``hclk``
+       edges, so 1.0 returns ``CTRL``'s reset value there for every address.
+     - medium
+     - The latched read address has no reset, so a read in those cycles
+       returns the addressed register (its reset value, and ``ID`` its
+       value). The six flip-flops keep their cells, with the reset pin tied
+       inactive.
+     - bench runs ``reset_core``, ``reset_ahb`` and ``reset_both`` judge the
+       value of the first read after every reset; with the address still
+       reset they fail (BLOCKS read as 0x00000006)
    * - E2
      - Mapping 0x38 for reads must not let a write through: in 1.0 the write
        was refused as unmapped, and a write-enable cone that changes would

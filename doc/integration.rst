@@ -250,9 +250,10 @@ Release 1.1 is the current layout. It adds the read-only ``ID`` register at
 base-layer revision in [15:8] and the metal revision in [7:0]. Release 1.0
 answers ERROR at 0x38, so driver software can read ``ID`` once after
 ``hresetn`` and treat an ERROR response as release 1.0. The AHB registers
-leave reset two ``hclk`` edges after ``hresetn`` rises, and a transfer in
-those two cycles reads ``CTRL``'s reset value with OKAY, so the first ``ID``
-read should come after them. ``interface.rst`` has the details.
+leave reset two ``hclk`` edges after ``hresetn`` rises. In 1.1 a read in
+those two cycles already returns the addressed register, ``ID`` included,
+while 1.0 returned ``CTRL``'s reset value there; a write in them is lost in
+both (``interface.rst``).
 
 Both releases have the same outline, pins, port timing and power grid. The
 1.1 views replace the 1.0 views without any change at the top other than the

@@ -97,10 +97,11 @@ clears [7:0], and a metal-only change raises bits [7:0].
 
 The AHB registers leave reset through a two-stage synchronizer, so they are
 still in reset for the first two ``hclk`` edges after ``hresetn`` rises. A
-transfer whose address phase falls in that time gets OKAY and reads the reset
-value of ``CTRL`` (0x00000006) whatever its address, and a write in it is
-lost. Every register, ``ID`` included, answers as the table says from the
-first transfer after that.
+transfer whose address phase falls in that time gets OKAY. From release 1.1
+a read there returns the addressed register, which is its reset value (and
+``ID`` its value), because the latched read address has no reset. Release 1.0
+returned the reset value of ``CTRL`` (0x00000006) whatever the address. A
+write in that time is lost in both releases.
 
 Writing ``CTRL.ARM`` with 1 copies every configuration register into the
 arm's snapshot and starts the crossing. While ``CTRL.ARM`` reads 1, a further
