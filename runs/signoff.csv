@@ -17,7 +17,7 @@ sts_combiner,timed_endpoints,29374
 sts_combiner,wire_length_um,2.42724e+06
 sts_combiner-eco,bench_combine_cycles,1024
 sts_combiner-eco,bench_lanes,4
-sts_combiner-eco,cell_area_um2,450827
+sts_combiner-eco,cell_area_um2,450955
 sts_combiner-eco,combine_tap_rate,4096
 sts_combiner-eco,core_area_um2,6.44541e+06
 sts_combiner-eco,die_area_um2,6.55464e+06
@@ -26,8 +26,8 @@ sts_combiner-eco,exceptions,10
 sts_combiner-eco,hold_slack_ns,0.163844
 sts_combiner-eco,max_delays_ns,38
 sts_combiner-eco,period_ns,12.0192
-sts_combiner-eco,power_mw,89.5821
-sts_combiner-eco,setup_slack_ns,1.13044
-sts_combiner-eco,synth_cells,29030
-sts_combiner-eco,timed_endpoints,29374
-sts_combiner-eco,wire_length_um,2.45036e+06
+sts_combiner-eco,power_mw,89.5832
+sts_combiner-eco,setup_slack_ns,1.12061
+sts_combiner-eco,synth_cells,28862
+sts_combiner-eco,timed_endpoints,29368
+sts_combiner-eco,wire_length_um,2.45229e+06
