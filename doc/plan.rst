@@ -679,6 +679,15 @@ LO output. A later revision then changes only metal: the bit's net moves from
 one output of its tie cell to the other. The register has no flip-flops, so
 the clock trees and the scan chains stay as they are.
 
+``ID`` must read correctly from the first cycle after ``hresetn`` ends, but
+the AHB registers leave reset two ``hclk`` edges later, through their
+synchronizer, and in 1.0 the latched read address ``word_q`` was held at 0
+with them. Release 1.1 takes the reset off ``word_q`` alone. A read in those
+two cycles then returns the addressed register, which is still at its reset
+value, and the six flip-flops keep their cells with the reset pin tied
+inactive. Writes in those cycles are still lost, as in 1.0, because
+``write_q`` stays in reset.
+
 The frozen RTL, bench, constraints and layout scripts are not edited.
 ``eco/rtl.patch`` and ``eco/bench.patch`` hold the change and the bench's
 new checks, and make applies them to a copy in ``build/eco/src``.
@@ -690,14 +699,17 @@ No tool computes a functional patch, so we derive it from the netlists.
 The patched copy is synthesized with the 1.0 script. ``eco/cones.py`` then
 simulates the 1.0 and 1.1 netlists side by side on 65,536 random vectors,
 with registers, ports and macros as the common leaves, and lists every
-endpoint whose value differs or which reads a new tie cell. For 1.1 these
-are 25: ``hrdata`` bits 0 to 15 (the revision bits), bits 18, 20, 22, 24,
-25, 28 and 30 (the ones of the block code) and the D inputs of ``hresp``
-and ``hreadyout``. ``write_q`` is not among them, because a write to 0x38
-was refused before and still is. The script writes the 1.1 fan-in cones of
+endpoint whose value differs or which reads a new tie cell. An enable
+flip-flop's next state is compared as its D behind the enable, and a
+register that lost its reset keeps its cell with the reset pin tied. For
+1.1 the endpoints are 31: ``hrdata`` bits 0 to 15 (the revision bits), bits
+18, 20, 22, 24, 25, 28 and 30 (the ones of the block code), the D inputs of
+``hresp`` and ``hreadyout``, and the reset pins of the six ``word_q``
+flip-flops. ``write_q`` is not among them, because a write to 0x38 was
+refused before and still is. The script writes the 1.1 fan-in cones of
 those endpoints. A cone net whose values equal those of a net of the 1.0
-layout's own netlist is taken from the layout instead, which reuses 48 nets
-and leaves 156 new gates. The layout's netlist is simulated rather than the
+layout's own netlist is taken from the layout instead, which reuses 49 nets
+and leaves 162 new gates. The layout's netlist is simulated rather than the
 synthesized one, because repair can leave a net's name in place while moving
 its function (``runs/eco.rst``). The simulation only chooses what to carry,
 and the equivalence checks of sign-off prove the result.
@@ -715,18 +727,20 @@ place       creates the tie cells and the new gates, moves each changed
             repairs the new nets, and puts back every filler that no new
             cell overlaps, under its 1.0 name
 route       removes the wires of the nets whose pins changed, routes them
-            again globally and in detail, with diodes where a new wire
-            breaks the antenna rule
+            again globally and in detail, repairs the changed nets on their
+            extracted wires and routes what the repair added, with diodes
+            where a new wire breaks the antenna rule
 finish      the 1.0 finish stage: SRAM pin slews, fill, DRC, final netlist
             and parasitics, then the GDS merge and a simulation of the final
             netlist against the 1.1 netlist, which fails on any endpoint that
             differs (scan outputs aside)
 =========== ================================================================
 
-Repair sees only the new nets, since every 1.0 cell and net is held. Its
-slew and capacitance margins are 30% rather than the flow's 10%, because the
-new nets are routed around a finished layout and detour more than the
-placement estimate expects.
+Repair sees only the changed nets, since every 1.0 cell and net is held.
+Its slew and capacitance margins are 30% rather than the flow's 10%, because
+the new nets are routed around a finished layout and detour more than the
+placement estimate expects, and a second repair on the extracted wires of
+the route stage catches what the estimate still missed.
 
 Bounds of the change
 ~~~~~~~~~~~~~~~~~~~~
@@ -735,17 +749,17 @@ The 1.1 sign-off configuration holds the layout to bounds derived here.
 
 - Cells moved: none. Every 1.0 cell is locked while new cells are placed.
 - Cells added: at most 620. The new cones are at most the 215 gates that
-  synthesis gives for the 25 endpoints, with 16 revision ties and 336 spares
-  (567), and repair may add about one buffer for every four cone cells.
-  Release 1.1 adds 535.
-- Cells removed: at most 240. Only cells of the 1.0 cones of the 25
+  synthesis gives for the changed endpoints, with 16 revision ties, one tie
+  for the reset pins and 336 spares (568), and repair may add about one
+  buffer for every four cone cells. Release 1.1 adds 557.
+- Cells removed: at most 240. Only cells of the 1.0 cones of the changed
   endpoints can lose every load, which are 202 gates in the 1.0 netlist plus
   the buffers that the 1.0 repair put on them (33). Fillers are not counted.
   Release 1.1 removes 150, and each is named in the configuration's
   ``except`` list.
-- Nets routed again: at most 1,000. About 510 nets have a pin that changed,
+- Nets routed again: at most 1,000. About 530 nets have a pin that changed,
   and the global router may move as many neighbours out of crowded cells.
-  Release 1.1 routes 849 again.
+  Release 1.1 routes 917 again.
 - Utilization: at most 0.1 points over the 1.0 layout's, fill aside. The
   spares take 0.042 points and the cones about 0.01. The floorplan check
   holds the 1.1 layout to this instead of the placement target, because the
@@ -808,7 +822,7 @@ lane       ``u_combiner``                               15,458       15       31
 receiver   ``u_receiver``                               6,495        6        726 um     515 and 190 um
 tracker    ``u_tracker``, ``u_feature_mem``,            4,701        5        553 um     448 and 190 um
            ``u_state_mem``
-ahb        ``u_ahb``, ``u_config_rx``, ``u_status_tx``  1,634        2        365 um     232 and 118 um
+ahb        ``u_ahb``, ``u_config_rx``, ``u_status_tx``  1,639        2        365 um     232 and 115 um
 ========== ============================================ ============ ======== ========== ===================
 
 The AHB region counts the new cone cells too, since the spares are placed

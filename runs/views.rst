@@ -201,9 +201,9 @@ Release 1.1
 ``make views`` now builds the views of the 1.1 layout (``build/eco/layout``),
 and ``VIEW_SOURCE=build/layout/final`` with a ``VIEW_DIR`` of its own gives
 1.0's. We ran ``make views views-check views-check-case THREADS=4`` on the
-1.1 layout that commit 0280b1e builds. All three passed and took 83 s
-together, and both bad cases failed as they must. The flat netlist with the
-delivered SPEF and constraints gave the same slacks as on 1.0:
+1.1 layout that commit 8f2ebc4 builds. All three passed, and both bad cases
+failed as they must. The flat netlist with the delivered SPEF and
+constraints gave the same slacks as on 1.0:
 
 ============ ============= ============
 mode, corner setup (views) hold (views)
@@ -214,8 +214,9 @@ scan, ss     +6.153 ns     +0.638 ns
 scan, ff     +22.083 ns    +0.168 ns
 ============ ============= ============
 
-The ``h*`` outputs, which now include the new read cones, keep +5.531 ns of
-their 13 ns budget at ss, and the Liberty views agree with the netlist within
-0.022 ns on every functional port. The GDS holds 494,805 placed instances,
-matching the netlist, with 532 cells under the top. The LEF, pins and
-obstructions are those of 1.0.
+The ``h*`` and ``irq`` outputs, which now include the new read cones, keep
++5.535 ns of their 13 ns budget at ss (+7.441 ns on 1.0's views, made the
+same way with ``VIEW_SOURCE=build/layout/final``), and the Liberty views
+agree with the netlist within 0.022 ns on every functional port. The GDS
+holds 494,794 placed instances, matching the netlist, with 532 cells under
+the top. The LEF, pins and obstructions are those of 1.0.
