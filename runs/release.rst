@@ -33,28 +33,33 @@ Release 1.1 run
 ===============
 
 ``signoff run signoff/sts_combiner-eco.toml --release`` ran in the working
-checkout at commit 3ae74c4, with ``build/`` pointing at the build of the
-clean checkout of 0280b1e that ``make signoff SIGNOFF_FLAGS=--record``
-made (``runs/eco.rst``). Between those commits only documents and run
-records changed, the 1.1 rows of ``runs/signoff.csv`` among them. It took
-28 minutes, and nothing was open::
+checkout at commit fbaa409, with ``build/`` pointing at the build of the
+clean checkout of 8f2ebc4 that ``make signoff SIGNOFF_FLAGS=--record`` made
+(``runs/eco.rst``). Between those commits only documents and run records
+changed, the 1.1 rows of ``runs/signoff.csv`` among them. It took 26
+minutes, and nothing was open::
 
   PASS  lock         1 of 1 items passed, 0 s
-  PASS  frozen       7 of 7 items passed, 226 s
+  PASS  frozen       7 of 7 items passed
   PASS  goals        6 of 6 items passed, 0 s
   PASS  record       18 of 18 items passed, 0 s
-  figures: ... power_mw=89.582 period_ns=12.019 setup_slack_ns=1.1304 hold_slack_ns=0.16384 ...
+  figures: ... power_mw=89.583 period_ns=12.019 setup_slack_ns=1.1206 hold_slack_ns=0.16384 ...
   SIGNOFF PASS sts_combiner-eco: 31 passed; not applicable: rebuilt, levels, faults
 
 ``lock`` compared the limits that the 1.1 configuration includes with the
 locked copy, and ``record`` found every figure within 2% of the 1.1 rows.
 The other 29 checks passed again with the figures of the clean run, the
-frozen figures included (535 cells added, 150 removed, 0 moved, 849 nets
+frozen figures included (557 cells added, 150 removed, 0 moved, 917 nets
 routed again). ``rebuilt``, ``levels`` and ``faults`` have nothing to judge.
 The own checks on both layouts ran in the clean checkout's ``make signoff``
 and all passed there.
 
+An earlier candidate, the layout of commit 0280b1e, passed the same way
+(clean ``make signoff`` and ``--release`` at 3ae74c4, 31 checks). It was
+replaced because a read of ``ID`` in the first cycle after ``hresetn``
+returned ``CTRL``'s reset value (``runs/eco.rst``).
+
 The same limits apply as to 1.0: paths through the SRAMs, power and IR drop
-are estimates on their typical-only model; ``rtl`` rests 702 of 17,579
+are estimates on their typical-only model; ``rtl`` rests 700 of 17,582
 compare points on random simulation; ``drc`` leaves density unchecked and
 the SRAMs' insides to the kit.

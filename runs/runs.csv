@@ -25,5 +25,8 @@ eco_reuse_by_name (nets of the 1.0 synthesis netlist reused),eco final.gds,1.124
 eco_no_spares (trial),eco final.gds,1.140,0.000,0.164,,0,,spares left out to weigh their coupling onto the snapshot crossing path: 16 ps of the 46 ps lost
 eco_spacing (trial: double spacing on every changed net),eco 2_route,,,,,5249,,detailed routing did not converge (5249 violations after 3 minutes) and was stopped
 eco_layout (reuse from the layout netlist; repair on legal places),eco final.gds,1.130,0.000,0.164,,,450827,random-vector check of the final netlist: 0 of 17588 endpoints differ; frozen and electrical pass; drc and lvs read a stale GDS in that run
-signoff_release_1.1 (make signoff on a clean checkout of 0280b1e),eco final.gds,1.130,0.000,0.164,,0,450827,SIGNOFF PASS for sts_combiner (28 checks; figures equal to 1.0's) and sts_combiner-eco (29 checks); every own check passing on both layouts; 535 cells added; 150 removed; 0 moved; 849 nets routed again; 66 minutes on 8 threads
-release_1.1 (signoff --release on the ECO configuration at 3ae74c4 on that build),eco final.gds,1.130,0.000,0.164,,0,450827,SIGNOFF PASS with 31 checks; lock; frozen; goals and record pass; nothing open
+candidate_1.1 (make signoff on a clean checkout of 0280b1e),eco final.gds,1.130,0.000,0.164,,0,450827,SIGNOFF PASS for sts_combiner (28 checks; figures equal to 1.0's) and sts_combiner-eco (29 checks); every own check passing on both layouts; 535 cells added; 150 removed; 0 moved; 849 nets routed again; 66 minutes on 8 threads
+candidate_1.1_release (signoff --release on the ECO configuration at 3ae74c4 on that build),eco final.gds,1.130,0.000,0.164,,0,450827,SIGNOFF PASS with 31 checks; replaced because ID read 0x00000006 in the first cycle after hresetn
+eco_unreset_address (word_q without reset; first repair on extracted wires missing),eco final.gds,1.121,0.000,0.164,,0,450930,electrical fails: a new gate at 1.562 ns slew on its routed wire; the route stage now repairs the changed nets on extracted wires
+signoff_release_1.1 (make signoff on a clean checkout of 8f2ebc4),eco final.gds,1.121,0.000,0.164,,0,450955,SIGNOFF PASS for sts_combiner (28 checks; 1.0 figures unchanged) and sts_combiner-eco (29 checks); every own check passing on both layouts; 557 cells added; 150 removed; 0 moved; 917 nets routed again; 62 minutes on 8 threads
+release_1.1 (signoff --release on the ECO configuration at fbaa409 on that build),eco final.gds,1.121,0.000,0.164,,0,450955,SIGNOFF PASS with 31 checks; lock; frozen; goals and record pass; nothing open
