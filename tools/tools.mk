@@ -41,6 +41,22 @@ $(ECO_SYNTH_DIR)/sts_combiner.v: $(ECO_SYNTH_DIR)/inputs.sha256
 	  > $(ECO_SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
 	@cat $(ECO_SYNTH_DIR)/reports/units.txt
 
+# Synthesis of the patched 1.2 copy, with the same script and its own copy of the constraints
+METAL_BUILD ?= $(BUILD)/metal
+METAL_SYNTH_DIR := $(METAL_BUILD)/synth
+METAL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(METAL_BUILD)/design.json"))["files"]))' 2>/dev/null)
+
+$(METAL_SYNTH_DIR)/inputs.sha256: force $(METAL_BUILD)/design.json
+	$(call content_hash,$(METAL_BUILD)/design.json $(METAL_FILES) $(METAL_BUILD)/src/constraints/func.sdc $(TOOLS)/synth.tcl,$(SYNTH_VERSION))
+
+$(METAL_SYNTH_DIR)/sts_combiner.v: $(METAL_SYNTH_DIR)/inputs.sha256
+	@echo "synthesis of the 1.2 copy: $(SYNTH_VERSION)"
+	@rm -rf $(METAL_SYNTH_DIR)/stages
+	@gatesyn --run-record $(METAL_SYNTH_DIR)/run.json $(TOOLS)/synth.tcl $@ $(METAL_SYNTH_DIR)/stages $(METAL_SYNTH_DIR)/reports \
+	  $(THREADS) $(METAL_BUILD)/src/constraints/func.sdc $(METAL_FILES) \
+	  > $(METAL_SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(METAL_SYNTH_DIR)/synth.log; exit 1; }
+	@cat $(METAL_SYNTH_DIR)/reports/units.txt
+
 # Equivalence of the netlist with the RTL. eqcheck refuses paths through links and inputs in
 # its own folder, so it runs in the real folder with its inputs one level below.
 EQ_DIR := $(SYNTH_DIR)/eq
