@@ -25,6 +25,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/route.mk
 include eco/eco.mk
+include metal/metal.mk
 
 # Stages
 LAYOUT_STAGES := floorplan macros taps power pins scan_swap global_place scan_stitch \
