@@ -59,8 +59,11 @@ layout-gds: $(FINAL).gds
 route: layout-gds
 
 # Hand-off views, each rebuilt from the final layout on its own. They are those of
-# release 1.1; VIEW_SOURCE=$(FINAL) with a VIEW_DIR of its own gives release 1.0's.
-VIEW_SOURCE ?= $(BUILD)/eco/layout/final
+# release 1.2, with the constraints of its patched copy. VIEW_SOURCE=$(BUILD)/eco/layout/final
+# or $(FINAL), with VIEW_FUNC_SDC=$(SDC) and a VIEW_DIR of its own, gives release 1.1's or
+# 1.0's.
+VIEW_SOURCE ?= $(BUILD)/metal/layout/final
+VIEW_FUNC_SDC ?= $(BUILD)/metal/src/constraints/func.sdc
 VIEW_DIR ?= $(BUILD)/views
 VIEW_LOGS := $(VIEW_DIR)/logs
 VIEW_CORNERS := ss ff
@@ -84,7 +87,7 @@ $(VIEW_DIR)/sts_combiner_%.spef: $(VIEW_SOURCE).%.spef
 # driving cells, which would count into every arc. The ss session writes the LEF too.
 VIEW_MODEL_SDC := $(VIEW_LOGS)/func_without_drivers.sdc
 
-$(VIEW_MODEL_SDC): $(SDC)
+$(VIEW_MODEL_SDC): $(VIEW_FUNC_SDC)
 	@mkdir -p $(@D)
 	@sed '/set_driving_cell/d' $< > $@
 
@@ -101,7 +104,7 @@ $(VIEW_DIR)/sts_combiner.lef: $(VIEW_DIR)/sts_combiner_ss.lib
 # Constraints of each mode as the timer holds them on the routed layout at ss. Each
 # port delay keeps the register nearest the mean clock arrival at ss as its reference.
 # With a second corner loaded, the driving cells would name the ss library.
-$(VIEW_DIR)/sts_combiner_func.sdc: $(SDC)
+$(VIEW_DIR)/sts_combiner_func.sdc: $(VIEW_FUNC_SDC)
 $(VIEW_DIR)/sts_combiner_scan.sdc: $(SCAN_SDC)
 $(VIEW_DIR)/sts_combiner_%.sdc: $(VIEW_SOURCE).odb $(VIEW_SOURCE).ss.spef $(LAYOUT_FLOW)/views.tcl
 	@echo "views: $* constraints"
@@ -114,11 +117,11 @@ $(VIEW_DIR)/sts_combiner_%.sdc: $(VIEW_SOURCE).odb $(VIEW_SOURCE).ss.spef $(LAYO
 # Launch and capture arrivals among the related clocks. The listing is taken whatever
 # the clock report's verdicts, which layout-clocks judges, but not from a report that
 # stopped before its end.
-$(VIEW_DIR)/sts_combiner_alignment_%.txt: $(VIEW_SOURCE).odb $(VIEW_SOURCE).%.spef scripts/clock_report.tcl $(SDC)
+$(VIEW_DIR)/sts_combiner_alignment_%.txt: $(VIEW_SOURCE).odb $(VIEW_SOURCE).%.spef scripts/clock_report.tcl $(VIEW_FUNC_SDC)
 	@echo "views: alignment at $*"
 	@mkdir -p $(@D) $(VIEW_LOGS)
 	@rm -f $@
-	@CORNER=$* SDC=$(SDC) LAYOUT_IN=$(VIEW_SOURCE).odb LAYOUT_SPEF=$(VIEW_SOURCE) ALIGNMENT_REPORT=$@ \
+	@CORNER=$* SDC=$(VIEW_FUNC_SDC) LAYOUT_IN=$(VIEW_SOURCE).odb LAYOUT_SPEF=$(VIEW_SOURCE) ALIGNMENT_REPORT=$@ \
 	  $(PNR) scripts/clock_report.tcl > $(VIEW_LOGS)/alignment_$*.log 2>&1; \
 	  grep -q '^clock_report: .* at $*$$' $(VIEW_LOGS)/alignment_$*.log && test -f $@ || \
 	  { tail -20 $(VIEW_LOGS)/alignment_$*.log; rm -f $@; exit 1; }
