@@ -60,10 +60,11 @@ layout-ir: $(LAYOUT_BUILD)/11_global_route.odb
 # Clock tree figures on the routed layout with its extracted wires at every corner, and
 # on the layout before the tree, which must fail
 CLOCK_LAYOUT ?= $(LAYOUT_BUILD)
+CLOCK_SDC ?= $(SDC)
 
 layout-clocks: $(foreach corner,ss tt ff,$(CLOCK_LAYOUT)/final.$(corner).spef) $(CLOCK_LAYOUT)/final.odb
 	@status=0; for corner in ss tt ff; do \
-	  CORNER=$$corner SDC=$(SDC) LAYOUT_IN=$(CLOCK_LAYOUT)/final.odb LAYOUT_SPEF=$(CLOCK_LAYOUT)/final \
+	  CORNER=$$corner SDC=$(CLOCK_SDC) LAYOUT_IN=$(CLOCK_LAYOUT)/final.odb LAYOUT_SPEF=$(CLOCK_LAYOUT)/final \
 	    $(PNR) scripts/clock_report.tcl \
 	    > $(CLOCK_LAYOUT)/clocks_$$corner.log 2>&1 || status=1; \
 	  sed -n '/^clock  /,$$p' $(CLOCK_LAYOUT)/clocks_$$corner.log; \

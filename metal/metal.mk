@@ -94,7 +94,7 @@ metal-picture: $(METAL_LAYOUT)/layout.png
 # the patched RTL, floorplan rules against the 1.1 layout, SRAM pins
 metal-own: metal-layout
 	@status=0; \
-	$(MAKE) --no-print-directory layout-clocks CLOCK_LAYOUT=$(METAL_LAYOUT) SDC=$(METAL_SDC) || status=1; \
+	$(MAKE) --no-print-directory layout-clocks CLOCK_LAYOUT=$(METAL_LAYOUT) CLOCK_SDC=$(METAL_SDC) || status=1; \
 	$(MAKE) --no-print-directory scan-sim SCAN_SOURCE=$(METAL_LAYOUT) SCAN_SIM_DIR=$(METAL_BUILD)/scansim || status=1; \
 	$(MAKE) --no-print-directory xcheck RTL="$(METAL_RTL)" XCHECK_BENCH_DIR=$(METAL_SRC)/tb \
 	  XCHECK_DIR=$(METAL_BUILD)/xcheck || status=1; \
