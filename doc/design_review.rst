@@ -6,8 +6,11 @@ through it: packets of awkward lengths, backpressure, resets in the middle of
 transfers, the clock and alignment budgets, and the memories' pin limits.
 Each row gives the failing case as found, how serious it was, what the
 specification now does about it, and the test or run that shows the fix.
-Rows S1 to S5 come from a second reading of the plan, and rows E1 to E4 from
-working the release 1.1 change through the plan and the routed 1.0 layout.
+Rows S1 to S5 come from a second reading of the plan, rows E1 to E4 from
+working the release 1.1 change through the plan and the routed 1.0 layout,
+and rows M1 to M6 from working the release 1.2 change through the 1.1 RTL
+and its spare cells. The bench cases named in M1 to M6 are tasks of the
+``ahb`` run (``+test=ahb_release`` runs them alone).
 
 .. list-table::
    :header-rows: 1
@@ -225,3 +228,59 @@ working the release 1.1 change through the plan and the routed 1.0 layout.
        plain flip-flop; the 1.1 configuration names the spares in its
        ``except`` list.
      - ``scripts/check_floorplan.py`` on the 1.1 layout; sign-off ``frozen``
+   * - M1
+     - A write on the first ``hclk`` edge after ``hresetn`` rises: the
+       address-phase flip-flops are still held, so 1.1 answers OKAY and the
+       write is lost. Once they leave reset with ``hresetn``, the registers
+       are still held at the second edge, where the data phase would end.
+     - high
+     - The write stays pending, and ``hreadyout`` stays low, until the
+       registers have left reset; they take the data on the third edge and
+       the transfer ends on the fourth.
+     - ``window_writes`` (every writable register, size and lane on each
+       edge, read back); fails on the 1.1 RTL and without the wait term
+   * - M2
+     - A write on the second edge: the registers leave reset right after it,
+       so a write that did not wait would be taken, but only by chance of
+       where ``hrst_n`` rises.
+     - medium
+     - The same rule gives it one wait state, decided from ``hrst_n`` at the
+       edge of the address phase, with no flip-flop that may be metastable.
+     - ``window_writes`` and ``window_sequences`` (a read on edge 1 and a
+       write on edge 2, back to back)
+   * - M3
+     - Back-to-back transfers over the two edges: a transfer queued behind
+       a waiting write, or a write behind a read of edge 1, must be taken
+       once, in order, with the right data.
+     - medium
+     - ``write_q`` holds only while the registers are held and
+       ``hreadyout`` is low, so each write is performed exactly once, and the
+       next address phase waits for ``hreadyout`` as AHB requires.
+     - ``window_sequences`` (five sequences, reads checked at once)
+   * - M4
+     - A refused write there (read-only or unmapped address, an arm while
+       ``rst_n`` holds the core) got OKAY in 1.1, and would change nothing
+       only by luck.
+     - high
+     - ``hreadyout`` and ``hresp`` leave reset with ``hresetn``, so the
+       two-cycle ERROR is given on either edge; refused writes never set
+       ``write_q``.
+     - ``window_refused`` and ``window_core_reset``; 28 ERROR responses
+       missing on the 1.1 RTL
+   * - M5
+     - ``hresetn`` asserted again during a waiting write's data phase.
+     - medium
+     - It clears the seven flip-flops and the registers together: the
+       write is lost with everything else, ``hreadyout`` rises at once, and
+       the next transfers after the release work.
+     - ``window_reset_again`` (four trials, in each wait cycle)
+   * - M6
+     - Flip-flops released by ``hresetn`` without a synchronizer may go
+       metastable if their data differ from their reset value at release.
+     - high
+     - Their data equal their reset values whenever no transfer is
+       presented, and an AHB-Lite master drives IDLE in reset. The
+       integration notes state it, the sign-off configuration declares the
+       crossing with that reason, and the bench asserts it.
+     - the bench's assertion on every rise of ``hresetn`` (fails a run that
+       drives NONSEQ as ``hresetn`` rises); sign-off ``crossings``

@@ -52,7 +52,9 @@ reset       what it clears                                     minimum length
             of both handshakes (through a synchronizer on
             ``hclk``)
 ``hresetn`` AHB registers, and the core ends of both           2 ``hclk`` cycles
-            handshakes (through a synchronizer on ``clk_cir``)
+            handshakes (through a synchronizer on ``clk_cir``);
+            from release 1.2 also the AHB slave's address-phase
+            and response flip-flops, directly
 =========== ================================================== ==================
 
 Both are active low and may be asserted at any time, together or apart, and
@@ -64,6 +66,21 @@ and cancels an arm that the core has not yet accepted. The constraints treat
 both as asynchronous. Their assertion must reach every synchronizer within
 12 ns, and no hold is checked. In scan, ``test_mode`` holds every synchronizer
 released.
+
+From release 1.2, seven flip-flops of the AHB slave leave reset with ``hresetn``
+itself rather than through its synchronizer: ``write_q`` and ``lanes_q`` of the
+address phase, and ``hreadyout`` and ``hresp``. This is what lets a transfer in
+the first two ``hclk`` cycles after ``hresetn`` be taken (``interface.rst``).
+Their data equal their reset values whenever no transfer is presented, so the
+release needs no synchronizer provided that the master drives IDLE (or ``hsel``
+is low) at the ``hclk`` edge next to the rise of ``hresetn``. An AHB-Lite master
+drives IDLE while it is in reset, and one that is released by the same
+``hresetn`` presents its first transfer one edge later at the earliest, so a
+top needs nothing more than that. A master that could present a transfer
+combinationally as ``hresetn`` rises must first meet the recovery time of these
+flip-flops. The 12 ns bound on assertion covers them too, and ``test_mode``
+holds them released in scan. The testbench fails a run whenever ``htrans`` is
+not IDLE as ``hresetn`` rises.
 
 A simulation that starts from random state should run the clocks for about
 300 ns before it asserts the resets, so that registers behind a closed clock
@@ -245,26 +262,37 @@ estimates.
 Releases and the ID register
 ----------------------------
 
-Release 1.1 is the current layout. It adds the read-only ``ID`` register at
-0x38, which returns 0x53540100: block code 0x5354 in bits [31:16], the
-base-layer revision in [15:8] and the metal revision in [7:0]. Release 1.0
-answers ERROR at 0x38, so driver software can read ``ID`` once after
-``hresetn`` and treat an ERROR response as release 1.0. The AHB registers
-leave reset two ``hclk`` edges after ``hresetn`` rises. In 1.1 a read in
-those two cycles already returns the addressed register, ``ID`` included,
-while 1.0 returned ``CTRL``'s reset value there; a write in them is lost in
-both (``interface.rst``).
+Release 1.2 is the current layout. Release 1.1 added the read-only ``ID``
+register at 0x38: block code 0x5354 in bits [31:16], the base-layer revision
+in [15:8] and the metal revision in [7:0]. It reads 0x53540100 in 1.1 and
+0x53540101 in 1.2. Release 1.0 answers ERROR at 0x38, so driver software can
+read ``ID`` once after ``hresetn`` and treat an ERROR response as release 1.0.
 
-Both releases have the same outline, pins, port timing and power grid. The
-1.1 views replace the 1.0 views without any change at the top other than the
-new cells inside the block. Release 1.0's views can still be built with
-``make views VIEW_SOURCE=build/layout/final VIEW_DIR=build/views_1.0``.
+Release 1.2 changes only metal: it takes transfers in the first two ``hclk``
+cycles after ``hresetn`` rises, where 1.1 and 1.0 answered OKAY and lost every
+write (``interface.rst``). For a top that had the 1.1 views, the 1.2 views
+differ in these points only:
+
+- ``ID`` reads 0x53540101;
+- a write in those two cycles sees one or two wait states, so a master must
+  follow ``hreadyout`` there as anywhere else;
+- ``hresetn`` now also clears the seven flip-flops above directly, and the
+  master must drive IDLE as ``hresetn`` rises;
+- at ss, ``hreadyout`` leaves about 0.19 ns later and ``hrdata[0]`` about
+  0.28 ns later than in 1.1, both far inside their budgets (``runs/metal.rst``).
+
+Outline, pins, power grid, cells and fill are those of 1.1. Release 1.1's
+views can still be built with ``make views VIEW_SOURCE=build/eco/layout/final
+VIEW_FUNC_SDC=constraints/func.sdc VIEW_DIR=build/views_1.1``, and 1.0's with
+``VIEW_SOURCE=build/layout/final`` in the same way.
 
 Release 1.1 also carries 336 spare cells in 28 clusters over the logic
 (inverters, NAND, NOR, AOI, OAI, mux, buffer and a resettable flip-flop in
-each, with a ``conb_1`` that ties their inputs). A later functional fix can
-then be made in metal: the spare's inputs move from the tie net to the
-signals that the fix needs, and its output joins the load.
+each, with a ``conb_1`` that ties their inputs). A functional fix can then be
+made in metal: the spare's inputs move from the tie net to the signals that
+the fix needs, and its output joins the load. Release 1.2 was made so and
+uses six of them, all in the second AHB cluster (``doc/plan.rst`` lists them
+and those left).
 
 A metal revision
 ~~~~~~~~~~~~~~~~

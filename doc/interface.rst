@@ -54,7 +54,8 @@ for any time; no tap is lost or repeated.
 AHB-Lite slave
 --------------
 
-Transfers are zero-wait-state. A transfer to an address that is not in the
+Transfers are zero-wait-state, but for a write in the first two ``hclk``
+cycles after ``hresetn`` rises (below). A transfer to an address that is not in the
 map, or a write to a read-only register, gets the two-cycle ERROR response
 and changes nothing. Byte and halfword writes update only the addressed byte
 lanes (``haddr[1:0]`` and ``hsize``); reads always return the whole word. A
@@ -82,7 +83,7 @@ address    name             access reset       fields
 0x2C       ``CHECKS``       RO     0x00000000  [15:0] tap check failures
 0x30       ``FREQ_EST``     RO     0x00000000  [25:0] omega_s(0), signed
 0x34       ``IRQ_STATUS``   W1C    0x00000000  [0] DONE, [1] ERROR
-0x38       ``ID``           RO     0x53540100  [31:16] block code 0x5354, [15:8] base-layer revision,
+0x38       ``ID``           RO     0x53540101  [31:16] block code 0x5354, [15:8] base-layer revision,
                                                [7:0] metal revision (release 1.1 and later)
 ========== ================ ====== =========== ===========================================================
 
@@ -93,15 +94,30 @@ read returns the value in every phase and while ``rst_n`` holds the core in
 reset, and a write of any size gets the two-cycle ERROR response and changes
 nothing. Addresses 0x3C and above stay unmapped. The revision fields are
 changed only by a new layout: a base-layer change raises bits [15:8] and
-clears [7:0], and a metal-only change raises bits [7:0].
+clears [7:0], and a metal-only change raises bits [7:0]. Release 1.1 reads
+0x53540100 and release 1.2, its first metal revision, 0x53540101.
 
 The AHB registers leave reset through a two-stage synchronizer, so they are
-still in reset for the first two ``hclk`` edges after ``hresetn`` rises. A
-transfer whose address phase falls in that time gets OKAY. From release 1.1
-a read there returns the addressed register, which is its reset value (and
-``ID`` its value), because the latched read address has no reset. Release 1.0
-returned the reset value of ``CTRL`` (0x00000006) whatever the address. A
-write in that time is lost in both releases.
+still in reset for the first two ``hclk`` edges after ``hresetn`` rises. The
+flip-flops that take the address phase and give the response leave reset with
+``hresetn`` itself, so a transfer whose address phase falls on either edge gets
+the response and the effect that it gets at any later time:
+
+- a read returns the addressed register, which is its reset value (``ID``
+  its value);
+- a write to a writable register is performed. ``hreadyout`` stays low
+  until the registers have left reset and taken the data, which gives the
+  write one or two wait states (two for the first edge, one for the second);
+- a write that is refused (read-only or unmapped address, or ``CTRL.ARM``
+  while the core is in reset) gets the two-cycle ERROR response, and an arm
+  that is accepted proceeds as any other.
+
+This rests on the master driving IDLE while ``hresetn`` is low, as an
+AHB-Lite master does in reset (``integration.rst``). Earlier releases behave
+differently in that time. Release 1.1 answers every transfer there with OKAY:
+a read returns the addressed register, and a write is lost, even one that is
+refused at any later time. Release 1.0 does the same, but a read returns the
+reset value of ``CTRL`` (0x00000006) whatever the address.
 
 Writing ``CTRL.ARM`` with 1 copies every configuration register into the
 arm's snapshot and starts the crossing. While ``CTRL.ARM`` reads 1, a further

@@ -781,7 +781,8 @@ flip-flop's reset inactive. Outputs stay open. The cells are named
 ``spare_<region>_<kind>_<n>``, are set dont_touch and are created by
 ``eco/spares.tcl``.
 
-value, and now and then a register. Of the 28,232 logic cells of 1.0, AOI and
+The mix follows what a small fix tends to need: gates of the commonest kinds,
+an inverter to flip a value, and now and then a register. Of the 28,232 logic cells of 1.0, AOI and
 OAI gates make up 22%, flip-flops 20%, NAND gates 12%, and inverters, NOR, AND
 and OR gates 14%. Adders and XOR gates (15%) are left out, because NAND gates
 can stand in. Synthesis maps muxes into AO gates, but a spare ``mux2`` makes the
@@ -830,3 +831,143 @@ after them. The spares take 2,733 um2, or 0.042% of the core. The spare
 flip-flops stay out of the scan chains, because their clock is tied off and
 they hold nothing to test, and the floorplan and chain checks skip
 instances whose names begin with ``spare_`` for that reason alone.
+
+Release 1.2
+-----------
+
+Release 1.2 takes transfers in the first two ``hclk`` cycles after
+``hresetn`` rises, which 1.0 and 1.1 answered with OKAY while losing every
+write (``interface.rst``). It is made in metal alone on the routed 1.1
+layout, as a change after the base layers are taped out would be: every
+cell, filler and spare keeps its master and place, and only wires and vias
+on met1 to met4 change. ``ID`` becomes 0x53540101, metal revision 1.
+
+The change
+~~~~~~~~~~
+
+In 1.1 the whole slave leaves reset two ``hclk`` edges after ``hresetn``
+rises, through its synchronizer, so an address phase on either edge is never
+seen. In 1.2 the seven flip-flops of the address phase and the response
+(``write_q``, ``lanes_q``, ``hreadyout``, ``hresp``) take ``hresetn`` itself,
+released by ``test_mode`` in scan as the synchronizers are. ``word_q`` has had
+no reset since 1.1. With no transfer presented, each of the seven has its
+reset value at its D input, so it does not matter at which edge it leaves
+reset. That holds whenever the master drives IDLE as ``hresetn`` rises, which
+an AHB-Lite master does in reset. The integration notes state it, the
+crossing entry of the sign-off configuration gives it as the reason, and the
+testbench asserts it at every rise.
+
+The slave then sees the transfer, but the registers are still held. A read
+needs nothing more, since the registers show their reset values. A refused
+transfer gets the usual two-cycle ERROR. An accepted write must wait, so its
+data phase is stretched with ``hreadyout`` low until the registers can take
+it:
+
+.. code-block:: text
+
+   waiting      = ~hrst_n & ~hreadyout
+   write_next   = (select & hwrite & ~refused) | (write_q & waiting)
+   write_q     <= write_next
+   hreadyout   <= ~(select & refused) & ~(write_next & ~hrst_n)
+   hresp       <= (select & refused) | (hresp & ~hreadyout)
+
+``hrst_n`` is the synchronized reset of the registers, high from the third
+edge. A write on the first edge keeps ``write_q`` and ``hreadyout`` low
+through the second, the registers take the data on the third, and the data
+phase ends on the fourth (two wait states). A write on the second edge gets
+one. Each write is performed once, since ``write_q`` drops as the registers
+leave reset. Once ``hrst_n`` is high, ``waiting`` is 0 and every next-state
+function is that of 1.1, so nothing changes in normal operation. If
+``hresetn`` falls again during the wait, it clears the seven flip-flops and
+the registers together and the write is lost with everything else.
+
+Other ways were weighed against the spares. Releasing the registers
+themselves one edge earlier would need a second synchronizer and changes
+hundreds of reset pins. Predicting the release from the synchronizer's first
+stage would save a wait state but reads a flip-flop that may be metastable,
+which the crossing rules forbid (only a synchronizer's last stage may feed
+logic). The chosen logic needs five gates
+and a buffer, all in one spare cluster beside the slave.
+
+``metal/rtl.patch`` holds the RTL change on top of the 1.1 patch, with the
+revision parameter and a comment-only change to the constraints' reason for
+the reset exceptions. ``metal/bench.patch`` holds the bench's new checks.
+Make applies the 1.1 and 1.2 patches in turn to a copy in
+``build/metal/src``, and synthesizes it with the frozen script.
+
+How the change is made
+~~~~~~~~~~~~~~~~~~~~~~
+
+``eco/cones.py`` compares the 1.1 and 1.2 netlists as for 1.1 and finds ten
+changed endpoints: the D inputs of ``write_q`` and ``hreadyout``, the reset
+pins of the seven flip-flops, and ``hrdata[0]``. The gates were then mapped
+by hand onto the spares of the AHB cluster next to those flip-flops, and
+``metal/connections.txt`` lists every pin that moves:
+
+====================== ========================== ==============================================
+spare                  function                   inputs
+====================== ========================== ==============================================
+``spare_ahb_nor2_2``   ``waiting``                ``hrst_n`` (buffer ``rebuffer3504``),
+                                                  ``hreadyout``
+``spare_ahb_a21oi_1``  ``~write_next``            ``write_q``, ``waiting``, the 1.1 D of
+                                                  ``write_q`` (after its hold buffer)
+``spare_ahb_inv_2``    ``write_next``             to ``write_q``'s D
+``spare_ahb_o21ai_1``  ``~hreadyout`` next        ``~write_next``, ``hrst_n``, the 1.1 D of
+                                                  ``hreadyout`` (``~(select & refused)``)
+``spare_ahb_inv_3``    ``hreadyout`` next         to ``hreadyout``'s D
+``spare_ahb_buf_1``    ``hrst_bus_n``             the ``hresetn | test_mode`` net of the
+                                                  ``hclk`` synchronizer, to the seven reset pins
+====================== ========================== ==============================================
+
+Bit 0 of ``ID`` moves from the LO to the HI output of its own tie cell. The
+stage ``metal/connect.tcl`` runs on the routed 1.1 database
+(``build/eco/layout/final.odb``). It applies the list, releasing the
+dont_touch of each spare only for its own edits, removes the net left
+without pins, takes the wires off the nets whose pins changed, routes them
+again globally and in detail on met1 to met4, and stops if any cell differs
+from 1.1 in master, place or orientation, or if the router or the antenna
+check reports a violation. No repair runs, because no cell may be added. The
+1.0 finish stage, the GDS merge and the random-vector check of the final
+netlist against the 1.2 netlist follow, as for 1.1.
+
+Bounds of the change
+~~~~~~~~~~~~~~~~~~~~
+
+The 1.2 sign-off configuration keeps ``base_layers`` (the same cells in the
+same places, fill included), placement, clock tree, pins, outline, ports and
+met5, all against the 1.1 layout, with no exception.
+
+- Cells added, removed, resized and moved: none.
+- Nets routed again: at most 30. Fourteen nets have a pin that changes: the
+  seven new ones (``waiting``, ``write_next``, its complement, the two of
+  ``hreadyout``'s next value, ``hrst_bus_n`` and ``revision`` bit 0), the six
+  that gain or lose a pin (``hrst_n``'s buffer net, ``hreadyout``,
+  ``write_q``, the two old D nets, and the ``hresetn | test_mode`` net), and
+  the spare cluster's tie net, which loses nine. The old LO net of bit 0 goes.
+  The detailed router may push a few neighbours aside where the new wires
+  cross them, and the bound allows as many again.
+
+Spares left
+~~~~~~~~~~~
+
+Release 1.2 uses six spares, all in the second AHB cluster. Of the 336, 330
+are left:
+
+========== ============ ====== ======== ======= ===== =====
+kind       cell         lane   receiver tracker ahb   total
+========== ============ ====== ======== ======= ===== =====
+inverter   ``inv_2``    30     12       10      2     54
+NAND       ``nand2_2``  30     12       10      4     56
+NOR        ``nor2_2``   30     12       10      3     55
+AOI        ``a21oi_2``  15     6        5       1     27
+OAI        ``o21ai_2``  15     6        5       1     27
+mux        ``mux2_2``   15     6        5       2     28
+buffer     ``buf_4``    15     6        5       1     27
+flip-flop  ``dfrtp_1``  15     6        5       2     28
+tie        ``conb_1``   15     6        5       2     28
+all                     180    72       60      18    330
+========== ============ ====== ======== ======= ===== =====
+
+The second AHB cluster keeps two NAND gates, a mux and its flip-flop, and
+the first is untouched, so a further fix in the slave still has a full
+cluster within about 150 um.
