@@ -31,3 +31,19 @@ sts_combiner-eco,setup_slack_ns,1.12061
 sts_combiner-eco,synth_cells,28862
 sts_combiner-eco,timed_endpoints,29368
 sts_combiner-eco,wire_length_um,2.45229e+06
+sts_combiner-metal,bench_combine_cycles,1024
+sts_combiner-metal,bench_lanes,4
+sts_combiner-metal,cell_area_um2,450955
+sts_combiner-metal,combine_tap_rate,4096
+sts_combiner-metal,core_area_um2,6.44541e+06
+sts_combiner-metal,die_area_um2,6.55464e+06
+sts_combiner-metal,excepted_endpoints,580
+sts_combiner-metal,exceptions,10
+sts_combiner-metal,hold_slack_ns,0.163844
+sts_combiner-metal,max_delays_ns,38
+sts_combiner-metal,period_ns,12.0192
+sts_combiner-metal,power_mw,89.5833
+sts_combiner-metal,setup_slack_ns,1.11976
+sts_combiner-metal,synth_cells,28856
+sts_combiner-metal,timed_endpoints,29368
+sts_combiner-metal,wire_length_um,2.45306e+06
