@@ -49,8 +49,10 @@ $(METAL_LAYOUT)/$(1).odb: $(METAL_LAYOUT)/$(1).sum
 	@grep -hE "^(metal|finish): " $(METAL_LAYOUT)/$(1).log || true
 endef
 
-$(eval $(call metal_stage,1_connect,$(ECO_FINAL).odb,metal/connect.tcl,metal/connections.txt,\
-  METAL_CONNECTIONS=metal/connections.txt))
+METAL_CONNECTIONS ?= metal/connections.txt
+
+$(eval $(call metal_stage,1_connect,$(ECO_FINAL).odb,metal/connect.tcl,$(METAL_CONNECTIONS),\
+  METAL_CONNECTIONS=$(METAL_CONNECTIONS)))
 $(eval $(call metal_stage,2_finish,$(METAL_LAYOUT)/1_connect.odb,$(LAYOUT_FLOW)/finish.tcl,\
   $(foreach corner,ss tt ff,$(METAL_LAYOUT)/1_connect.$(corner).spef),\
   LAYOUT_SPEF=$(METAL_LAYOUT)/1_connect LAYOUT_FINAL=$(METAL_FINAL)))
@@ -80,6 +82,19 @@ $(METAL_LAYOUT)/final.check: $(METAL_FINAL).v $(METAL_NETLIST) eco/cones.py
 	@tail -1 $@
 
 metal-layout: $(METAL_FINAL).gds $(METAL_LAYOUT)/final.check
+
+# A wrong connection must show in that check: the case puts one input of the wait
+# logic on the wrong net, and its layout, made in a folder of its own, must fail there.
+METAL_CASE := tests/cases/metal/wrong_connection.txt
+
+metal-check-case: $(METAL_CASE)
+	@rm -rf $(BUILD)/metal_case/layout
+	@if $(MAKE) --no-print-directory metal-layout METAL_BUILD=$(BUILD)/metal_case METAL_CONNECTIONS=$(METAL_CASE) \
+	  > $(BUILD)/metal_case.log 2>&1; then echo "metal-check-case: the wrong connection passed"; exit 1; fi
+	@grep -h "^cones: " $(BUILD)/metal_case.log
+	@grep -q "^cones: differs cell u_ahb.hreadyout D" $(BUILD)/metal_case.log || \
+	  { echo "metal-check-case: the layout failed elsewhere"; tail -5 $(BUILD)/metal_case.log; exit 1; }
+	@echo "metal-check-case: the wrong connection fails the final check as it must"
 
 # Picture of the 1.2 layout, drawn as the others
 $(METAL_LAYOUT)/layout.png: $(METAL_FINAL).def $(LAYOUT_FLOW)/picture.tcl
@@ -111,4 +126,4 @@ metal-signoff: metal-layout
 ci-metal: $(METAL_DESIGN)
 	signoff run $(METAL_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci_metal
 
-.PHONY: metal-src metal-layout metal-picture metal-own metal-signoff ci-metal
+.PHONY: metal-src metal-layout metal-check-case metal-picture metal-own metal-signoff ci-metal
