@@ -176,6 +176,14 @@ What failed on the way
 No trial was needed on the drawing itself: the first route had no violation,
 and the slacks of the finish stage matched 1.1's.
 
+``make metal-check-case`` builds the layout from
+``tests/cases/metal/wrong_connection.txt``, which puts the ``o21ai``'s B1 on
+the accepted write instead of the 1.1 next value of ``hreadyout``, in a
+folder of its own. Its final check fails as it must::
+
+  cones: differs cell u_ahb.hreadyout D
+  cones: 17582 common endpoints, 1 differ, 4096 vectors
+
 What was not done or checked
 ----------------------------
 
@@ -190,3 +198,6 @@ What was not done or checked
   reset values that no case file uses. ``IRQ_STATUS`` written there has
   nothing to clear, because ``hresetn`` has just cleared it.
 - The remaining spares were not used or checked beyond the frozen check.
+- The connect stage stops if any cell differs from 1.1 in master, place or
+  orientation. No bad input has made it fail, since a connection list
+  cannot move a cell; sign-off's ``frozen`` check is the one that counts.

@@ -63,3 +63,32 @@ The same limits apply as to 1.0: paths through the SRAMs, power and IR drop
 are estimates on their typical-only model; ``rtl`` rests 700 of 17,582
 compare points on random simulation; ``drc`` leaves density unchecked and
 the SRAMs' insides to the kit.
+
+Release 1.2 run
+===============
+
+``signoff run signoff/sts_combiner-metal.toml --release`` ran in the working
+checkout at commit a45c8ba, with ``build/`` pointing at the build of the
+clean checkout of 1175e33 that ``make signoff SIGNOFF_FLAGS=--record`` made
+(``runs/metal.rst``). Between those commits only documents and run records
+changed, the 1.2 rows of ``runs/signoff.csv`` among them. It took 28
+minutes, and nothing was open::
+
+  PASS  lock         1 of 1 items passed, 0 s
+  PASS  frozen       7 of 7 items passed, 219 s
+  PASS  goals        7 of 7 items passed, 0 s
+  PASS  record       18 of 18 items passed, 0 s
+  figures: ... power_mw=89.583 period_ns=12.019 setup_slack_ns=1.1198 hold_slack_ns=0.16384 ...
+  SIGNOFF PASS sts_combiner-metal: 31 passed; not applicable: rebuilt, levels, faults
+
+``lock`` compared the limits that the 1.2 configuration includes with the
+locked copy, and ``record`` found every figure within 2% of the 1.2 rows.
+The other 29 checks passed again with the figures of the clean run, the
+frozen figures included (0 cells added, removed, resized or moved, 17 nets
+routed again). The own checks on the three layouts ran in the clean
+checkout's ``make signoff`` and all passed there.
+
+The same limits apply as before: paths through the SRAMs, power and IR drop
+are estimates on their typical-only model; ``rtl`` rests 702 of 17,579
+compare points on random simulation; ``drc`` leaves density unchecked and
+the SRAMs' insides to the kit.

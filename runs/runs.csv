@@ -32,3 +32,4 @@ signoff_release_1.1 (make signoff on a clean checkout of 8f2ebc4),eco final.gds,
 release_1.1 (signoff --release on the ECO configuration at fbaa409 on that build),eco final.gds,1.121,0.000,0.164,,0,450955,SIGNOFF PASS with 31 checks; lock; frozen; goals and record pass; nothing open
 metal_first (sign-off of the first 1.2 layout before the bench patch),metal final.gds,1.120,0.000,0.164,,0,450955,crossings; equiv; frozen (0 cells changed; 17 nets routed again); slack; drc; lvs; rtl pass; bench; gatesim; power; ir; coverage and mutants fail only on the 1.1 bench's ID value 0x53540100
 signoff_release_1.2 (make signoff on a clean checkout of 1175e33),metal final.gds,1.120,0.000,0.164,,0,450955,SIGNOFF PASS for sts_combiner (28 checks); sts_combiner-eco (29 checks) and sts_combiner-metal (29 checks); every own check passing on the three layouts; 0 cells added; removed; resized or moved; 17 nets routed again; 88 minutes on 8 threads
+release_1.2 (signoff --release on the metal configuration at a45c8ba on that build),metal final.gds,1.120,0.000,0.164,,0,450955,SIGNOFF PASS with 31 checks; lock; frozen; goals and record pass; nothing open
