@@ -872,9 +872,9 @@ it:
    hresp       <= (select & refused) | (hresp & ~hreadyout)
 
 ``hrst_n`` is the synchronized reset of the registers, high from the third
-edge. A write on the first edge keeps ``write_q`` and ``hreadyout`` low
-through the second, the registers take the data on the third, and the data
-phase ends on the fourth (two wait states). A write on the second edge gets
+edge. A write on the first edge sets ``write_q`` and clears ``hreadyout``,
+both stay so through the second edge, the registers take the data on the
+third, and the data phase ends on the fourth (two wait states). A write on the second edge gets
 one. Each write is performed once, since ``write_q`` drops as the registers
 leave reset. Once ``hrst_n`` is high, ``waiting`` is 0 and every next-state
 function is that of 1.1, so nothing changes in normal operation. If
