@@ -26,6 +26,7 @@ include flow/flow.mk
 include flow/route.mk
 include eco/eco.mk
 include metal/metal.mk
+include power/power.mk
 
 # Stages
 LAYOUT_STAGES := floorplan macros taps power pins scan_swap global_place scan_stitch \

@@ -86,6 +86,10 @@ apply {{} {
     }
     set logic [llength $centres]
     set wanted [expr {max($least_clusters, round(double($logic) / $logic_per_cluster))}]
+    # A new base layer keeps the cluster counts of the layout that it replaces
+    if {[info exists ::spare_clusters] && [dict exists $::spare_clusters $region]} {
+      set wanted [dict get $::spare_clusters $region]
+    }
 
     # Coarsest square grid over the extent with enough well-filled tiles
     set pitch [expr {max($x_high - $x_low, $y_high - $y_low) + $pitch_step}]

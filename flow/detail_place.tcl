@@ -5,6 +5,11 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 repair_design
 
+# Spare cells of a base layer that carries them, placed among the logic of each unit
+if {[info exists ::env(LAYOUT_SPARES)] && $::env(LAYOUT_SPARES) ne ""} {
+  source $::env(LAYOUT_SPARES)
+}
+
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 check_placement
