@@ -5,6 +5,7 @@ import argparse
 import json
 import re
 import sys
+import time
 import tomllib
 from pathlib import Path
 
@@ -173,7 +174,8 @@ class Netlist:
             word = statement.split(None, 1)[0]
             if word in ("wire", "input", "output", "inout"):
                 if word == "input":
-                    self.inputs.update(name.strip() for name in statement.split(None, 1)[1].split(","))
+                    names = re.sub(r"^\[[^\]]*\]", "", statement.split(None, 1)[1])
+                    self.inputs.update(name.strip() for name in names.split(","))
                 continue
             found = instance.match(statement)
             if not found:
@@ -215,6 +217,7 @@ class Clocks:
                 self.sinks[(name, "")] = self.trace(pins[pin]) if pin else "no clock pin"
         self.network = self.forward()
 
+    # Take the mux input that the workload selects, so that the scan bypass is not taken for the clock.
     def selected(self, name):
         pins = self.netlist.pins[name]
         select = self.activity.get(f"{name}.S")
@@ -232,13 +235,14 @@ class Clocks:
         return pins.get("A")
 
     def trace(self, net):
-        if net in self.net_clock:
-            return self.net_clock[net]
         path = []
         label = None
         while label is None:
             if net in self.net_clock:
                 label = self.net_clock[net]
+                break
+            if net in path:
+                label = "unresolved (loop)"
                 break
             path.append(net)
             if net in self.netlist.inputs and net not in self.netlist.drivers:
@@ -273,6 +277,8 @@ class Clocks:
 
     def forward(self):
         """{cell: clock} of every non-register cell that a clock port reaches through logic."""
+        # This is the timer's clock network. The divider flops stop it, but the bypass delay cells reach the
+        # divided roots, and the loads of the divider outputs outside the roots stay out, as in the timer.
         roots = {label for label in self.sinks.values() if label in self.netlist.inputs}
         network = {}
         queue = list(roots)
@@ -549,11 +555,14 @@ def print_single(run, elapsed_note):
     ports = run.macro_ports()
     rows = [[f"{port['macro']}.{port['pin']}", port["clock"], mw(port["internal_w"] * 1e3), f"{port['density'] / 1e6:.2f}",
              f"{port['duty']:.4f}", f"{100 * port['accessed']:.1f}", mw(port["gated_w"] * 1e3)] for port in ports]
-    rows.append(["total", "", mw(sum(port["internal_w"] for port in ports) * 1e3), "", "", "",
-                 mw(sum(port["gated_w"] for port in ports) * 1e3)])
+    now, gated = (sum(port[key] for port in ports) * 1e3 for key in ("internal_w", "gated_w"))
+    rows.append(["total", "", mw(now), "", "", "", mw(gated)])
     rst_table("Macro clock ports", ["port", "clock", "clock pin mW", "clock Mtoggle/s", "csb duty", "accessed %", "gated mW"], rows,
-              ["The gated figure is an estimate: the clock pin's energy per toggle times the toggles left if the "
-               "pin's clock ran only in the cycles where csb is low. The fixed macro power is not changed by it."])
+              ["The csb duty is the fraction of time that csb is high, so the port is accessed in the rest. "
+               "The gated figure is an estimate: the clock pin's energy per toggle times the toggles left if the "
+               "pin's clock ran only in the cycles where csb is low. "
+               f"Gating every port that way would leave {mw(gated)} of {mw(now)} mW, {mw(now - gated)} mW less, "
+               "and the fixed macro power would not change."])
 
     rows = []
     for name in run.largest():
@@ -601,7 +610,6 @@ def main():
     parser.add_argument("--limits", default=ROOT / "signoff" / "sts_combiner.limits.toml")
     arguments = parser.parse_args()
 
-    import time
     start = time.monotonic()
     try:
         base = Breakdown(arguments.folder, arguments.netlist, arguments.limits)
