@@ -97,6 +97,12 @@ cells_moved       0       0
 nets_rerouted     17      30
 ================= ======= =========
 
+The configuration that these runs read, ``signoff/sts_combiner-metal.toml`` at
+1175e33 and at a45c8ba, bounded ``nets_rerouted`` at 60, not at the 30 that
+``doc/plan.rst`` derives. The clean sign-off and the release run therefore
+checked 17 against 60. The figure is within 30 as well, and the configuration
+now gives 30, which a run of the metal configuration checks from this change on.
+
 Base layers, placement, clock tree, pins, outline, ports and the met5
 wiring show 0 changes each, with no ``except`` entry. ``metal-own`` passed:
 the clock report at ss, tt and ff (``clk_cir`` insertion 3.479 ns, worst
