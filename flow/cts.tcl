@@ -7,6 +7,15 @@ proc is_gate {inst} {
   return [regexp {__s?dlclkp_} [[$inst getMaster] getName]]
 }
 
+proc is_memory_gate {inst} {
+  foreach pattern $::clock_memory_gates {
+    if {[string match $pattern [$inst getName]]} {
+      return [is_gate $inst]
+    }
+  }
+  return 0
+}
+
 proc is_tree_cell {inst} {
   return [regexp {__(clkbuf|buf|clkinv|inv|clkdlybuf4s[0-9]+|dlygate4sd[0-9])_} [[$inst getMaster] getName]]
 }
@@ -130,6 +139,19 @@ foreach name $clock_muxes {
   set head [insert_buffer -buffer_cell $clock_head_buffer -load_pins $loads \
     -location [list [um $x] [um $y]] -buffer_name ${name}_head -net_name ${name}_head_net]
   lappend heads [$block findInst [get_full_name $head]]
+
+  # Memory clock gates share a buffer of their own, which keeps the root mux to
+  # its head and unit gates. They come early, so the buffer costs nothing.
+  set memory_gates {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [is_memory_gate [$iterm getInst]]} {
+      lappend memory_gates [pin_of $iterm]
+    }
+  }
+  if {[llength $memory_gates] > 0} {
+    insert_buffer -buffer_cell $clock_head_buffer -load_pins $memory_gates \
+      -location [list [um $x] [um $y]] -buffer_name ${name}_memory -net_name ${name}_memory_net
+  }
 }
 set gates {}
 foreach inst [$block getInsts] {
@@ -605,7 +627,15 @@ set goals {}
 foreach group $groups {
   lassign $group inst sinks
   set input [pin_of [$inst findITerm [expr {[is_gate $inst] ? "CLK" : "A"}]]]
-  lappend goals [ceiling $sinks $target]
+  # A memory gate is padded behind its output, where the delay cells toggle only
+  # in the cycles that the gate passes. Its lone sink aims one tolerance short,
+  # since no leaf averages out a delay cell's step.
+  set goal [ceiling $sinks $target]
+  if {[is_memory_gate $inst]} {
+    set input [pin_of [lindex [lmap load [net_loads [output_net $inst]] {lindex $load 2}] 0]]
+    set goal [expr {$goal - $clock_tolerance}]
+  }
+  lappend goals $goal
   incr inserted [pad_to $input $sinks [lindex $goals end]]
 }
 puts [format "cts: %d delay cells, target arrival %.3f ns" $inserted $target]

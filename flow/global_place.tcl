@@ -57,7 +57,13 @@ set moved 0
 foreach inst [$block getInsts] {
   foreach pattern $clock_center_cells {
     if {[string match $pattern [$inst getName]]} {
-      $inst setLocation $center_x $center_y
+      set y $center_y
+      foreach memory $clock_memory_gates {
+        if {[string match $memory [$inst getName]]} {
+          set y [expr {$center_y - round($clock_memory_gate_drop * $dbu)}]
+        }
+      }
+      $inst setLocation $center_x $y
       incr moved
       break
     }
