@@ -971,3 +971,131 @@ all                     180    72       60      18    330
 The second AHB cluster keeps two NAND gates, a mux and its flip-flop, and
 the first is untouched, so a further fix in the slave still has a full
 cluster within about 150 um.
+
+Release 2.0
+-----------
+
+Release 2.0 is a new base layer with the function of 1.2 that draws less
+power. The receive current counts the clock trees and the memories' clock
+pins, and the memory clock pins are the largest item. 2.0 stops each of them
+in every cycle in which its port is not used. It is a drop-in replacement for
+1.2: the die, core outline, pin shapes and order, ports and port budgets are
+those of 1.2, and only ``ID`` (0x53540200, base-layer revision 2, metal
+revision 0) tells them apart. Where this section and the clocks section
+differ, this section holds for 2.0 and the clocks section for 1.0 to 1.2.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Sign-off power on the 1.2 layout gives 89.58 mW on the workload
+(``runs/power.rst``, an estimate on the SRAMs' typical-only model). The
+macros take 66.53 mW of it: the fixed 36 mW of the limits (4 mW for each
+512x32, 2 mW for each 256x32) and 30.53 mW from their Liberty view. That view
+charges 13.8 pJ on each edge, rising and falling, of a 512x32 port's clock
+pin and 9.6 pJ on a 256x32's, whatever ``csb`` is, which accounts for 30.36 mW.
+Yet over the workload a bank port is selected in about one cycle in fifteen.
+
+=============================== ========== =========== ============= ==========
+clock                           registers  registers   clock network macro pins
+                                           (mW)        (mW)          (mW)
+=============================== ========== =========== ============= ==========
+``clk_cir``                     465        1.98        3.93          19.98
+``clk_cir``, ``u_gate_feat``    661        2.42        1.63          0
+``clk_rot``                     37         0.07        0.91          9.18
+``clk_rot``, ``u_gate_rot``     1,305      0.54        0.32          0
+``clk_trk``                     2          0.00        0.16          1.20
+``clk_trk``, ``u_gate_trk``     2,760      2.70        2.11          0
+``hclk``                        410        0.74        0.44          0
+=============================== ========== =========== ============= ==========
+
+The rest is 5.12 mW of combinational logic and the fixed macro figure.
+
+Memory ports
+~~~~~~~~~~~~
+
+Each port acts only on a rising clock edge at which its ``csb`` is 0: it
+registers ``csb``, address and data on that edge and reads or writes on the
+falling edge after it. An edge with ``csb`` at 1 changes nothing, so a gate
+whose enable is the inverse of ``csb`` passes exactly the edges that matter.
+Every select comes from a register of the port's own clock domain, or through
+the COMBINE multiplexer of bank port 0, so the enable is settled early in the
+cycle before the edge. The share of cycles is that of the workload.
+
+=================== ======= ============================== ======================== ========
+port                clock   accessed                       enable                   share
+=================== ======= ============================== ======================== ========
+bank b, port 0      clk_cir formatter writes in RECEIVE,   ``~bank_csb0[b]``        6.7%
+                            lane reads in COMBINE
+bank b, port 1      clk_rot lane reads in COMBINE          ``~p1_csb[b]``           6.6%
+feature, port 0     clk_cir preamble and feature writes,   ``~feat_csb0``           28.5%
+                            reference reads in RECEIVE
+feature, port 1     clk_trk smoother reads                 ``~feat_csb1``           5.0%
+state, port 0       clk_trk smoother writes                ``~state_csb0``          6.7%
+state, port 1       clk_trk backward-pass reads            ``~state_csb1``          6.7%
+=================== ======= ============================== ======================== ========
+
+The gates
+~~~~~~~~~
+
+Each of the 20 clock pins has its own ``clock_gate`` (``u_gate_bank0_p0`` to
+``u_gate_state_p1``), with ``test_mode`` as its test enable, so that every
+gate passes in scan as the unit gates do. The macros' inputs are timed
+against the gated clock.
+
+In 1.2 the memory pins hang as lone sinks on branches of the ungated trees,
+and the delay that brings those trees up to the gated ones sits in front of
+their head buffers and of the lone pins. In 2.0 each memory gate is a group
+of its own, like a unit gate. The gates stand 40 um below the roots at the
+band centre, behind one buffer per root mux, which keeps each mux's load to
+its head and unit gate. Each gate drives a tree of one sink, built like the
+others (pair, repeaters where the way is long, root and branch), and the
+delay cells that bring its pin to the latest group go behind the gate, where
+they toggle only when the port is used. Their goal is one tolerance (0.03 ns)
+short of the others, because a lone sink has no leaves to average out a delay
+cell's step. The clock budget is otherwise unchanged, and ``clk_cir`` keeps
+its 3.36 ns ceiling.
+
+A gate at the centre takes its enable about 2 ns before the macro pin's edge,
+which costs the select paths that much. They start at registers and had
+3.0 ns or more left at ``clk_cir`` and 16 ns at ``clk_rot`` when placed.
+
+Other clocked logic
+~~~~~~~~~~~~~~~~~~~
+
+No other gate is added. Over the workload the block is in RECEIVE 78% of the
+time, in COMBINE 13% and in IDLE about 1%. The ungated ``clk_cir`` registers
+(stream input, sequencer, formatter, handshake ends) work in every phase, and
+a gate outside RECEIVE could save at most a fifth of their 5.9 mW. ``hclk``
+costs 1.2 mW in all. The tracker's gate is open outside IDLE, 99% of the
+workload, and its 4.8 mW is the largest item left; a finer enable would
+change the tracker's control and is left for a later release.
+
+Expected saving
+~~~~~~~~~~~~~~~
+
+================================= ============ ===========
+change                            1.2 (mW)     2.0 (mW)
+================================= ============ ===========
+bank clock pins (16)              27.55        1.83
+feature memory clock pins (2)     2.00         0.47
+state memory clock pins (2)       0.80         0.05
+clock network                     9.49         about 9.5
+total                             89.58        about 62
+================================= ============ ===========
+
+The macro figures scale each pin's 1.2 power by its share of accessed
+cycles. The clock network gains 20 gates, two buffers and the trees behind
+the gates, which run at the same shares, and loses the lone pins' delay
+cells, so its power should stay near 1.2's. The goal of 76.0 mW, 15% below
+1.2, leaves room for the estimate.
+
+Layout
+~~~~~~
+
+2.0 runs the 1.0 flow from synthesis on the patched copy, with the
+floorplan, power grid, macro places and pins of 1.0, which 1.1 and 1.2 kept.
+The spares of 1.1 are added at detailed placement in the same clusters per
+region (lane 15, receiver 6, tracker 5, AHB 2, 336 cells) by the same grid
+rule, and the 16 revision bits keep their own tie cells. ``power/rtl.patch``
+and ``power/bench.patch`` hold the change on top of the 1.1 and 1.2 patches,
+and make builds the copy in ``build/power/src``.
