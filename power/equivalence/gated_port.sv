@@ -42,6 +42,9 @@ module gated_port #(
   sky130_fd_sc_hd__sdlclkp_4 u_gate0 (.CLK(clk0), .GATE(gate0), .SCE(test_enable), .GCLK(gclk0));
   sky130_fd_sc_hd__sdlclkp_4 u_gate1 (.CLK(clk1), .GATE(gate1), .SCE(test_enable), .GCLK(gclk1));
 
+  // The models are cut to 16 words. Every word is written and read by the same code, and
+  // whether a port acts at an edge depends on its clock, csb and web alone, so a difference
+  // between the copies starts in which edges act, and that does not depend on the depth.
   macro_model u_gated (
     .clk0 (gclk0), .csb0 (csb0), .web0 (web0), .wmask0 (wmask0), .addr0 (addr0), .din0 (din0),
     .dout0 (gated_dout0), .clk1 (gclk1), .csb1 (csb1), .addr1 (addr1), .dout1 (gated_dout1),
