@@ -207,3 +207,6 @@ equivalence: eqcheck
 equivalence-placed: eqcheck-placed
 
 .PHONY: equivalence equivalence-placed
+
+# Equivalence of the 2.0 RTL with the 1.2 RTL, clock gates as enables
+include $(TOOLS)/power_eq.mk
