@@ -7,7 +7,7 @@ POWER_CASE_FILES := $(POWER_CASE_DIR)/expected.txt $(wildcard $(POWER_CASE_DIR)/
 
 # Each line of expected.txt runs once in the simulator, on the copy with that mutant, and
 # passes only if the run fails and its log matches the line's message. Every mutant needs
-# a line.
+# a line. The macro models are the copy's, which carry the memory clock monitors.
 power-check-cases: $(POWER_DESIGN) $(POWER_CASE_FILES)
 	@rm -rf $(POWER_CASE_BUILD)
 	@for patch in $(wildcard $(POWER_CASE_DIR)/*.patch); do \
@@ -28,7 +28,8 @@ power-check-cases: $(POWER_DESIGN) $(POWER_CASE_FILES)
 	      print(" ".join(name.replace(sys.argv[2], sys.argv[3], 1) for name in design["files"] + design["bench"]["files"]))' \
 	      $(POWER_DESIGN) $(POWER_SRC) $$copy/src); \
 	    start=$$(date +%s); \
-	    if $(MAKE) --no-print-directory sim SIM_DIR=$$copy/$$checks BENCH_FILES="$(MACRO_MODELS) $$files" \
+	    models="$$copy/src/tb/models/memory_clock_check.sv $(addprefix $$copy/src/,$(MACRO_MODELS))"; \
+	    if $(MAKE) --no-print-directory sim SIM_DIR=$$copy/$$checks BENCH_FILES="$$models $$files" \
 	      BENCH_RUNS="$$run" > $$copy/$$checks.out 2>&1; then \
 	      echo "power-check-cases: $$mutant passes $$run"; failed=1; \
 	    elif grep -qE "$$message" $$copy/$$checks/*.log; then \
