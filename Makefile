@@ -57,10 +57,10 @@ $(LAYOUT_BUILD)/1_floorplan.sum: $(SRAM_VIEWS)
 ci-flow: synth equivalence global_place
 
 # Everything that runs on a landing: the model's self-checks and its committed cases, the
-# bench with coverage and mutants, the patched 1.1 and 1.2 benches, the flow through
+# bench with coverage and mutants, the patched 1.1, 1.2 and 2.0 benches, the flow through
 # placement with scan, both equivalence proofs, the early constraint check and the floorplan
 # rules
-ci: ci-model ci-signoff ci-eco ci-metal ci-flow equivalence-placed ci-early layout-check layout-check-case
+ci: ci-model ci-signoff ci-eco ci-metal ci-power ci-flow equivalence-placed ci-early layout-check layout-check-case
 
 ci-model:
 	python3 model/test_model.py
@@ -87,17 +87,30 @@ early: $(NETLIST)
 signoff-own: scan-sim scan-sim-case xcheck xcheck-case layout-clocks layout-clocks-case \
              layout-check layout-check-case layout-sram-pins layout-sram-pins-case
 
-# Sign-off of release 1.0, of the 1.1 ECO made on it and of the 1.2 metal change made on
-# that, and every own check on the three layouts. All of them run, and any failing fails
-# the target. A release run records its figures with SIGNOFF_FLAGS=--record.
+# Sign-off of release 1.0, of the 1.1 ECO made on it, of the 1.2 metal change made on
+# that and of the 2.0 base layer, and every own check on the four layouts. All of them
+# run, and any failing fails the target. A release run records its figures with
+# SIGNOFF_FLAGS=--record.
 SIGNOFF_FLAGS ?=
-signoff: layout layout-gds eco-layout metal-layout
-	@status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full || status=1; \
-	  signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/eco || status=1; \
-	  signoff run $(METAL_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/metal || status=1; \
+# Two sign-offs run at a time, each with its log beside its folder, which keeps the
+# machine within its memory.
+SIGNOFF_PAIRS := "$(SIGNOFF_CONFIG):full $(ECO_CONFIG):eco" "$(METAL_CONFIG):metal $(POWER_CONFIG):power"
+
+signoff: layout layout-gds eco-layout metal-layout power-layout
+	@mkdir -p $(BUILD)/signoff; status=0; \
+	  for pair in $(SIGNOFF_PAIRS); do \
+	    pids=""; \
+	    for run in $$pair; do \
+	      signoff run $${run%%:*} $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$${run##*:} \
+	        > $(BUILD)/signoff/$${run##*:}.log 2>&1 & pids="$$pids $$!"; \
+	    done; \
+	    for pid in $$pids; do wait $$pid || status=1; done; \
+	    for run in $$pair; do cat $(BUILD)/signoff/$${run##*:}.log; done; \
+	  done; \
 	  $(MAKE) --no-print-directory -k signoff-own || status=1; \
 	  $(MAKE) --no-print-directory eco-own || status=1; \
-	  $(MAKE) --no-print-directory metal-own || status=1; exit $$status
+	  $(MAKE) --no-print-directory metal-own || status=1; \
+	  $(MAKE) --no-print-directory power-own || status=1; exit $$status
 
 force:
 

@@ -262,11 +262,31 @@ estimates.
 Releases and the ID register
 ----------------------------
 
-Release 1.2 is the current layout. Release 1.1 added the read-only ``ID``
+Release 2.0 is the current layout. Release 1.1 added the read-only ``ID``
 register at 0x38: block code 0x5354 in bits [31:16], the base-layer revision
-in [15:8] and the metal revision in [7:0]. It reads 0x53540100 in 1.1 and
-0x53540101 in 1.2. Release 1.0 answers ERROR at 0x38, so driver software can
-read ``ID`` once after ``hresetn`` and treat an ERROR response as release 1.0.
+in [15:8] and the metal revision in [7:0]. It reads 0x53540100 in 1.1,
+0x53540101 in 1.2 and 0x53540200 in 2.0. Release 1.0 answers ERROR at 0x38,
+so driver software can read ``ID`` once after ``hresetn`` and treat an ERROR
+response as release 1.0.
+
+Release 2.0 is a new base layer with the function of 1.2 that draws less
+power, and it replaces 1.2 at a top without other changes:
+
+- the die, the core outline, every pin's shape, layer and place, and the
+  ports are those of 1.2, which sign-off checks against the 1.2 layout;
+- the port budgets and constraints are those of 1.2, and every port keeps
+  its timing within them (the README gives the slacks);
+- ``ID`` reads 0x53540200;
+- each SRAM clock pin passes through a clock gate that is open only in the
+  cycles in which that port is selected, and in scan every gate passes;
+- the block draws less power on the workload (the README and
+  ``runs/power.rst`` give the figures, estimates on the SRAMs' typical-only
+  model), and the IR-drop analysis counts the same 36 mW for the memories.
+
+The 2.0 views are built by ``make views``. Release 1.2's views can still be
+built with ``make views VIEW_SOURCE=build/metal/layout/final
+VIEW_FUNC_SDC=build/metal/src/constraints/func.sdc VIEW_DIR=build/views_1.2``
+after ``make metal-layout``.
 
 Release 1.2 changes only metal: it takes transfers in the first two ``hclk``
 cycles after ``hresetn`` rises, where 1.1 and 1.0 answered OKAY and lost every

@@ -140,8 +140,9 @@ foreach name $clock_muxes {
     -location [list [um $x] [um $y]] -buffer_name ${name}_head -net_name ${name}_head_net]
   lappend heads [$block findInst [get_full_name $head]]
 
-  # Memory clock gates share a buffer of their own, which keeps the root mux to
-  # its head and unit gates. They come early, so the buffer costs nothing.
+  # Memory clock gates share a buffer of their own, a small one, so that the
+  # root mux carries little more than its head and unit gate. The memory
+  # groups come early, so its delay costs nothing.
   set memory_gates {}
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] && [is_memory_gate [$iterm getInst]]} {
@@ -149,7 +150,7 @@ foreach name $clock_muxes {
     }
   }
   if {[llength $memory_gates] > 0} {
-    insert_buffer -buffer_cell $clock_head_buffer -load_pins $memory_gates \
+    insert_buffer -buffer_cell $clock_memory_buffer -load_pins $memory_gates \
       -location [list [um $x] [um $y]] -buffer_name ${name}_memory -net_name ${name}_memory_net
   }
 }

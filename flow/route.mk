@@ -59,11 +59,12 @@ layout-gds: $(FINAL).gds
 route: layout-gds
 
 # Hand-off views, each rebuilt from the final layout on its own. They are those of
-# release 1.2, with the constraints of its patched copy. VIEW_SOURCE=$(BUILD)/eco/layout/final
-# or $(FINAL), with VIEW_FUNC_SDC=$(SDC) and a VIEW_DIR of its own, gives release 1.1's or
-# 1.0's.
-VIEW_SOURCE ?= $(BUILD)/metal/layout/final
-VIEW_FUNC_SDC ?= $(BUILD)/metal/src/constraints/func.sdc
+# release 2.0, with the constraints of its patched copy. VIEW_SOURCE=$(BUILD)/metal/layout/final
+# with VIEW_FUNC_SDC=$(BUILD)/metal/src/constraints/func.sdc, or $(BUILD)/eco/layout/final or
+# $(FINAL) with VIEW_FUNC_SDC=$(SDC), each with a VIEW_DIR of its own, gives release 1.2's,
+# 1.1's or 1.0's.
+VIEW_SOURCE ?= $(BUILD)/power/layout/final
+VIEW_FUNC_SDC ?= $(BUILD)/power/src/constraints/func.sdc
 VIEW_DIR ?= $(BUILD)/views
 VIEW_LOGS := $(VIEW_DIR)/logs
 VIEW_CORNERS := ss ff

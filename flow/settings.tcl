@@ -100,6 +100,7 @@ set clock_muxes {u_clock_reset.u_mux_cir.u_cell u_clock_reset.u_mux_rot.u_cell u
 set clock_memory_gates {u_gate_bank* u_gate_feature_* u_gate_state_*}
 # Memory gates sit this far below the roots, so that the unit gates keep their places beside the muxes
 set clock_memory_gate_drop 40.0
+set clock_memory_buffer sky130_fd_sc_hd__clkbuf_8
 set clock_head_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_delay_cells {sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1}
 set clock_tolerance 0.03

@@ -33,24 +33,28 @@ $(POWER_SDC): $(POWER_DESIGN)
 
 power-src: $(POWER_DESIGN)
 
-# The 1.0 flow on the patched copy, with the spares of release 1.1 added at detailed
-# placement. Every stage hashes the spares script with its other inputs.
-POWER_MAKE = LAYOUT_SPARES=power/spares.tcl $(MAKE) --no-print-directory BUILD=$(POWER_BUILD) \
-  RTL="$(POWER_RTL)" SDC=$(POWER_SDC) LAYOUT_COMMON="$(LAYOUT_COMMON) power/spares.tcl eco/spares.tcl"
+# The 1.0 flow on the patched copy, with the pins of the 1.0 layout, which 1.1 and 1.2
+# keep and 2.0 must keep to replace 1.2 at a top, and the spares of release 1.1 added at
+# detailed placement. Every stage hashes the spares script and the 1.0 layout with its
+# other inputs.
+POWER_MAKE = LAYOUT_SPARES=power/spares.tcl LAYOUT_PINS=$(FINAL).def $(MAKE) --no-print-directory \
+  BUILD=$(POWER_BUILD) RTL="$(POWER_RTL)" SDC=$(POWER_SDC) \
+  LAYOUT_COMMON="$(LAYOUT_COMMON) power/spares.tcl eco/spares.tcl $(FINAL).def"
 
 power-synth: $(POWER_DESIGN)
 	@$(POWER_MAKE) synth
 
-power-place: $(POWER_DESIGN)
+power-place: $(POWER_DESIGN) $(FINAL).def
 	@$(POWER_MAKE) layout-detail_place
 
-power-cts: $(POWER_DESIGN)
+power-cts: $(POWER_DESIGN) $(FINAL).def
 	@$(POWER_MAKE) layout-cts
 
-power-layout: $(POWER_DESIGN)
+power-layout: $(POWER_DESIGN) $(FINAL).def
 	@$(POWER_MAKE) layout-gds
 
-$(POWER_FINAL).def $(POWER_FINAL).gds $(POWER_FINAL).odb $(POWER_FINAL).v: power-layout
+$(POWER_FINAL).def $(POWER_FINAL).gds $(POWER_FINAL).odb $(POWER_FINAL).v $(POWER_FINAL).ss.spef \
+  $(POWER_FINAL).tt.spef $(POWER_FINAL).ff.spef: power-layout
 
 # Picture of the 2.0 layout, drawn as the others
 power-picture: power-layout
@@ -72,8 +76,11 @@ power-own: power-layout
 power-signoff: power-layout
 	signoff run $(POWER_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/power
 
-# Landing: the patched bench on the patched RTL
-ci-power: $(POWER_DESIGN)
+# Landing: the patched bench on the patched RTL, its mutants and the equivalence with 1.2
+ci-power: $(POWER_DESIGN) power-check-cases power-equivalence
 	signoff run $(POWER_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci_power
 
 .PHONY: power-src power-synth power-place power-cts power-layout power-picture power-own power-signoff ci-power
+
+# Mutants of the memory clock gates that the 2.0 bench must fail
+include power/cases.mk
