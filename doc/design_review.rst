@@ -8,9 +8,12 @@ Each row gives the failing case as found, how serious it was, what the
 specification now does about it, and the test or run that shows the fix.
 Rows S1 to S5 come from a second reading of the plan, rows E1 to E4 from
 working the release 1.1 change through the plan and the routed 1.0 layout,
-and rows M1 to M6 from working the release 1.2 change through the 1.1 RTL
-and its spare cells. The bench cases named in M1 to M6 are tasks of the
-``ahb`` run (``+test=ahb_release`` runs them alone).
+rows M1 to M6 from working the release 1.2 change through the 1.1 RTL
+and its spare cells, and rows P1 to P8 from the release 2.0 memory clock gates
+and their first layouts. The bench cases named in M1 to M6 are tasks of the
+``ahb`` run (``+test=ahb_release`` runs them alone). The mutants named in P1 to
+P6 are in ``tests/cases/power``, and ``make power-check-cases`` runs each
+against the 2.0 bench.
 
 .. list-table::
    :header-rows: 1
@@ -284,3 +287,78 @@ and its spare cells. The bench cases named in M1 to M6 are tasks of the
        crossing with that reason, and the bench asserts it.
      - the bench's assertion on every rise of ``hresetn`` (fails a run that
        drives NONSEQ as ``hresetn`` rises); sign-off ``crossings``
+   * - P1
+     - A memory gate whose enable is registered, one cycle late, misses the
+       edge of every single-cycle access and clocks the idle cycle after it.
+       The port reads nothing and the lanes combine unknown words.
+     - high
+     - The enable is the port's select itself, settled from registers early
+       in the cycle. The gates take it about 2 ns before the macro pin's edge
+       and had at least 3.0 ns of slack when placed.
+     - mutant ``late_enable`` (bank 0, port 0): the locked bench's result
+       checks fail in 11 of 12 runs (``mismatch: result tap`` in the
+       workload run), and the 2.0 check at the first edge
+   * - P2
+     - A new base layer built without its revision reads ID 0x53540101 and
+       cannot be told from 1.2.
+     - medium
+     - ``REVISION`` is 16'h0200 in ``power/rtl.patch``, and the 2.0 bench
+       expects 0x53540200.
+     - mutant ``old_id``: every ID read fails (``read 53540101, expected
+       53540200``)
+   * - P3
+     - A gate left open (enable at 1) keeps every function and loses the
+       whole saving, and no data check can see it.
+     - medium
+     - The 2.0 bench checks at each macro clock pin that every rising edge
+       in functional mode finds ``csb`` low.
+     - mutant ``enable_stuck`` (feature memory, port 1); ``inverted_enable``
+       fails the same check and 7 of 12 runs on data
+   * - P4
+     - A gate on the wrong port's select clocks one port on another's
+       accesses and misses its own.
+     - high
+     - Each gate takes the select of the pin it drives. The equivalence
+       folds each gate into its port's select, so a wrong select shows at
+       that macro's ``csb``.
+     - mutant ``wrong_select`` (11 of 12 runs fail on data);
+       ``make power-equivalence-case`` (bank 3 gated on bank 2's select
+       fails at ``u_bank3.u_macro.csb0``)
+   * - P5
+     - A gate whose test enable is low closes in scan and leaves the
+       memories' clock pins still while the chains shift.
+     - medium
+     - ``test_mode`` is every memory gate's test enable, as for the unit
+       gates.
+     - mutant ``test_enable_low``: the 2.0 bench counts every pin's edges in
+       test mode against ``clk_cir``'s
+   * - P6
+     - A plain AND gate in place of the latch cell passes a glitch when the
+       select changes while the clock is high.
+     - high
+     - The gates are ``sdlclkp_4`` cells, whose latch holds the enable
+       through the high phase.
+     - mutant ``and_gate``: the 2.0 bench's phase check (``high phase of
+       0.000 ns``); the gate proof of ``make power-equivalence`` fails on a
+       cell without its latch
+   * - P7
+     - The flow's pin placer gives the 2.0 netlist other pin places than
+       1.0's, so the first 2.0 layout was no drop-in for 1.2 (sign-off
+       ``frozen`` failed on pins and pin order).
+     - high
+     - The 2.0 flow copies every signal pin, shape for shape, from the 1.0
+       layout, which 1.1 and 1.2 keep, and the pin stage stops unless it
+       copied one pin for every signal port.
+     - sign-off ``frozen`` on the 2.0 layout against the 1.2 DEF
+   * - P8
+     - Twenty memory gates on the root muxes' outputs slowed the divided
+       roots by 0.08 to 0.1 ns, and on the first routed 2.0 layout the clock
+       report read an alignment of 0.514 ns at ss (limit 0.5).
+     - high
+     - The memory gates share one buffer per root mux, stand 40 um below
+       the roots, and take their delay cells behind the gate. A ``clkbuf_4``
+       there brought the alignment to 0.406 ns but gave the gates' clock
+       pins 295 ps of slew at ss (limit 210 ps), so the buffer is a
+       ``clkbuf_8``.
+     - the clock report (``make power-own``) at ss, tt and ff
+
