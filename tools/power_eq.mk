@@ -90,12 +90,13 @@ POWER_EQ_GATE := $(POWER_EQ_DIR)/gate
 POWER_EQ_TASKS := select_512 select_256 enable_512 enable_256 scan_512 scan_256
 
 $(POWER_EQ_GATE)/verdict.txt: $(POWER_EQ_SCRIPTS)/gated_port.sby $(POWER_EQ_SCRIPTS)/gated_port.sv \
-  $(POWER_EQ_SCRIPTS)/model_copy.py $(POWER_EQ_GATE_CELL) $(POWER_EQ_POWER)/design.json
+  $(POWER_EQ_SCRIPTS)/model_copy.py $(POWER_EQ_GATE_CELL) $(POWER_EQ_POWER)/design.json \
+  $(wildcard tb/models/sky130_sram_*.v)
 	@rm -rf $(@D) && mkdir -p $(@D)
 	@cp $(POWER_EQ_SCRIPTS)/gated_port.sby $(POWER_EQ_SCRIPTS)/gated_port.sv $(@D)/
 	@cp $(POWER_EQ_GATE_CELL) $(@D)/sky130_fd_sc_hd__sdlclkp_4.sv
 	@for size in 512 256; do \
-	  python3 $(POWER_EQ_SCRIPTS)/model_copy.py $(POWER_EQ_POWER)/src/tb/models/sky130_sram_*_32x$${size}_8.v \
+	  python3 $(POWER_EQ_SCRIPTS)/model_copy.py tb/models/sky130_sram_*_32x$${size}_8.v \
 	    --name macro_model --address-bits 4 --out $(@D)/model_$$size.v || exit 1; done
 	@cd $(@D) && sby -f -j $(THREADS) gated_port.sby $(POWER_EQ_TASKS) > sby.log 2>&1; \
 	  status=0; for task in $(POWER_EQ_TASKS); do \
