@@ -250,3 +250,33 @@ The input loss is the path from ``haddr`` through the write decode to
 agree with the netlist within 0.002 ns on the AHB ports and 0.022 ns on every
 functional port, as before. The LEF, pins, obstructions and GDS cell counts
 are those of 1.1 (494,794 placed instances).
+
+Release 2.0
+-----------
+
+``make views`` now builds the views of the 2.0 layout (``build/power/layout``)
+with the constraints of its patched copy, and ``VIEW_SOURCE`` and
+``VIEW_FUNC_SDC`` give 1.2's or an earlier release's. We ran ``make views
+views-check views-check-case`` on the 2.0 layout of the clean build of
+c479cfd (with ``VIEW_SOURCE`` and ``VIEW_FUNC_SDC`` naming that build and a
+``VIEW_DIR`` of its own). All passed, and both bad cases failed as they must.
+
+======================= ============ ============ ============ ============
+worst slack at ss       1.2 netlist  2.0 netlist  1.2 view     2.0 view
+======================= ============ ============ ============ ============
+``cir_*`` inputs, setup n/a          +4.062 ns    n/a          +4.041 ns
+AHB inputs, setup       +7.098 ns    +7.666 ns    +7.099 ns    +7.667 ns
+AHB outputs, setup      +5.540 ns    +6.995 ns    +5.532 ns    +6.988 ns
+``res_*`` outputs,      n/a          +4.929 ns    n/a          +4.893 ns
+setup
+``func`` setup, hold    +0.960,      +1.421,      n/a          n/a
+                        +0.637 ns    +0.599 ns
+======================= ============ ============ ============ ============
+
+The 1.2 figures are from the 1.2 section above, where a cell says n/a that
+record does not give the figure. Every port keeps its timing within its
+budget, and the Liberty views agree with the netlist within 0.024 ns at ss
+and 0.008 ns at ff. The LEF's outline, pins and obstructions pass against the
+floorplan settings and the netlist, as for 1.2, and the alignment listings
+name all 20 memory clock pins at ss and ff. The GDS holds 493,830 placed
+instances, matching the netlist, with 529 cells under the top.
