@@ -33,3 +33,7 @@ release_1.1 (signoff --release on the ECO configuration at fbaa409 on that build
 metal_first (sign-off of the first 1.2 layout before the bench patch),metal final.gds,1.120,0.000,0.164,,0,450955,crossings; equiv; frozen (0 cells changed; 17 nets routed again); slack; drc; lvs; rtl pass; bench; gatesim; power; ir; coverage and mutants fail only on the 1.1 bench's ID value 0x53540100
 signoff_release_1.2 (make signoff on a clean checkout of 1175e33),metal final.gds,1.120,0.000,0.164,,0,450955,SIGNOFF PASS for sts_combiner (28 checks); sts_combiner-eco (29 checks) and sts_combiner-metal (29 checks); every own check passing on the three layouts; 0 cells added; removed; resized or moved; 17 nets routed again; 88 minutes on 8 threads
 release_1.2 (signoff --release on the metal configuration at a45c8ba on that build),metal final.gds,1.120,0.000,0.164,,0,450955,SIGNOFF PASS with 31 checks; lock; frozen; goals and record pass; nothing open
+power_first_tree (2.0 memory gates on the root muxes),10_cts,,,,,,,divided groups 0.27 ns later before delay cells (u_gate_rot 3.730 ns); memory gates moved behind one buffer per root mux and 40 um below the roots
+power_try1 (first routed 2.0; sign-off),power final.gds,1.044,0.000,0.178,,0,,power 60.98 mW; frozen failed on pins and pin order; design failed on bench binds; clock report alignment 0.514 ns at ss
+power_clkbuf4 (memory buffer clkbuf_4; pins copied),power final.gds,,,,,0,,alignment 0.406 ns at ss but 17 gate clock pins at 295 ps slew over 210 ps; buffer made clkbuf_8
+power_preview (2.0 at c479cfd; sign-off power on the clean build),power final.gds,,,,,,451962,power 60.635 mW; clock 8.399 mW; clock report passes at ss tt ff (alignment 0.479 ns at ss)

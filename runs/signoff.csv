@@ -47,3 +47,19 @@ sts_combiner-metal,setup_slack_ns,1.11976
 sts_combiner-metal,synth_cells,28856
 sts_combiner-metal,timed_endpoints,29368
 sts_combiner-metal,wire_length_um,2.45306e+06
+sts_combiner-power,bench_combine_cycles,1024
+sts_combiner-power,bench_lanes,4
+sts_combiner-power,cell_area_um2,451962
+sts_combiner-power,combine_tap_rate,4096
+sts_combiner-power,core_area_um2,6.44541e+06
+sts_combiner-power,die_area_um2,6.55464e+06
+sts_combiner-power,excepted_endpoints,580
+sts_combiner-power,exceptions,10
+sts_combiner-power,hold_slack_ns,0.177414
+sts_combiner-power,max_delays_ns,38
+sts_combiner-power,period_ns,12.0192
+sts_combiner-power,power_mw,60.6346
+sts_combiner-power,setup_slack_ns,1.48764
+sts_combiner-power,synth_cells,28989
+sts_combiner-power,timed_endpoints,29420
+sts_combiner-power,wire_length_um,2.44093e+06
