@@ -360,5 +360,7 @@ against the 2.0 bench.
        there brought the alignment to 0.406 ns but gave the gates' clock
        pins 295 ps of slew at ss (limit 210 ps), so the buffer is a
        ``clkbuf_8``.
-     - the clock report (``make power-own``) at ss, tt and ff
+     - the clock report (``make power-own``) at ss, tt and ff: 0.479 ns at
+       ss and 203 ps on the release layout, within the limits but over the
+       0.4 ns target
 
