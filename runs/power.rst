@@ -142,6 +142,37 @@ worst pair is a ``clk_rot`` queue register in the lane sum (3.6 ns) and a
 ``clk_cir`` result register (3.1 ns). It is within the limit but over the
 0.4 ns target.
 
+Sign-off
+--------
+
+``make -j2 signoff SIGNOFF_FLAGS=--record THREADS=8`` on a clean checkout of
+c479cfd, with an empty build, rebuilt 1.0, 1.1, 1.2 and 2.0 from synthesis to
+GDS, ran the four configurations two at a time and every own check on the
+four layouts in 76 minutes. It gave ``SIGNOFF PASS sts_combiner: 28
+passed``, ``SIGNOFF PASS sts_combiner-eco: 29 passed``, ``SIGNOFF PASS
+sts_combiner-metal: 29 passed`` and, for 2.0::
+
+  PASS  bench        16 of 16 items passed, 46 s
+  PASS  gatesim      24 of 24 items passed, 297 s
+  PASS  frozen       4 of 4 items passed, 294 s
+  PASS  power        4 of 4 items passed, 353 s
+  PASS  mutants      2 of 2 items passed, 393 s
+  PASS  drc          3 of 3 items passed, 1280 s
+  PASS  goals        4 of 4 items passed, 0 s
+  figures: ... power_mw=60.635 period_ns=12.019 setup_slack_ns=1.4876 hold_slack_ns=0.17741 ...
+  SIGNOFF PASS sts_combiner-power: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+
+The 1.0, 1.1 and 1.2 rows of ``runs/signoff.csv`` came out unchanged. The
+frozen check found the die and core outline, every pin and the pin order, and
+the ports equal to the 1.2 layout's. The goals passed at 60.635 mW against
+76.0 and 8.399 mW of clock power against 9.486. Coverage is 99.6% of lines
+and 97.4% of branches, and mutants 28 of 30 (survivors 9 and 31) and 18 of
+20; IR drop is 0.04% per rail. ``power-own`` passed: the clock report above,
+scan shift through all eight chains (747 x6, 748 and 410 flops), the
+four-state reset check on the 2.0 RTL, the floorplan rules (utilization
+48.51%, 28 spare flops outside the chains) and the SRAM pins (0.0389 ns at
+ss, 0.0255 at tt, 0.0193 at ff).
+
 What failed on the way
 ----------------------
 
