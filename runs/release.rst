@@ -92,3 +92,35 @@ The same limits apply as before: paths through the SRAMs, power and IR drop
 are estimates on their typical-only model; ``rtl`` rests 702 of 17,579
 compare points on random simulation; ``drc`` leaves density unchecked and
 the SRAMs' insides to the kit.
+
+Release 2.0 run
+===============
+
+``signoff run signoff/sts_combiner-power.toml --release`` ran in the working
+checkout at commit e51d2b0, with ``build/`` pointing at the build of the
+clean checkout of c479cfd that ``make signoff SIGNOFF_FLAGS=--record`` made
+(``runs/power.rst``). Between those commits only documents and run records
+changed, the 2.0 rows of ``runs/signoff.csv`` among them. It took 25
+minutes, and nothing was open::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  frozen       4 of 4 items passed, 188 s
+  PASS  goals        4 of 4 items passed, 0 s
+  PASS  record       18 of 18 items passed, 0 s
+  figures: ... power_mw=60.635 period_ns=12.019 setup_slack_ns=1.4876 hold_slack_ns=0.17741 ...
+  SIGNOFF PASS sts_combiner-power: 31 passed; not applicable: rebuilt, levels, faults
+
+``lock`` compared the project's copies of the locked files (the bench, its
+cases and the 1.1 and 1.2 bench patches among them) and the limits that the
+2.0 configuration includes with the locked ones, and ``record`` found every
+figure within 2% of the 2.0 rows. The other 29 checks passed again with the
+figures of the clean run: the drop-in frozen check against the 1.2 layout
+and the goals (60.635 mW against 76.0, 8.399 mW of clock power against
+9.486). The own checks on the four layouts ran in the clean checkout's
+``make signoff`` and all passed there.
+
+The same limits apply as before: paths through the SRAMs, power and IR drop
+are estimates on their typical-only model; ``rtl`` rests 694 of 17,617
+compare points on random simulation; ``drc`` leaves density unchecked and the
+SRAMs' insides to the kit.
+

@@ -37,3 +37,5 @@ power_first_tree (2.0 memory gates on the root muxes),10_cts,,,,,,,divided group
 power_try1 (first routed 2.0; sign-off),power final.gds,1.044,0.000,0.178,,0,,power 60.98 mW; frozen failed on pins and pin order; design failed on bench binds; clock report alignment 0.514 ns at ss
 power_clkbuf4 (memory buffer clkbuf_4; pins copied),power final.gds,,,,,0,,alignment 0.406 ns at ss but 17 gate clock pins at 295 ps slew over 210 ps; buffer made clkbuf_8
 power_preview (2.0 at c479cfd; sign-off power on the clean build),power final.gds,,,,,,451962,power 60.635 mW; clock 8.399 mW; clock report passes at ss tt ff (alignment 0.479 ns at ss)
+signoff_release_2.0 (make -j2 signoff on a clean checkout of c479cfd),power final.gds,1.488,0.000,0.177,,0,451962,SIGNOFF PASS for sts_combiner (28 checks); sts_combiner-eco (29); sts_combiner-metal (29) and sts_combiner-power (29); every own check passing on the four layouts; power 60.635 mW; clock 8.399 mW; 76 minutes on 8 threads
+release_2.0 (signoff --release on the power configuration at e51d2b0 on that build),power final.gds,1.488,0.000,0.177,,0,451962,SIGNOFF PASS with 31 checks; lock; frozen; goals and record pass; nothing open
