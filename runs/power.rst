@@ -136,8 +136,10 @@ alignment at ff                0.103 ns     0.136 ns     0.5 ns
 clock-network slew             185 ps       203 ps       210 ps
 ============================== ============ ============ ====================
 
-The memory gates cost the divided clocks about 0.05 ns at the root muxes, and
-``clk_cir`` stays under its ceiling, so the alignment grew by 0.13 ns. The
+The memory buffer on the ``clk_rot`` root mux makes that mux 0.04 ns later at
+ss than in 1.2 and ``u_gate_rot``'s output 0.08 ns later (1.470 and 1.888 ns
+against 1.429 and 1.804 ns), while ``clk_cir`` stays under its ceiling, so the
+alignment grew by 0.13 ns. The
 worst pair is a ``clk_rot`` queue register in the lane sum (3.6 ns) and a
 ``clk_cir`` result register (3.1 ns). It is within the limit but over the
 0.4 ns target.
