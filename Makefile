@@ -27,6 +27,7 @@ include flow/route.mk
 include eco/eco.mk
 include metal/metal.mk
 include power/power.mk
+include fast/fast.mk
 
 # Stages
 LAYOUT_STAGES := floorplan macros taps power pins scan_swap global_place scan_stitch \

@@ -138,3 +138,8 @@ set picture_resolution 2.5
 
 # Drop estimate
 set macro_power {sky130_sram_2kbyte_1rw1r_32x512_8 0.004 sky130_sram_1kbyte_1rw1r_32x256_8 0.002}
+
+# A speed grade may name a file of its own that overrides the settings above
+if {[info exists ::env(LAYOUT_GRADE)] && $::env(LAYOUT_GRADE) ne ""} {
+  source $::env(LAYOUT_GRADE)
+}
