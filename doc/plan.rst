@@ -1099,3 +1099,174 @@ region (lane 15, receiver 6, tracker 5, AHB 2, 336 cells) by the same grid
 rule, and the 16 revision bits keep their own tie cells. ``power/rtl.patch``
 and ``power/bench.patch`` hold the change on top of the 1.1 and 1.2 patches,
 and make builds the copy in ``build/power/src``.
+
+Release 3.0
+-----------
+
+Release 3.0 is the 99.84 MHz speed grade: ``clk_cir`` runs at the chip rate
+divided by 5 instead of 6, for a correlator that streams its taps at that
+rate. It is a new base layer with the function of 2.0 and drops into a top in
+place of 2.0, with the same die, core outline, pin shapes and order, ports
+and port budgets in nanoseconds. Only ``ID`` (0x53540300, base-layer revision
+3, metal revision 0) tells them apart in software. A 64-block packet combines
+in the same 1,024 ``clk_rot`` cycles, 20.5 us instead of 24.6 us. 2.0 stays the
+83.2 MHz part, and 3.0 is timed and signed off at 99.84 MHz only. Where this
+section and the clocks section differ, this section holds for 3.0.
+
+Clocks and budgets
+~~~~~~~~~~~~~~~~~~
+
+============ ============= =================== =============================
+clock        period (ns)   setup uncertainty   change from 2.0
+============ ============= =================== =============================
+``clk_cir``  10.0160       0.3005              2.00 ns shorter
+``clk_rot``  20.0321       0.6010              4.01 ns shorter
+``clk_trk``  40.0641       1.2019              8.01 ns shorter
+``hclk``     26.0417       0.7813              none
+scan shift   50.0          1.5                 none
+============ ============= =================== =============================
+
+The locked period is a ceiling, so the constraints use 10.0160 ns. The
+correlator's and the detector's clock-to-output and wire delays do not shrink
+with the clock, so the port budgets keep their nanoseconds and the block
+loses the time instead:
+
+================================ ============= ====================================
+ports                            budget (ns)   left inside the block at ss (ns)
+================================ ============= ====================================
+``cir_*``, ``res_ready`` inputs  5.4           10.016 - 0.3005 - 5.4 = 4.32, less setup
+``res_*`` outputs                4.8           4.92, less clock-to-output
+AHB inputs and outputs           13.0          as in 2.0
+scan ports in ``func``           40% of period 4.0064 ns on ``clk_cir``, 10.4167 on ``hclk``
+================================ ============= ====================================
+
+Windows now start every 204.8 ``clk_cir`` cycles, well above the shortest
+spacing of 160 cycles that the sequencer accepts. The reset lengths still
+cover two periods of the slowest clock that each clears: 100 ns against two
+``clk_trk`` periods of 80.1 ns, and two ``hclk`` cycles against two
+``clk_cir`` periods of 20.0 ns.
+
+Crossing and reset bounds
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each bound of the 83.2 MHz constraints was one period of the clock that
+receives, and is derived again here from the handshake's edges:
+
+=========================== ========= =============================================
+path                        bound     reason
+=========================== ========= =============================================
+``hclk`` to ``clk_cir``,    10.0 ns   The word and the request leave on one
+``clk_rot``, ``clk_trk``              ``hclk`` edge. The core's first synchronizer
+                                      stage can take the request at the first
+                                      ``clk_cir`` edge after it, the second stage
+                                      one edge later, and the snapshot loads on
+                                      the edge after that, so the word has two
+                                      ``clk_cir`` periods. The bound keeps one,
+                                      and leaves the other for the difference in
+                                      clock arrival at the two ends and for setup.
+``clk_cir``, ``clk_rot``,   26.0 ns   One ``hclk`` period, as in 2.0. The bus side
+``clk_trk`` to ``hclk``               samples the status word two ``hclk`` edges
+                                      after its request, and ``hclk`` is unchanged.
+``rst_n``, ``hresetn`` to   10.0 ns   Assertion must reach every synchronizer
+every synchronizer                    within one ``clk_cir`` period, so that each
+                                      domain is in reset at its next edge.
+=========================== ========= =============================================
+
+Keeping 12.0 ns at 10.016 ns would pass the timing checks and break the first
+and last reasons: a snapshot bit could then settle after the edge that loads
+it. Hold stays false on the same paths, as the receiving side samples only
+after its synchronizer.
+
+What breaks first
+~~~~~~~~~~~~~~~~~
+
+Two runs at the grade's clocks show which paths the grade breaks
+(``runs/fast.rst``). The first times the routed 2.0 layout with the 3.0
+constraints; the second synthesizes the 2.0 RTL with the 3.0 constraints and
+places it with the 2.0 floorplan and pins.
+
+======================================== ========== ======== =========== ================
+class                                    clocks     2.0 at   2.0 RTL     fix
+                                                    3.0 (ns) placed (ns)
+======================================== ========== ======== =========== ================
+rotator CORDIC, three iterations a cycle ``clk_trk`` -2.896  met         synthesis
+(11 endpoints)                                                           at the grade
+lane interpolation, table read to the    ``clk_rot`` -1.506  +1.009      synthesis,
+product (77)                                                             repair
+configuration snapshot from ``hclk``     crossing   -0.582   met         repair to
+(21)                                                                     the 10.0 ns bound
+feature unit products (101)              ``clk_cir`` -0.518  +0.694      synthesis
+``res_ready`` to the output register     port       +0.002   +0.893      repair
+======================================== ========== ======== =========== ================
+
+The 2.0 netlist was built for 48 ns in ``clk_trk`` and 24 ns in
+``clk_rot``, and synthesis builds just fast enough for its clock: the
+CORDIC's adders are ripple chains there. Synthesized for 40.064 ns, the same
+three iterations a cycle meet with more than 1.5 ns to spare after
+placement, and the feature products and the lane interpolation gain more
+than 1 ns each, for 3% more cells (29,916 against 28,999) and the same
+area. The snapshot crossing in 2.0 is a long wire that the repair left
+unbuffered because it met 12.0 ns; under 10.0 ns the repair buffers it.
+``res_ready`` reaches 45 enables of the output register, which sit at the
+east pins, and passes with its budget as it is.
+
+No pipeline stage is added, so every latency is that of 2.0: a tap reaches
+the output register at most 9 ``clk_rot`` cycles after its last read, the
+backward pass takes one block per 4 ``clk_trk`` cycles, and the CORDIC still
+gives a lane-table entry four cycles after its start. A stage would have
+needed the matching shift of its valid and, in the lanes, of the credit count
+that the scheduler keeps for the output queue (``design_review.rst``).
+
+Clock tree
+~~~~~~~~~~
+
+The trees keep 2.0's structure. The divided trees start behind the divider
+flip-flop and their root multiplexer, and their gated trees are the largest,
+so they set the arrival that every other tree is padded to, about 3.55 ns at
+ss. ``clk_cir``'s latest sink is held below its 3.5 ns insertion limit, so
+the gap between the two families sets the alignment: 0.479 ns in 2.0, where
+the memory buffer's load made the ``clk_rot`` multiplexer 0.04 ns later and
+``u_gate_rot``'s output 0.08 ns later. 3.0 aims at the plan's 0.40 ns. The
+root multiplexers are ``mux2_8``, which takes the head, unit gate and memory
+buffer 0.03 ns sooner than the ``mux2_4``. A ``_4`` divider flip-flop was
+tried and is 0.12 ns slower into that load than the ``_2``, so the divider
+keeps the ``_2``. The trees are built again on the 3.0 placement and judged
+by the clock report at ss, tt and ff.
+
+Power
+~~~~~
+
+Dynamic power scales with the clock. Of 2.0's 60.63 mW on the workload, the
+fixed macro figure is 36 mW and ``hclk``'s registers and tree 1.17 mW, which
+do not scale; the rest, 23.46 mW, scales by 1.2 to 28.16 mW. With the grade's
+fixed macro figure of 43.2 mW (4.8 mW for each 512x32 and 2.4 mW for each
+256x32) that gives about 72.5 mW, against the goal of 74.0 mW that allows
+1.2 mW more for stronger cells. The clock network's 8.40 mW scales to about
+10.0 mW, against the goal of 10.1 mW, so the trees may not gain delay cells
+beyond 2.0's share. These figures rest on the SRAMs' typical-only model and
+are estimates.
+
+Layout
+~~~~~~
+
+3.0 runs the 1.0 flow from synthesis on its patched copy (``fast/``), with
+the grade's constraints (``constraints/fast.sdc``), the floorplan, grid and
+macro places of 1.0 and the pins of the 1.0 layout, which 2.0 kept. The 1.1
+spares are added in the same clusters per region, the 16 revision bits keep
+their tie cells and the 20 memory clock gates keep their places below the
+roots. ``fast/settings.tcl`` holds the settings in which the grade differs
+from the flow's. The sign-off configuration ``signoff/sts_combiner-fast.toml``
+holds the grade's locked limits and checks the drop-in with ``[frozen]``
+against the 2.0 layout's DEF (pins, pin order, outline and ports).
+
+Bench at the grade's clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The locked bench runs unchanged at ``+period_ns=10.0160`` but for one
+delay. ``reset_ahb`` releases ``hresetn`` half a cycle before the edge that
+samples the fifth tap after a hook, by waiting 4.5 ``clk_cir`` periods less
+the minimum ``hresetn`` pulse (two ``hclk`` cycles and 10 ps) and 1 ns. At
+10.016 ns that wait is -8.0 ns, and the simulator stops on it. The 3.0 bench
+patch moves the release on by whole cycles to the first such edge that the
+pulse can reach (the sixth tap at 10.016 ns), which leaves the 83.2 MHz runs
+as they were and removes no check.
