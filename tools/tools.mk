@@ -210,3 +210,6 @@ equivalence-placed: eqcheck-placed
 
 # Equivalence of the 2.0 RTL with the 1.2 RTL, clock gates as enables
 include $(TOOLS)/power_eq.mk
+
+# Equivalence of the 3.0 RTL with the 2.0 RTL
+include $(TOOLS)/fast_eq.mk
