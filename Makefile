@@ -61,7 +61,7 @@ ci-flow: synth equivalence global_place
 # bench with coverage and mutants, the patched 1.1, 1.2 and 2.0 benches, the flow through
 # placement with scan, both equivalence proofs, the early constraint check and the floorplan
 # rules
-ci: ci-model ci-signoff ci-eco ci-metal ci-power ci-flow equivalence-placed ci-early layout-check layout-check-case
+ci: ci-model ci-signoff ci-eco ci-metal ci-power ci-fast ci-flow equivalence-placed ci-early layout-check layout-check-case
 
 ci-model:
 	python3 model/test_model.py
@@ -89,15 +89,16 @@ signoff-own: scan-sim scan-sim-case xcheck xcheck-case layout-clocks layout-cloc
              layout-check layout-check-case layout-sram-pins layout-sram-pins-case
 
 # Sign-off of release 1.0, of the 1.1 ECO made on it, of the 1.2 metal change made on
-# that and of the 2.0 base layer, and every own check on the four layouts. All of them
-# run, and any failing fails the target. A release run records its figures with
+# that, of the 2.0 base layer and of the 3.0 speed grade, and every own check on the five
+# layouts. All of them run, and any failing fails the target. A release run records its figures with
 # SIGNOFF_FLAGS=--record.
 SIGNOFF_FLAGS ?=
 # Two sign-offs run at a time, each with its log beside its folder, which keeps the
 # machine within its memory.
-SIGNOFF_PAIRS := "$(SIGNOFF_CONFIG):full $(ECO_CONFIG):eco" "$(METAL_CONFIG):metal $(POWER_CONFIG):power"
+SIGNOFF_PAIRS := "$(SIGNOFF_CONFIG):full $(ECO_CONFIG):eco" "$(METAL_CONFIG):metal $(POWER_CONFIG):power" \
+                 "$(FAST_CONFIG):fast"
 
-signoff: layout layout-gds eco-layout metal-layout power-layout
+signoff: layout layout-gds eco-layout metal-layout power-layout fast-layout
 	@mkdir -p $(BUILD)/signoff; status=0; \
 	  for pair in $(SIGNOFF_PAIRS); do \
 	    pids=""; \
@@ -111,7 +112,8 @@ signoff: layout layout-gds eco-layout metal-layout power-layout
 	  $(MAKE) --no-print-directory -k signoff-own || status=1; \
 	  $(MAKE) --no-print-directory eco-own || status=1; \
 	  $(MAKE) --no-print-directory metal-own || status=1; \
-	  $(MAKE) --no-print-directory power-own || status=1; exit $$status
+	  $(MAKE) --no-print-directory power-own || status=1; \
+	  $(MAKE) --no-print-directory fast-own || status=1; exit $$status
 
 force:
 

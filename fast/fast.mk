@@ -83,13 +83,24 @@ fast-own: fast-layout
 	$(FAST_MAKE) layout-sram-pins || status=1; \
 	exit $$status
 
+# Hand-off views of the 3.0 layout in a folder of their own, written and read back with the
+# grade's constraints and limits. 2.0's stay the default of make views.
+FAST_VIEWS := $(BUILD)/views_fast
+fast-views: fast-layout
+	@$(MAKE) --no-print-directory views views-check VIEW_SOURCE=$(FAST_FINAL) VIEW_FUNC_SDC=$(FAST_SDC) \
+	  VIEW_DIR=$(FAST_VIEWS) LIMITS=signoff/sts_combiner-fast.limits.toml
+
 # Sign-off of the 3.0 layout
 fast-signoff: fast-layout
 	signoff run $(FAST_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/fast
 
-# Landing: the patched bench on the patched RTL at the grade's clock
-ci-fast: $(FAST_DESIGN)
+# Landing: the patched bench on the patched RTL at the grade's clock, its mutants and the
+# equivalence with 2.0
+ci-fast: $(FAST_DESIGN) fast-check-cases fast-equivalence
 	signoff run $(FAST_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci_fast
 
 .PHONY: fast-src fast-synth fast-place fast-cts fast-groute fast-layout fast-picture fast-own \
-        fast-signoff ci-fast
+        fast-views fast-signoff ci-fast
+
+# Mutants of the 3.0 copy that the 3.0 bench must fail, and the reset_ahb release at 83.2 MHz
+include fast/cases.mk
