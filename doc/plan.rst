@@ -1105,9 +1105,10 @@ Release 3.0
 
 Release 3.0 is the 99.84 MHz speed grade: ``clk_cir`` runs at the chip rate
 divided by 5 instead of 6, for a correlator that streams its taps at that
-rate. It is a new base layer with the function of 2.0 and drops into a top in
-place of 2.0, with the same die, core outline, pin shapes and order, ports
-and port budgets in nanoseconds. Only ``ID`` (0x53540300, base-layer revision
+rate. It is a new base layer with the function of 2.0. In a top whose
+``clk_cir`` runs at 99.84 MHz it takes the place of 2.0 with the same die,
+core outline, pin shapes and order, ports and port budgets in nanoseconds, and
+draws about a fifth more current at its supply pins. Only ``ID`` (0x53540300, base-layer revision
 3, metal revision 0) tells them apart in software. A 64-block packet combines
 in the same 1,024 ``clk_rot`` cycles, 20.5 us instead of 24.6 us. 2.0 stays the
 83.2 MHz part, and 3.0 is timed and signed off at 99.84 MHz only. Where this
@@ -1140,11 +1141,20 @@ AHB inputs and outputs           13.0          as in 2.0
 scan ports in ``func``           40% of period 4.0064 ns on ``clk_cir``, 10.4167 on ``hclk``
 ================================ ============= ====================================
 
+Port delays count from the mean ``clk_cir`` arrival at the registers, so the
+tree's insertion is not part of the figures above. Inside the block, a path
+between two of the core clocks has one ``clk_cir`` period, 10.016 ns, less
+the alignment of its two ends, and the lanes take a bank's port 0 data half a
+``clk_rot`` period after the read, now 10.016 ns. Paths through the SRAMs are
+timed on their typical-only view with twice the cells' derate, so their
+slack is an estimate.
+
 Windows now start every 204.8 ``clk_cir`` cycles, well above the shortest
 spacing of 160 cycles that the sequencer accepts. The reset lengths still
-cover two periods of the slowest clock that each clears: 100 ns against two
-``clk_trk`` periods of 80.1 ns, and two ``hclk`` cycles against two
-``clk_cir`` periods of 20.0 ns.
+cover two periods of the slowest clock that each clears: ``rst_n`` (100 ns)
+against two ``clk_trk`` periods of 80.1 ns, and ``hresetn`` (two ``hclk``
+cycles) against ``hclk`` itself, the slowest of the ``hclk`` registers and the
+core ends of the handshakes in ``clk_cir`` that it clears.
 
 Crossing and reset bounds
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1164,18 +1174,29 @@ path                        bound     reason
                                       ``clk_cir`` periods. The bound keeps one,
                                       and leaves the other for the difference in
                                       clock arrival at the two ends and for setup.
-``clk_cir``, ``clk_rot``,   26.0 ns   One ``hclk`` period, as in 2.0. The bus side
-``clk_trk`` to ``hclk``               samples the status word two ``hclk`` edges
-                                      after its request, and ``hclk`` is unchanged.
+``clk_cir``, ``clk_rot``,   26.0 ns   The status word and its request leave on one
+``clk_trk`` to ``hclk``               ``clk_cir`` edge, and the word is held until
+                                      the bus side has acknowledged. The bus
+                                      side's first synchronizer stage can take the
+                                      request at the first ``hclk`` edge after it,
+                                      and the copy loads two edges later, so the
+                                      word has two ``hclk`` periods. The bound
+                                      keeps one, as in 2.0, since ``hclk`` is
+                                      unchanged.
 ``rst_n``, ``hresetn`` to   10.0 ns   Assertion must reach every synchronizer
-every synchronizer                    within one ``clk_cir`` period, so that each
-                                      domain is in reset at its next edge.
+every synchronizer                    within one ``clk_cir`` period, so that every
+                                      domain is in reset by the second ``clk_cir``
+                                      edge after the pin falls.
 =========================== ========= =============================================
 
-Keeping 12.0 ns at 10.016 ns would pass the timing checks and break the first
-and last reasons: a snapshot bit could then settle after the edge that loads
-it. Hold stays false on the same paths, as the receiving side samples only
-after its synchronizer.
+Only ``clk_cir`` registers receive from ``hclk`` (179 endpoints in the 3.0
+layout) and only ``clk_cir`` registers send to it (96); the divided clocks
+have no path to or from ``hclk``, and the bounds name them so that any such
+path added later is bounded too. Keeping 12.0 ns at 10.016 ns would still
+leave the snapshot inside its two periods, but it breaks the rule that each
+bound is the receiving clock's period, and the reset reason outright. Hold
+stays false on the same paths, as the receiving side samples only after its
+synchronizer.
 
 What breaks first
 ~~~~~~~~~~~~~~~~~
@@ -1204,11 +1225,12 @@ The 2.0 netlist was built for 48 ns in ``clk_trk`` and 24 ns in
 CORDIC's adders are ripple chains there. Synthesized for 40.064 ns, the same
 three iterations a cycle meet with more than 1.5 ns to spare after
 placement, and the feature products and the lane interpolation gain more
-than 1 ns each, for 3% more cells (29,916 against 28,999) and the same
-area. The snapshot crossing in 2.0 is a long wire that the repair left
+than 1 ns each, for 3% more cells (29,916 against 28,999) and 1.1% more
+logic area (341,980 against 338,366 um2 without the macros). The snapshot crossing in 2.0 is a long wire that the repair left
 unbuffered because it met 12.0 ns; under 10.0 ns the repair buffers it.
 ``res_ready`` reaches 45 enables of the output register, which sit at the
-east pins, and passes with its budget as it is.
+east pins, and passes with its budget as it is (+0.002 ns on the 2.0
+layout, +0.154 ns on the first 3.0 layout).
 
 No pipeline stage is added, so every latency is that of 2.0: a tap reaches
 the output register at most 9 ``clk_rot`` cycles after its last read, the
@@ -1230,21 +1252,24 @@ the memory buffer's load made the ``clk_rot`` multiplexer 0.04 ns later and
 root multiplexers are ``mux2_8``, which takes the head, unit gate and memory
 buffer 0.03 ns sooner than the ``mux2_4``. A ``_4`` divider flip-flop was
 tried and is 0.12 ns slower into that load than the ``_2``, so the divider
-keeps the ``_2``. The trees are built again on the 3.0 placement and judged
-by the clock report at ss, tt and ff.
+keeps the ``_2`` (run record, release 3.0). The trees are built again on the
+3.0 placement and judged by the clock report at ss, tt and ff.
 
 Power
 ~~~~~
 
 Dynamic power scales with the clock. Of 2.0's 60.63 mW on the workload, the
 fixed macro figure is 36 mW and ``hclk``'s registers and tree 1.17 mW, which
-do not scale; the rest, 23.46 mW, scales by 1.2 to 28.16 mW. With the grade's
+do not scale; the rest, 23.46 mW, scales by 1.2 to 28.15 mW. With the grade's
 fixed macro figure of 43.2 mW (4.8 mW for each 512x32 and 2.4 mW for each
-256x32) that gives about 72.5 mW, against the goal of 74.0 mW that allows
-1.2 mW more for stronger cells. The clock network's 8.40 mW scales to about
-10.0 mW, against the goal of 10.1 mW, so the trees may not gain delay cells
-beyond 2.0's share. These figures rest on the SRAMs' typical-only model and
-are estimates.
+256x32) that gives about 72.5 mW. The goal of 74.0 mW scales all of 2.0's
+24.6 mW above its fixed figure and adds 1.2 mW for stronger cells, so it
+leaves 1.5 mW over the estimate. The clock network's 8.40 mW scales to
+10.08 mW against the goal of 10.1 mW, a margin of 0.02 mW, so the trees may
+not gain delay cells or wire beyond 2.0's share, and the stronger root
+multiplexers must be paid for there. These figures rest on the SRAMs'
+typical-only model and are estimates. The static drop, 0.04% in 2.0, stays
+far inside the 3% limit with the grade's macro figures.
 
 Layout
 ~~~~~~
@@ -1266,7 +1291,9 @@ The locked bench runs unchanged at ``+period_ns=10.0160`` but for one
 delay. ``reset_ahb`` releases ``hresetn`` half a cycle before the edge that
 samples the fifth tap after a hook, by waiting 4.5 ``clk_cir`` periods less
 the minimum ``hresetn`` pulse (two ``hclk`` cycles and 10 ps) and 1 ns. At
-10.016 ns that wait is -8.0 ns, and the simulator stops on it. The 3.0 bench
+10.016 ns that wait is -8.0 ns. The sign-off bench's simulator stops on it
+with an error, and the project's simulator never releases ``hresetn``, so the
+run ends on the watchdog. The 3.0 bench
 patch moves the release on by whole cycles to the first such edge that the
 pulse can reach (the sixth tap at 10.016 ns), which leaves the 83.2 MHz runs
 as they were and removes no check.
