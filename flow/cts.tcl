@@ -338,8 +338,11 @@ proc clock_way {x0 y0 x1 y1} {
 
 # Repeater places along a way, one at each reach of its length. The count is
 # made even, since the repeaters invert, by one more halfway along the longest net.
-proc repeater_points {way} {
-  set reach [expr {$::clock_pair_reach * $::dbu}]
+proc repeater_points {way {reach_um ""}} {
+  if {$reach_um eq ""} {
+    set reach_um $::clock_pair_reach
+  }
+  set reach [expr {$reach_um * $::dbu}]
   set legs {}
   set total 0.0
   foreach from [lrange $way 0 end-1] to [lrange $way 1 end] {
@@ -405,6 +408,18 @@ set clock_corridors [lmap {left right} $edges {expr {($left + $right) / 2}}]
 # repeaters on the way, each driving one long net. Drivers with many roots
 # reach their pairs through head buffers.
 proc build_tree {driver} {
+  # A tree may have reaches of its own (clock_tree_reach: name pattern, pair reach,
+  # root reach), so that the trees which set the common arrival need fewer stages.
+  set pair_reach $::clock_pair_reach
+  set root_reach $::clock_root_reach
+  if {[info exists ::clock_tree_reach]} {
+    foreach {pattern reaches} $::clock_tree_reach {
+      if {[string match $pattern [$driver getName]]} {
+        lassign $reaches pair_reach root_reach
+        break
+      }
+    }
+  }
   set sinks {}
   foreach iterm [[output_net $driver] getITerms] {
     if {[$iterm isInputSignal]} {
@@ -439,7 +454,7 @@ proc build_tree {driver} {
     set distance [expr {abs($centre_x - $driver_x) + abs($centre_y - $driver_y)}]
     set share $::clock_root_share
     if {$distance > 0} {
-      set share [expr {max($share, 1.0 - $::clock_root_reach * $::dbu / $distance)}]
+      set share [expr {max($share, 1.0 - $root_reach * $::dbu / $distance)}]
     }
     lassign [clear_of_macros $driver_x $driver_y $centre_x $centre_y $share] x y
     lappend roots [drive_cluster [lmap item $part {list $x $y [lindex $item 2]}] $::clock_root_cell clock_root]
@@ -450,7 +465,7 @@ proc build_tree {driver} {
     lassign $root x y
     set distance [um [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
     set stage $root
-    foreach point [lreverse [repeater_points [clock_way $driver_x $driver_y $x $y]]] {
+    foreach point [lreverse [repeater_points [clock_way $driver_x $driver_y $x $y] $pair_reach]] {
       set stage [drive_cluster [list [list {*}$point [lindex $stage 2]]] $::clock_repeater_cell clock_repeater]
       incr repeaters
     }
