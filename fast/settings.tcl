@@ -4,7 +4,17 @@
 set macro_power {sky130_sram_2kbyte_1rw1r_32x512_8 0.0048 sky130_sram_1kbyte_1rw1r_32x256_8 0.0024}
 
 # Clock tree: the divided trees start later than clk_cir's by the divider's clock-to-output and
-# their root multiplexer, which also drives the memory buffer. Stronger cells there bring them
-# closer to clk_cir's, whose latest sink is held below its insertion limit.
-set clock_divider_size _4
+# their root multiplexer, which also drives the memory buffer. The _8 multiplexer takes that load
+# 0.03 ns sooner at ss; a _4 divider flop is 0.12 ns slower than the _2 into it.
 set clock_mux_cell sky130_fd_sc_hd__mux2_8
+
+# The divided trees set the arrival that every other tree is padded to, and their farthest
+# roots came late through a pair of repeaters. With a longer reach and roots nearer their
+# pairs, those roots need none: 0.11 ns sooner at ss and 150 fewer delay cells elsewhere.
+# The other trees keep the flow's reaches, since their long nets are the ones near the slew limit.
+set clock_tree_reach {
+  u_gate_rot.u_cell {1000.0 350.0}
+  u_gate_trk.u_cell {1000.0 350.0}
+  u_clock_reset.u_mux_rot.u_cell_head* {1000.0 350.0}
+  u_clock_reset.u_mux_trk.u_cell_head* {1000.0 350.0}
+}
