@@ -1,5 +1,6 @@
-# Setup paths at ss under PATH_SLACK ns (0, the failing ones, unless set), one per endpoint, sorted into classes by launch and capture
-# clock, start and end unit, logic or wire, and crossing or port. Reads LAYOUT_IN with SDC;
+# Setup paths at ss under PATH_SLACK ns (0, the failing ones, unless set), one per endpoint,
+# sorted into classes by launch and capture clock, start and end unit, logic or wire (at least
+# half the path's cells are buffers or inverters), and crossing or port. Reads LAYOUT_IN with SDC;
 # with LAYOUT_SPEF the extracted wires of the slow corner, else the placement estimate.
 # Writes a table to PATH_CLASSES (one row per class) and each path to PATH_CLASSES.paths.
 
@@ -37,8 +38,9 @@ foreach path $paths {
   set launch [get_full_name [get_property $path startpoint_clock]]
   set capture [get_full_name [get_property $path endpoint_clock]]
 
-  # Cells and wire share along the data path
+  # Cells along the data path, and how many of them only buffer a wire
   set cells 0
+  set buffers 0
   set net_delay 0.0
   set cell_delay 0.0
   set previous ""
@@ -53,12 +55,15 @@ foreach path $paths {
       } else {
         set cell_delay [expr {$cell_delay + $step}]
         incr cells
+        if {[regexp {__(buf|inv|clkbuf|clkinv|dly)} [get_property [get_cells -of_objects $pin] ref_name]]} {
+          incr buffers
+        }
       }
     }
     set previous $pin
     set previous_arrival $arrival
   }
-  set kind [expr {$net_delay > $cell_delay ? "wire" : "logic"}]
+  set kind [expr {2 * $buffers >= $cells ? "wire" : "logic"}]
   if {$launch ne $capture && ($launch eq "hclk" || $capture eq "hclk")} {
     set kind crossing
   } elseif {[unit_of $start] eq "port" || [unit_of $end] eq "port"} {
@@ -77,8 +82,8 @@ foreach path $paths {
   } else {
     dict set classes $key [list 1 $slack $cells "$start -> $end"]
   }
-  puts $detail [format "%8.3f %-6s %-6s %3d cells %6.2f ns wire %-8s %s -> %s" $slack $launch $capture \
-    $cells $net_delay $kind $start $end]
+  puts $detail [format "%8.3f %-7s %-7s %3d cells %3d buffers %6.2f ns on wires %-8s %s -> %s" $slack $launch \
+    $capture $cells $buffers $net_delay $kind $start $end]
 }
 close $detail
 
