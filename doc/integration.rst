@@ -262,12 +262,36 @@ estimates.
 Releases and the ID register
 ----------------------------
 
-Release 2.0 is the current layout. Release 1.1 added the read-only ``ID``
-register at 0x38: block code 0x5354 in bits [31:16], the base-layer revision
-in [15:8] and the metal revision in [7:0]. It reads 0x53540100 in 1.1,
-0x53540101 in 1.2 and 0x53540200 in 2.0. Release 1.0 answers ERROR at 0x38,
-so driver software can read ``ID`` once after ``hresetn`` and treat an ERROR
-response as release 1.0.
+Release 2.0 is the current 83.2 MHz layout, and release 3.0 its 99.84 MHz
+speed grade. Release 1.1 added the read-only ``ID`` register at 0x38: block
+code 0x5354 in bits [31:16], the base-layer revision in [15:8] and the metal
+revision in [7:0]. It reads 0x53540100 in 1.1, 0x53540101 in 1.2, 0x53540200
+in 2.0 and 0x53540300 in 3.0. Release 1.0 answers ERROR at 0x38, so driver
+software can read ``ID`` once after ``hresetn`` and treat an ERROR response
+as release 1.0.
+
+Release 3.0 is a new base layer with the function of 2.0, signed off with
+``clk_cir`` at 99.84 MHz (10.016 ns) only. It is not signed off at 83.2 MHz,
+and a top that clocks the block at 83.2 MHz keeps 2.0. In a top whose
+correlator streams at the chip rate divided by 5, 3.0 takes the place of 2.0:
+
+- the die, the core outline, every pin's shape, layer and place, and the
+  ports are those of 2.0, which sign-off checks against the 2.0 layout;
+- ``clk_cir`` runs at 10.016 ns, so ``clk_rot`` is 20.032 ns and ``clk_trk``
+  40.064 ns; ``hclk`` stays at 38.4 MHz and scan shift at 20 MHz;
+- the port budgets keep their nanoseconds (``cir_*`` and ``res_ready`` 5.4 ns,
+  ``res_*`` outputs 4.8 ns, AHB 13.0 ns), so the neighbours' clock-to-output
+  and wire delays need not shrink;
+- a packet of 64 blocks combines in 20.5 us instead of 24.6 us, in the same
+  1,024 ``clk_rot`` cycles, and every latency in cycles is that of 2.0;
+- ``ID`` reads 0x53540300;
+- the block draws about a fifth more power on the workload, and the
+  IR-drop analysis counts 43.2 mW for the memories (4.8 mW for each 512x32,
+  2.4 mW for each 256x32); the README gives the figures.
+
+The 3.0 views are built by ``make fast-views`` into ``build/views_fast``, with
+the Liberty views and constraints at the grade's clocks, and read back there.
+``make views`` still builds 2.0's.
 
 Release 2.0 is a new base layer with the function of 1.2 that draws less
 power, and it replaces 1.2 at a top without other changes:
