@@ -18,3 +18,14 @@ set clock_tree_reach {
   u_clock_reset.u_mux_rot.u_cell_head* {1000.0 350.0}
   u_clock_reset.u_mux_trk.u_cell_head* {1000.0 350.0}
 }
+
+# The 3.0 placement spreads the clk_cir registers wider than 2.0's, and its trees took 29
+# branches and 19 roots where 2.0 had 22 and 13. Each root brings a pair and a long wire from
+# the centre, and those carried most of the clock power above 2.0's. Branches of up to eight
+# leaves within 500 um bring the roots back to 2.0's count.
+set clock_branch_fanout 8
+set clock_branch_span 500.0
+
+# The routed clk_cir tree came out 0.09 ns later than its placement estimate, up to 3.488 ns
+# against the 3.5 ns limit, so its latest sink aims lower.
+set clock_ceilings {clk_cir 3.30}
