@@ -9,11 +9,15 @@ specification now does about it, and the test or run that shows the fix.
 Rows S1 to S5 come from a second reading of the plan, rows E1 to E4 from
 working the release 1.1 change through the plan and the routed 1.0 layout,
 rows M1 to M6 from working the release 1.2 change through the 1.1 RTL
-and its spare cells, and rows P1 to P8 from the release 2.0 memory clock gates
-and their first layouts. The bench cases named in M1 to M6 are tasks of the
-``ahb`` run (``+test=ahb_release`` runs them alone). The mutants named in P1 to
-P6 are in ``tests/cases/power``, and ``make power-check-cases`` runs each
-against the 2.0 bench.
+and its spare cells, rows P1 to P8 from the release 2.0 memory clock gates
+and their first layouts, and rows G1 to G12 from the 99.84 MHz grade of
+release 3.0: its baseline runs, a reading of its specification section
+against the requirements alone, and its first layouts. The bench cases named
+in M1 to M6 are tasks of the ``ahb`` run (``+test=ahb_release`` runs them
+alone). The mutants named in P1 to P6 are in ``tests/cases/power``, and
+``make power-check-cases`` runs each against the 2.0 bench; those named in G5
+to G7 are in ``tests/cases/fast``, and ``make fast-check-cases`` runs each
+against the 3.0 bench at 10.016 ns.
 
 .. list-table::
    :header-rows: 1
@@ -363,4 +367,110 @@ against the 2.0 bench.
      - the clock report (``make power-own``) at ss, tt and ff: 0.479 ns at
        ss and 203 ps on the release layout, within the limits but over the
        0.4 ns target
-
+   * - G1
+     - The routed 2.0 layout timed with ``clk_cir`` at 10.016 ns fails setup
+       at ss by 2.430 ns (133 endpoints at sign-off), in four classes: the
+       rotator CORDIC, the lane interpolation, the snapshot crossing and the
+       feature products.
+     - high
+     - 3.0 is a new synthesis and layout at the grade's clocks; the 2.0
+       layout is not carried over with new constraints.
+     - the baseline run (``runs/fast.rst``): ``signoff run
+       signoff/sts_combiner-fast.toml --only timing`` on the 2.0 layout
+   * - G2
+     - The CORDIC at three iterations a ``clk_trk`` cycle, as 2.0 built it
+       for 48 ns, fails setup at 40.064 ns by 2.896 ns.
+     - high
+     - Synthesized for 40.064 ns the same three iterations a cycle meet with
+       3.944 ns to spare, so no pipeline stage is added and the lane-table
+       entry still comes four cycles after its start.
+     - the baseline run; sign-off ``slack`` on the 3.0 layout
+   * - G3
+     - Under the 83.2 MHz bounds of 12.0 ns, the snapshot crossing and the
+       reset ports break their own reasons at 10.016 ns (each bound is one
+       ``clk_cir`` period), while the timing checks still pass.
+     - medium
+     - ``constraints/fast.sdc`` derives each bound again from the
+       handshake's edges: 10.0 ns for ``hclk`` into the core and for the
+       resets, 26.0 ns towards ``hclk``. The 2.0 layout misses the new bound
+       by 0.582 ns; the 3.0 layout meets it with 0.133 ns.
+     - the baseline run; sign-off ``exceptions`` and ``slack`` on the 3.0
+       layout
+   * - G4
+     - ``res_ready``'s path, estimated from the 2.0 views at 4.83 ns inside
+       the block, would miss the 5.4 ns budget by about 0.5 ns.
+     - low
+     - Timed on the 2.0 layout itself with the grade's constraints, the path
+       passes by 0.002 ns, and on the 3.0 layout by 0.501 ns, so no change
+       is made to it.
+     - the baseline run; ``scripts/path_classes.tcl`` on the 3.0 layout
+   * - G5
+     - A new pipeline stage whose valid is one cycle off, such as cos and
+       sin registered at the CORDIC's output with ``valid`` unmoved or two
+       cycles late, writes stale weights into the lane table.
+     - high
+     - No stage is added; any later one must move its valid with it.
+     - mutants ``stage_valid_early`` and ``stage_valid_late``: the locked
+       bench's result check from tap 0 of ``packet64``
+   * - G6
+     - An ``ID`` of 0x53540200 tells software it has the 83.2 MHz part.
+     - medium
+     - ``ID`` reads 0x53540300.
+     - mutant ``old_id``: the 3.0 bench's ``ahb`` run
+   * - G7
+     - The locked bench's ``reset_ahb`` waits 4.5 ``clk_cir`` periods less
+       the minimum ``hresetn`` pulse and 1 ns, which is -8.0 ns at
+       10.016 ns: the sign-off bench stops with an error and the project's
+       simulator never releases ``hresetn``.
+     - high
+     - The 3.0 bench patch moves the release on by whole cycles to the
+       first tap edge that the pulse can reach (the sixth), which changes
+       nothing at 83.2 MHz and removes no check.
+     - mutant ``release_negative`` (the bench without the fix) fails on the
+       watchdog; ``fast-check-release`` runs ``reset_ahb`` at 12.0192 ns
+       with and without the fix and gets the same log
+   * - G8
+     - The first reading of the 3.0 section checked ``hresetn``'s two
+       ``hclk`` cycles against two ``clk_cir`` periods, gave the status
+       bound from the bus request rather than the launching edge, and left
+       open which divided clocks cross with ``hclk``.
+     - low
+     - The section counts ``hresetn`` against ``hclk``, derives the status
+       bound from the ``clk_cir`` edge that launches word and request, and
+       states that only ``clk_cir`` registers cross with ``hclk`` (179 and
+       96 endpoints).
+     - the 3.0 bench's reset runs at 10.016 ns; the crossing count on the
+       3.0 layout
+   * - G9
+     - The section's power margins were stated loosely: the goal leaves
+       1.5 mW over the estimate, and the clock network only 0.02 mW over
+       2.0's scaled figure.
+     - medium
+     - The section states both margins, and the clock trees were rebuilt
+       until the clock network met its goal (G11).
+     - sign-off ``goals`` on the 3.0 layout
+   * - G10
+     - A ``_4`` divider flip-flop, tried to bring the divided roots earlier,
+       made them 0.07 ns later: its clock-to-output into the ``mux2_8``
+       root multiplexer is 0.83 ns against 0.71 ns for the ``_2``.
+     - low
+     - The divider keeps the ``_2``; the root multiplexers are ``mux2_8``.
+     - the tree-stage trial in ``runs/fast.rst``
+   * - G11
+     - The first 3.0 layouts drew 11.1 mW in the clock network against the
+       goal of 10.1 mW: the 3.0 placement spread the ``clk_cir`` registers
+       over 29 branches and 19 roots (22 and 13 in 2.0), each root with its
+       own pair and long wire.
+     - high
+     - Branches of up to eight leaves within 500 um bring the roots back to
+       12; the clock network draws 9.66 mW.
+     - sign-off ``power`` and ``goals`` on the 3.0 layout
+   * - G12
+     - Longer repeater reaches for the trees that set the common arrival
+       brought the alignment from 0.410 to 0.277 ns, but left two
+       ``clk_trk`` root nets at 216 and 211 ps of slew at ss (limit 210 ps),
+       and the same reach for every tree broke the limit by 43 ps.
+     - high
+     - The longer reach is kept for the divided trees alone, and the larger
+       branches shorten their root nets: 208 ps, alignment 0.368 ns.
+     - the clock report (``make fast-own``) at ss, tt and ff

@@ -45,17 +45,17 @@ views carry the extremes as clock tree paths of each clock pin, and
 Resets
 ------
 
-=========== ================================================== ==================
-reset       what it clears                                     minimum length
-=========== ================================================== ==================
-``rst_n``   divider, the three core domains, and the AHB ends  100 ns
+=========== ==================================================== ==================
+reset       what it clears                                       minimum length
+=========== ==================================================== ==================
+``rst_n``   divider, the three core domains, and the AHB ends    100 ns
             of both handshakes (through a synchronizer on
             ``hclk``)
-``hresetn`` AHB registers, and the core ends of both           2 ``hclk`` cycles
+``hresetn`` AHB registers, and the core ends of both             2 ``hclk`` cycles
             handshakes (through a synchronizer on ``clk_cir``);
             from release 1.2 also the AHB slave's address-phase
             and response flip-flops, directly
-=========== ================================================== ==================
+=========== ==================================================== ==================
 
 Both are active low and may be asserted at any time, together or apart, and
 released in any order. Each is released through a two-stage synchronizer in
@@ -64,7 +64,7 @@ divider restarts. ``rst_n`` alone disarms the block and keeps the AHB
 registers. ``hresetn`` alone returns the AHB registers to their reset values
 and cancels an arm that the core has not yet accepted. The constraints treat
 both as asynchronous. Their assertion must reach every synchronizer within
-12 ns, and no hold is checked. In scan, ``test_mode`` holds every synchronizer
+12 ns (10 ns in release 3.0), and no hold is checked. In scan, ``test_mode`` holds every synchronizer
 released.
 
 From release 1.2, seven flip-flops of the AHB slave leave reset with ``hresetn``

@@ -1206,19 +1206,19 @@ Two runs at the grade's clocks show which paths the grade breaks
 constraints; the second synthesizes the 2.0 RTL with the 3.0 constraints and
 places it with the 2.0 floorplan and pins.
 
-======================================== ========== ======== =========== ================
-class                                    clocks     2.0 at   2.0 RTL     fix
-                                                    3.0 (ns) placed (ns)
-======================================== ========== ======== =========== ================
-rotator CORDIC, three iterations a cycle ``clk_trk`` -2.896  met         synthesis
-(11 endpoints)                                                           at the grade
-lane interpolation, table read to the    ``clk_rot`` -1.506  +1.009      synthesis,
-product (77)                                                             repair
-configuration snapshot from ``hclk``     crossing   -0.582   met         repair to
-(21)                                                                     the 10.0 ns bound
-feature unit products (101)              ``clk_cir`` -0.518  +0.694      synthesis
-``res_ready`` to the output register     port       +0.002   +0.893      repair
-======================================== ========== ======== =========== ================
+======================================== ============ ======== =========== ==================
+class                                    clocks       2.0 at   2.0 RTL     fix
+                                                      3.0 (ns) placed (ns)
+======================================== ============ ======== =========== ==================
+rotator CORDIC, three iterations a cycle ``clk_trk``  -2.896   met         synthesis
+(11 endpoints)                                                             at the grade
+lane interpolation, table read to the    ``clk_rot``  -1.506   +1.009      synthesis,
+product (77)                                                               repair
+configuration snapshot from ``hclk``     crossing     -0.582   met         repair to
+(21)                                                                       the 10.0 ns bound
+feature unit products (101)              ``clk_cir``  -0.518   +0.694      synthesis
+``res_ready`` to the output register     port         +0.002   +0.893      repair
+======================================== ============ ======== =========== ==================
 
 The 2.0 netlist was built for 48 ns in ``clk_trk`` and 24 ns in
 ``clk_rot``, and synthesis builds just fast enough for its clock: the
