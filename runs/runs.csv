@@ -39,3 +39,8 @@ power_clkbuf4 (memory buffer clkbuf_4; pins copied),power final.gds,,,,,0,,align
 power_preview (2.0 at c479cfd; sign-off power on the clean build),power final.gds,,,,,,451962,power 60.635 mW; clock 8.399 mW; clock report passes at ss tt ff (alignment 0.479 ns at ss)
 signoff_release_2.0 (make -j2 signoff on a clean checkout of c479cfd),power final.gds,1.488,0.000,0.177,,0,451962,SIGNOFF PASS for sts_combiner (28 checks); sts_combiner-eco (29); sts_combiner-metal (29) and sts_combiner-power (29); every own check passing on the four layouts; power 60.635 mW; clock 8.399 mW; 76 minutes on 8 threads
 release_2.0 (signoff --release on the power configuration at e51d2b0 on that build),power final.gds,1.488,0.000,0.177,,0,451962,SIGNOFF PASS with 31 checks; lock; frozen; goals and record pass; nothing open
+fast_baseline_a (routed 2.0 layout at the 3.0 constraints; sign-off timing),power final.gds,-2.430,,0.177,,,,133 endpoints miss at sign-off; 210 on the flow's extraction in four classes: CORDIC -2.896; lane interpolation -1.506; snapshot crossing -0.582; feature products -0.518
+fast_baseline_b (2.0 RTL synthesized and placed at the 3.0 clocks),9_detail_place,0.694 (estimate),,,,,,29916 cells; no endpoint misses after placement; res_ready +0.893; lane interpolation +1.009
+fast_try1 (3.0; mux2_8 root muxes; sign-off timing power ir),fast final.gds,0.187,0.000,0.176,,0,460438,alignment 0.410 ns; clk_cir insertion 3.478 ns; slew 205 ps; power 73.937 mW; clock 11.106 mW over the 10.1 goal; 531 delay cells
+fast_try2 (3.0; divided trees reach 1000 um),fast final.gds,0.176,0.000,0.164,,0,458104,alignment 0.277 ns; slew 216 ps over 210 on two clk_trk root nets; power 73.701 mW; clock 11.031 mW; 379 delay cells
+fast_try3 (3.0; branches of 8 leaves within 500 um; clk_cir ceiling 3.30),fast final.gds,0.273,0.000,0.165,,0,454525,alignment 0.368 ns; clk_cir insertion 3.292 ns; slew 208 ps; power 72.108 mW; clock 9.662 mW; whole sign-off 30 checks pass but record (no 3.0 rows yet)

@@ -280,3 +280,35 @@ and 0.008 ns at ff. The LEF's outline, pins and obstructions pass against the
 floorplan settings and the netlist, as for 1.2, and the alignment listings
 name all 20 memory clock pins at ss and ff. The GDS holds 493,830 placed
 instances, matching the netlist, with 529 cells under the top.
+
+Release 3.0
+-----------
+
+``make fast-views`` builds the 3.0 views into ``build/views_fast`` with the
+grade's constraints and reads them back against the grade's limits
+(``LIMITS=signoff/sts_combiner-fast.limits.toml``), so the Liberty views and
+both SDC files carry ``clk_cir`` at 10.016 ns. It ran on the 3.0 layout of
+the working build, which is byte for byte the DEF of the clean build of
+ff6d1a8, and passed:
+
+======================= ============ ============ ====================
+worst slack at ss       3.0 netlist  3.0 view     budget
+======================= ============ ============ ====================
+``cir_*`` inputs, setup +2.104 ns    +2.083 ns    5.4 ns
+``res_ready``, setup    +0.552 ns    +0.529 ns    5.4 ns
+AHB inputs, setup       +8.408 ns    +8.410 ns    13.0 ns
+AHB outputs, setup      +6.802 ns    +6.789 ns    13.0 ns
+``res_*`` outputs,      +2.968 ns    +2.933 ns    4.8 ns
+setup
+``func`` setup, hold    +0.136,      n/a
+                        +0.637 ns
+======================= ============ ============ ====================
+
+The netlist figures come from the timer on the flow's extraction, so the
+``func`` setup differs from sign-off's +0.273 ns. The Liberty views agree
+with the netlist within 0.024 ns at ss and 0.009 ns at ff, the LEF and GDS
+pass as for 2.0 (171 signal pins, 495,298 instances, 528 cells under the
+top), and the alignment listings name all 20 memory clock pins (0.368 ns at
+ss, 0.093 ns at ff). ``views-check-case`` on the 3.0 views failed both of
+its bad inputs as it must: the input budgets raised to 10.5 ns, and the LEF
+with ``cir_valid`` moved to met4 and met5 left open.
