@@ -1248,12 +1248,28 @@ so they set the arrival that every other tree is padded to, about 3.55 ns at
 ss. ``clk_cir``'s latest sink is held below its 3.5 ns insertion limit, so
 the gap between the two families sets the alignment: 0.479 ns in 2.0, where
 the memory buffer's load made the ``clk_rot`` multiplexer 0.04 ns later and
-``u_gate_rot``'s output 0.08 ns later. 3.0 aims at the plan's 0.40 ns. The
-root multiplexers are ``mux2_8``, which takes the head, unit gate and memory
-buffer 0.03 ns sooner than the ``mux2_4``. A ``_4`` divider flip-flop was
-tried and is 0.12 ns slower into that load than the ``_2``, so the divider
-keeps the ``_2`` (run record, release 3.0). The trees are built again on the
-3.0 placement and judged by the clock report at ss, tt and ff.
+``u_gate_rot``'s output 0.08 ns later. 3.0 aims at the specification's
+0.40 ns target, and at no more clock power than 2.0's scaled by the clock.
+
+- The root multiplexers are ``mux2_8``, which takes the head, unit gate and
+  memory buffer 0.03 ns sooner than the ``mux2_4``. A ``_4`` divider
+  flip-flop is 0.12 ns slower into that load than the ``_2``, so the divider
+  keeps the ``_2``.
+- The slowest leaves of the divided trees, which set the common arrival, are
+  those whose roots lie beyond the pair's reach of 750 um and come through
+  two inverting repeaters (0.33 ns). The divided trees alone reach 1,000 um
+  without repeaters, with their roots within 350 um of their branches. The
+  other trees keep 750 um, since their long nets are the ones nearest the
+  slew limit.
+- Every tree takes branches of up to eight leaves within 500 um. The 3.0
+  placement spreads the ``clk_cir`` registers wider than 2.0's, and with
+  six leaves within 400 um their tree took half as many roots again, each
+  with a pair and a long wire from the centre.
+- ``clk_cir``'s latest sink aims at 3.30 ns at the tree stage, since the
+  routed tree came out 0.09 ns later than its estimate.
+
+The run record (release 3.0) gives the three trees that led to these rules
+and their figures at ss, tt and ff.
 
 Power
 ~~~~~
