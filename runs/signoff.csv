@@ -31,6 +31,22 @@ sts_combiner-eco,setup_slack_ns,1.12061
 sts_combiner-eco,synth_cells,28862
 sts_combiner-eco,timed_endpoints,29368
 sts_combiner-eco,wire_length_um,2.45229e+06
+sts_combiner-fast,bench_combine_cycles,1024
+sts_combiner-fast,bench_lanes,4
+sts_combiner-fast,cell_area_um2,454525
+sts_combiner-fast,combine_tap_rate,4096
+sts_combiner-fast,core_area_um2,6.44541e+06
+sts_combiner-fast,die_area_um2,6.55464e+06
+sts_combiner-fast,excepted_endpoints,580
+sts_combiner-fast,exceptions,10
+sts_combiner-fast,hold_slack_ns,0.164803
+sts_combiner-fast,max_delays_ns,36
+sts_combiner-fast,period_ns,10.016
+sts_combiner-fast,power_mw,72.1081
+sts_combiner-fast,setup_slack_ns,0.272913
+sts_combiner-fast,synth_cells,29849
+sts_combiner-fast,timed_endpoints,29420
+sts_combiner-fast,wire_length_um,2.53183e+06
 sts_combiner-metal,bench_combine_cycles,1024
 sts_combiner-metal,bench_lanes,4
 sts_combiner-metal,cell_area_um2,450955
