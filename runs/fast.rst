@@ -182,6 +182,47 @@ combinational logic is 1.3% below 2.0's scaled figure and the clock network
 4% below, since the third tree has fewer cells than 2.0's. IR drop is
 0.036% per rail.
 
+Sign-off
+--------
+
+``make -j2 signoff SIGNOFF_FLAGS=--record THREADS=8`` on a clean checkout of
+ff6d1a8, with an empty build, rebuilt 1.0, 1.1, 1.2, 2.0 and 3.0 from
+synthesis to GDS, ran the five configurations two at a time and every own
+check on the five layouts in 118 minutes (other runs shared the machine for
+part of it). It gave ``SIGNOFF PASS sts_combiner: 28 passed``, ``SIGNOFF PASS
+sts_combiner-eco: 29 passed``, ``SIGNOFF PASS sts_combiner-metal: 29 passed``,
+``SIGNOFF PASS sts_combiner-power: 29 passed`` and, for 3.0::
+
+  PASS  bench        16 of 16 items passed, 40 s
+  PASS  slack        42 of 42 items passed, 123 s
+  PASS  clocks       28 of 28 items passed, 215 s
+  PASS  frozen       4 of 4 items passed, 220 s
+  PASS  gatesim      24 of 24 items passed, 224 s
+  PASS  mutants      2 of 2 items passed, 256 s
+  PASS  power        4 of 4 items passed, 297 s
+  PASS  drc          3 of 3 items passed, 1414 s
+  PASS  goals        4 of 4 items passed, 0 s
+  figures: ... power_mw=72.108 period_ns=10.016 setup_slack_ns=0.27291 hold_slack_ns=0.1648 ...
+  SIGNOFF PASS sts_combiner-fast: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+
+The 1.0, 1.1, 1.2 and 2.0 rows of ``runs/signoff.csv`` came out unchanged,
+and the 1.0, 2.0 and 3.0 DEFs equal those of the working builds byte for
+byte. The frozen check found the die and core outline, every pin and the pin
+order, and the ports equal to the 2.0 layout's. The goals passed at
+72.108 mW against 74.0 and 9.662 mW of clock power against 10.1. Coverage is
+99.6% of lines and 97.4% of branches, mutants 28 of 30 (survivors 9 and 31,
+as in 2.0) and 18 of 20, IR drop 0.036% per rail, 38,432 placed cells.
+``fast-own`` passed: the clock report at ss, tt and ff (above; alignment
+0.368, 0.151 and 0.093 ns), scan shift through all eight chains (747 x6, 748
+and 410 flops), the four-state reset check on the 3.0 RTL, the floorplan
+rules (utilization 48.54%, 28 spare flops outside the chains) and the SRAM
+pins (0.0388, 0.0253 and 0.0192 ns at ss, tt and ff).
+
+The flow's ECO stage on the routed database (repair on the extracted wires,
+then an incremental route) left no violation to fix: the finish stage read
++0.133 ns of setup at ss on the flow's extraction and +0.170 ns of hold at
+ff.
+
 What failed on the way
 ----------------------
 
