@@ -124,3 +124,33 @@ are estimates on their typical-only model; ``rtl`` rests 694 of 17,617
 compare points on random simulation; ``drc`` leaves density unchecked and the
 SRAMs' insides to the kit.
 
+
+Release 3.0 run
+===============
+
+``signoff run signoff/sts_combiner-fast.toml --release`` ran in the working
+checkout at commit 4fb7cbd, with ``build/`` pointing at the build of the
+clean checkout of ff6d1a8 that ``make signoff SIGNOFF_FLAGS=--record`` made
+(``runs/fast.rst``). Between those commits only documents and run records
+changed, the 3.0 rows of ``runs/signoff.csv`` among them. It took 26
+minutes, and nothing was open::
+
+  PASS  lock         3 of 3 items passed, 0 s
+  PASS  frozen       4 of 4 items passed, 205 s
+  PASS  goals        4 of 4 items passed, 0 s
+  PASS  record       18 of 18 items passed, 0 s
+  figures: ... power_mw=72.108 period_ns=10.016 setup_slack_ns=0.27291 hold_slack_ns=0.1648 ...
+  SIGNOFF PASS sts_combiner-fast: 31 passed; not applicable: rebuilt, levels, faults
+
+``lock`` compared the project's copies of the locked files, the 2.0 bench
+patch and the grade's limits among them, with the locked ones, and
+``record`` found every figure within 2% of the 3.0 rows. The other 29 checks
+passed again with the figures of the clean run: the drop-in frozen check
+against the 2.0 layout and the goals (72.108 mW against 74.0, 9.662 mW of
+clock power against 10.1). The own checks on the five layouts ran in the
+clean checkout's ``make signoff`` and all passed there.
+
+The same limits apply as for 2.0: paths through the SRAMs, power and IR drop
+are estimates on their typical-only model, ``rtl`` rests part of its compare
+points on random simulation, and ``drc`` leaves density unchecked and the
+SRAMs' insides to the kit.

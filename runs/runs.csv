@@ -44,3 +44,5 @@ fast_baseline_b (2.0 RTL synthesized and placed at the 3.0 clocks),9_detail_plac
 fast_try1 (3.0; mux2_8 root muxes; sign-off timing power ir),fast final.gds,0.187,0.000,0.176,,0,460438,alignment 0.410 ns; clk_cir insertion 3.478 ns; slew 205 ps; power 73.937 mW; clock 11.106 mW over the 10.1 goal; 531 delay cells
 fast_try2 (3.0; divided trees reach 1000 um),fast final.gds,0.176,0.000,0.164,,0,458104,alignment 0.277 ns; slew 216 ps over 210 on two clk_trk root nets; power 73.701 mW; clock 11.031 mW; 379 delay cells
 fast_try3 (3.0; branches of 8 leaves within 500 um; clk_cir ceiling 3.30),fast final.gds,0.273,0.000,0.165,,0,454525,alignment 0.368 ns; clk_cir insertion 3.292 ns; slew 208 ps; power 72.108 mW; clock 9.662 mW; whole sign-off 30 checks pass but record (no 3.0 rows yet)
+signoff_release_3.0 (make -j2 signoff on a clean checkout of ff6d1a8),fast final.gds,0.273,0.000,0.165,,0,454525,SIGNOFF PASS for sts_combiner (28 checks); sts_combiner-eco (29); sts_combiner-metal (29); sts_combiner-power (29) and sts_combiner-fast (29); every own check passing on the five layouts; power 72.108 mW; clock 9.662 mW; 118 minutes on 8 threads
+release_3.0 (signoff --release on the fast configuration at 4fb7cbd on that build),fast final.gds,0.273,0.000,0.165,,0,454525,SIGNOFF PASS with 31 checks; lock; frozen; goals and record pass; nothing open
