@@ -94,13 +94,32 @@ fast-views: fast-layout
 fast-signoff: fast-layout
 	signoff run $(FAST_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/fast
 
-# Landing: the patched bench on the patched RTL at the grade's clock, its mutants and the
-# equivalence with 2.0
-ci-fast: $(FAST_DESIGN) fast-check-cases fast-equivalence
+# The 3.0 layout judged at 83.2 MHz as a drop-in for 2.0: the 3.0 design description with
+# clk_cir at the period of the unpatched one (12.0192 ns), which the bench and power runs take,
+# and 2.0's constraints in the configuration. Not part of make signoff, whose five
+# configurations each judge a release at its own clocks.
+FAST83_CONFIG := signoff/sts_combiner-fast83.toml
+FAST83_DESIGN := $(FAST_BUILD)/design_83.json
+
+$(FAST83_DESIGN): $(FAST_DESIGN) design.json
+	@python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); base = json.load(open(sys.argv[2])); \
+	  period = [c for c in base["clocks"] if c["port"] == "clk_cir"][0]["period_ns"]; \
+	  clock = [c for c in design["clocks"] if c["port"] == "clk_cir"][0]; \
+	  clock["period_ns"] = clock["target_ns"] = period; \
+	  json.dump(design, open(sys.argv[3] + ".next", "w"), indent=1)' $(FAST_DESIGN) design.json $@
+	@mv $@.next $@
+
+fast-signoff-83: fast-layout power-layout $(FAST83_DESIGN) $(POWER_DESIGN)
+	signoff run $(FAST83_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/fast83
+
+# Landing: the patched bench on the patched RTL at the grade's clock and at 83.2 MHz, its
+# mutants and the equivalence with 2.0
+ci-fast: $(FAST_DESIGN) $(FAST83_DESIGN) $(POWER_DESIGN) fast-check-cases fast-equivalence
 	signoff run $(FAST_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci_fast
+	signoff run $(FAST83_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci_fast83
 
 .PHONY: fast-src fast-synth fast-place fast-cts fast-groute fast-layout fast-picture fast-own \
-        fast-views fast-signoff ci-fast
+        fast-views fast-signoff fast-signoff-83 ci-fast
 
 # Mutants of the 3.0 copy that the 3.0 bench must fail, and the reset_ahb release at 83.2 MHz
 include fast/cases.mk

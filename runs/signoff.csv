@@ -47,6 +47,22 @@ sts_combiner-fast,setup_slack_ns,0.272913
 sts_combiner-fast,synth_cells,29849
 sts_combiner-fast,timed_endpoints,29420
 sts_combiner-fast,wire_length_um,2.53183e+06
+sts_combiner-fast83,bench_combine_cycles,1024
+sts_combiner-fast83,bench_lanes,4
+sts_combiner-fast83,cell_area_um2,454525
+sts_combiner-fast83,combine_tap_rate,4096
+sts_combiner-fast83,core_area_um2,6.44541e+06
+sts_combiner-fast83,die_area_um2,6.55464e+06
+sts_combiner-fast83,excepted_endpoints,580
+sts_combiner-fast83,exceptions,10
+sts_combiner-fast83,hold_slack_ns,0.164803
+sts_combiner-fast83,max_delays_ns,38
+sts_combiner-fast83,period_ns,12.0192
+sts_combiner-fast83,power_mw,60.3527
+sts_combiner-fast83,setup_slack_ns,2.27291
+sts_combiner-fast83,synth_cells,29849
+sts_combiner-fast83,timed_endpoints,29420
+sts_combiner-fast83,wire_length_um,2.53183e+06
 sts_combiner-metal,bench_combine_cycles,1024
 sts_combiner-metal,bench_lanes,4
 sts_combiner-metal,cell_area_um2,450955
