@@ -270,10 +270,14 @@ in 2.0 and 0x53540300 in 3.0. Release 1.0 answers ERROR at 0x38, so driver
 software can read ``ID`` once after ``hresetn`` and treat an ERROR response
 as release 1.0.
 
-Release 3.0 is a new base layer with the function of 2.0, signed off with
-``clk_cir`` at 99.84 MHz (10.016 ns) only. It is not signed off at 83.2 MHz,
-and a top that clocks the block at 83.2 MHz keeps 2.0. In a top whose
-correlator streams at the chip rate divided by 5, 3.0 takes the place of 2.0:
+Release 3.0 is a new base layer with the function of 2.0, closed and
+released with ``clk_cir`` at 99.84 MHz (10.016 ns). A separate sign-off run
+judges the same layout at 83.2 MHz against the 83.2 MHz limits with 2.0's
+constraints, and passes (``signoff/sts_combiner-fast83.toml``; setup slack
+2.273 ns at ss, 60.4 mW on the workload, an estimate). 2.0 stays the
+83.2 MHz part and its views the default; 3.0's views are written with the
+grade's constraints. In a top whose correlator streams at the chip rate
+divided by 5, 3.0 takes the place of 2.0:
 
 - the die, the core outline, every pin's shape, layer and place, and the
   ports are those of 2.0, which sign-off checks against the 2.0 layout;

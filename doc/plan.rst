@@ -1111,8 +1111,10 @@ core outline, pin shapes and order, ports and port budgets in nanoseconds, and
 draws about a fifth more current at its supply pins. Only ``ID`` (0x53540300, base-layer revision
 3, metal revision 0) tells them apart in software. A 64-block packet combines
 in the same 1,024 ``clk_rot`` cycles, 20.5 us instead of 24.6 us. 2.0 stays the
-83.2 MHz part, and 3.0 is timed and signed off at 99.84 MHz only. Where this
-section and the clocks section differ, this section holds for 3.0.
+83.2 MHz part, and 3.0 is timed, closed and released at 99.84 MHz; a
+separate sign-off run judges its layout at 83.2 MHz against the 83.2 MHz
+limits (``runs/fast.rst``). Where this section and the clocks section
+differ, this section holds for 3.0.
 
 Clocks and budgets
 ~~~~~~~~~~~~~~~~~~

@@ -223,6 +223,54 @@ then an incremental route) left no violation to fix: the finish stage read
 +0.133 ns of setup at ss on the flow's extraction and +0.170 ns of hold at
 ff.
 
+3.0 at 83.2 MHz
+---------------
+
+The release is signed off at its own clocks. A top that replaces 2.0 by 3.0
+and still clocks the block at 83.2 MHz asks whether the same layout holds
+there too, so ``signoff/sts_combiner-fast83.toml`` judges the 3.0 layout
+against the 83.2 MHz locked limits: the 3.0 RTL, bench, netlist, DEF and GDS
+of the ``-fast`` configuration, the design description with ``clk_cir`` at
+12.0192 ns (``build/fast/design_83.json``, made by ``fast/fast.mk``), 2.0's
+constraints (the 3.0 netlist keeps every name they use), the frozen table
+against the 2.0 layout and 2.0's power goals. Nothing is built again for it.
+``make fast-signoff-83 SIGNOFF_FLAGS=--record``, run in the working checkout
+of 8075f1a with the configuration and target that commit 079be08 then added,
+on the clean build of ff6d1a8, took 20 minutes::
+
+  PASS  bench        16 of 16 items passed, 30 s
+  PASS  slack        42 of 42 items passed, 124 s
+  PASS  frozen       4 of 4 items passed, 175 s
+  PASS  gatesim      24 of 24 items passed, 177 s
+  PASS  clocks       28 of 28 items passed, 188 s
+  PASS  power        4 of 4 items passed, 241 s
+  PASS  drc          3 of 3 items passed, 1201 s
+  PASS  goals        4 of 4 items passed, 0 s
+  figures: ... power_mw=60.353 period_ns=12.019 setup_slack_ns=2.2729 hold_slack_ns=0.1648 ...
+  SIGNOFF PASS sts_combiner-fast83: 30 passed; not applicable: rebuilt, levels, faults, record
+
+======================================= ============ ============ ============
+figure (sign-off)                       2.0          3.0 at       3.0 at
+                                        83.2 MHz     83.2 MHz     99.84 MHz
+======================================= ============ ============ ============
+setup at ss, ``func``                   +1.488 ns    +2.273 ns    +0.273 ns
+hold and removal at ss / ff, ``func``   +0.598 /     +0.667 /     +0.667 /
+                                        +0.180 ns    +0.165 ns    +0.165 ns
+power_mw (goal 76.0; 3.0: 74.0)         60.635       60.353       72.108
+clock_power_mw (goal 9.486; 3.0: 10.1)  8.399        8.132        9.662
+IR drop, worst rail                     0.04%        0.030%       0.036%
+======================================= ============ ============ ============
+
+The worst setup path at ss is the same configuration snapshot crossing as
+at 99.84 MHz (``u_ahb.cfg_data[2]`` to ``snapshot[86]``), now under 2.0's
+12.0 ns bound, and it gains the 2.0 ns by which that bound is longer. Hold
+and the clock figures do not depend on the period: the same edges meet, and
+the clock report of ``make fast-own`` holds at either clock. The bench's
+twelve runs passed at 12.0192 ns with the 3.0 bench patch, whose
+``reset_ahb`` change leaves 83.2 MHz runs as they were. CI runs ``lock``,
+``design`` and ``bench`` of this configuration. ``make signoff`` still runs
+the five release configurations; this one is a separate target.
+
 What failed on the way
 ----------------------
 

@@ -154,3 +154,29 @@ The same limits apply as for 2.0: paths through the SRAMs, power and IR drop
 are estimates on their typical-only model, ``rtl`` rests part of its compare
 points on random simulation, and ``drc`` leaves density unchecked and the
 SRAMs' insides to the kit.
+
+Release 3.0 at 83.2 MHz
+=======================
+
+``make fast-signoff-83 SIGNOFF_FLAGS=--release`` (``signoff run
+signoff/sts_combiner-fast83.toml --release``) ran in the working checkout at
+commit 079be08, with ``build/`` pointing at the same clean build of ff6d1a8.
+That commit adds the configuration, its make target and its recorded rows;
+the layout, netlist, RTL and bench that the run read are those of release
+3.0. It took 22 minutes, and nothing was open::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  frozen       4 of 4 items passed, 205 s
+  PASS  drc          3 of 3 items passed, 1277 s
+  PASS  goals        4 of 4 items passed, 0 s
+  PASS  record       18 of 18 items passed, 0 s
+  figures: ... power_mw=60.353 period_ns=12.019 setup_slack_ns=2.2729 hold_slack_ns=0.1648 ...
+  SIGNOFF PASS sts_combiner-fast83: 31 passed; not applicable: rebuilt, levels, faults
+
+``lock`` compared the 83.2 MHz limits with the locked copy, ``record``
+found every figure within 2% of the ``sts_combiner-fast83`` rows that the
+``--record`` run before it wrote, and the goals passed at 60.353 mW against
+2.0's 76.0 and 8.132 mW of clock power against 9.486 (``runs/fast.rst``).
+This run is not part of ``make signoff``; the own checks on the 3.0 layout
+are those of the release build, whose clock figures do not depend on the
+period. The same estimates apply as above.

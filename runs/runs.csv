@@ -46,3 +46,5 @@ fast_try2 (3.0; divided trees reach 1000 um),fast final.gds,0.176,0.000,0.164,,0
 fast_try3 (3.0; branches of 8 leaves within 500 um; clk_cir ceiling 3.30),fast final.gds,0.273,0.000,0.165,,0,454525,alignment 0.368 ns; clk_cir insertion 3.292 ns; slew 208 ps; power 72.108 mW; clock 9.662 mW; whole sign-off 30 checks pass but record (no 3.0 rows yet)
 signoff_release_3.0 (make -j2 signoff on a clean checkout of ff6d1a8),fast final.gds,0.273,0.000,0.165,,0,454525,SIGNOFF PASS for sts_combiner (28 checks); sts_combiner-eco (29); sts_combiner-metal (29); sts_combiner-power (29) and sts_combiner-fast (29); every own check passing on the five layouts; power 72.108 mW; clock 9.662 mW; 118 minutes on 8 threads
 release_3.0 (signoff --release on the fast configuration at 4fb7cbd on that build),fast final.gds,0.273,0.000,0.165,,0,454525,SIGNOFF PASS with 31 checks; lock; frozen; goals and record pass; nothing open
+signoff_fast83 (3.0 layout at 83.2 MHz; make fast-signoff-83 --record on the clean build of ff6d1a8),fast final.gds,2.273,0.000,0.165,,0,454525,SIGNOFF PASS with 30 checks against the 83.2 MHz limits and 2.0's constraints; power 60.353 mW; clock 8.132 mW; 20 minutes
+release_fast83 (signoff --release on the fast83 configuration at 079be08 on that build),fast final.gds,2.273,0.000,0.165,,0,454525,SIGNOFF PASS with 31 checks; lock; frozen; goals and record pass; nothing open; 22 minutes
