@@ -84,10 +84,11 @@ fast-own: fast-layout
 	exit $$status
 
 # Hand-off views of the 3.0 layout in a folder of their own, written and read back with the
-# grade's constraints and limits. 2.0's stay the default of make views.
+# grade's constraints and limits, and the LEF placed and routed at a top of its own with
+# its bad cases. 2.0's stay the default of make views.
 FAST_VIEWS := $(BUILD)/views_fast
 fast-views: fast-layout
-	@$(MAKE) --no-print-directory views views-check VIEW_SOURCE=$(FAST_FINAL) VIEW_FUNC_SDC=$(FAST_SDC) \
+	@$(MAKE) --no-print-directory views views-check views-top views-top-case VIEW_SOURCE=$(FAST_FINAL) VIEW_FUNC_SDC=$(FAST_SDC) \
 	  VIEW_DIR=$(FAST_VIEWS) LIMITS=signoff/sts_combiner-fast.limits.toml
 
 # Sign-off of the 3.0 layout

@@ -211,7 +211,42 @@ views-check-case: $(VIEWS)
 	    echo "views-check-case: the GDS check exited with $$status and no pin failure"; exit 1; fi; \
 	  echo "views-check-case: the LEF with cir_valid on met4 and met5 left open fails both checks as it must"
 
-.PHONY: views-check views-check-case
+# The LEF placed and routed at a top of its own: the block in the middle of a die with a
+# ring of rows, each signal pin joined through a buffer to a port of the top, every net
+# routed on the signal layers and judged (scripts/top_trial.tcl)
+VIEW_TOP := $(VIEW_CHECK)/top
+VIEW_TOP_CASE := $(VIEW_TOP)/case
+
+define top_trial
+@mkdir -p $(2)
+@VIEW_DIR=$(VIEW_DIR) TOP_DIR=$(2) $(3) THREADS=$(VIEW_THREADS) $(PNR) scripts/top_trial.tcl > $(2)/trial.log 2>&1; \
+  echo $$? > $(2)/status
+@grep -E '^(pass|FAIL) |^top_trial: ' $(2)/trial.log || true
+endef
+
+views-top: $(VIEW_DIR)/sts_combiner.lef
+	$(call top_trial,,$(VIEW_TOP))
+	@[ "$$(cat $(VIEW_TOP)/status)" -eq 0 ] && [ "$$(tail -1 $(VIEW_TOP)/trial.log)" = "top_trial: pass" ] || \
+	  { echo "views-top: FAIL ($(VIEW_TOP)/trial.log)"; exit 1; }
+	@echo "views-top: pass"
+
+# Bad cases: cir_valid's pin buried 40 um under the obstruction, which only a route across
+# the obstruction reaches, and the same pin on met5, above the signal layers
+views-top-case: $(VIEW_DIR)/sts_combiner.lef
+	@mkdir -p $(VIEW_TOP_CASE)
+	@python3 tests/cases/top_trial/bad_lef.py $(VIEW_DIR)/sts_combiner.lef $(VIEW_TOP_CASE)
+	$(call top_trial,,$(VIEW_TOP_CASE)/buried,TOP_LEF=$(VIEW_TOP_CASE)/buried.lef)
+	$(call top_trial,,$(VIEW_TOP_CASE)/met5,TOP_LEF=$(VIEW_TOP_CASE)/met5.lef)
+	@for case in buried met5; do \
+	  [ "$$(cat $(VIEW_TOP_CASE)/$$case/status)" -eq 1 ] || { echo "views-top-case: $$case exited with $$(cat $(VIEW_TOP_CASE)/$$case/status), not 1"; exit 1; }; \
+	done; \
+	for item in "buried:global route" "buried:routing violations" "met5:global route" "met5:block pins reached" "met5:nets routed"; do \
+	  grep -q "^FAIL $${item#*:}: " $(VIEW_TOP_CASE)/$${item%%:*}/trial.log || \
+	    { echo "views-top-case: no failure of $${item#*:} in case $${item%%:*}"; exit 1; }; \
+	done
+	@echo "views-top-case: the buried pin and the pin on met5 fail the trial as they must"
+
+.PHONY: views-check views-check-case views-top views-top-case
 
 # Timing and electrical checks between layouts
 signoff-quick: $(LAYOUT_BUILD)/15_finish.odb
