@@ -368,7 +368,10 @@ What was run and what was not
 
 ``runs/views.rst`` records ``make views``, ``make views-check`` and the bad
 cases of ``make views-check-case`` on the layout that it names, and
-``runs/signoff_final.rst`` the whole sign-off. Nothing has yet been placed,
-routed or timed at a top with these views, and no top-level DRC or LVS has
-used the abstract. The views were read back with OpenSTA, OpenROAD's LEF
+``runs/signoff_final.rst`` the whole sign-off. ``make views-top`` places
+and routes the LEF at a small top of its own, each signal pin joined through
+a buffer to a port, and reaches all 171 pins without a routing violation
+(``runs/views.rst``). Nothing has yet been timed at a top with these views
+beyond their read-back, no top with a power grid has been built, and no
+top-level DRC or LVS has used the abstract. The views were read back with OpenSTA, OpenROAD's LEF
 reader and KLayout only. The Liberty views carry no power tables.

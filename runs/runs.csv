@@ -48,3 +48,4 @@ signoff_release_3.0 (make -j2 signoff on a clean checkout of ff6d1a8),fast final
 release_3.0 (signoff --release on the fast configuration at 4fb7cbd on that build),fast final.gds,0.273,0.000,0.165,,0,454525,SIGNOFF PASS with 31 checks; lock; frozen; goals and record pass; nothing open
 signoff_fast83 (3.0 layout at 83.2 MHz; make fast-signoff-83 --record on the clean build of ff6d1a8),fast final.gds,2.273,0.000,0.165,,0,454525,SIGNOFF PASS with 30 checks against the 83.2 MHz limits and 2.0's constraints; power 60.353 mW; clock 8.132 mW; 20 minutes
 release_fast83 (signoff --release on the fast83 configuration at 079be08 on that build),fast final.gds,2.273,0.000,0.165,,0,454525,SIGNOFF PASS with 31 checks; lock; frozen; goals and record pass; nothing open; 22 minutes
+views_top (2.0 and 3.0 LEFs at a top of their own; make views-top and views-top-case on the clean build of ff6d1a8),top trial,,,,0,0,,171 of 171 block pins reached through a buffer each; 342 nets routed; 26290 um of wire; both bad LEFs fail

@@ -312,3 +312,39 @@ top), and the alignment listings name all 20 memory clock pins (0.368 ns at
 ss, 0.093 ns at ff). ``views-check-case`` on the 3.0 views failed both of
 its bad inputs as it must: the input budgets raised to 10.5 ns, and the LEF
 with ``cir_valid`` moved to met4 and met5 left open.
+
+Placed and routed at a top
+--------------------------
+
+``make views-top`` places the hand-off LEF at a top of its own and routes
+it (``scripts/top_trial.tcl``, with the router): the block in the middle of
+a 3325.34 x 2477.92 um die with 150 um of rows round it, each of its 171
+signal pins joined through a ``buf_2`` to a port of the top on the die's
+edge, ports and buffers placed, and all 342 nets routed on met1 to met4. It
+judges the placement, congestion at global route, the detailed router's
+violations, that a wire of each block pin's net ends on the pin's shape and
+layer, and that no net is left without wires. ``make views views-check
+views-top views-top-case`` (2.0) and ``make fast-views`` (3.0) ran on the
+clean build of ff6d1a8 and passed, for each release::
+
+  pass placement: 171 buffers legal in the ring
+  pass global route: 0 congested places in .../top/congestion.rpt
+  pass routing violations: 0 in .../top/route_drc.rpt
+  pass block pins reached: 171 of 171 signal pins on a routed net
+  pass nets routed: 0 of 342 nets without wires
+  top_trial: 26290 um of signal wire
+
+The two LEFs have the same outline, pins and obstructions, and gave the same
+result. ``make views-top-case`` ran the trial on two bad copies of each LEF
+(``tests/cases/top_trial``) and both failed as they must: ``cir_valid``'s
+pin buried 40 um under the obstruction gave 6 congested places and one
+routing violation, and the same pin on met5 stopped global routing
+(GRT-0029), leaving all 342 nets without wires.
+
+The trial shows that a top can place the abstract, reach every signal pin
+from outside the block on the block's pin layers, and route round it
+without crossing its obstructions. It builds no power grid (the LEF check
+holds the supply pins on met5, open from above), times nothing (the Liberty
+views are read back in a top of their own, above), puts each port beside its
+pin, so that no net runs round the block, and streams no GDS, so no DRC or
+LVS of a top was run.
