@@ -391,7 +391,7 @@ foreach inst [$block getInsts] {
 
 # Corridors across the bank rows: the middle of each bank gap and edge strip
 set edges [list [$core xMin]]
-foreach name $bank_upper {
+foreach name $clock_corridor_row {
   set box [[$block findInst $name] getBBox]
   lappend edges [$box xMin] [$box xMax]
 }

@@ -10,18 +10,21 @@ PICTURE_WIDTH ?= 800
 LAYOUT_COMMON := $(LAYOUT_FLOW)/load.tcl $(LAYOUT_FLOW)/settings.tcl
 
 # A stage reruns only when the content of its inputs changes: the checksum file
-# is rewritten only then, and its time is what make compares.
+# is rewritten only then, and its time is what make compares. A layout may name a
+# script of its own for a stage (LAYOUT_SCRIPT_macros, for one).
+layout_script = $(or $(LAYOUT_SCRIPT_$(1)),$(LAYOUT_FLOW)/$(1).tcl)
+
 define layout_stage
 $(LAYOUT_BUILD)/$(1).sum: layout-force $(if $(2),$(LAYOUT_BUILD)/$(2).odb,$$(NETLIST))
 	@mkdir -p $$(@D)
-	@sha256sum $(LAYOUT_COMMON) $(LAYOUT_FLOW)/$(3).tcl $$(SDC) $(if $(2),$(LAYOUT_BUILD)/$(2).odb,$$(NETLIST)) > $$@.new
+	@sha256sum $(LAYOUT_COMMON) $$(call layout_script,$(3)) $$(SDC) $(if $(2),$(LAYOUT_BUILD)/$(2).odb,$$(NETLIST)) > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 $(LAYOUT_BUILD)/$(1).odb: $(LAYOUT_BUILD)/$(1).sum
 	@echo "layout: $(1)"
 	@NETLIST=$$(NETLIST) SDC=$$(SDC) THREADS=$$(THREADS) LAYOUT_BUILD=$(LAYOUT_BUILD) \
 	  LAYOUT_IN=$(if $(2),$(LAYOUT_BUILD)/$(2).odb) LAYOUT_OUT=$(LAYOUT_BUILD)/$(1) \
-	  $$(PNR) $(LAYOUT_FLOW)/$(3).tcl > $(LAYOUT_BUILD)/$(1).log 2>&1 || \
+	  $$(PNR) $$(call layout_script,$(3)) > $(LAYOUT_BUILD)/$(1).log 2>&1 || \
 	  { tail -20 $(LAYOUT_BUILD)/$(1).log; exit 1; }
 	@grep -h "^$(3): " $(LAYOUT_BUILD)/$(1).log || true
 

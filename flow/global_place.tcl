@@ -30,29 +30,41 @@ proc stream_registers {net forward} {
 set core [$block getCoreArea]
 set inset [expr {round(10.0 * $dbu)}]
 set moved 0
-foreach port [get_ports [concat $west_pins $east_pins]] {
+foreach port [get_ports $stream_pins] {
   set bterm [$block findBTerm [get_full_name $port]]
   if {[$bterm getNet] eq "NULL"} {
     continue
   }
   lassign [$bterm getFirstPinLocation] ok pin_x pin_y
-  set x [expr {$pin_x < [$core xCenter] ? [$core xMin] + $inset : [$core xMax] - $inset}]
   set forward [expr {[$bterm getIoType] eq "INPUT"}]
+  set vertical [expr {$pin_y <= [$core yMin] || $pin_y >= [$core yMax]}]
   foreach inst [lsort -unique [stream_registers [$bterm getNet] $forward]] {
     set width [[$inst getMaster] getWidth]
-    set left [expr {$pin_x < [$core xCenter] ? $x : $x - $width}]
-    $inst setLocation $left [expr {$pin_y - [[$inst getMaster] getHeight] / 2}]
+    set height [[$inst getMaster] getHeight]
+    if {$vertical} {
+      set left [expr {$pin_x - $width / 2}]
+      set bottom [expr {$pin_y < [$core yCenter] ? [$core yMin] + $inset : [$core yMax] - $inset - $height}]
+    } else {
+      set left [expr {$pin_x < [$core xCenter] ? [$core xMin] + $inset : [$core xMax] - $inset - $width}]
+      set bottom [expr {$pin_y - $height / 2}]
+    }
+    $inst setLocation $left $bottom
     incr moved
   }
 }
 puts "global_place: $moved stream registers and their buffers moved to their pins"
 
-# Clock roots and gates at the middle of the lane band, where clk_cir arrives
-set lower [[$block findInst [lindex $bank_lower 0]] getBBox]
-set upper [[$block findInst [lindex $bank_upper 0]] getBBox]
+# Clock roots and gates where clk_cir arrives: by default at the middle of the lane
+# band over the pin, or where the layout's settings put the root
 set clock_pin [$block findBTerm clk_cir]
-lassign [$clock_pin getFirstPinLocation] ok center_x pin_y
-set center_y [expr {([$lower yMax] + [$upper yMin]) / 2}]
+lassign [$clock_pin getFirstPinLocation] ok center_x center_y
+if {[llength [info procs clock_root_place]] > 0} {
+  lassign [clock_root_place] center_x center_y
+} else {
+  set lower [[$block findInst [lindex $bank_lower 0]] getBBox]
+  set upper [[$block findInst [lindex $bank_upper 0]] getBBox]
+  set center_y [expr {([$lower yMax] + [$upper yMin]) / 2}]
+}
 set moved 0
 foreach inst [$block getInsts] {
   foreach pattern $clock_center_cells {
@@ -69,6 +81,6 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "global_place: $moved clock cells moved to the band centre"
+puts "global_place: $moved clock cells moved to the clock root"
 
 save_stage

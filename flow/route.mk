@@ -1,6 +1,6 @@
 # Repair, routing, GDS and hand-off views, included by the top Makefile after flow.mk
 ROUTE_THREADS ?= 8
-ROUTE_COMMON := $(LAYOUT_FLOW)/settings.tcl $(LAYOUT_FLOW)/corners.tcl
+ROUTE_COMMON := $(LAYOUT_FLOW)/settings.tcl $(LAYOUT_FLOW)/corners.tcl $(LAYOUT_GRADE)
 PYTHON_EXE ?= python3
 FINAL := $(LAYOUT_BUILD)/final
 

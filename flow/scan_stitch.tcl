@@ -33,12 +33,23 @@ proc clock_root {inst} {
   return ""
 }
 
+# Place of a flop as the strips see it. With the scan pins on the east edge the
+# layout is read turned through 90 degrees, so that strips run east to west and
+# chain ends face east.
+proc strip_location {inst} {
+  lassign [$inst getLocation] x y
+  if {$::scan_end_edge eq "east"} {
+    return [list $y [expr {-$x}]]
+  }
+  return [list $x $y]
+}
+
 # Snake through rows of flops, upwards or downwards
 proc snake {flops upwards} {
   set keyed {}
   set pitch [expr {round(27.2 * $::dbu)}]
   foreach inst $flops {
-    lassign [$inst getLocation] x y
+    lassign [strip_location $inst] x y
     set row [expr {$y / $pitch}]
     if {!$upwards} {
       set row [expr {-$row}]
@@ -54,9 +65,10 @@ proc snake {flops upwards} {
 }
 
 # Up the west half of a strip and down its east half, so both ends lie south
+# (or east, turned)
 proc strip_order {flops} {
   set by_x [lsort -command {apply {{a b} {
-    expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}
+    expr {[lindex [strip_location $a] 0] - [lindex [strip_location $b] 0]}
   }}} $flops]
   set half [expr {[llength $by_x] / 2}]
   return [concat [snake [lrange $by_x 0 [expr {$half - 1}]] 1] [snake [lrange $by_x $half end] 0]]
@@ -84,10 +96,10 @@ if {[llength $negative] > 0} {
   puts "scan_stitch: falling-edge flops [llength $negative]: [lrange $negative 0 9]"
 }
 
-# Core flops in strips from west to east, one chain a strip
+# Core flops in strips from west to east (south to north, turned), one chain a strip
 set core_chains [expr {$scan_chains - 1}]
 set by_x [lsort -command {apply {{a b} {
-  expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}
+  expr {[lindex [strip_location $a] 0] - [lindex [strip_location $b] 0]}
 }}} $core_flops]
 set chains {}
 set total [llength $by_x]

@@ -66,6 +66,7 @@ set south_pins {clk_cir rst_n test_mode scan_en scan_in* scan_out*}
 set hor_pin_layer met3
 set ver_pin_layer met2
 set io_register_reach 50.0
+set stream_pins [concat $west_pins $east_pins]
 set pin_corner_clearance 40.0
 
 # Power grid
@@ -77,6 +78,8 @@ set strap5_pitch 54.4
 
 # Scan
 set scan_chains 8
+# Edge that both ends of every chain face, where the scan pins are
+set scan_end_edge south
 set scan_clock_chain 7
 set scan_slow_clocks {hclk}
 set scan_balance 0.10
@@ -91,6 +94,8 @@ set threads [expr {min(6, [info exists ::env(THREADS)] ? $::env(THREADS) : 6)}]
 # Trial clock tree
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_buffers {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+# Bank row whose gaps and edge strips give the corridors of repeated clock nets
+set clock_corridor_row $bank_upper
 set clock_center_cells {u_clock_reset.u_mux_* u_clock_reset.u_delay_* u_clock_reset.*_div_q* u_gate_*}
 set clock_divider_flops {u_clock_reset.*_div_q*}
 set clock_bypass_cells {u_clock_reset.u_delay_*}
