@@ -28,6 +28,7 @@ include eco/eco.mk
 include metal/metal.mk
 include power/power.mk
 include fast/fast.mk
+include portrait/portrait.mk
 
 # Stages
 LAYOUT_STAGES := floorplan macros taps power pins scan_swap global_place scan_stitch \
