@@ -91,6 +91,13 @@ def read_lef(paths):
                 masters[name]["pins"][pin]["direction"] = words[1]
             elif words[0] == "USE" and pin:
                 masters[name]["pins"][pin]["use"] = words[1]
+            elif words[0] == "RECT" and pin:
+                numbers = [float(word) for word in words[1:] if re.fullmatch(r"-?[\d.]+", word)][-4:]
+                box = masters[name]["pins"][pin].get("box")
+                if box:
+                    numbers = [min(box[0], numbers[0]), min(box[1], numbers[1]),
+                               max(box[2], numbers[2]), max(box[3], numbers[3])]
+                masters[name]["pins"][pin]["box"] = tuple(numbers)
             elif words[0] == "END" and len(words) > 1:
                 if words[1] == pin:
                     pin = None
@@ -169,16 +176,32 @@ def unescape(name):
 # Checks
 
 class Report:
-    def __init__(self):
+    def __init__(self, noted=()):
         self.passed = 0
         self.failed = []
+        self.noted = set(noted)
 
     def judge(self, name, ok, detail):
+        if name in self.noted:
+            print(f"note {name}: {'met' if ok else 'not met'}, {detail}")
+            return
         print(f"{'pass' if ok else 'FAIL'} {name}: {detail}")
         if ok:
             self.passed += 1
         else:
             self.failed.append(name)
+
+
+class Layout:
+    def __init__(self, design, masters, settings, limits, baseline=None, max_increase=0.0):
+        self.design = design
+        self.masters = masters
+        self.settings = settings
+        self.limits = limits
+        self.baseline = baseline
+        self.max_increase = max_increase
+        self.netlist = Netlist(design, masters)
+        self.kind = "portrait" if "bank_rows" in settings else "landscape"
 
 
 def matches(name, patterns):
@@ -193,17 +216,74 @@ def bbox(design, masters, name):
     return (x, y, x + width, y + height)
 
 
+def centre(box):
+    return ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+
+
 def covers(outer, inner, tolerance=0.01):
     return (outer[0] <= inner[0] + tolerance and outer[1] <= inner[1] + tolerance
             and outer[2] >= inner[2] - tolerance and outer[3] >= inner[3] - tolerance)
 
 
-def utilization(design, masters):
+def placed(design, name):
+    return name in design["components"] and design["components"][name][1] is not None
+
+
+def bank_rows(settings):
+    """Bank rows from north to south, each with the orientation of its banks."""
+    if "bank_rows" in settings:
+        words = tcl_list(settings["bank_rows"])
+        return [(tcl_list(names), orient) for names, orient in zip(words[0::2], words[1::2])]
+    return [(tcl_list(settings["bank_upper"]), "R0"), (tcl_list(settings["bank_lower"]), "MX")]
+
+
+def macro_pin(design, masters, comp, pin):
+    """Centre of a macro pin in the placed layout, for the unturned orientations."""
+    master, x, y, orient = design["components"][comp]
+    width, height = masters[master]["size"]
+    pin_x, pin_y = centre(masters[master]["pins"][pin]["box"])
+    if orient in ("FN", "S"):
+        pin_x = width - pin_x
+    if orient in ("FS", "S"):
+        pin_y = height - pin_y
+    return (x + pin_x, y + pin_y)
+
+
+# Repair may string several buffers and inverter pairs along a long net.
+BUFFER_DEPTH = 8
+
+
+def registers_on(design, netlist, net, forward):
+    """Registers that a net reaches through buffers and inverters, its loads when
+    forward and its drivers otherwise."""
+    frontier, found = [net], []
+    for _ in range(BUFFER_DEPTH):
+        following = []
+        for current in frontier:
+            for comp, term in design["nets"].get(current, []):
+                if comp == "PIN":
+                    continue
+                output = netlist.direction(comp, term) == "OUTPUT"
+                if output == forward:
+                    continue
+                if FLOP.search(netlist.master(comp)):
+                    found.append(comp)
+                elif TREE_CELL.search(netlist.master(comp)):
+                    following.append(netlist.output_net(comp) if forward else netlist.net_of.get((comp, "A")))
+        frontier = [net for net in following if net]
+    return found
+
+
+def core_box(design, masters):
     rows = design["rows"]
     if not rows:
         raise ValueError("no rows in the DEF")
     height = max(masters_site_height(masters), 0.0)
-    core = (min(r[0] for r in rows), min(r[1] for r in rows), max(r[2] for r in rows), max(r[1] for r in rows) + height)
+    return (min(r[0] for r in rows), min(r[1] for r in rows), max(r[2] for r in rows), max(r[1] for r in rows) + height)
+
+
+def utilization(design, masters):
+    core = core_box(design, masters)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     used = 0.0
     for master, *_ in design["components"].values():
@@ -215,24 +295,28 @@ def utilization(design, masters):
     return 100.0 * used / core_area, core
 
 
-def check_utilization(design, masters, settings, report):
+def check_utilization(layout, report):
+    if layout.baseline:
+        check_utilization_increase(layout, report)
+        return
     try:
-        share, core = utilization(design, masters)
+        share, core = utilization(layout.design, layout.masters)
     except ValueError as error:
         report.judge("utilization", False, str(error))
         return
-    target = float(settings["target_utilization"])
-    tolerance = float(settings["utilization_tolerance"])
+    target = float(layout.settings["target_utilization"])
+    tolerance = float(layout.settings["utilization_tolerance"])
     report.judge("utilization", abs(share - target) <= tolerance,
                  f"{share:.2f}% of a {core[2] - core[0]:.1f} x {core[3] - core[1]:.1f} um core, target {target}% +/- {tolerance}")
 
 
 # An ECO on a routed layout keeps the placement that met the target, so its own
 # utilization is held to the layout that it started from, filler cells aside.
-def check_utilization_increase(design, baseline, masters, limit, report):
+def check_utilization_increase(layout, report):
+    limit = layout.max_increase
     try:
-        share, _ = utilization(design, masters)
-        start, _ = utilization(baseline, masters)
+        share, _ = utilization(layout.design, layout.masters)
+        start, _ = utilization(layout.baseline, layout.masters)
     except ValueError as error:
         report.judge("utilization", False, str(error))
         return
@@ -245,12 +329,29 @@ def masters_site_height(masters):
     return min(heights) if heights else 0.0
 
 
-def check_macros(design, masters, settings, report):
+# The outline's sides were rounded to whole sites and rows, which moves the
+# ratio by a few tenths of a percent.
+ASPECT_TOLERANCE = 0.01
+
+
+def check_aspect(layout, report):
+    die = layout.design["die"]
+    width, height = die[2] - die[0], die[3] - die[1]
+    target = float(layout.settings["aspect_ratio"])
+    wanted = "taller than wide" if target < 1.0 else "wider than tall"
+    actual = "taller than wide" if height > width else "wider than tall"
+    ratio, goal = max(width, height) / min(width, height), max(target, 1.0 / target)
+    report.judge("slot aspect", actual == wanted and abs(ratio - goal) <= ASPECT_TOLERANCE * goal,
+                 f"die {width:.2f} x {height:.2f} um, {ratio:.3f}:1 {actual}, "
+                 f"target {goal:.2f}:1 {wanted} +/- {100 * ASPECT_TOLERANCE:.0f}%")
+
+
+def check_macros(layout, report):
+    design, masters, settings = layout.design, layout.masters, layout.settings
     upper = tcl_list(settings["bank_upper"])
     lower = tcl_list(settings["bank_lower"])
     north = tcl_list(settings["north_memories"])
-    missing = [name for name in upper + lower + north if name not in design["components"]
-               or design["components"][name][1] is None]
+    missing = [name for name in upper + lower + north if not placed(design, name)]
     if missing:
         report.judge("macro rows", False, f"not placed: {' '.join(missing)}")
         return
@@ -282,7 +383,50 @@ def check_macros(design, masters, settings, report):
                  f"banks {upper[0]}.. in N above {lower[0]}.. in FS, {len(north)} memories in the north band")
 
 
-def check_keepouts(design, masters, settings, report):
+def check_bank_rows(layout, report):
+    design, masters, settings = layout.design, layout.masters, layout.settings
+    rows = bank_rows(settings)
+    banks = [name for names, _ in rows for name in names]
+    memories = tcl_list(settings["north_memories"])
+    missing = [name for name in banks + memories if not placed(design, name)]
+    if missing:
+        report.judge("macro rows", False, f"not placed: {' '.join(missing)}")
+        return
+    block = float(settings["bank_block"])
+    block_left = core_box(design, masters)[2] - block
+    problems = []
+
+    # Banks
+    for names, orient in rows:
+        for name in names:
+            actual = design["components"][name][3]
+            if actual != ORIENT_NAMES[orient]:
+                problems.append(f"{name} is {actual}, its row takes {orient} ({ORIENT_NAMES[orient]})")
+            if bbox(design, masters, name)[0] < block_left - 0.01:
+                problems.append(f"{name} is west of the bank block, the core's east {block:.0f} um")
+        if len({round(design["components"][n][2], 3) for n in names}) != 1:
+            problems.append(f"the row of {names[0]} is not level")
+        for west, east in zip(names, names[1:]):
+            if bbox(design, masters, west)[2] > bbox(design, masters, east)[0]:
+                problems.append(f"{west} is not west of {east}")
+    for upper, lower in zip(rows, rows[1:]):
+        if min(bbox(design, masters, n)[1] for n in upper[0]) < max(bbox(design, masters, n)[3] for n in lower[0]):
+            problems.append(f"the row of {upper[0][0]} is not above the row of {lower[0][0]}")
+
+    # West column
+    bank_west = min(bbox(design, masters, n)[0] for n in banks)
+    for name in memories:
+        if bbox(design, masters, name)[2] > bank_west:
+            problems.append(f"{name} is not in the west column")
+        if design["components"][name][3] not in ORIENT_NAMES.values():
+            problems.append(f"{name} is {design['components'][name][3]}, memories take {' '.join(ORIENT_NAMES)} only")
+    report.judge("macro rows", not problems, "; ".join(problems) or
+                 f"{len(rows)} rows of {len(rows[0][0])} banks in the core's east {block:.0f} um, "
+                 f"{' '.join(orient for _, orient in rows)} from north to south, {len(memories)} memories in the west column")
+
+
+def check_keepouts(layout, report):
+    design, masters, settings = layout.design, layout.masters, layout.settings
     halo = float(settings["macro_halo"])
     die = design["die"]
     hard = [box for box, soft in design["blockages"] if not soft]
@@ -296,9 +440,9 @@ def check_keepouts(design, masters, settings, report):
                   min(box[2] + halo, die[2]), min(box[3] + halo, die[3]))
         if not any(covers(block, wanted) for block in hard):
             problems.append(f"no {halo} um keep-out around {name}")
-    for row in (tcl_list(settings["bank_upper"]), tcl_list(settings["bank_lower"])):
-        placed = [n for n in row if n in design["components"] and design["components"][n][1] is not None]
-        for left, right in zip(placed, placed[1:]):
+    for row, _ in bank_rows(settings):
+        row = [n for n in row if placed(design, n)]
+        for left, right in zip(row, row[1:]):
             a, b = bbox(design, masters, left), bbox(design, masters, right)
             gap = (a[2], a[1], b[0], a[3])
             if gap[2] > gap[0] and not any(covers(block, gap) for block in soft):
@@ -307,7 +451,8 @@ def check_keepouts(design, masters, settings, report):
                  f"{len(macros)} macros with {halo} um keep-outs, soft blockages in every bank gap")
 
 
-def check_pins(design, masters, settings, report):
+def check_pins(layout, report):
+    design, masters, settings = layout.design, layout.masters, layout.settings
     die = design["die"]
     sides = {
         "west": tcl_list(settings["west_pins"]),
@@ -332,20 +477,56 @@ def check_pins(design, masters, settings, report):
         if not edges[wanted[0]]:
             actual = [side for side, on in edges.items() if on] or ["inside"]
             problems.append(f"{name} on the {actual[0]} edge, wanted {wanted[0]}")
+
+    # The portrait layout judges its clock pin as a rule of its own.
+    landscape = layout.kind == "landscape"
     clock = design["pins"].get("clk_cir")
     lower = tcl_list(settings["bank_lower"])
-    if clock and clock["location"] and all(n in design["components"] for n in lower[1:3]):
+    if landscape and clock and clock["location"] and all(n in design["components"] for n in lower[1:3]):
         left = bbox(design, masters, lower[1])
         right = bbox(design, masters, lower[2])
         if not left[2] <= clock["location"][0] <= right[0]:
             problems.append("clk_cir is not under the middle gap of the lower row")
     report.judge("pin sides", not problems, "; ".join(problems[:10]) + (" ..." if len(problems) > 10 else "")
-                 if problems else f"{len(design['pins'])} pins on their sides, clk_cir mid-south")
+                 if problems else f"{len(design['pins'])} pins on their sides" + (", clk_cir mid-south" if landscape else ""))
 
 
-def check_layers(design, settings, limits, report):
+# clk_cir may stand this far from the middle of its edge
+CLOCK_PIN_TOLERANCE = 5.0
+
+
+def check_clock_pin(layout, report):
+    design, masters = layout.design, layout.masters
+    rows = bank_rows(layout.settings)
+    clock = design["pins"].get("clk_cir")
+    if not clock or clock["location"] is None:
+        report.judge("clock pin", False, "clk_cir is not placed")
+        return
+    middle = len(rows) // 2
+    if middle == 0 or not all(placed(design, n) for names, _ in rows[middle - 1:middle + 1] for n in names):
+        report.judge("clock pin", False, "no placed bank rows either side of the middle channel")
+        return
+    channel = (max(bbox(design, masters, n)[3] for n in rows[middle][0]),
+               min(bbox(design, masters, n)[1] for n in rows[middle - 1][0]))
+    die = design["die"]
+    x, y = clock["location"]
+    offset = y - (die[1] + die[3]) / 2
+    problems = []
+    if abs(x - die[2]) >= 1.0:
+        problems.append(f"clk_cir at x {x:.2f} um is not on the east edge")
+    if abs(offset) > CLOCK_PIN_TOLERANCE:
+        problems.append(f"clk_cir is {offset:+.1f} um from the middle of the east edge, at most {CLOCK_PIN_TOLERANCE:.0f}")
+    if not channel[0] <= y <= channel[1]:
+        problems.append(f"clk_cir at y {y:.1f} um is outside the middle channel ({channel[0]:.1f} to {channel[1]:.1f} um)")
+    report.judge("clock pin", not problems, "; ".join(problems) or
+                 f"clk_cir {offset:+.2f} um from the middle of the east edge, "
+                 f"in the middle channel from {channel[0]:.1f} to {channel[1]:.1f} um")
+
+
+def check_layers(layout, report):
+    design, settings = layout.design, layout.settings
     order = ["li1", "met1", "met2", "met3", "met4", "met5"]
-    top = limits.get("routing", {}).get("top_layer", "met4")
+    top = layout.limits.get("routing", {}).get("top_layer", "met4")
     highest = settings["signal_layers"].split("-")[-1]
     problems = []
     if order.index(highest) > order.index(top):
@@ -438,8 +619,8 @@ def is_spare(name):
     return name.startswith(SPARE_PREFIX)
 
 
-def check_chains(design, masters, settings, report):
-    netlist = Netlist(design, masters)
+def check_chains(layout, report):
+    design, settings, netlist = layout.design, layout.settings, layout.netlist
     chains = int(settings["scan_chains"])
     slow_chain = int(settings["scan_clock_chain"])
     slow_clocks = tcl_list(settings["scan_slow_clocks"])
@@ -500,42 +681,80 @@ def check_chains(design, masters, settings, report):
     report.judge("scan chains", not problems, "; ".join(problems[:10]) if problems
                  else f"{chains} chains of {' '.join(map(str, lengths))} flops, none ending on a first stage"
                  + (f", {len(spares)} spare flops outside them" if spares else ""))
-    return netlist
 
 
-def check_stream_registers(design, masters, settings, netlist, report):
+def check_stream_registers(layout, report):
+    design, masters, settings, netlist = layout.design, layout.masters, layout.settings, layout.netlist
     reach = float(settings["io_register_reach"])
-    patterns = tcl_list(settings["west_pins"]) + tcl_list(settings["east_pins"])
+    patterns = tcl_list(settings["stream_pins"])
     problems = []
     checked = 0
     for name, pin in design["pins"].items():
         if not matches(name, patterns) or pin["location"] is None:
             continue
-        forward = pin["direction"] == "INPUT"
-        frontier, found = [pin["net"]], []
-        for _ in range(4):
-            following = []
-            for net in frontier:
-                for comp, term in design["nets"].get(net, []):
-                    if comp == "PIN":
-                        continue
-                    output = netlist.direction(comp, term) == "OUTPUT"
-                    if output == forward:
-                        continue
-                    if FLOP.search(netlist.master(comp)):
-                        found.append(comp)
-                    elif TREE_CELL.search(netlist.master(comp)):
-                        following.append(netlist.output_net(comp) if forward else netlist.net_of.get((comp, "A")))
-            frontier = [net for net in following if net]
-        for comp in found:
-            box = bbox(design, masters, comp)
-            centre = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
-            distance = math.dist(centre, pin["location"])
+        for comp in registers_on(design, netlist, pin["net"], pin["direction"] == "INPUT"):
+            distance = math.dist(centre(bbox(design, masters, comp)), pin["location"])
             checked += 1
             if distance > reach:
                 problems.append(f"{comp} {distance:.0f} um from {name}")
     report.judge("stream registers", not problems and checked > 0, "; ".join(problems[:10]) if problems
-                 else f"{checked} registers within {reach:.0f} um of their cir_* and res_* pins")
+                 else f"{checked} registers within {reach:.0f} um of their {' and '.join(patterns)} pins")
+
+
+# Port 1 capture registers stand near their bank's dout1 pins, since about 300 um of
+# wire already takes the whole 27.6 fF that a dout pin may drive.
+CAPTURE_REACH = 150.0
+
+
+def check_capture_registers(layout, report):
+    design, masters, netlist = layout.design, layout.masters, layout.netlist
+    problems = []
+    checked = 0
+    for bank in [name for names, _ in bank_rows(layout.settings) for name in names]:
+        if not placed(design, bank):
+            problems.append(f"{bank} is not placed")
+            continue
+        master, *_, orient = design["components"][bank]
+        if orient not in ORIENT_NAMES.values():
+            problems.append(f"{bank} is turned ({orient})")
+            continue
+        distances = []
+        for pin in sorted(p for p in masters[master]["pins"] if p.startswith("dout1[")):
+            net = netlist.net_of.get((bank, pin))
+            if net is None or len(design["nets"][net]) < 2:
+                continue
+            registers = registers_on(design, netlist, net, True)
+            if not registers:
+                problems.append(f"{bank} {pin} reaches no register through buffers")
+            for register in registers:
+                place = macro_pin(design, masters, bank, pin)
+                distances.append((math.dist(centre(bbox(design, masters, register)), place), register, pin))
+        far = [entry for entry in distances if entry[0] > CAPTURE_REACH]
+        if not distances:
+            problems.append(f"no register on the dout1 pins of {bank}")
+        elif far:
+            distance, register, pin = max(far)
+            problems.append(f"{len(far)} of {len(distances)} registers of {bank} beyond {CAPTURE_REACH:.0f} um, "
+                            f"the farthest {register} at {distance:.0f} um from {pin}")
+        checked += len(distances)
+    report.judge("capture registers", not problems, "; ".join(problems) if problems
+                 else f"{checked} port 1 capture registers within {CAPTURE_REACH:.0f} um of their dout1 pins")
+
+
+# Rules of each layout kind, in report order
+RULES = {
+    "landscape": (check_utilization, check_macros, check_keepouts, check_pins, check_layers,
+                  check_chains, check_stream_registers, check_capture_registers),
+    "portrait": (check_utilization, check_aspect, check_bank_rows, check_keepouts, check_pins, check_clock_pin,
+                 check_layers, check_chains, check_stream_registers, check_capture_registers),
+}
+
+# The landscape layouts were signed off with port 1's capture registers in the lane
+# band, 420 to 760 um from their dout1 pins, so there the rule is only reported.
+NOTED = {
+    "landscape": ("capture registers",),
+    "portrait": (),
+}
 
 
 def main():
@@ -547,7 +766,6 @@ def main():
     parser.add_argument("--max-increase", type=float, default=0.0, help="utilization points that the ECO may add")
     args = parser.parse_args()
 
-    report = Report()
     try:
         settings = read_settings(args.settings)
         limits = tomllib.loads(Path(args.limits).read_text())
@@ -559,16 +777,10 @@ def main():
         print("check_floorplan: 0 passed, 1 failed")
         return 1
 
-    if baseline:
-        check_utilization_increase(design, baseline, masters, args.max_increase, report)
-    else:
-        check_utilization(design, masters, settings, report)
-    check_macros(design, masters, settings, report)
-    check_keepouts(design, masters, settings, report)
-    check_pins(design, masters, settings, report)
-    check_layers(design, settings, limits, report)
-    netlist = check_chains(design, masters, settings, report)
-    check_stream_registers(design, masters, settings, netlist, report)
+    layout = Layout(design, masters, settings, limits, baseline, args.max_increase)
+    report = Report(NOTED[layout.kind])
+    for rule in RULES[layout.kind]:
+        rule(layout, report)
     print(f"check_floorplan: {report.passed} passed, {len(report.failed)} failed")
     return 1 if report.failed else 0
 
