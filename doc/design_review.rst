@@ -474,3 +474,129 @@ against the 3.0 bench at 10.016 ns.
      - The longer reach is kept for the divided trees alone, and the larger
        branches shorten their root nets: 208 ps, alignment 0.368 ns.
      - the clock report (``make fast-own``) at ss, tt and ff
+
+Release 4.0
+-----------
+
+Rows T1 to T8 come from the portrait derivative of release 4.0: a reading of
+its specification section against the requirements alone, against the
+budgets and at mode changes, and its first floorplan and placement. The
+mutant named in T6 is in ``tests/cases/portrait``, and ``make
+portrait-check-cases`` runs each against the 4.0 bench at 10.016 ns. The bad
+layouts named in T4 and T5 are in ``tests/cases/floorplan_portrait``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - shown by
+   * - T1
+     - The first reading of the 4.0 section put ``clock_reset`` at the die's
+       centre, where the middle channel meets the west column, which are
+       380 um apart. From the east pin the trunk is then 1,084 or about
+       1,450 um against 697 um in 3.0, which at 3.0's 0.35 ns per 650 um
+       puts ``clk_cir`` at about 3.50 or 3.70 ns (limit 3.5 ns) and the
+       divided clocks at about 3.81 or 4.01 ns (limit 4.0 ns) if the trees
+       stayed as deep. The outer banks' ``clk1`` pins lie about 2,400 um from
+       a central root against 2,040 um in 3.0, where those trees already set
+       the common arrival with 208 of 210 ps of slew.
+     - high
+     - One root position, in the middle channel at half the core width on
+       the pin's axis, (1,084, 1,511) um. The portrait clock budget counts
+       from the east pin to each tree's farthest sink and sets the trial
+       tree's targets. With 3.0's trees it misses by about 0.36 ns on the
+       divided trees, so it lists the measures in order: the 1,000 um reach
+       for the memory gates, a root nearer the divided trees' sinks, bank
+       orientations that bring the outer ``clk1`` pins in, and last the
+       divider as a clock gate, a netlist change stated with its report. The
+       pin positions are held only once the trial tree meets the budget.
+     - the trial tree on the first placement that passes global route
+       (``make portrait-cts``, insertion and alignment at ss), then the own
+       clock report of the routed portrait layout at ss, tt and ff
+   * - T2
+     - A bank block 1,440 um wide leaves about 50 um between the two banks of
+       a row once the east bank stands 24 um in for its drivers. Port 1 of two
+       banks (68 signals) and band A's lane results (56) would pass there,
+       more than two signals per um, where the landscape's first 70 um gaps
+       overflowed (S8).
+     - medium
+     - The west column narrows to 567.74 um and the bank block widens to
+       1,580 um, which leaves a gap of 189.80 um in every row. The
+       specification names the passage of every bus and counts its signals
+       against the tracks there. The busiest gap carries 179 signals, about
+       41% of its usable tracks.
+     - the first global route's overflow and congestion map on the portrait
+       floorplan (``make portrait-groute``), then sign-off's routing checks
+       on the routed layout
+   * - T3
+     - A port 1 capture register allowed 300 um from its ``dout1`` pin: that
+       wire is already ``dout``'s whole 27.6 fF, and a scan flip-flop's D pin
+       adds about 1.6 fF at ss, so any of the 256 ``dout1`` pins would break
+       the macro's maximum capacitance.
+     - medium
+     - 150 um. The landscape part kept its capture registers in the band
+       behind a repair inverter at each pin, so the portrait layout places
+       them itself (T7).
+     - sign-off ``electrical`` (maximum capacitance) at every corner on the
+       routed portrait layout; the floorplan check's capture rule
+   * - T4
+     - A port group on the wrong edge, such as ``cir_valid`` on the west
+       edge where the landscape part has its stream, cannot reach its
+       neighbour in the slot, and the landscape floorplan check would pass
+       it.
+     - high
+     - The floorplan check takes each group's edge from the layout's
+       settings (``cir_*`` north, ``res_*`` south, the AHB group west, the
+       clock and test pins east) and fails any pin elsewhere.
+     - ``make portrait-check-case``: ``bad_floorplan.def``, with
+       ``cir_valid`` on the west edge, fails the pin-side rule
+   * - T5
+     - The 3.0 layout, 3,023.58 um wide and 2,167.84 um tall, meets every
+       timing and power limit that the portrait part shares with it, yet does
+       not fit the slot.
+     - high
+     - The portrait limits hold the slot as goals (width 2,160 to 2,168 um,
+       height 3,016 to 3,024 um, area at most 6,554,700 um2), and the
+       floorplan check wants a die taller than wide.
+     - sign-off ``goals`` of ``signoff/sts_combiner-portrait.toml`` on the
+       3.0 layout's DEF (width 3,023.58 um against at most 2,168 um); ``make
+       portrait-check-case``: ``bad_slot.def``, the landscape die, fails the
+       slot aspect
+   * - T6
+     - A 4.0 base layer built with 3.0's revision reads ``ID`` 0x53540300,
+       and software takes the portrait part for the landscape one.
+     - medium
+     - ``REVISION`` is 16'h0400 in ``portrait/rtl.patch``, and the 4.0 bench
+       expects 0x53540400.
+     - mutant ``old_id``: the 4.0 bench's ``ahb`` run fails (``ID: read
+       53540300, expected 53540400``)
+   * - T7
+     - (From the first placement.) Left to the placer, the port 1 capture
+       registers of banks 0, 1, 2, 4, 6 and 7 stood in the bands and the
+       channel, 420 to 760 um from their ``dout1`` pins, and only repair
+       buffers would then meet ``dout``'s load.
+     - high
+     - The layout moves each capture register into the strip or channel
+       that its ``dout1`` pins face, as it moves the stream registers to
+       their pins, and the floorplan check holds it within 150 um.
+     - the floorplan check's capture rule on the portrait placement (``make
+       portrait-check``); ``make portrait-check-case`` (bank 3's register
+       200 um from its pin)
+   * - T8
+     - (From the first placement.) A lane sum beside the output queue in the
+       south strip would put band A's lane results about 2,000 um from it.
+       The path from a lane's result register through the sum is 17.7 ns of
+       adders at ss in the 20.03 ns ``clk_rot`` cycle, and it kept only
+       1.06 ns with the sum in the middle channel.
+     - medium
+     - The lane sum stays in the middle channel with the lanes and their
+       tables. Only the output queue goes to the south strip, and its word
+       crosses one ``clk_cir`` period with 5.67 ns to spare on the first
+       placement.
+     - ``scripts/path_classes.tcl`` on the portrait placement (the
+       ``clk_rot`` class of ``u_combiner``), then sign-off ``slack`` on the
+       routed layout
