@@ -1327,7 +1327,7 @@ nanoseconds, clocks, memories, latencies and throughput of 3.0, and runs at
 99.84 MHz (``clk_cir`` at 10.016 ns). Its outline, pin edges, floorplan, power
 grid, clock trees and closure are new, built from synthesis. ``ID`` reads
 0x53540400 (base-layer revision 4), and ``LANES`` stays 4. It is no drop-in for
-2.0 or 3.0: 2.0 stays the 83.2 MHz landscape part and 3.0 the 99.84 MHz one.
+2.0 or 3.0. 2.0 stays the 83.2 MHz landscape part and 3.0 the 99.84 MHz one.
 The same 4.0 layout is also judged at 83.2 MHz against the 83.2 MHz limits, as
 3.0 is. Where this section and the sections before it differ, this section
 holds for 4.0.
@@ -1336,7 +1336,7 @@ The slot and its pins
 ~~~~~~~~~~~~~~~~~~~~~
 
 The slot is the landscape die turned through 90 degrees, with the same area,
-the same 1.4:1 and 48% utilization with the same netlist. The flow's grid
+the same aspect of 1.4:1 and, with the same netlist, 48% utilization. The flow's grid
 makes it 4,669 sites by 1,103 rows, so the core is 2,147.74 by 3,000.16 um
 (6,443,564 um2) and the die, with margins of 10.12 and 10.88 um, 2,167.98 by
 3,021.92 um (6,551,462 um2, 1.39:1). The locked goals bound the width to 2,160
