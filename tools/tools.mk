@@ -213,3 +213,6 @@ include $(TOOLS)/power_eq.mk
 
 # Equivalence of the 3.0 RTL with the 2.0 RTL
 include $(TOOLS)/fast_eq.mk
+
+# Equivalence of the 4.0 RTL with the 3.0 RTL
+include $(TOOLS)/portrait_eq.mk
