@@ -34,9 +34,34 @@ proc pin_of {iterm} {
 }
 
 # Trunks: two inverters at each clock pin, whose clkinv_16 gives the long net
-# into the block a sharper edge than a buffer. The divider flops drive only
-# their root muxes, where the _2 size is faster than the _4, and every divided
-# root waits for them.
+# into the block a sharper edge than a buffer. A layout may give a trunk a relay,
+# a second pair halfway to its loads (clock_trunk_relays), where the way to the
+# root muxes is too long for one net. The divider flops drive only their root
+# muxes, where the _2 size is faster than the _4, and every divided root waits
+# for them.
+proc trunk_pair {source loads name x y} {
+  set input [odb::dbInst_create $::block [[ord::get_db] findMaster $::clock_pair_input] ${name}_in]
+  set middle [odb::dbNet_create $::block ${name}_in_net]
+  set output [odb::dbInst_create $::block [[ord::get_db] findMaster $::clock_pair_output] $name]
+  set net [odb::dbNet_create $::block ${name}_net]
+  foreach each [list $middle $net] {
+    $each setSigType CLOCK
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$input findITerm A] connect $source
+  [$input findITerm Y] connect $middle
+  [$output findITerm A] connect $middle
+  [$output findITerm Y] connect $net
+  foreach inst [list $input $output] {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+  return $net
+}
+
 set core [$block getCoreArea]
 foreach port {clk_cir hclk} {
   set clock_port [$block findBTerm $port]
@@ -50,24 +75,18 @@ foreach port {clk_cir hclk} {
       lappend trunk_loads $iterm
     }
   }
-  set trunk_input [odb::dbInst_create $block [[ord::get_db] findMaster $clock_pair_input] ${port}_trunk_in]
-  set trunk_middle [odb::dbNet_create $block ${port}_trunk_in_net]
-  set trunk [odb::dbInst_create $block [[ord::get_db] findMaster $clock_pair_output] ${port}_trunk]
-  set trunk_net [odb::dbNet_create $block ${port}_trunk_net]
-  foreach net [list $trunk_middle $trunk_net] {
-    $net setSigType CLOCK
-  }
-  foreach iterm $trunk_loads {
-    $iterm disconnect
-    $iterm connect $trunk_net
-  }
-  [$trunk_input findITerm A] connect $source
-  [$trunk_input findITerm Y] connect $trunk_middle
-  [$trunk findITerm A] connect $trunk_middle
-  [$trunk findITerm Y] connect $trunk_net
-  foreach inst [list $trunk_input $trunk] {
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
+  set trunk_net [trunk_pair $source $trunk_loads ${port}_trunk $x $y]
+  if {$port in $clock_trunk_relays} {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $trunk_loads {
+      lassign [$iterm getAvgXY] ok load_x load_y
+      incr sum_x $load_x
+      incr sum_y $load_y
+    }
+    set relay_x [expr {($x + $sum_x / [llength $trunk_loads]) / 2}]
+    set relay_y [expr {($y + $sum_y / [llength $trunk_loads]) / 2}]
+    trunk_pair $trunk_net $trunk_loads ${port}_relay $relay_x $relay_y
   }
 }
 foreach inst [$block getInsts] {
@@ -90,7 +109,8 @@ foreach name $clock_muxes {
       continue
     }
     set inst [$driver getInst]
-    if {[string match $clock_divider_flops [$inst getName]] || [string match $clock_bypass_cells [$inst getName]]} {
+    if {[string match $clock_divider_flops [$inst getName]] || [string match $clock_bypass_cells [$inst getName]] \
+        || [string match $clock_divider_gates [$inst getName]]} {
       $inst setLocation $mux_x $mux_y
     }
     if {[string match $clock_bypass_cells [$inst getName]]} {
@@ -116,7 +136,7 @@ foreach name $clock_muxes {
 # push them apart.
 detailed_placement
 foreach inst [$block getInsts] {
-  foreach pattern [concat $clock_muxes $clock_divider_flops $clock_bypass_cells] {
+  foreach pattern [concat $clock_muxes $clock_divider_flops $clock_bypass_cells $clock_divider_gates] {
     if {[string match $pattern [$inst getName]]} {
       $inst setPlacementStatus FIRM
     }
@@ -156,7 +176,7 @@ foreach name $clock_muxes {
 }
 set gates {}
 foreach inst [$block getInsts] {
-  if {[is_gate $inst]} {
+  if {[is_gate $inst] && ![string match $clock_divider_gates [$inst getName]]} {
     lappend gates $inst
   }
 }
@@ -621,8 +641,14 @@ foreach group $groups {
   dict for {leaf pins} $leaves {
     set latest [expr {max($latest, [mean_arrival $pins])}]
   }
+  set unbounded $latest
   set latest [ceiling $sinks $latest]
   dict for {leaf pins} $leaves {
+    # Under a ceiling, a layout may hold each leaf's own latest sink to it, so that
+    # near leaves rise to the ceiling while far ones keep their arrival.
+    if {$::clock_leaf_ceilings} {
+      set latest [ceiling $pins $unbounded]
+    }
     if {[string match clock_leaf* $leaf]} {
       incr inserted [pad_to [get_pins $leaf/A] $pins $latest]
       trim_leaf $leaf $pins $latest

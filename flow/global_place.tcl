@@ -54,6 +54,38 @@ foreach port [get_ports $stream_pins] {
 }
 puts "global_place: $moved stream registers and their buffers moved to their pins"
 
+# Capture registers of the named macro output pins beside their pins, just outside the
+# keep-out on the pin's edge, with the buffers between
+set moved 0
+foreach {master_pattern pin_pattern} $macro_capture_pins {
+  foreach inst [$block getInsts] {
+    if {![string match $master_pattern [[$inst getMaster] getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      if {![string match $pin_pattern [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      lassign [$iterm getAvgXY] ok pin_x pin_y
+      set reach [expr {round(($macro_halo + 6.0) * $dbu)}]
+      foreach register [lsort -unique [stream_registers [$iterm getNet] 1]] {
+        set width [[$register getMaster] getWidth]
+        set height [[$register getMaster] getHeight]
+        if {abs($pin_y - [$box yMax]) < abs($pin_y - [$box yMin])} {
+          $register setLocation [expr {$pin_x - $width / 2}] [expr {[$box yMax] + $reach}]
+        } else {
+          $register setLocation [expr {$pin_x - $width / 2}] [expr {[$box yMin] - $reach - $height}]
+        }
+        incr moved
+      }
+    }
+  }
+}
+if {$moved > 0} {
+  puts "global_place: $moved capture registers and their buffers moved to their macro pins"
+}
+
 # Clock roots and gates where clk_cir arrives: by default at the middle of the lane
 # band over the pin, or where the layout's settings put the root
 set clock_pin [$block findBTerm clk_cir]

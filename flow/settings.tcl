@@ -67,6 +67,8 @@ set hor_pin_layer met3
 set ver_pin_layer met2
 set io_register_reach 50.0
 set stream_pins [concat $west_pins $east_pins]
+# Macro output pins whose capture registers are placed beside them: master and pin patterns
+set macro_capture_pins {}
 set pin_corner_clearance 40.0
 
 # Power grid
@@ -92,6 +94,8 @@ set place_density 0.60
 set threads [expr {min(6, [info exists ::env(THREADS)] ? $::env(THREADS) : 6)}]
 
 # Trial clock tree
+# Clock ports whose trunk takes a relay pair halfway to its loads
+set clock_trunk_relays {}
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_buffers {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 # Bank row whose gaps and edge strips give the corridors of repeated clock nets
@@ -99,6 +103,8 @@ set clock_corridor_row $bank_upper
 set clock_center_cells {u_clock_reset.u_mux_* u_clock_reset.u_delay_* u_clock_reset.*_div_q* u_gate_*}
 set clock_divider_flops {u_clock_reset.*_div_q*}
 set clock_bypass_cells {u_clock_reset.u_delay_*}
+# Clock gates that take a divider's place in front of its root mux, where a layout has them
+set clock_divider_gates {}
 set clock_bypass_size _2
 set clock_divider_buffer sky130_fd_sc_hd__buf_2
 set clock_muxes {u_clock_reset.u_mux_cir.u_cell u_clock_reset.u_mux_rot.u_cell u_clock_reset.u_mux_trk.u_cell}
@@ -132,6 +138,8 @@ set clock_pair_output sky130_fd_sc_hd__clkinv_16
 set clock_divider_size _2
 set clock_mux_cell sky130_fd_sc_hd__mux2_4
 set clock_ceilings {clk_cir 3.36}
+# Leaves of a tree with a ceiling are padded to the group's ceiling (0) or each to its own (1)
+set clock_leaf_ceilings 0
 # Leaf trims stop at this slew at ss on the placement estimate, which leaves room for the routed wires
 set clock_slew_target 0.17
 
