@@ -36,8 +36,7 @@ set east_x [expr {$core_right - $edge_strip - $bank_width}]
 set block_left [expr {$core_right - $bank_block}]
 set bank_gap [expr {$bank_block - $edge_strip - 2 * $bank_width}]
 set west_x [expr {$east_x - $bank_gap - $bank_width}]
-puts [format "macros: bank block %.1f um, gap %.1f um, west channel %.1f um" $bank_block $bank_gap \
-  [expr {$west_x - $block_left}]]
+puts [format "macros: bank block %.1f um, gap %.1f um" $bank_block $bank_gap]
 
 # Bank rows from the south: south strip, two rows round lane band B, the middle
 # channel, two rows round lane band A, north strip. The middle channel takes what
@@ -59,15 +58,18 @@ if {$top > $core_top - $min_row_strip} {
 }
 puts [format "macros: middle channel %.1f um, north strip %.1f um" $middle [expr {$core_top - $top}]]
 
-# West column: the feature memory level with the north bank row, port 0 facing south
-# to the feature unit below it, and the state memory level with the south row, mirrored
-# so that port 0 faces north to the smoother, backward pass and rotator
+# West column: the state memory level with the south bank row, mirrored so that port 0
+# faces north to the smoother, backward pass and rotator, and the feature memory level
+# with the bank row over the middle channel, mirrored so that port 1 faces the channel.
+# The smoother reads the one and writes the other, so it lies between them and within
+# reach of the clock root; with the feature memory in the north-west corner it spread
+# over 1,200 um and set the divided trees' arrival.
 lassign $north_memories feature_name state_name
 lassign [master_size $feature_name] memory_width memory_height
 set memory_x [expr {$core_left + $edge_strip}]
-set north_row [[$block findInst [lindex $bank_rows 0 0]] getBBox]
+set above [[$block findInst [lindex $bank_rows 2 0]] getBBox]
 set south_row [[$block findInst [lindex $bank_rows end-1 0]] getBBox]
-place_at $feature_name $memory_x [snap_bottom [expr {[um [$north_row yMax]] - $memory_height}] $memory_height] R0
+place_at $feature_name $memory_x [snap_bottom [um [$above yMin]] $memory_height] MX
 place_at $state_name $memory_x [snap_bottom [um [$south_row yMin]] $memory_height] MX
 
 # Keep-outs around every macro

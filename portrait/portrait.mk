@@ -5,7 +5,7 @@
 PORTRAIT_BUILD ?= $(BUILD)/portrait
 PORTRAIT_SRC := $(PORTRAIT_BUILD)/src
 PORTRAIT_DESIGN := $(PORTRAIT_BUILD)/design.json
-PORTRAIT_PATCHES := $(FAST_PATCHES) portrait/rtl.patch portrait/bench.patch
+PORTRAIT_PATCHES := $(FAST_PATCHES) portrait/rtl.patch portrait/clock.patch portrait/bench.patch
 PORTRAIT_SDC := $(PORTRAIT_SRC)/constraints/func.sdc
 PORTRAIT_CONFIG := signoff/sts_combiner-portrait.toml
 PORTRAIT_LAYOUT := $(PORTRAIT_BUILD)/layout
@@ -13,7 +13,8 @@ PORTRAIT_FINAL := $(PORTRAIT_LAYOUT)/final
 PORTRAIT_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(PORTRAIT_DESIGN)"))["files"]))')
 
 # Copy of the RTL, bench and design description with the 1.1 to 4.0 patches applied in
-# turn, the grade's constraints in place of the 83.2 MHz ones and clk_cir at the grade's period
+# turn, the grade's constraints (with 4.0's divided clocks) in place of the 83.2 MHz ones and
+# clk_cir at the grade's period
 $(PORTRAIT_SRC)/inputs.sha256: force
 	$(call content_hash,design.json $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*)) \
 	  constraints/func.sdc constraints/fast.sdc constraints/scan.sdc $(PORTRAIT_PATCHES),$(FAST_PERIOD))
@@ -22,7 +23,7 @@ $(PORTRAIT_DESIGN): $(PORTRAIT_SRC)/inputs.sha256
 	@rm -rf $(PORTRAIT_SRC)/rtl $(PORTRAIT_SRC)/tb $(PORTRAIT_SRC)/constraints $(PORTRAIT_SRC)/design.json
 	@cp -r rtl tb constraints design.json $(PORTRAIT_SRC)/
 	@for patch in $(PORTRAIT_PATCHES); do patch -s -p1 -d $(PORTRAIT_SRC) < $$patch || exit 1; done
-	@cp constraints/fast.sdc $(PORTRAIT_SRC)/constraints/func.sdc
+	@cp $(PORTRAIT_SRC)/constraints/fast.sdc $(PORTRAIT_SRC)/constraints/func.sdc
 	@python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
 	  prefix = lambda names: [sys.argv[2] + "/" + name if name.startswith(("rtl/", "tb/")) else name for name in names]; \
 	  design["files"] = prefix(design["files"]); design["bench"]["files"] = prefix(design["bench"]["files"]); \
@@ -65,7 +66,27 @@ $(PORTRAIT_FINAL).def $(PORTRAIT_FINAL).gds $(PORTRAIT_FINAL).odb $(PORTRAIT_FIN
 portrait-picture: portrait-layout
 	@$(PORTRAIT_MAKE) layout-picture
 
-.PHONY: portrait-src portrait-synth portrait-place portrait-cts portrait-groute portrait-layout portrait-picture
+# Own checks on the 4.0 layout: clock figures at every corner, scan shift, reset in four
+# states on the patched RTL, the portrait floorplan rules and SRAM pins
+portrait-own: portrait-layout
+	@status=0; \
+	$(PORTRAIT_MAKE) layout-clocks || status=1; \
+	$(MAKE) --no-print-directory scan-sim SCAN_SOURCE=$(PORTRAIT_LAYOUT) SCAN_SIM_DIR=$(PORTRAIT_BUILD)/scansim || status=1; \
+	$(MAKE) --no-print-directory xcheck RTL="$(PORTRAIT_RTL)" XCHECK_BENCH_DIR=$(PORTRAIT_SRC)/tb \
+	  XCHECK_DIR=$(PORTRAIT_BUILD)/xcheck || status=1; \
+	$(MAKE) --no-print-directory portrait-check || status=1; \
+	$(PORTRAIT_MAKE) layout-sram-pins || status=1; \
+	exit $$status
+
+# Hand-off views of the 4.0 layout in a folder of their own, written and read back with the
+# grade's constraints and the portrait limits, and the LEF placed and routed at a top of its own
+PORTRAIT_VIEWS := $(BUILD)/views_portrait
+portrait-views: portrait-layout
+	@$(MAKE) --no-print-directory views views-check views-top views-top-case VIEW_SOURCE=$(PORTRAIT_FINAL) \
+	  VIEW_FUNC_SDC=$(PORTRAIT_SDC) VIEW_DIR=$(PORTRAIT_VIEWS) LIMITS=signoff/sts_combiner-portrait.limits.toml
+
+.PHONY: portrait-src portrait-synth portrait-place portrait-cts portrait-groute portrait-layout portrait-picture \
+        portrait-own portrait-views
 
 # Configurations, bench, mutants and equivalence of the 4.0 copy
 include portrait/ci.mk
