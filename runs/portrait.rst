@@ -1,0 +1,160 @@
+Release 4.0 portrait derivative
+===============================
+
+Release 4.0 puts the 3.0 function and clocks in a slot of 2,167.98 x
+3,021.92 um, with the stream on the north edge, the result on the south, the
+bus on the west and ``clk_cir`` and the test pins on the east
+(``doc/plan.rst``, release 4.0). This record gives the floorplan as built,
+each trial of the floorplan and the clock trees with what it showed and what
+changed next, the first routed layout, and what limits the derivative now.
+Power figures rest on the SRAMs' typical-only Liberty view and are estimates.
+
+Floorplan
+---------
+
+``portrait/macros.tcl`` and ``portrait/pins.tcl`` place the macros and pins
+from the outline and the macros' sizes (``make portrait-place``):
+
+- Four bank rows of two in the east 1,580 um of the core, 24 um in from the
+  east edge, with a 189.8 um gap between the columns. From the north: banks 0
+  and 1 (MX), lane band A (350 um), banks 4 and 5 (MX), the middle channel
+  (334 um), banks 2 and 3 (R0), lane band B, banks 6 and 7 (R0), and the
+  south strip. Port 1 (``clk1`` and ``dout1``) of every bank faces a lane band
+  or the middle channel, and port 0 of the outer rows faces the strips.
+- The feature memory (MX) level with banks 4 and 5 above the middle channel,
+  and the state memory (MX) level with banks 6 and 7, both 24 um in from the
+  west edge.
+- ``cir_*`` over the bank gap on the north edge, ``res_*`` over it on the
+  south edge, the AHB over the middle 40% of the west edge, ``clk_cir`` at
+  the middle of the east edge with the other east pins within 150 um of it.
+- The clock root muxes, dividers and gates on ``clk_cir``'s axis where the
+  bank gap meets the middle channel.
+- Port 1 capture registers beside their ``dout1`` pins and the stream
+  registers beside their pins (``flow/global_place.tcl``), and scan chains in
+  strips from south to north whose ends face the east edge
+  (``flow/scan_stitch.tcl``).
+
+Trials
+------
+
+Each trial ran the flow to global route (``make portrait-groute``, 8 or 6
+threads) and was judged by the global route's overflow and its tightest area,
+the tree stage's figures and the clock report on the tree stage's estimate
+(``scripts/clock_report.tcl`` at ss on ``10_cts.odb``). The tree stage's
+estimate came within 0.03 ns of the routed figures in 3.0; its slews come
+out about 15 ps lower than routed ones here (trial 25 below).
+
+The first floorplan is the plan's: banks 0, 1, 2, 3 in R0 and 4, 5, 6, 7 in
+MX, the memories in the west column's corners, the root at the die's centre,
+and 3.0's tree rules. It routed globally with 106 overflowing tracks, the
+tightest area at the middle channel's bank edges (109%), and no endpoint
+failed after placement. The tree stage put the divided trees' common arrival
+at 3.829 ns against 2.657 to 3.437 ns in 3.0: the ``clk_rot`` tree took 22
+roots, 18 repeaters and 4 heads where 3.0 had 7, 0 and 1. Its far sinks are
+the port 1 capture registers at the north and south strips and the bank
+``clk1`` pins in the outer rows, 2,400 um from the root, and the lanes
+between bank rows, which the trees reach round a bank through the gap or the
+west channel.
+
+===== ============================================ ========= =========== ========== =========
+trial change                                       overflow  alignment   worst slew divided
+                                                             (est., ns)  (est., ps) arrival
+                                                                                    (ns)
+===== ============================================ ========= =========== ========== =========
+1     the plan's floorplan, 3.0's trees            106       about 0.59  n/a        3.829
+2     port 1 of every bank faces a band or the     4,409     n/a         n/a        3.782
+      middle channel (rows 0/1 and 4/5 MX, 2/3
+      and 6/7 R0), both memories beside the
+      middle channel
+3     memories back in the corners, root on the    n/a       n/a         n/a        3.755
+      bank gap's axis
+5     capture registers at ``dout1``, divided      n/a       0.499       305        3.606
+      trees reach 1,500 um without repeaters
+9     ``clk_cir`` ceiling 3.36 ns, roots within    58        0.497       278        3.607
+      550 um of their branches
+11    feature memory beside the middle channel,    1,975     0.346       250        3.519
+      reach 1,250 um
+12    as 11 with 3.0's reaches (1,000 um)          2,142     0.544       229        3.698
+13    every tree 1,250 um, roots halfway           1,952     0.304       265        3.513
+19    reaches 900 um, roots within 550 um          1,372     0.589       238        3.689
+25    reaches 850 um, each leaf to the ``clk_cir`` 1,692     0.689       222        3.791
+      ceiling, trunk 150 um in
+28    25, trunk back at the pin, and the divided   45        0.231       224        3.294
+      roots from clock gates on ``clk_cir``
+===== ============================================ ========= =========== ========== =========
+
+Trials 4, 6 to 8, 10, 14 to 16, 20 to 22 and 26 to 27 varied one setting of
+the trial before them. They are left out of the table because they showed
+nothing the table does not:
+
+- Trial 4 turned the banks back to the plan's orientations, with the root on
+  the gap's axis. The divided arrival was 0.115 ns later than in trial 3.
+- Trials 7 and 8 replaced each repeater pair with one ``clkbuf_16``. The
+  arrival was 0.16 ns later than with the pairs.
+- Trials 15, 16, 21 and 22 gave each root one branch, and 21 and 22 also
+  gave heads up to twelve pairs. Seven heads on a gate's output took 320 ps,
+  and the twelve-pair heads took 259 ps.
+- Trial 27 narrowed the bank block to 1,540 um, which widens the west
+  channel to 104 um. It lowered the overflow of trial 25 from 1,692 to
+  1,235, and the tightest area stayed at 133%.
+
+What the trials showed
+~~~~~~~~~~~~~~~~~~~~~~
+
+The clock trees could not meet the slew limit and the alignment together
+with the dividers as flip-flops:
+
+- A clock net over about 700 um passes 210 ps at ss (0.207 ns at 704 um,
+  0.245 ns at 1,009 um, 0.265 ns at 1,166 um on the estimate). The far sinks
+  lie 1,400 to 2,000 um from the root. These are the stream registers on the
+  north and south edges, the formatter and sequencer in the west column, the
+  tracker, and the lanes at the bands' west ends. Reaching them in one stage
+  breaks the slew limit (trials 5, 9, 11 and 13, 250 to 305 ps). Reaching
+  them through a repeater pair costs 0.18 ns (trials 12, 19 and 25).
+- The divided trees start 0.95 ns after ``clk_cir``'s. The divider
+  flip-flop's clock-to-output is 0.77 ns (trial 25: ``CLK`` at 0.620 ns,
+  ``Q`` at 1.387 ns), then the root mux and the gate follow. ``clk_cir``'s
+  latest sink is held at its ceiling below the 3.5 ns limit. So every
+  repeater on a divided path widens the alignment.
+- Moving the trunk pair 150 um in from the pin (trial 25) left the first
+  150 um to the port's ``clkbuf_4`` driver. It made every tree 0.14 ns later
+  and was dropped.
+- The first routed layout (trial 25, below) confirmed the estimate. It had
+  0.705 ns of alignment and 239 ps of slew.
+
+This is the case the specification's fallbacks foresee. The bank
+orientations that bring the outer ``clk1`` pins in were taken in trial 2.
+The root was moved nearer the divided sinks in trial 3. Last, the divider
+became a clock gate (trial 28, ``portrait/clock.patch``): each divided root
+is ``clk_cir`` through a ``sdlclkp_4`` whose enable is the divider's next
+rise. The rising edges and the cycle-level behaviour are the divided
+clocks', and the high phase is ``clk_cir``'s. The divided trees' start moved
+0.45 ns earlier, their arrival fell from 3.791 to 3.294 ns with the same tree
+rules, and the alignment went from 0.689 to 0.231 ns. The bench passed all
+twelve runs on that RTL at 10.016 ns (``signoff run
+signoff/sts_combiner-portrait.toml --only lock,design,bench`` on the trial's
+copy: design 14 of 14, bench 16 of 16). Trial 28's remaining slews are the
+trunk's 800 um net into the root (224 ps, which now carries the two gates
+too) and repeater and branch nets of 585 to 775 um (205 to 210 ps).
+
+First routed layout
+-------------------
+
+Trial 25 was routed to the end (``make portrait-layout``) to see what the
+floorplan does beyond the clock. Its figures, from the flow's own timing on
+extracted wires:
+
+==================================== ================ =====================
+figure                               trial 25         limit
+==================================== ================ =====================
+router violations after ECO          0                0
+setup, func, ss                      +0.669 ns        0
+hold, func, ff                       +0.181 ns        0
+hold, scan, ff                       +0.181 ns        0
+worst SRAM address and mask pin, ss  0.0385 ns        0.04 ns
+alignment, routed, ss                0.705 ns         0.5 (0.40)
+clock-network slew, routed, ss       239 ps           210 ps
+==================================== ================ =====================
+
+The floorplan routes and closes timing with margin. Only the clock figures
+fail, as the trials foresaw.
