@@ -110,16 +110,31 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
 }
 lappend chains [strip_order $slow_flops]
 
-# No chain may end on a synchronizer's first stage
+# No chain may end on a synchronizer's first stage, and no chain may start or end on
+# a divider flop, which is clocked from the trunk ahead of every tree and would set
+# the skew of the scan ports' registers
+proc divider_flop {inst} {
+  return [string match $::clock_divider_flops [$inst getName]]
+}
+
 set ordered {}
 foreach chain $chains {
   set end [expr {[llength $chain] - 1}]
-  while {$end >= 0 && [string match $sync_first_stage [[lindex $chain $end] getName]]} {
+  while {$end >= 0 && ([string match $sync_first_stage [[lindex $chain $end] getName]] \
+      || [divider_flop [lindex $chain $end]])} {
     incr end -1
   }
   if {$end < [llength $chain] - 1} {
     set tail [lindex $chain $end]
     set chain [concat [lreplace $chain $end $end] [list $tail]]
+  }
+  set start 0
+  while {$start < [llength $chain] && [divider_flop [lindex $chain $start]]} {
+    incr start
+  }
+  if {$start > 0} {
+    set head [lindex $chain $start]
+    set chain [concat [list $head] [lreplace $chain $start $start]]
   }
   lappend ordered $chain
 }
