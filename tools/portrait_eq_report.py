@@ -2,8 +2,10 @@
 """Verdict of one eqcheck run of the 4.0 equivalence, from its exit status and report.json.
 
 A run passes only as EQUIVALENT (exit 0) with every compare point compared and none left
-undecided. The points that differ, the cells that eqcheck suspects and the undecided points
-are listed either way.
+undecided. With --differ it passes only as NOT-EQUIVALENT (exit 1) with every point compared
+and exactly those points found to differ. Its undecided points are listed but do not fail it,
+so such a run must stand beside one that decides them. The points that differ and the
+undecided points are listed either way.
 """
 
 import argparse
@@ -22,6 +24,7 @@ def main():
     parser.add_argument("report")
     parser.add_argument("--name", required=True)
     parser.add_argument("--status", type=int, required=True, help="exit status of eqcheck")
+    parser.add_argument("--differ", nargs="+", help="the points that must differ")
     args = parser.parse_args()
 
     try:
@@ -40,6 +43,7 @@ def main():
     failing = sorted(point_name(item) for item in diagnosis.get("failing", []))
     open_points = sorted(point_name(item) for item in diagnosis.get("open", []))
     undecided = max(diagnosis.get("undecided", 0), len(open_points))
+    found = diagnosis.get("failing_found", len(failing))
     seconds = (report.get("resources") or {}).get("wall_s")
 
     line = f"{args.name}: {verdict} (exit {args.status}), {compared} of {comparable} compare points compared"
@@ -53,12 +57,20 @@ def main():
     if compared < comparable:
         print(f"{args.name}: uncompared ({comparable - compared})")
     if undecided:
-        print(f"{args.name}: undecided ({undecided}): {' '.join(open_points)}")
+        print(f"{args.name}: undecided ({undecided})" + (f": {' '.join(open_points)}" if open_points else ""))
     if args.status not in (0, 1):
         print(f"{args.name}: {report.get('why', '')}")
 
-    passed = (args.status == 0 and verdict == "EQUIVALENT" and comparable > 0 and compared == comparable
-              and not undecided and not differ and not failing)
+    if args.differ is None:
+        passed = (args.status == 0 and verdict == "EQUIVALENT" and comparable > 0 and compared == comparable
+                  and not undecided and not differ and not failing)
+    else:
+        expected = sorted(args.differ)
+        found_points = failing or differ
+        passed = (args.status == 1 and verdict == "NOT-EQUIVALENT" and comparable > 0 and compared == comparable
+                  and found_points == expected and found == len(expected))
+        if not passed:
+            print(f"{args.name}: expected to differ at exactly: {' '.join(expected)}")
     print(f"{args.name}: {'PASS' if passed else 'FAIL'}")
     return 0 if passed else 1
 
