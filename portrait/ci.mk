@@ -26,9 +26,10 @@ portrait-signoff: portrait-layout
 portrait-signoff-83: portrait-layout $(PORTRAIT83_DESIGN) $(POWER_DESIGN)
 	signoff run $(PORTRAIT83_CONFIG) $(SIGNOFF_FLAGS) $(PORTRAIT83_VARS) --out $(BUILD)/signoff/portrait83
 
-# Landing: the 4.0 bench on the 4.0 RTL at the grade's clock and at 83.2 MHz, its mutants and
-# the equivalence with 3.0
-ci-portrait: $(PORTRAIT_DESIGN) $(PORTRAIT83_DESIGN) $(POWER_DESIGN) portrait-check-cases portrait-equivalence
+# Landing: the 4.0 bench on the 4.0 RTL at the grade's clock and at 83.2 MHz, its mutants, the
+# equivalence with 3.0 and the proof of the divided clock roots with its bad input
+ci-portrait: $(PORTRAIT_DESIGN) $(PORTRAIT83_DESIGN) $(POWER_DESIGN) portrait-check-cases portrait-equivalence \
+  portrait-clock-proof portrait-clock-proof-case
 	signoff run $(PORTRAIT_CONFIG) --only lock,design,bench $(PORTRAIT_VARS) --out $(BUILD)/signoff/ci_portrait
 	signoff run $(PORTRAIT83_CONFIG) --only lock,design,bench $(PORTRAIT83_VARS) --out $(BUILD)/signoff/ci_portrait83
 
@@ -36,3 +37,5 @@ ci-portrait: $(PORTRAIT_DESIGN) $(PORTRAIT83_DESIGN) $(POWER_DESIGN) portrait-ch
 
 # Mutants of the 4.0 copy that the 4.0 bench must fail
 include portrait/cases.mk
+# Divided clock roots of 4.0 against 3.0's dividers
+include portrait/equivalence/proof.mk
