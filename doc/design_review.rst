@@ -478,12 +478,14 @@ against the 3.0 bench at 10.016 ns.
 Release 4.0
 -----------
 
-Rows T1 to T8 come from the portrait derivative of release 4.0: a reading of
-its specification section against the requirements alone, against the
-budgets and at mode changes, and its first floorplan and placement. The
-mutant named in T6 is in ``tests/cases/portrait``, and ``make
-portrait-check-cases`` runs each against the 4.0 bench at 10.016 ns. The bad
-layouts named in T4 and T5 are in ``tests/cases/floorplan_portrait``.
+Rows T1 to T10 come from the portrait derivative of release 4.0: a reading
+of its specification section against the requirements alone, against the
+budgets and at mode changes, its first floorplan and placement, and the
+trials that led to the layout as built (``runs/portrait.rst``). The mutants
+named in T6 and T9 are in ``tests/cases/portrait``, and ``make
+portrait-check-cases`` runs each against the 4.0 bench at 10.016 ns, T9's as
+a listed survivor that every run must pass. The bad layouts named in T4 and
+T5 are in ``tests/cases/floorplan_portrait``.
 
 .. list-table::
    :header-rows: 1
@@ -514,9 +516,28 @@ layouts named in T4 and T5 are in ``tests/cases/floorplan_portrait``.
        orientations that bring the outer ``clk1`` pins in, and last the
        divider as a clock gate, a netlist change stated with its report. The
        pin positions are held only once the trial tree meets the budget.
+
+       Outcome. The trials took the fallbacks in another order. The bank
+       orientations came first (trial 2: banks 0, 1, 4 and 5 MX, 2, 3, 6
+       and 7 R0, so that port 1 of every bank faces a band or the channel),
+       then the root on the bank gap's axis, nearer the divided sinks (trial
+       3). The longer reach went the other way: every clock net over about
+       700 um broke the slew limit (trials 5, 9, 11 and 13, 250 to 305 ps),
+       so the trees now take repeaters every 650 um, and the repeaters that
+       this costs widened the alignment (trials 12, 19 and 25). Trial 25,
+       routed, had 0.705 ns of alignment and 239 ps of slew. Last, the
+       divider became a clock gate on ``clk_cir`` (trial 28,
+       ``portrait/clock.patch``), which brought the alignment to 0.231 ns at
+       the tree stage. With a relay on the trunk, every ``clk_cir`` leaf held
+       to the 3.40 ns ceiling and heads of nine pairs, trial 30 routed has
+       ``clk_cir`` at 3.363 ns, ``clk_rot`` at 3.572 ns and ``clk_trk`` at
+       3.548 ns, and an alignment of 0.395 ns at ss. Its clock-network slew,
+       217 ps at ss and 106 ps at ff against 210 and 103 ps, is open, and so
+       is the clock power, 10.383 mW at sign-off against the 10.1 mW goal.
      - the trial tree on the first placement that passes global route
        (``make portrait-cts``, insertion and alignment at ss), then the own
-       clock report of the routed portrait layout at ss, tt and ff
+       clock report of the routed portrait layout at ss, tt and ff (trials
+       25, 28 and 30)
    * - T2
      - A bank block 1,440 um wide leaves about 50 um between the two banks of
        a row once the east bank stands 24 um in for its drivers. Port 1 of two
@@ -528,7 +549,12 @@ layouts named in T4 and T5 are in ``tests/cases/floorplan_portrait``.
        1,580 um, which leaves a gap of 189.80 um in every row. The
        specification names the passage of every bus and counts its signals
        against the tracks there. The busiest gap carries 179 signals, about
-       41% of its usable tracks.
+       41% of its usable tracks. As built, with the outer rows turned, the
+       busiest gap of trial 30 carries 189 wires across its middle (43%),
+       the west space of banks 4 and 5 carries 123 (82%), and the global
+       route left 53 tracks over, half of its congested gcells at the south
+       mouth of that west space and the rest in the middle channel. The
+       detail router ended clean after the ECO stage.
      - the first global route's overflow and congestion map on the portrait
        floorplan (``make portrait-groute``), then sign-off's routing checks
        on the routed layout
@@ -580,9 +606,10 @@ layouts named in T4 and T5 are in ``tests/cases/floorplan_portrait``.
        channel, 420 to 760 um from their ``dout1`` pins, and only repair
        buffers would then meet ``dout``'s load.
      - high
-     - The layout moves each capture register into the strip or channel
+     - The layout moves each capture register into the band or channel
        that its ``dout1`` pins face, as it moves the stream registers to
-       their pins, and the floorplan check holds it within 150 um.
+       their pins, and the floorplan check holds it within 150 um. Trial 30
+       moved 540 capture registers and their buffers.
      - the floorplan check's capture rule on the portrait placement (``make
        portrait-check``); ``make portrait-check-case`` (bank 3's register
        200 um from its pin)
@@ -600,3 +627,51 @@ layouts named in T4 and T5 are in ``tests/cases/floorplan_portrait``.
      - ``scripts/path_classes.tcl`` on the portrait placement (the
        ``clk_rot`` class of ``u_combiner``), then sign-off ``slack`` on the
        routed layout
+   * - T9
+     - (From the clock change.) With the divided roots taken from clock
+       gates on ``clk_cir``, each mode change acts on them differently. In
+       scan the roots must still take the bypass delay cells. In reset the
+       dividers, held at 0, open both gates, so the divided roots carry
+       ``clk_cir`` through reset, where 3.0's stayed low, and have a real
+       edge just as ``rst_cir_n`` releases. The memory ports on ``clk_rot``
+       and ``clk_trk`` act on the falling edge, which now comes 5.008 ns
+       after the rising edge instead of half the divided period later. A
+       gate enabled one cycle off would make ``clk_rot`` rise on the other
+       ``clk_cir`` edges, which no bench run sees, since every crossing among
+       the core clocks is a level held until the slower clock samples it.
+     - high
+     - Scan: ``test_mode`` still selects the bypass delay cells in the root
+       multiplexers, and the gates' outputs go unused. Reset: every register
+       on the divided clocks is held by ``rst_rot_n`` or ``rst_trk_n``,
+       which assert with ``rst_cir_n``, and every memory gate on them stays
+       shut, since the port selects are inactive in reset. The release edge
+       is timed by sign-off's removal check, for which the generated clocks
+       have always placed a divided edge there. Falling edge: the generated
+       clocks take ``-edges {1 2 5}`` and ``{1 2 9}``, so the timer sees the
+       new edges. Read data gain 5.0 ns on ``clk_rot`` and 15.0 ns on
+       ``clk_trk``, and the 5.008 ns high phase is the one port 0 already
+       has. Edges: a proof against 3.0's dividers, not the bench.
+     - scan: the sign-off bench's ``test_mode`` run (tap 0 324 cycles after
+       ``cir_last``) and the scan shift check (``make portrait-own``);
+       reset: ``make portrait-clock-proof`` (``rst_cir_n`` equal to 3.0's
+       and the divided rises on 3.0's edges once the divider runs) and
+       sign-off ``slack`` (hold and removal at ss and ff); falling edge: the
+       sign-off bench, whose SRAM models act on it (all twelve runs), and
+       sign-off ``slack`` on the new generated clocks; edges: ``make
+       portrait-clock-proof``, and ``make portrait-clock-proof-case``, whose
+       ``clk_rot`` part must fail on the mutant ``rot_gate_inverted``, which
+       ``make portrait-check-cases`` requires to survive the bench; ``make
+       portrait-equivalence`` against 3.0 with the same change
+   * - T10
+     - (From trial 30's sign-off.) Scan chain 3 ends on the divider
+       flip-flop ``trk_div_q``. The divider flip-flops stand at the root and
+       are clocked off the trunk ahead of every tree: 0.66 ns at ss, where
+       the port registers average 3.21 ns.
+       ``scan_out[3]``'s register then breaks sign-off's port skew limit,
+       2.55 ns at ss against 0.5 ns in ``func`` and 1.5 ns in ``scan``.
+     - high
+     - No chain starts or ends on a divider flip-flop. The stitching keeps
+       both inside a chain (``flow/scan_stitch.tcl``), as it already does for
+       a synchronizer's first stage.
+     - sign-off ``clocks`` (port skew at ss, tt and ff) on the next portrait
+       layout

@@ -1325,82 +1325,74 @@ detector below it, the AHB interconnect along its west side and the clock and
 test controller to its east. 4.0 keeps the function, ports, port budgets in
 nanoseconds, clocks, memories, latencies and throughput of 3.0, and runs at
 99.84 MHz (``clk_cir`` at 10.016 ns). Its outline, pin edges, floorplan, power
-grid, clock trees and closure are new, built from synthesis. ``ID`` reads
-0x53540400 (base-layer revision 4), and ``LANES`` stays 4. It is no drop-in for
-2.0 or 3.0. 2.0 stays the 83.2 MHz landscape part and 3.0 the 99.84 MHz one.
-The same 4.0 layout is also judged at 83.2 MHz against the 83.2 MHz limits, as
-3.0 is. Where this section and the sections before it differ, this section
-holds for 4.0.
+grid, clock trees and closure are new, built from synthesis, and its divided
+clocks come from clock gates on ``clk_cir`` instead of the divider flip-flops
+(clock trees, below). ``ID`` reads 0x53540400 (base-layer revision 4), and
+``LANES`` stays 4. It is no drop-in for 2.0 or 3.0. 2.0 stays the 83.2 MHz
+landscape part and 3.0 the 99.84 MHz one. The same 4.0 layout is also judged
+at 83.2 MHz against the 83.2 MHz limits, as 3.0 is. Where this section and the
+sections before it differ, this section holds for 4.0.
+
+The layout was found in a series of trials, each run to global route and
+judged on its overflow and clock figures (``runs/portrait.rst``). The
+figures below are those of trial 30, the committed settings, at the tree
+stage and routed to the end, unless the text names another trial. Trial 30
+routes clean and meets setup and hold at every corner, but three figures are
+still open: the clock-network slew at ss and ff, the clock power goal, and
+the port skew of one scan register, which a later change of the stitching
+addresses (clock trees, scan chains and power, below).
 
 The slot and its pins
 ~~~~~~~~~~~~~~~~~~~~~
 
 The slot is the landscape die turned through 90 degrees, with the same area,
-the same aspect of 1.4:1 and, with the same netlist, 48% utilization. The flow's grid
-makes it 4,669 sites by 1,103 rows, so the core is 2,147.74 by 3,000.16 um
-(6,443,564 um2) and the die, with margins of 10.12 and 10.88 um, 2,167.98 by
-3,021.92 um (6,551,462 um2, 1.39:1). The locked goals bound the width to 2,160
-to 2,168 um, the height to 3,016 to 3,024 um and the area to 6,554,700 um2.
-The first portrait floorplan fills 47.09% of the core before taps, 47.50% with
-them and 48.60% at detailed placement.
+the same aspect of 1.4:1 and, with the same netlist, 48% utilization. The
+flow's grid makes it 4,669 sites by 1,103 rows, so the core is 2,147.74 by
+3,000.16 um (6,443,564 um2) and the die, with margins of 10.12 and 10.88 um,
+2,167.98 by 3,021.92 um (6,551,462 um2, 1.39:1). The locked goals bound the
+width to 2,160 to 2,168 um, the height to 3,016 to 3,024 um and the area to
+6,554,700 um2. The layout fills 47.10% of the core before taps, 47.51% with
+them and 48.62% at detailed placement.
 
 Every port group faces its neighbour in the slot. Pins are on met2 along the
 north and south edges and on met3 along the west and east edges, as in the
 landscape part.
 
 ====== ======================== ===============================================
-edge   ports (171)              place and order
+edge   ports (171)              place
 ====== ======================== ===============================================
 north  ``cir_*`` (27)           Over the gap between the bank columns, within
-                                160 um of its axis (x = 1,355.86 um). From
-                                west to east ``cir_valid``, ``cir_first``,
-                                ``cir_last``, then ``cir_data[0]`` to
-                                ``cir_data[23]``.
+                                160 um of its axis (x = 1,355.86 um). The pins
+                                take x = 1,198.1 to 1,380.2 um.
 south  ``res_*`` (39)           Over the same gap, within 160 um of its axis.
-                                From west to east ``res_valid``, ``res_last``,
-                                ``res_i[0]`` to ``res_i[17]``, ``res_ready``,
-                                ``res_q[0]`` to ``res_q[17]``.
+                                The pins take x = 1,206.4 to 1,400.9 um.
 west   AHB-Lite, ``hclk``,      Within the middle 40% of the edge (y = 906.6
-       ``hresetn``, ``irq``     to 2,115.3 um), centred on ``hclk``. From
-       (85)                     ``hclk`` northwards ``hsel``, ``hready``,
-                                ``htrans``, ``hwrite``, ``hsize``, ``haddr``,
-                                ``hwdata``, and southwards ``hresetn``,
-                                ``hreadyout``, ``hresp``, ``hrdata``, ``irq``,
-                                every bus from bit 0 outwards.
+       ``hresetn``, ``irq``     to 2,115.3 um). The pins take y = 907.5 to
+       (85)                     1,499.1 um, level with the slave, with
+                                ``hclk`` at y = 1,193.1 um.
 east   ``clk_cir``, ``rst_n``,  ``clk_cir`` at the middle of the edge
        ``test_mode``,           (y = 1,511.30 um, on the met3 track nearest the
-       ``scan_en``,             die's axis), the others within 150 um of it.
-       ``scan_in[7:0]``,        From south to north ``scan_in[0]``,
-       ``scan_out[7:0]`` (20)   ``scan_out[0]`` to ``scan_in[3]``,
-                                ``scan_out[3]``, then ``scan_en``, ``rst_n``,
-                                ``clk_cir``, ``test_mode``, then ``scan_in[4]``,
-                                ``scan_out[4]`` to ``scan_in[7]``,
-                                ``scan_out[7]``.
+       ``scan_en``,             die's axis), the others within 150 um of it
+       ``scan_in[7:0]``,        (y = 1,364.4 to 1,658.2 um).
+       ``scan_out[7:0]`` (20)
 ====== ======================== ===============================================
 
 The stream pins sit over the gap because the gap is the passage from both
 strips into the bank block, and their registers stand within 50 um of them.
-Each stream keeps its bits in order, so that the correlator's and the
-detector's buses arrive without a crossing, and the flags sit at the west end,
-nearest the formatter. ``res_ready`` goes to the middle of the result group:
-it enables every output register, which stand under their pins, so its longest
-wire is half the group's width. It was the block's tightest port path in 3.0.
+The slave's registers gather in the middle of the west column, and the AHB
+pins take the part of their region that faces them. ``clk_cir`` enters on the
+middle channel's axis, along which its trunk runs straight to the clock root.
+``rst_n``, ``test_mode`` and ``scan_en`` stand beside it because each feeds a
+tree of its own that starts near the root: the reset synchronizers, the test
+enables of the root multiplexers and clock gates, and the scan enable of
+every flip-flop.
 
-``hclk`` stands at the middle of the AHB group, level with the slave, whose
-registers the placer gathers in the middle of the west column, so that its
-tree starts at their centre. The transfer's controls and its response lie
-nearest ``hclk``, since the slave decodes them first, and the inputs and
-outputs take opposite sides, so that the interconnect's request and response
-wires do not cross at the edge.
-
-``clk_cir`` enters on the middle channel's axis, along which its trunk runs
-straight to the clock root. ``rst_n``, ``test_mode`` and ``scan_en`` stand
-beside it because each feeds a tree of its own that starts near the root: the
-reset synchronizers, the test enables of the root multiplexers and clock
-gates, and the scan enable of every flip-flop. The scan pins pair up by chain,
-from chain 0 in the south to chain 6 in the north (scan chains, below), so
-that every chain's ends face its own pins and no chain's connections cross
-another's. Chain 7 takes the northern end.
+Within each region the pin placer sets the order, putting each pin nearest
+the register that it feeds or that drives it, so the bits of a bus are not in
+sequence along the edge (``cir_data``, for one, runs 2, 23, 7, 6 from the
+west). The order is therefore the layout's and not a rule of this section. A
+top takes it from the release's hand-off LEF, and a change of placement can
+change it.
 
 Floorplan
 ~~~~~~~~~
@@ -1414,91 +1406,112 @@ and state memories, and the AHB slave talks to the sequencer.
 The memories keep their pin edges. In R0 a bank has port 0 data, mask and
 ``addr0[1:0]`` on its south edge, port 0 control and address on its west edge
 (``clk0`` 41.7 um up), port 1 data on its north edge with ``clk1`` near the
-north-east corner, and port 1 control and address on its east edge. They are
-placed in R0, MX, MY or R180 only, so no bank can turn its port 0 data towards
-a vertical band. The lane bands therefore stay horizontal, and the tall core
-takes four bank rows of two with two lane bands:
+north-east corner, and port 1 control and address on its east edge. MX turns
+the data edges over and keeps the control edges. The memories are placed in
+R0, MX, MY or R180 only, so no bank can turn its port 0 data towards a
+vertical band. The lane bands therefore stay horizontal, and the tall core
+takes four bank rows of two with two lane bands and a middle channel:
 
 - The bank block fills the east 1,580 um of the core. Each row has a west
   bank, a gap of 189.80 um and an east bank, which stands 24 um in from the
   east core edge, so that its outer address pins have rows for their drivers.
-- From the north the rows are banks 0 and 1 (R0), banks 4 and 5 (MX), banks
-  2 and 3 (R0) and banks 6 and 7 (MX). Lane band A lies between the first two
-  rows and faces port 0 of banks 0, 1, 4 and 5, and lane band B faces port 0
-  of banks 2, 3, 6 and 7. Lane j keeps banks j and j+4, so lanes 0 and 1 read
-  band A's banks and lanes 2 and 3 band B's.
-- Port 1 data faces away from each band, for banks 0 and 1 to the north
-  strip, banks 4, 5, 2 and 3 to the middle channel and banks 6 and 7 to the
-  south strip.
+- From the north the rows are banks 0 and 1 (MX), banks 4 and 5 (MX), banks
+  2 and 3 (R0) and banks 6 and 7 (R0). Lane band A lies between the first two
+  rows, the middle channel between the second and third, and lane band B
+  between the last two. Lane j keeps banks j and j+4.
+- Port 1 (``clk1`` and ``dout1``) of every bank faces a band or the channel.
+  Banks 0 and 1 turn it to band A, banks 4, 5, 2 and 3 to the channel, and
+  banks 6 and 7 to band B. Port 0 of banks 4 and 5 faces band A and of banks
+  2 and 3 band B, and port 0 of the outer rows faces the strips.
 - The west column, 567.74 um wide, holds the 1 kbyte memories, each 24 um in
-  from the west core edge. The feature memory (R0) stands level with the
-  north bank row, its port 0 facing south to the feature unit below it. The
-  state memory (MX) stands level with the south bank row, its port 0 facing
-  north to the smoother.
+  from the west core edge. The feature memory (MX) stands beside the middle
+  channel, level with banks 4 and 5, with port 1 facing the channel and port
+  0 facing north to the feature unit. The state memory (MX) stands level with
+  banks 6 and 7, its port 0 facing north to the smoother.
 
-The macros' places, from the macro stage of the first floorplan:
+The first floorplan turned port 0 of every bank to its band. Port 1 then
+faced the strips in the outer rows, so the ``clk1`` pins of banks 0, 1, 6
+and 7 and their port 1 capture registers lay about 2,400 um from the root.
+On that floorplan the ``clk_rot`` tree took 22 roots, 18 repeaters and 4
+heads where 3.0's took 7, 0 and 1, and the divided trees' common arrival
+came to 3.829 ns (trial 1). Port 1 is on ``clk_rot`` and port 0 on
+``clk_cir``, which has room under its insertion limit, so the outer rows were
+turned over (trial 2) to bring port 1 in and leave port 0 to the strips.
+Turned back, with the root already on the gap's axis, the divided arrival
+came out 0.115 ns later (trial 4). The feature memory moved beside the
+channel (trial 11) because the smoother reads it and writes the state
+memory, and with the feature memory in the north-west corner the tracker
+spread between the two memories and set the divided trees' arrival.
+
+The macros' places, from the macro stage:
 
 ================== ====== =================== =================== =================================
 macro              orient x (um)              y (um)              faces
 ================== ====== =================== =================== =================================
-``u_bank0``        R0     577.86 - 1,260.96   2,461.56 - 2,878.10 port 0 band A, port 1 north strip
-``u_bank1``        R0     1,450.76 - 2,133.86 2,461.56 - 2,878.10 port 0 band A, port 1 north strip
+``u_bank0``        MX     577.86 - 1,260.96   2,461.56 - 2,878.10 port 0 north strip, port 1 band A
+``u_bank1``        MX     1,450.76 - 2,133.86 2,461.56 - 2,878.10 port 0 north strip, port 1 band A
 ``u_bank4``        MX     577.86 - 1,260.96   1,688.76 - 2,105.30 port 0 band A, port 1 channel
 ``u_bank5``        MX     1,450.76 - 2,133.86 1,688.76 - 2,105.30 port 0 band A, port 1 channel
 ``u_bank2``        R0     577.86 - 1,260.96   936.66 - 1,353.20   port 0 band B, port 1 channel
 ``u_bank3``        R0     1,450.76 - 2,133.86 936.66 - 1,353.20   port 0 band B, port 1 channel
-``u_bank6``        MX     577.86 - 1,260.96   163.86 - 580.40     port 0 band B, port 1 south strip
-``u_bank7``        MX     1,450.76 - 2,133.86 163.86 - 580.40     port 0 band B, port 1 south strip
-``u_feature_mem``  R0     34.12 - 513.90      2,480.60 - 2,878.10 port 0 south, port 1 north strip
-``u_state_mem``    MX     34.12 - 513.90      169.10 - 566.60     port 0 north, port 1 south strip
+``u_bank6``        R0     577.86 - 1,260.96   163.86 - 580.40     port 0 south strip, port 1 band B
+``u_bank7``        R0     1,450.76 - 2,133.86 163.86 - 580.40     port 0 south strip, port 1 band B
+``u_feature_mem``  MX     34.12 - 513.90      1,694.00 - 2,091.50 port 0 north, port 1 channel
+``u_state_mem``    MX     34.12 - 513.90      169.10 - 566.60     port 0 north, port 1 south
 ================== ====== =================== =================== =================================
 
-The spaces between the rows take the logic that the data flow puts there. The
-bank rows snap to the 6.9 um routing grid, so the middle channel's axis
-(y = 1,520.98 um) lies 10 um above the core's.
+The spaces between the rows take the logic that the data flow puts there, as
+the placer spread it. The bank rows snap to the 6.9 um routing grid, so the
+middle channel's axis (y = 1,520.98 um) lies 10 um above the core's.
 
 ================ =================== ============ ===============================================
 region           y (um)              height (um)  holds
 ================ =================== ============ ===============================================
 north strip      2,878.10 - 3,011.04 132.94       the stream's input register under its pins,
-                                                  port 1 capture registers of banks 0 and 1
-band A           2,105.30 - 2,461.56 356.26       port 0 capture registers, multiplexers and pin
-                                                  drivers of banks 0, 1, 4 and 5, the formatter
-middle channel   1,353.20 - 1,688.76 335.56       the clock root, the read scheduler, the lanes
-                                                  (checks, interpolation, rotation), the lane
-                                                  tables, the lane sum, port 1 capture registers
-                                                  of banks 4, 5, 2 and 3
-band B           580.40 - 936.66     356.26       port 0 capture registers, multiplexers and pin
-                                                  drivers of banks 2, 3, 6 and 7
+                                                  the port 0 pins of banks 0 and 1 with their
+                                                  drivers
+band A           2,105.30 - 2,461.56 356.26       port 1 capture registers of banks 0 and 1,
+                                                  port 0 of banks 4 and 5, lane 0 and part of
+                                                  lane 1, most of the formatter
+middle channel   1,353.20 - 1,688.76 335.56       the clock root and every clock gate, the read
+                                                  scheduler, the rest of lane 1, the lane
+                                                  tables, the lane sum, port 1 capture
+                                                  registers of banks 4, 5, 2 and 3
+band B           580.40 - 936.66     356.26       port 0 of banks 2 and 3, port 1 capture
+                                                  registers of banks 6 and 7, lanes 2 and 3
 south strip      10.88 - 163.86      152.98       the output queue and result register under
-                                                  their pins, port 1 capture registers of banks
-                                                  6 and 7
-west column      x = 10.12 - 577.86  width 567.74 feature memory and feature unit (north), the AHB
-                                                  slave, configuration receiver, status sender
-                                                  and sequencer (middle), the tracker between
-                                                  the two memories, state memory (south)
+                                                  their pins, the port 0 pins of banks 6 and 7
+                                                  with their drivers
+west column      x = 10.12 - 577.86  width 567.74 the feature unit over the feature memory, the
+                                                  AHB slave, configuration receiver, status
+                                                  sender and sequencer at the middle, the
+                                                  tracker above the state memory
 ================ =================== ============ ===============================================
 
 The bands, the channel and the strips span the bank block, from x = 577.86 um
 to the east core edge. The gaps and the east edge strips carry soft
 blockages, so that only buffers and the SRAM pin drivers are placed there.
 
-Two placements follow from the data flow rather than from the landscape
-part. The lanes' arithmetic, their tables and the lane sum sit in the middle
-channel, which every lane reaches through a single bank row, and where the
-first placement put most of them. The lane sum must stay there, because its path
-from a lane's result register is 17.7 ns of adders at ss in a 20.03 ns ``clk_rot``
-cycle and had 1.06 ns to spare on the first placement, so the 2,000 um to the
-south strip would break it. Only the output queue goes to the south strip, and
-its word crosses one ``clk_cir`` period with 5.7 ns to spare. Port 1 capture
-registers stand within 150 um of their ``dout1`` pins, since 300 um of wire
-is already ``dout``'s whole 27.6 fF before the register's pin. The landscape
-part met that load with a repair inverter beside each pin and kept the
-registers in its lane band, and the placer does the same here unless told
-otherwise. On the first placement the capture registers of banks 0, 1, 2, 4,
-6 and 7 lay 420 to 760 um from their pins. The layout therefore places them in
-the strip or channel that their ``dout1`` pins face, as it moves the stream
-registers to their pins, and the floorplan check holds them to 150 um.
+The lane sum stays in the middle channel, which every lane reaches through a
+single bank row, because its path from a lane's result register is 17.7 ns
+of adders at ss in a 20.03 ns ``clk_rot`` cycle and had 1.06 ns to spare on
+the first placement. The 2,000 um to the south strip would break it. Only the
+output queue goes to the south strip, and its word crosses one ``clk_cir``
+period with 5.7 ns to spare.
+
+Port 1 capture registers stand within 150 um of their ``dout1`` pins, since
+300 um of wire is already ``dout``'s whole 27.6 fF before the register's pin.
+Left to the placer, they stood 420 to 760 um from their pins on the first
+placement, so the layout moves each one to the band or channel that its
+``dout1`` pins face, just outside the macro's keep-out
+(``flow/global_place.tcl``, ``macro_capture_pins``). In trial 30 it moved 540
+capture registers and their buffers, and the floorplan check holds them to
+150 um. The stream registers move to their pins the same way (186 registers
+and buffers). Port 0 words of banks 0, 1, 6 and 7 leave the strips through an
+inverter that the repair places at each ``dout0`` pin and cross one bank row
+to their capture registers in the bands. That wire lies behind the inverter,
+so the pin's load stays small, and sign-off's electrical check passes on
+trial 30.
 
 Passages
 ~~~~~~~~
@@ -1506,78 +1519,86 @@ Passages
 The macros block met1 to met4, so every bus that crosses a bank row takes one
 of three passages: the gap between the row's banks, the west side of the row,
 or the east edge strip, which is kept for the drivers of the east banks' outer
-pins. On the west side, rows 0/1 and 6/7 leave 63.96 um between the 1 kbyte
-memory and the bank, and rows 4/5 and 2/3 open onto the whole west column,
-whose own logic shares it. A vertical passage's tracks are those of met2
-(0.46 um pitch) and met4 (0.92 um pitch) across its width. The met4 supply
-straps take about three tracks each, and the global router keeps back 35% of
-met2 and 10% of met4. Its met1 and met3 tracks (0.34 and 0.68 um pitch) run
-across the passage and carry only the turns into the bands and the pins.
+pins. On the west side, rows 4/5 and 6/7 leave a space of 63.96 um between the
+1 kbyte memory and the bank and a strip of 24 um west of the memory, kept
+for its drivers, and rows 0/1 and 2/3 open onto the whole west column, whose
+own logic shares it. A vertical passage's tracks are those of
+met2 (0.46 um pitch) and met4 (0.92 um pitch) across its width. The met4
+supply straps take about three tracks each, and the global router keeps back
+35% of met2 and 10% of met4. Its met1 and met3 tracks (0.34 and 0.68 um
+pitch) run across the passage and carry only the turns into the bands and the
+pins.
 
 ============== ========== =============== ========== =========================
 passage        width (um) met2 / met4     straps     usable tracks
 ============== ========== =============== ========== =========================
 gap            189.80     412 / 206       6          about 440 (268 + 170)
 west space     63.96      139 / 69        2          about 150 (90 + 57)
-east strip     24.00      52 / 26         2          about 50, drivers only
+edge strip     24.00      52 / 26         2          about 50, for drivers
 west column    567.74     1,234 / 617     22         about 1,300, shared
 ============== ========== =============== ========== =========================
 
-The buses and the passage each one takes, counted in signals from the RTL
-(tap words are 30 bits, since bits 31 and 30 are zero and never read). Lane 0
-and lane 2 read the west banks, so their words take the west side, and lanes
-1 and 3 read the east banks, so theirs take the gap. The formatter's write bus
-to band B goes down the west column, which leaves the gaps to the lanes.
+The turned outer rows change the buses in every passage. Port 0 of banks 0,
+1, 6 and 7 now faces the strips, so their words cross the outer rows to the
+lanes in the bands, and the formatter in band A writes every row's port 0, so
+its write bus runs the whole height of the block. Port 1 words leave their
+capture registers in the channel and cross one row to the lanes. The table
+counts the nets whose met2 or met4 wires cross the middle of each row in each
+passage on the routed layout, against the passage's usable tracks, and names
+the main buses among them, each signal traced back through its buffers to the
+bus it belongs to.
 
-========= ============ ============================================== ======= ==========
-bank row  passage      buses (signals)                                signals per um
-========= ============ ============================================== ======= ==========
-0 and 1   gap          stream word to the formatter (27), bank 1's    60      0.32
-                       port 1 words (30), bank 0's port 1 address and
-                       select at the north end (3)
-0 and 1   west space   bank 0's port 1 words (30), the feature        62      0.97
-                       memory's port 1 data to the tracker (32)
-0 and 1   east strip   bank 1's port 1 address and select at the      3
-                       north end (3)
-4 and 5   gap          port 0 words of banks 1 and 5 (60), bank 1's   140     0.74
-                       port 1 words (30), port 0 address and select
-                       of banks 1 and 5 (20), port 1 address at band
-                       A's end of banks 0, 1, 4 and 5 (28), memory
-                       gate selects of banks 1 and 5 (2)
-4 and 5   west column  port 0 words of banks 0 and 4 (60), bank 0's   166
-                       port 1 words (30), port 0 address and select
-                       of banks 0 and 4 (20), gate selects (2), the
-                       formatter's write bus to band B (44), phase,
-                       tag, resets and test enables (about 10)
-2 and 3   gap          port 0 words of banks 3 and 7 (60), bank 7's   179     0.94
-                       port 1 words (30), port 0 address and select
-                       of banks 3 and 7 (20), port 1 address at band
-                       B's end of banks 2, 3, 6 and 7 (28), gate
-                       selects (2), the result word and its toggle to
-                       the output queue with the two credits back
-                       (39)
-2 and 3   west column  port 0 words of banks 2 and 6 (60), bank 6's   166
-                       port 1 words (30), port 0 address and select
-                       of banks 2 and 6 (20), gate selects (2), the
-                       formatter's write bus (44), phase, tag, resets
-                       and test enables (about 10)
-6 and 7   gap          bank 7's port 1 words (30), the result word    72      0.38
-                       and credits (39), bank 6's port 1 address and
-                       select at the south end (3)
-6 and 7   west space   bank 6's port 1 words (30), the state memory's 62      0.97
-                       port 1 data to the tracker (32)
-6 and 7   east strip   bank 7's port 1 address and select at the      3
-                       south end (3)
-========= ============ ============================================== ======= ==========
+========= ============ ======= ========== ===============================================
+bank row  passage      wires   share of   main buses (signals)
+                               tracks
+========= ============ ======= ========== ===============================================
+0 and 1   west column  50      4%         the formatter's writes (22), bank 0's port 0
+                                          words (15) and address (10)
+0 and 1   gap          100     23%        the formatter's writes (23), port 0 words of
+                                          banks 0 and 1 (28), bank 1's port 0 address
+                                          (10), port 1 address (7), scan (24)
+0 and 1   east strip   18      36%        bank 1's port 0 words (13), port 1 address (5)
+4 and 5   west strip   19      38%        the feature memory's port 0 controls (10),
+                                          scan (6)
+4 and 5   west space   123     82%        scan (54), the combiner's own logic (29), the
+                                          formatter's writes (12), port 0 and port 1
+                                          address (11), the feature memory's port 1
+                                          controls (4)
+4 and 5   gap          158     36%        scan (45), the combiner's own logic and lane
+                                          words (51), the formatter's writes (20), port
+                                          1 address (9), clock (19)
+4 and 5   east strip   5       10%        port 1 address of banks 1 and 5 (2), scan
+2 and 3   west column  571     44%        the tracker's and sequencer's own logic
+                                          (222), scan (219), clock (16), the
+                                          formatter's writes (13)
+2 and 3   gap          189     43%        scan (92), the combiner's own logic and lane
+                                          words (38), the formatter's writes (21),
+                                          clock (16)
+2 and 3   east strip   16      32%        scan (10), lane 3's words (5)
+6 and 7   west strip   13      26%        the state memory's port 1 data (13)
+6 and 7   west space   57      38%        the state memory's port 1 data (19), bank 6's
+                                          port 0 words (15), the formatter's writes
+                                          (12), port 0 address (9)
+6 and 7   gap          158     36%        the result word and credits to the output
+                                          queue (79), the formatter's writes (26), port
+                                          0 words of banks 6 and 7 (30), port 0 address
+                                          (10)
+6 and 7   east strip   18      36%        bank 7's port 0 words (13), port 1 address (5)
+========= ============ ======= ========== ===============================================
 
-The busiest gap, that of banks 2 and 3, uses about 41% of its usable tracks,
-and the west spaces about 42% of theirs. Both carry about one signal per um,
-more than the landscape's first 70 um gaps, which overflowed at their mouths
-(``design_review.rst``, S8). The clock ways of the memory trees and the
-strips' leaves add a few nets on met3 and met4 in the gaps. The first global
-route on the portrait placement judges these counts by its overflow and
-congestion map. If a gap overflows, the banks move or mirror, and the
-utilization stays at 48%.
+The busiest passage is the west space of banks 4 and 5, about 1.9 wires per
+um, because the feature memory's port 1 controls and bank 4's port 0 controls
+both face it, and scan and the combiner's logic fill the rest. The gaps
+carry at most one wire per um, spread over 189.80 um where the landscape's
+first gaps, which overflowed at their mouths, were 70 um wide
+(``design_review.rst``, S8). The east strips, meant for drivers, carry the
+port 0 words of the east banks of the outer rows as well. The global route of
+trial 30 left 53 tracks over on 47 gcell edges, all with free tracks. Of the
+46 entries in its congestion report, 22 lie at the south mouth of the west
+space of banks 4 and 5 (x = 510 to 580 um, y = 1,690 to 1,711 um), up to three
+tracks over, and 22 in the middle channel, where the tightest area (103%)
+lies beside the clock gates at the root. The detail router ended with no
+violation after the ECO stage.
 
 Power grid
 ~~~~~~~~~~
@@ -1595,162 +1616,209 @@ Turned, the grid has 82 met4 strap positions across the 2,147.74 um width and
 110 met5 straps up the 3,000.16 um height. The met5 straps, which the landscape
 part ran 3,003 um between the short edges, now run 2,148 um between the long
 west and east edges, so a top feeds the supply pins on those two edges. Every
-bank is crossed by 15 met5 straps. With shorter
-straps and 39% more of them, the drop along met5 should be about half of
-3.0's for the same current (3.0 read 0.036% per rail against the 3% limit),
-and sign-off's IR check measures it.
+bank is crossed by 15 met5 straps. Sign-off's static IR check reads 0.03% on
+each rail (a worst drop of 0.61 mV on ``vccd1`` and 0.62 mV on ``vssd1``)
+against the 3% limit and 3.0's 0.036%.
 
-On the first floorplan the grid generator left 21 met4 to met5 vias out where
-a met5 strap only grazes the end of a met4 strap, or of a bank's met4 supply
-pin, at the edges of band A (y = 2,457.3 and 2,103.7 um). Each of those met4
-pieces spans the band and takes the other met5 straps across it, so none is
-left unfed.
+The grid generator leaves 27 met4 to met5 vias out where a met5 strap only
+grazes the end of a met4 strap, or of a macro's met4 supply pin: 21 at band
+A's north edge (y = 2,457.3 um), 4 at its south edge (y = 2,103.7 um) and 2 at
+the foot of the feature memory's supply pins (y = 1,698.8 um). Each of those
+met4 pieces meets other met5 straps along its length, and sign-off's grid
+check passes.
 
-Clock budget
-~~~~~~~~~~~~
+Clock trees
+~~~~~~~~~~~
 
-Every tree starts at one root position. ``clock_reset``'s dividers and root
-multiplexers, the head buffers and the unit and memory clock gates stand in the
-middle channel at (1,084, 1,511) um, half the core width from its west edge
-(``clock_root_share_x``) and on the axis of the ``clk_cir`` pin at
-(2,167.58, 1,511.30) um. The trunk runs 1,084 um west along the channel from
-the pin pair. From there every sink lies across at most two bank rows.
+Every tree starts at one root position. ``clock_reset``'s root multiplexers
+and divider gates, the head buffers and the unit and memory clock gates stand
+in the middle channel where the bank gap's axis meets the ``clk_cir`` pin's,
+at about (1,356, 1,511) um. The ``clk_cir`` trunk runs about 810 um west
+along the channel from the pin pair at the east edge, with a relay pair
+halfway. From the root the bands are reached up and down the gap without
+turning round a bank, and every sink lies across at most two bank rows.
+``hclk`` enters beside the slave's 410 registers, and its tree stays the
+tool's own as in 3.0. The crossing bounds ignore clock latency, so its
+insertion sets no budget.
 
-The table compares the distances that the trees must cover with 3.0's. Each
-is the x plus y distance from the root to the farthest sink of the group on
-the placed layout. On these places no way around a bank row is longer.
+Divided clocks from clock gates
+...............................
 
-================================== =========== =========== ==================================
-sinks                              3.0 (um)    4.0 (um)    farthest in 4.0
-================================== =========== =========== ==================================
-pin to root (trunk)                697         1,084
-``clk_cir`` registers              1,644       1,905       stream input register
-``clk_cir`` behind ``u_gate_feat`` 1,927       1,751       feature unit
-``clk_cir`` memory clock pins      1,716       1,990       feature memory ``clk0``
-``clk_rot`` lanes                  1,350       1,709       lane 1's port 0 capture registers
-``clk_rot`` lanes, port 1 capture  1,350, in   up to 2,350 banks 1 and 7, at their pins
-registers at their pins            the band
-``clk_rot`` memory clock pins      2,027       2,387       bank 1 ``clk1`` (bank 7: 2,368)
-``clk_trk`` tracker                1,566       1,750       smoother
-``clk_trk`` memory clock pins      1,806       1,966       feature memory ``clk1``
-farthest sink from the pin         2,724       3,471       bank 1 ``clk1``
-================================== =========== =========== ==================================
+In 3.0 each divided root is the divider flip-flop's output through its root
+multiplexer. In 4.0 it is ``clk_cir`` through a clock gate (``sdlclkp_4``)
+beside the multiplexer (``portrait/clock.patch``). The ``clk_rot`` gate is
+enabled by ``~rot_div_q`` and the ``clk_trk`` gate by
+``~rot_div_q & ~trk_div_q``. Each enable is 1 exactly in the ``clk_cir`` cycle
+before its divider flip-flop rises, so each gate passes the ``clk_cir`` pulse
+whose rising edge is the divider's next rise. The divider flip-flops stay and
+drive only the enables. The grade's constraints change with the RTL: the
+generated clocks on the root multiplexers' outputs take ``-edges {1 2 5}`` for
+``clk_rot`` and ``-edges {1 2 9}`` for ``clk_trk``, so that each rises on
+every second or fourth rising edge of ``clk_cir`` and falls on the falling
+edge after it.
 
-The basis per distance comes from 3.0. Its pin and trunk took 0.40 ns for the
-pin pair and 697 um. One clock net carried at most 750 um in its trees and
-1,000 um in the divided trees at 208 ps of slew (limit 210 ps), while 1,100 um
-broke the limit at 253 ps. A further reach costs a pair of inverting
-repeaters, 0.33 ns in the 3.0 trees and 0.36 ns on the budget's 0.18 ns
-each. Routed at ss, 3.0 came to 3.292 ns on ``clk_cir`` (at its 3.30 ns
-ceiling), 3.534 ns on ``clk_rot`` and 3.604 ns on ``clk_trk``, with an
-alignment of 0.368 ns, so its earliest ``clk_cir`` sinks on paths between the
-core clocks arrived at about 3.24 ns.
+This is the last of the fallbacks that the first clock budget named
+(``design_review.rst``, T1), taken only after the trials showed that the trees
+could not meet the slew limit and the alignment together with the dividers as
+flip-flops. The far sinks lie 1,400 to 2,000 um from the root, and a clock net
+over about 700 um passes 210 ps at ss. Reaching them in one stage broke the
+slew limit (trials 5, 9, 11 and 13, 250 to 305 ps), and each repeater pair
+cost 0.18 ns (trials 12, 19 and 25). The divided trees started 0.95 ns after
+``clk_cir``'s, since the divider flip-flop's clock-to-output was 0.77 ns
+(trial 25) before the root multiplexer and the unit gate, while ``clk_cir``'s
+latest sink is held under its ceiling. Every repeater on a divided path
+therefore widened the alignment, and trial 25, routed, had 0.705 ns of
+alignment and 239 ps of slew. Through the gates the divided trees start
+0.45 ns earlier, and with the same tree rules their arrival fell from 3.791
+to 3.294 ns and the alignment from 0.689 to 0.231 ns (trial 28, tree stage).
 
-With trees as deep as 3.0's, the portrait would come out as follows.
+What the change keeps and what it moves:
 
-- The 1,084 um trunk is longer than any net 3.0 held within the slew limit,
-  so it takes one repeater pair, 0.40 + 2 x 0.18 = 0.76 ns, which is 0.36 ns
-  more than 3.0 on every tree. Scaled as one net it would be 0.40 x 1,084 / 697 =
-  0.62 ns, but that net would break the slew limit.
-- ``clk_cir`` has no divider and no gate, so its own delay is 1.2 ns under
-  the gated trees', 2.18 + 0.36 = 2.54 ns on the budget. Its delay cells pad
-  it to the 3.30 ns ceiling as in 3.0, about 3.29 ns routed, and its farthest
-  sinks, 261 and 274 um beyond 3.0's, stay within the same two repeaters.
-- ``clk_trk`` comes to 3.604 + 0.36 = 3.96 ns. The tracker's farthest sinks lie
-  184 um beyond 3.0's, which should stay within the same stages.
-- ``clk_rot`` comes to 3.534 + 0.36 = 3.89 ns at the lanes. The port 1 capture
-  registers of banks 1 and 7 lie 1,000 um beyond 3.0's farthest lane sinks
-  and need one more repeater pair, 3.89 + 0.33 = 4.22 ns, over the 4.0 ns
-  limit. The ``clk1`` pins of banks 1 and 7, 360 um beyond 3.0's, take four
-  repeaters at the memory trees' 750 um reach where 3.0 took two, up to
-  0.72 ns later than in 3.0.
-- The alignment, between the divided trees' sinks on paths between the core
-  clocks at about 3.96 ns and ``clk_cir``'s at about 3.24 ns, is 0.72 ns,
-  over the 0.5 ns limit and the 0.40 ns target.
+- The rising edges and the cycle-level behaviour are 3.0's. Each divided
+  clock rises on the same ``clk_cir`` edge as before, a gate's delay after it
+  instead of a flip-flop's clock-to-output.
+- The high phase of ``clk_rot`` and ``clk_trk`` is now ``clk_cir``'s, 5.008 ns,
+  where 3.0's lasted half their own periods (10.016 and 20.032 ns). No
+  register acts on a falling edge, but the memory ports do: a port registers
+  ``csb``, address and data on the rising edge and reads or writes on the
+  falling edge after it. Reads of bank port 1 (``clk_rot``), reads of the
+  feature memory's port 1, and the state memory's writes (port 0) and reads
+  (port 1), all on ``clk_trk``, now act 5.008 ns after the rising edge. Read
+  data then have 15.024 ns to their capture register on ``clk_rot`` (10.016 ns
+  in 3.0) and 35.056 ns on ``clk_trk`` (20.032 ns). A write lands earlier in
+  its own cycle, and no port pair reads and writes one address in a cycle
+  (memory ports, above), so no word changes. The high phase is the one that
+  port 0 of every bank and of the feature memory already gets from
+  ``clk_cir``, far above the macros' minimum pulse width of 0.978 ns.
+- In scan, ``test_mode`` selects the bypass delay cells in the root
+  multiplexers as in 3.0, so shift and capture see the same clocks and the
+  gates' outputs go unused. The gates' own test enables are tied low.
+- In reset, ``rst_cir_n`` holds both divider flip-flops at 0, which holds
+  both enables at 1, so the divided roots carry ``clk_cir`` while the core is
+  in reset, where 3.0's stayed low. Those edges reach only registers that are
+  held: ``rst_rot_n`` and ``rst_trk_n`` assert with ``rst_cir_n``, and the
+  memory gates stay shut because every port select on the divided clocks is
+  inactive in reset. ``rst_cir_n`` releases just after a ``clk_cir`` edge
+  that the gates still pass, so the divided synchronizers see a real edge as
+  their clear lifts. The generated clocks have always placed a divided edge
+  there, so sign-off's removal check from the ``clk_cir`` synchronizer to the
+  divided ones already times it, and on trial 30 every removal check passes
+  (+0.221 ns at ff at worst). With removal met, the divided domains leave
+  reset on 3.0's edge, and from the divider's first rise on the gates pass
+  exactly 3.0's edges.
+- The 83.2 MHz configuration keeps 2.0's constraints, whose divided clocks are
+  ``-divide_by 2`` and ``-divide_by 4``. There the timer puts the divided
+  clocks' falling edge half their period after the rise, 12.02 and 24.04 ns,
+  where the layout has it at 6.01 ns. Its read paths from the memories'
+  falling edge then get less time than the silicon has, and the real high
+  phase stays far above the minimum pulse width, so the mismatch errs on the
+  safe side.
 
-The segment budget of the latest group, the ``clk_trk`` gate's tree as in the
-landscape part's clock budget, shows where the time goes.
+The change needs no bench change, since the SRAM models act on the falling
+edge and every run exercises the earlier reads and writes. Four checks cover
+it:
 
-=================== ============================================ ======== ========
-segment             cells                                        3.0      4.0
-=================== ============================================ ======== ========
-pin and trunk       ``clkinv_4`` and ``clkinv_16`` at the pin,   0.40 ns  0.76 ns
-                    4.0 adds a ``clkinv_16`` pair for 1,084 um
-divider             ``sdfrtp_2`` clock to output                 0.75 ns  0.75 ns
-root mux            ``mux2_8``                                   0.40 ns  0.40 ns
-clock gate          ``sdlclkp_4``                                0.45 ns  0.45 ns
-head                ``clkbuf_16``                                0.35 ns  0.35 ns
-pair                ``clkinv_4`` and ``clkinv_16``, to 1,000 um  0.35 ns  0.35 ns
-root                ``clkinv_16``                                0.20 ns  0.20 ns
-branch              ``clkinv_16``, eight leaves within 500 um    0.18 ns  0.18 ns
-leaf                ``clkbuf_16``, 20 sinks within 200 um        0.30 ns  0.30 ns
-total                                                            3.38 ns  3.74 ns
-=================== ============================================ ======== ========
+- The locked bench passed all twelve runs at 10.016 ns on the RTL with the
+  gates (trial 28's copy, design 14 of 14 and bench 16 of 16 items), and
+  sign-off's bench and gate-level runs pass on trial 30.
+- eqcheck proves the 4.0 RTL equal to 3.0's with the same change applied to
+  3.0's ``clock_reset``, but for the ``ID`` bits, and the change must touch
+  ``clock_reset.sv`` alone (``make portrait-equivalence``). Against 3.0 as it
+  stands, with the root multiplexers kept as boxes, exactly the two divided
+  roots' ``clk0`` inputs differ. A run passes only with every compare point
+  compared and none undecided.
+- A formal proof of the edges (``make portrait-clock-proof``) runs 3.0's and
+  4.0's ``clock_reset`` side by side on one ``clk_cir`` and one set of resets
+  in ``func``, with the gate as the kit cell's latch model. Once ``rst_n`` has
+  been low, ``rst_cir_n`` and the ``clk_cir`` root must be equal, every 4.0
+  divided rise must fall on a ``clk_cir`` rise with its root high only while
+  ``clk_cir`` is high, and once the divider runs the divided rising edges must
+  be 3.0's. Both parts are proved, and its covers are reached. The proof has
+  no delays, so the removal at the release is left to sign-off's timing.
+- The mutant ``rot_gate_inverted`` (``tests/cases/portrait``) enables the
+  ``clk_rot`` gate with ``rot_div_q`` itself, so that ``clk_rot`` rises one
+  ``clk_cir`` cycle off 3.0's edges. It passes all twelve bench runs, because
+  every crossing among the core clocks is a level held until the slower clock
+  samples it, so a simulation without delays gives the same results. In
+  silicon it would break timing, since ``clk_rot`` and ``clk_trk`` no longer
+  rise together. ``make portrait-check-cases`` requires it to survive the
+  bench, so that a bench which starts to catch it shows, and ``make
+  portrait-clock-proof-case`` requires the ``clk_rot`` proof to fail on it
+  while the ``clk_trk`` proof passes. The edges are therefore the proof's to
+  show, not the bench's.
 
-3.0's routed tree came out 0.22 ns over its 3.38 ns, and at the same offset
-4.0's 3.74 ns is the 3.96 ns above. The portrait's trees therefore take these
-targets at ss, for the tree stage's estimate and for the routed layout. The
-routed figures allow what 3.0's trees added between the two (up to 0.09 ns on
-``clk_cir`` and 0.12 ns on the divided trees).
+Tree rules
+..........
 
-============================================ ======== =========== ===========
-figure at ss                                 limit    tree stage  routed
-============================================ ======== =========== ===========
-``clk_cir``, latest sink                     3.5 ns   3.30 ns     3.40 ns
-divided trees, their SRAM clock pins and     4.0 ns   3.52 ns     3.64 ns
-sinks on paths between the core clocks
-divided trees, other sinks (port 1 capture   4.0 ns   3.73 ns     3.85 ns
-registers)
-alignment                                    0.5 ns   0.36 ns     0.40 ns
-clock-network slew                           210 ps   170 ps      210 ps
-============================================ ======== =========== ===========
+The trees keep 3.0's structure where it still serves: ``mux2_8`` root
+multiplexers, leaves of up to 20 sinks within 200 um, branches of up to eight
+leaves within 500 um, and repeaters and root pairs of ``clkinv_16``
+inverters. These rules changed for the portrait distances, each set in
+``portrait/settings.tcl``:
 
-The divided trees must thus be about 0.36 ns shallower than 3.0's on their
-related sinks, and about 0.37 ns at the far capture registers. The measures,
-in this order, each with its gain on the 3.0 figures:
+======================== ================ =================== =========================================
+rule                     3.0              4.0                 reason
+======================== ================ =================== =========================================
+repeaters                every 750 um     every 650 um        a clock net over about 700 um passes
+                                                              210 ps at ss once routed
+divided trees' reach     1,000 um, roots  700 um, roots       the same, for the ``clk_rot`` and
+                         within 350 um    within 350 um       ``clk_trk`` gates and the divided heads
+roots                    0.6 of the way   halfway to their    the same, for the nets from the root
+                         to their         branches            pairs to the roots
+                         branches
+``clk_cir`` trunk        a pair at the    and a relay pair    the 800 um trunk reached 224 ps at the
+                         pin              halfway             root (trial 28)
+``clk_cir`` ceiling      3.30 ns on the   3.40 ns on every    ``clk_cir``'s earliest sinks set the
+                         latest sink      leaf                alignment, so every leaf rises to the
+                                                              ceiling, not only the latest one
+heads                    up to seven      up to nine pairs    the ``clk_rot`` gate drove four heads
+                         pairs                                for its 27 roots, whose inputs reached
+                                                              213 ps (trial 29), and nine leave three
+divided roots            divider          clock gates on      above
+                         flip-flops       ``clk_cir``
+======================== ================ =================== =========================================
 
-1. The memory gates of ``clk_rot`` and ``clk_trk`` take the divided trees'
-   1,000 um reach (``clock_tree_reach``), which 3.0 gave only to the unit
-   gates and heads. The ``clk1`` ways of banks 1 and 7 then keep two
-   repeaters, 0.36 ns less on those pins. 3.0 kept its memory trees at 750 um
-   because their long nets were nearest the slew limit, so the trial tree must
-   show their slew.
-2. A root nearer the divided trees' sinks, east along the pin's axis to the
-   gap's axis (x = 1,355.86 um, a share of 0.627). The trunk becomes 812 um,
-   one net within 3.0's reach, 0.40 x 812 / 697 = 0.47 ns, which is 0.29 ns
-   less on every tree. A sink west of the root keeps its distance from the pin,
-   so the west column's sinks, 272 um farther from the root, lose at most what
-   the trunk gains, and every sink east of the gap gains up to 544 um.
-3. Bank orientations that bring the outer ``clk1`` pins in. MY on banks 1 and
-   3 and R180 on banks 5 and 7 put each east bank's ``clk1`` at its west end
-   beside the gap, 625 um nearer the root (bank 1's at 1,762 um). Port 0 still
-   faces its band, port 0's control and address then face the east edge strip,
-   which is kept for such drivers, and port 1's face the gap. The east banks'
-   ``clk0`` pins, on ``clk_cir``, which has room under its ceiling, move 682 um
-   farther.
-4. Last, the divider as a clock gate on ``clk_cir``. The divided roots then
-   follow ``clk_cir`` through a gate instead of the divider flip-flop and its
-   multiplexer, about 0.7 ns sooner, and in scan the gate's test enable passes
-   ``clk_cir`` as the bypass does now. It changes the netlist and halves the
-   divided clocks' high phase to 5.008 ns, so every relation that counts a
-   falling edge of ``clk_rot`` or ``clk_trk`` (read data after the SRAM
-   port's falling edge, port 0's sample in the middle of the ``clk_rot``
-   cycle, ``port0_blank``) must be derived again. It is taken only with the
-   report that shows the first three falling short.
+Trial 30 built the ``clk_rot`` gate's tree with 146 leaves, 46 branches, 27
+roots, 24 repeaters and 3 heads for 1,305 sinks, the ``clk_trk`` gate's with
+148 leaves, 19 branches, 10 roots, 6 repeaters and 2 heads for 2,760 sinks,
+and ``clk_cir``'s head with 44 leaves, 19 branches, 14 roots, 20 repeaters
+and 2 heads for 463 sinks. It padded the trees with 475 delay cells to a
+target arrival of 3.492 ns, and 42 more after legalizing.
 
-With the first two the arithmetic gives about 3.67 ns on the related sinks
-and 0.43 ns of alignment, within the 0.5 ns limit but not yet at the
-0.40 ns target, and 3.93 ns at the far capture registers, under the 4.0 ns
-limit but over the 3.85 ns target. The trial clock tree on the first placement that passes
-global route decides. The pin positions are held only once its estimate meets
-the tree-stage column, and the run record (``runs/portrait.rst``) gives its
-figures. In scan the divided roots take ``clk_cir`` through their bypass delay
-cells, which match the divider, so the trunk and the root position affect
-both modes alike.
+Measured figures
+................
 
-``hclk`` enters at the middle of the AHB group on the west edge, beside the
-slave's 410 registers, and its tree stays the tool's own as in 3.0. The
-crossing bounds ignore clock latency, so its insertion sets no budget.
+The clock report (``scripts/clock_report.tcl``) of trial 30, on the tree
+stage's estimate and on the routed layout's extracted wires, against the
+targets of the requirements:
+
+=============================== ============== ============== ============== ============== ==============
+figure                          limit          tree stage, ss routed, ss     routed, tt     routed, ff
+=============================== ============== ============== ============== ============== ==============
+``clk_cir`` insertion, latest   3.5 ns         3.394 ns       3.363 ns       1.885 ns       1.287 ns
+``clk_rot`` insertion, latest   4.0 ns         3.605 ns       3.572 ns       1.933 ns       1.300 ns
+``clk_trk`` insertion, latest   4.0 ns         3.525 ns       3.548 ns       1.934 ns       1.296 ns
+skew (``clk_cir``, ``clk_rot``, 0.6 ns         0.228, 0.241,  0.287, 0.322,  0.174, 0.179,  0.125, 0.127,
+``clk_trk``)                                   0.188 ns       0.225 ns       0.123 ns       0.085 ns
+alignment with every SRAM clock 0.5 ns, and    0.372 ns       0.395 ns       0.157 ns       0.107 ns
+pin                             0.40 ns at ss
+clock-network slew              210 / 150 /    210 ps         217 ps, 40     139 ps         106 ps, 18
+                                103 ps                        pins over                     pins over
+=============================== ============== ============== ============== ============== ==============
+
+Insertion, skew and alignment meet the requirements at every corner, and the
+alignment at ss keeps 0.005 ns under the 0.40 ns target. The slew does not:
+the routed clock network reaches 217 ps at ss, where 20 of the 40 pins over
+the limit are clock pins of registers and memories, and 106 ps at ff, where
+none of the 18 is. The worst pins are the inputs of root pairs
+(``clock_root_pair_in_*``) on the nets of two heads that drive nine pairs
+each, which the tree stage put at 210 ps and routing raised by 7 ps. Heads of
+nine pairs took the ``clk_rot`` gate's own net under the limit (trial 29 to
+trial 30) and moved the worst slew onto the heads' nets. The slew at ss and
+ff is open.
+
+Sign-off's clock check on trial 30 also fails on port skew, through one
+register: chain 3 ends on ``trk_div_q`` (scan chains, below).
 
 Scan chains
 ~~~~~~~~~~~
@@ -1761,75 +1829,123 @@ chain 7 the ``hclk`` flip-flops. No chain ends on a synchronizer's first
 stage, and the spare flip-flops stay out. With the scan pins on the east edge,
 the stitching reads the layout turned through 90 degrees (``scan_end_edge``):
 the core flip-flops are cut into seven strips from south to north, one chain
-a strip, and each chain snakes westwards through the southern half of its
-strip and back east through the northern half, so that both its ends face
-east. Chain 7 snakes the same way through the slave in the west column.
+a strip, and each chain snakes westwards and back east, so that both its ends
+face the east edge. Chain 7 snakes the same way through the slave in the west
+column.
 
-On the first placement the chains hold 747 flip-flops each (chain 6 748) and
-chain 7 410. The flip-flops crowd into the middle channel, so chains 1 to 4
-share a strip 392 um tall around it (y = 1,255 to 1,647 um), chain 0 covers
-everything south of them and chains 5 and 6 everything north. The core
-chains' ends lie 1,330 to 1,960 um from the west edge, and with the pins in
-chain order the longest connection from a core chain's end to its pin is
-about 1,070 um (chain 6), chain 7's about 2,300 um. Scan shift runs at
-20 MHz with 40% of the period at the ports, 20 ns. In ``func`` the last
-flip-flop of each core chain drives its ``scan_out`` within
+The chains hold 747 flip-flops each (chain 6 748) and chain 7 410. On the
+routed layout the farthest core chain end lies about 1,650 um (x plus y) from
+its pin (the first flip-flop of chain 1, in lane 2's table at the west
+column's edge), and chain 7's ends lie about 2,300 um from theirs. Scan shift
+runs at 20 MHz with 40% of the period at the ports, 20 ns. In ``func`` the
+last flip-flop of each core chain drives its ``scan_out`` within
 10.016 - 4.006 - 0.301 = 5.71 ns, and chain 7's within
-26.042 - 10.417 - 0.781 = 14.84 ns, which leaves several nanoseconds for
-those wires.
+26.042 - 10.417 - 0.781 = 14.84 ns, and the routed layout meets both
+(timing, below).
+
+A divider flip-flop must neither start nor end a chain. It stands at the
+root multiplexers and is clocked off the trunk ahead of every tree, 0.66 ns
+at ss where the port registers average 3.21 ns. In trial 30 chain 3 ends on
+``trk_div_q``, and sign-off's port skew check reads 2.55 ns at ss against at
+most 0.5 ns in ``func`` and 1.5 ns in ``scan``. 3.0's chains did not end
+there. The stitching now keeps both divider flip-flops inside a chain
+(``flow/scan_stitch.tcl``), which came after trial 30, so the next portrait
+layout must show the port skew back within its limits.
 
 Timing at the new distances
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The portrait part moves every bus that the grade's closure counted on. The
-table gives each path class that the new distances touch, with its worst
-slack on the first placement at ss (placement estimate, ideal clocks,
-``scripts/path_classes.tcl`` and the same timer on the named paths).
+first table gives each path class that the new distances touch, with the time
+it has, its distance in the layout as built, and its worst slack on the first
+placement (trial 1, the first floorplan, placement estimate, ideal clocks,
+``scripts/path_classes.tcl`` and the same timer on the named paths). The
+first placement had 3.0's dividers, port 0 of every bank facing its band and
+the capture registers left to the placer, so its figures are estimates for
+the classes, and the routed figures of trial 30 below replace them.
 
 =============================== =================== =================== =========== ==================
-path                            time                distance in 4.0     first       verdict
+path                            time                distance as built   first       verdict
                                                                         placement
 =============================== =================== =================== =========== ==================
-formatter's writes to band B    one ``clk_cir``     1,500 to 2,500 um   +3.97 to    holds
-(``din0``, ``addr0``, ``csb0``, period, 10.016 ns   from band A, across +4.80 ns
-``web0`` of banks 2, 3, 6, 7)                       two bank rows
+formatter's writes (``din0``,   one ``clk_cir``     from band A to the  +3.97 to    holds
+``addr0``, ``csb0``, ``web0``)  period, 10.016 ns   north strip and,    +4.80 ns
+                                                    across three bank
+                                                    rows, to the south
+                                                    strip
 bank select to its memory gate  about 2 ns before   up to 1,500 um to   +3.74 ns    holds
 at the root                     the pin's edge      the channel
-port 1 data to its capture      half a ``clk_rot``  within 150 um       +7.0 to     holds, better at
-register                        period, 10.016 ns                       +8.1 ns     the pins
-port 1 capture register to the  one ``clk_rot``     up to about         +2.27 to    holds, the strips
-lane's checks and interpolation period, 20.03 ns    1,400 um from a     +3.56 ns    add about 0.4 ns
-                                                    strip
-port 0 data to its capture      half a ``clk_rot``  at the pins in the  +2.36 to    holds
-register                        period              band                +2.59 ns
+port 1 data to its capture      from the port's     within 150 um       +7.0 to     holds, with 5.0 ns
+register                        falling edge to the                     +8.1 ns     more than 3.0's
+                                next ``clk_rot``                        (10.016 ns) dividers gave
+                                edge, 15.024 ns
+port 1 capture register to the  one ``clk_rot``     at most one bank    +2.27 to    holds
+lane's checks and interpolation period, 20.03 ns    row, from the band  +3.56 ns
+                                                    or channel that the
+                                                    ``dout1`` pins face
+port 0 data to its capture      half a ``clk_rot``  across one bank row +2.36 to    holds
+register                        period              from the strips for +2.59 ns
+                                                    banks 0, 1, 6 and
+                                                    7, in the bands for
+                                                    the others
 band A's words to the lanes and one ``clk_rot``     one bank row to     +1.06 to    holds with the
-the lanes' results to the lane  period              the channel, sum    +2.20 ns    sum in the channel
-sum                                                 beside the lanes
+the lanes' results to the lane  period              the channel         +2.20 ns    sum in the channel
+sum
 lane sum to the output queue    one ``clk_cir``     about 1,500 um to   +5.67 ns    holds
                                 period              the south strip
-lane interpolation (table read  one ``clk_rot``     inside the channel  -0.10 ns    repair, as in 3.0
-to the product)                 period                                              (-0.20 ns placed)
-configuration snapshot          10.0 ns bound       slave and sequencer +2.26 ns    gains about 2 ns
-(``hclk`` to ``clk_cir``)                           both in the west                on 3.0
-                                                    column
+lane interpolation (table read  one ``clk_rot``     lanes in the bands, -0.10 ns    repair, as in 3.0
+to the product)                 period              tables in the                   (-0.20 ns placed)
+                                                    channel
+configuration snapshot          10.0 ns bound       slave and sequencer +2.26 ns    holds, +0.263 ns
+(``hclk`` to ``clk_cir``)                           both in the west                at sign-off
+                                                    column                          (below)
 ``res_ready`` to the output     5.4 ns budget       registers under the +0.94 ns    holds
 register                                            group
 ``cir_*`` inputs                5.4 ns budget       within 50 um        +3.38 ns    holds
 ``res_*`` outputs               4.8 ns budget       within 50 um        +3.32 ns    holds
 =============================== =================== =================== =========== ==================
 
-The detailed placement stage's own estimate, which prices wires by layer,
-read +0.029 ns on ``clk_rot`` and +0.511 ns on ``clk_cir`` for the same
-placement. The snapshot crossing was 3.0's tightest class (+0.133 ns
-routed), a wire across the die from the slave at the north edge to the
-sequencer. In the
-portrait slot both stand in the west column, so the crossing keeps its bound
-with about 2 ns to spare. The first placement had the port 1 capture
-registers in the bands, so the figures of their paths change once they move to
-their pins, by the wire that moves with them.
+The routed layout of trial 30 replaces these estimates. The flow's finish
+stage, on extracted wires with 5% OCV and the grade's uncertainties, reads:
+
+============ ============ ============ ============ ============ ============ ============
+figure       ``func`` ss  ``func`` tt  ``func`` ff  ``scan`` ss  ``scan`` tt  ``scan`` ff
+============ ============ ============ ============ ============ ============ ============
+setup        +0.068 ns    +2.292 ns    +3.029 ns    +13.247 ns   +21.737 ns   +22.280 ns
+hold         +0.512 ns    +0.297 ns    +0.155 ns    +0.512 ns    +0.297 ns    +0.157 ns
+============ ============ ============ ============ ============ ============ ============
+
+Every class therefore holds with at least +0.068 ns at ss. Before the repair
+stage the same layout stood at -0.825 ns at ss, and the repair found 54
+failing endpoints, the worst at lane 1's ``z_i`` register, and closed them.
+The worst SRAM address and mask pin reaches 0.0375 ns at ss (limit 0.04 ns),
+and the router ends with no violation after the ECO stage.
+
+Sign-off's own timer passes the same layout and gives the worst path of each
+group in ``func``:
+
+===================================== ============ ============ ============
+group                                 setup, ss    hold, ss     hold, ff
+===================================== ============ ============ ============
+``clk_cir``                           +0.578 ns    +0.501 ns    +0.176 ns
+``clk_rot``                           +1.245 ns    +0.731 ns    +0.179 ns
+``clk_trk``                           +1.697 ns    +0.754 ns    +0.185 ns
+``hclk``                              +7.405 ns    +0.704 ns    +0.153 ns
+crossings with ``hclk`` (max delay)   +0.263 ns
+recovery and removal                  +1.534 ns    +0.674 ns    +0.221 ns
+===================================== ============ ============ ============
+
+The tightest path at sign-off is the configuration snapshot, from
+``u_ahb.cfg_data`` into the sequencer's ``snapshot`` register, which had
++2.26 ns on the first placement. The slave and the sequencer both stand in
+the west column, so the wire is short, but the hold repair put about 4 ns of
+delay cells on the way into the snapshot register's ``D`` pin. 3.0 read
++0.273 ns of setup at ss at sign-off, so the portrait part closes with about
+the grade's margin, and the snapshot is the class to watch.
 
 Each exception of ``constraints/fast.sdc`` whose reason counts distance or
-clock edges was worked through again for the new places.
+clock edges was worked through again for the new places. None counts a
+divided clock's falling edge, so the clock gates move none of them.
 
 =========================== ========= ===============================================
 exception                   bound     in 4.0
@@ -1850,63 +1966,57 @@ hold on the crossings and   false     holds. The receiving side samples after it
 the resets                            synchronizer, which no distance changes.
 =========================== ========= ===============================================
 
-No pipeline stage is added, so every latency is that of 3.0. The RTL
-differs from 3.0's in ``ID`` alone, and any other change needs a path that the
-floorplan and the clock trees cannot close, named with the report that shows
-it.
+No pipeline stage is added, so every latency is that of 3.0. The RTL differs
+from 3.0's in ``ID`` and in the divided roots (``portrait/clock.patch``),
+which the trials up to 25 showed the floorplan and the clock trees could not
+do without (clock trees, above).
 
 Power
 ~~~~~
 
-4.0 runs 3.0's workload at 10.016 ns with 3.0's RTL but for ``ID``, so its
-power differs from 3.0's only by wire. 3.0 was signed off at 72.108 mW with 9.662 mW in the
-clock network, against goals of 74.0 and 10.1 mW. The estimate takes 3.0's
-routed trunk, 80.4 fF at tt for 697 um and its loads, as about 0.1 fF per um
-of clock wire, which at 1.8 V and 99.84 MHz costs 32 nW per um of ``clk_cir``.
+4.0 runs 3.0's workload at 10.016 ns with 3.0's function, so its power
+differs from 3.0's by wire and by the clock trees. Sign-off's power run on
+trial 30, on the SRAMs' typical-only model as 3.0's, gives:
 
-================================= ============ =============================================
-item                              4.0 against  reason
-                                  3.0 (mW)
-================================= ============ =============================================
-trunk                             +0.05        387 um more wire (0.013 mW) and the
-                                               repeater pair, switching every cycle
-``clk_cir`` ways to the strips    +0.03 to     the stream and result registers lie 260 um
-and port 1 capture registers      +0.06        farther, and the capture registers of four
-                                               banks move to the strips (gated, in
-                                               COMBINE only)
-clock network                     +0.08 to     about 9.75 mW against the goal of 10.1 mW
-                                  +0.11
-formatter's write bus             about +0.2   30 data bits with about 1,000 um more
-                                               each, toggling in half the cycles of
-                                               RECEIVE (78% of the workload)
-port 1 words and result word      about +0.05  to and from the strips, in COMBINE only
-other signal wire                 +0.05 to     the placement's wire is 7.7% longer than
-                                  +0.15        3.0's (2,206,656 against 2,048,381 um)
-total                             +0.4 to      about 72.5 to 72.6 mW against the goal of
-                                  +0.5         74.0 mW
-================================= ============ =============================================
+=========================== ============ ============ ============
+figure                      3.0          4.0          goal
+=========================== ============ ============ ============
+``power_mw``                72.108       73.827       74.0
+``clock_power_mw``          9.662        10.383       10.1
+=========================== ============ ============ ============
 
-The longer trunk and ways take about a fifth of the clock network's
-0.44 mW margin, and measure 2 of the clock budget, a shorter trunk, would give
-part of it back. The figures rest on the SRAMs' typical-only model, as 3.0's
-do, and sign-off's power run on the routed layout replaces them in the run
-record. The static drop is expected below 3.0's 0.036% (power grid, above).
+The total keeps 0.173 mW under its goal, and the clock network misses its
+goal by 0.283 mW, which is open. The first floorplan's estimate expected
+about 0.4 to 0.5 mW more than 3.0 in all and 0.08 to 0.11 mW more in the
+clock network, from a trunk 387 um longer with one repeater pair, the strips'
+longer clock ways and the formatter's longer write bus. The trees as built
+are deeper than that estimate assumed. The ``clk_cir`` trunk takes a relay
+pair, every tree takes repeaters every 650 um, the ``clk_rot`` gate's tree
+has 27 roots, 24 repeaters and 3 heads where 3.0's had 7, 0 and 1, every
+``clk_cir`` leaf is padded to the 3.40 ns ceiling, and the trees take 475
+delay cells, with 42 more after legalizing. Any change that brings the slew
+back under its limit must therefore not add clock power.
 
 Layout
 ~~~~~~
 
 4.0 runs the flow from synthesis on its patched copy (``portrait/``, the 1.1,
-1.2, 2.0 and 3.0 patches and ``portrait/rtl.patch``), with the grade's
-constraints (``constraints/fast.sdc``) and the 99.84 MHz settings of
-``fast/settings.tcl``. ``portrait/settings.tcl`` holds what the slot changes:
-the frozen core, the bank rows and their orientations, the bank block, band
-and strip sizes, the pin edges, the root's share and the scan end edge.
-``portrait/macros.tcl`` and ``portrait/pins.tcl`` find the macros and ports by
-query and derive every place from the outline and the macros' sizes. The 1.1
-spares are added in the same clusters per region, the 16 revision bits keep
-their tie cells, and the memory clock gates, SRAM pin drivers and the
-finish stage are those of 3.0. ``make portrait-place`` builds the layout
-through detailed placement, and ``make portrait-layout`` to the GDS.
+1.2, 2.0 and 3.0 patches, ``portrait/rtl.patch`` for ``ID`` and
+``portrait/clock.patch`` for the divided roots), with the grade's constraints
+(``constraints/fast.sdc`` with 4.0's generated clocks) and the 99.84 MHz
+settings of ``fast/settings.tcl``. ``portrait/settings.tcl`` holds what the
+slot changes: the frozen core, the bank rows and their orientations, the bank
+block, band and strip sizes, the pin edges, the capture pins, the scan end
+edge, the root place and the tree rules. ``portrait/macros.tcl`` and
+``portrait/pins.tcl`` find the macros and ports by query and derive every
+place from the outline and the macros' sizes. ``flow/global_place.tcl``
+moves the stream registers and the port 1 capture registers to their pins.
+The 1.1 spares are added in the same clusters per region, the 16 revision
+bits keep their tie cells, and the memory clock gates, SRAM pin drivers and
+the finish stage are those of 3.0. ``make portrait-place`` builds the layout
+through detailed placement, ``make portrait-cts`` and ``make
+portrait-groute`` run the trial stages, and ``make portrait-layout`` builds it
+to the GDS.
 
 ``signoff/sts_combiner-portrait.toml`` judges the layout against the portrait
 limits at 99.84 MHz, with the goals of 74.0 mW of power and 10.1 mW in the
@@ -1919,4 +2029,5 @@ Bench
 
 The locked bench runs with the 2.0 and 3.0 patches and a 4.0 patch that
 changes only the expected ``ID`` (``portrait/bench.patch``), at 10.016 ns and
-at 12.0192 ns. The bench and its cases are otherwise those of 3.0.
+at 12.0192 ns. The bench and its cases are otherwise those of 3.0, and the
+clock gates need no change to them (clock trees, above).
