@@ -76,6 +76,9 @@ lappend clock_center_cells u_clock_reset.u_div_gate_*
 set clock_ceilings {clk_cir 3.40}
 set clock_leaf_ceilings 1
 
-# The clk_rot gate drove four heads for its 27 roots, and their inputs reached 213 ps;
-# heads of up to nine pairs leave it three.
-set clock_head_fanout 9
+# Heads of up to eight pairs, with the pairs 20 um out from them, keep both the gates'
+# nets and the heads' nets in the crowded root area under 210 ps: with seven pairs the
+# clk_rot gate drove four heads at 213 ps, with nine the heads' nets reached 210 ps and
+# 217 ps once routed, and pairs 90 um out made those nets 221 ps.
+set clock_head_fanout 8
+set clock_pair_offset 20.0
