@@ -81,10 +81,17 @@ trial change                                       overflow  alignment   worst s
       ceiling, trunk 150 um in
 28    25, trunk back at the pin, and the divided   45        0.231       224        3.294
       roots from clock gates on ``clk_cir``
+29    28, repeaters within 650 um, divided reach   41        0.387       213        3.511
+      700 um, a relay pair on the ``clk_cir``
+      trunk
+30    29, ``clk_cir`` ceiling 3.40 ns, heads of    53        0.372       210        3.492
+      nine pairs
+36    30, pairs 20 um from their heads             55        0.385       206        3.504
+37    36, heads of eight pairs                     51        0.368       207        3.517
 ===== ============================================ ========= =========== ========== =========
 
-Trials 4, 6 to 8, 10, 14 to 16, 20 to 22 and 26 to 27 varied one setting of
-the trial before them. They are left out of the table because they showed
+Trials 4, 6 to 8, 10, 14 to 16, 20 to 22, 26 to 27 and 31 to 35 varied one
+setting of the trial before them. They are left out of the table because they showed
 nothing the table does not:
 
 - Trial 4 turned the banks back to the plan's orientations, with the root on
@@ -96,7 +103,15 @@ nothing the table does not:
   and the twelve-pair heads took 259 ps.
 - Trial 27 narrowed the bank block to 1,540 um, which widens the west
   channel to 104 um. It lowered the overflow of trial 25 from 1,692 to
-  1,235, and the tightest area stayed at 133%.
+  1,235, and the tightest area stayed at 133%. From trial 28 on, the overflow
+  fell to 41 to 73 tracks with the block at 1,580 um, and the narrowing was
+  not taken.
+- Trial 31 let roots pair branches up to 600 um apart. Branch nets reached
+  270 ps.
+- Trials 32 to 35 tried repeaters within 600 um (0.357 ns, 209 ps), pairs 90
+  um from their heads (221 ps), and ``clkinv_2`` pair inputs. The
+  ``clkinv_2`` inputs left the pairs' ``clkinv_16`` with 294 ps at its input
+  and 0.36 ns later.
 
 What the trials showed
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -137,6 +152,15 @@ copy: design 14 of 14, bench 16 of 16). Trial 28's remaining slews are the
 trunk's 800 um net into the root (224 ps, which now carries the two gates
 too) and repeater and branch nets of 585 to 775 um (205 to 210 ps).
 
+Trials 29 to 37 traded those slews against the alignment. A relay pair
+halfway along the ``clk_cir`` trunk and repeaters within 650 um cleared the
+long nets, but made the divided trees 0.22 ns later and the alignment 0.387
+ns. A ``clk_cir`` ceiling of 3.40 ns took back 0.015 ns. The last nets near
+the limit are in the crowded root area. These are the clock gates' nets into
+their heads, and the heads' nets into up to nine pairs, 12 to 85 um away.
+The pairs 20 um out and heads of eight pairs (trial 37) leave them at 206
+and 207 ps on the estimate.
+
 First routed layout
 -------------------
 
@@ -158,3 +182,36 @@ clock-network slew, routed, ss       239 ps           210 ps
 
 The floorplan routes and closes timing with margin. Only the clock figures
 fail, as the trials foresaw.
+
+Trial 30 was routed too, with the divided roots from clock gates. Then
+``signoff run signoff/sts_combiner-portrait.toml`` ran on it, on the trial's
+own copy of the 4.0 RTL and constraints (the routed files saved in the trial
+folder). Results:
+
+- **SIGNOFF FAIL, 26 checks passed.** Among them: bench, gatesim (24 of 24 on
+  the routed netlist), equiv, structure, crossings, routing, antenna, lvs,
+  slack (setup +0.263 ns, hold +0.153 ns), electrical, power (73.827 mW),
+  ir, grid, sdc and mutants.
+- **Three checks failed:**
+
+  - ``clocks``, on the port skew of one register. ``trk_div_q``, clocked
+    from the trunk at 0.659 ns against a mean of 3.209 ns, ended a scan chain
+    into ``scan_out``. The chains now neither start nor end on a divider
+    flip-flop (``flow/scan_stitch.tcl``).
+  - ``goals``, on ``clock_power_mw``: 10.383 mW against 10.1.
+  - ``record``, since ``runs/signoff.csv`` has no portrait row yet.
+
+The flow's own clock report on the routed trial 30:
+
+============================= =========== =========== =========== ===========
+figure                        ss          tt          ff          limit
+============================= =========== =========== =========== ===========
+``clk_cir`` insertion         3.363 ns    1.885 ns    1.287 ns    3.5
+divided insertion             3.572 ns    1.934 ns    1.300 ns    4.0
+alignment                     0.395 ns    0.157 ns    0.107 ns    0.5 (0.40)
+skew, worst domain            0.322 ns    0.179 ns    0.127 ns    0.6
+clock-network slew            217 ps      139 ps      106 ps      210/150/103
+============================= =========== =========== =========== ===========
+
+The routed slews came out 7 ps above the tree stage's estimate. That is why
+trials 36 and 37 followed.
