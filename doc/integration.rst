@@ -262,13 +262,14 @@ estimates.
 Releases and the ID register
 ----------------------------
 
-Release 2.0 is the current 83.2 MHz layout, and release 3.0 its 99.84 MHz
-speed grade. Release 1.1 added the read-only ``ID`` register at 0x38: block
-code 0x5354 in bits [31:16], the base-layer revision in [15:8] and the metal
-revision in [7:0]. It reads 0x53540100 in 1.1, 0x53540101 in 1.2, 0x53540200
-in 2.0 and 0x53540300 in 3.0. Release 1.0 answers ERROR at 0x38, so driver
-software can read ``ID`` once after ``hresetn`` and treat an ERROR response
-as release 1.0.
+Release 2.0 is the current 83.2 MHz layout, release 3.0 its 99.84 MHz
+speed grade, and release 4.0, in progress, the portrait derivative of 3.0.
+Release 1.1 added the read-only ``ID`` register at 0x38: block code 0x5354 in
+bits [31:16], the base-layer revision in [15:8] and the metal revision in
+[7:0]. It reads 0x53540100 in 1.1, 0x53540101 in 1.2, 0x53540200 in 2.0,
+0x53540300 in 3.0 and 0x53540400 in 4.0. Release 1.0 answers ERROR at 0x38,
+so driver software can read ``ID`` once after ``hresetn`` and treat an ERROR
+response as release 1.0.
 
 Release 3.0 is a new base layer with the function of 2.0, closed and
 released with ``clk_cir`` at 99.84 MHz (10.016 ns). A separate sign-off run
@@ -296,6 +297,67 @@ divided by 5, 3.0 takes the place of 2.0:
 The 3.0 views are built by ``make fast-views`` into ``build/views_fast``, with
 the Liberty views and constraints at the grade's clocks, and read back there.
 ``make views`` still builds 2.0's.
+
+Release 4.0 is in progress and not released. It is the portrait derivative of
+3.0 for a tall slot, with the correlator above the block, the first-path
+detector below it, the AHB interconnect to its west and the clock and test
+controller to its east. Against 3.0, a top sees:
+
+- a die of 2,167.98 x 3,021.92 um (the 3.0 die turned through 90 degrees,
+  the same area), with its own power grid up to the supply pins on met5;
+- the same ports, on new edges: ``cir_*`` on the north edge and ``res_*`` on
+  the south, both over the gap between the bank columns; the AHB, ``hclk``,
+  ``hresetn`` and ``irq`` over the middle of the west edge; ``clk_cir`` at the
+  middle of the east edge and ``rst_n``, ``test_mode``, ``scan_en``,
+  ``scan_in`` and ``scan_out`` just south of it;
+- a fixed pin order on each edge, control pins first and bus bits ascending,
+  west to east on the north and south edges and south to north on the west
+  and east edges (below), so that each bus reaches its neighbour without
+  crossings;
+- the same clocks, port budgets in ns, throughput and latencies as 3.0, and
+  ``ID`` 0x53540400;
+- divided clocks whose rising edges are those of 3.0 and whose high phase is
+  ``clk_cir``'s; they stay inside the block, so a top sees no change at any
+  port;
+- power and IR-drop figures of the same order as 3.0's (the README gives the
+  development build's, marked as estimates);
+- not a drop-in: the outline, the pins and the abstract are new.
+
+Pins of the development layout by edge and order, as ``scripts/pin_order.py``
+lists them from its DEF (positions along the edge in um)::
+
+  north edge, 27 pins, west to east, x in um:
+    cir_first                1264.31
+    cir_last                 1268.45
+    cir_valid                1272.59
+    cir_data[0:23]           1276.73 to 1371.95
+  south edge, 39 pins, west to east, x in um:
+    res_last                 1198.07
+    res_ready                1202.21
+    res_valid                1206.35
+    res_i[0:17]              1210.49 to 1280.87
+    res_q[0:17]              1285.01 to 1355.39
+  west edge, 85 pins, south to north, y in um:
+    hclk                     1164.50
+    hresetn                  1168.58
+    hsel                     1172.66
+    haddr[0:7]               1176.74 to 1205.30
+    htrans[0:1]              1209.38 to 1213.46
+    hwrite                   1217.54
+    hsize[0:2]               1221.62 to 1229.78
+    hwdata[0:31]             1233.86 to 1360.34
+    hready                   1364.42
+    hrdata[0:31]             1368.50 to 1494.98
+    hreadyout                1499.06
+    hresp                    1503.14
+    irq                      1507.22
+  east edge, 20 pins, south to north, y in um:
+    rst_n                    1429.70
+    test_mode                1433.78
+    scan_en                  1437.86
+    scan_in[0:7]             1441.94 to 1470.50
+    scan_out[0:7]            1474.58 to 1503.14
+    clk_cir                  1511.30
 
 Release 2.0 is a new base layer with the function of 1.2 that draws less
 power, and it replaces 1.2 at a top without other changes:

@@ -1363,17 +1363,16 @@ edge   ports (171)              place
 ====== ======================== ===============================================
 north  ``cir_*`` (27)           Over the gap between the bank columns, within
                                 160 um of its axis (x = 1,355.86 um). The pins
-                                take x = 1,198.1 to 1,380.2 um.
+                                take x = 1,264.3 to 1,372.0 um.
 south  ``res_*`` (39)           Over the same gap, within 160 um of its axis.
-                                The pins take x = 1,206.4 to 1,400.9 um.
+                                The pins take x = 1,198.1 to 1,355.4 um.
 west   AHB-Lite, ``hclk``,      Within the middle 40% of the edge (y = 906.6
-       ``hresetn``, ``irq``     to 2,115.3 um). The pins take y = 907.5 to
-       (85)                     1,499.1 um, level with the slave, with
-                                ``hclk`` at y = 1,193.1 um.
+       ``hresetn``, ``irq``     to 2,115.3 um). The pins take y = 1,164.5 to
+       (85)                     1,507.2 um, level with the slave.
 east   ``clk_cir``, ``rst_n``,  ``clk_cir`` at the middle of the edge
        ``test_mode``,           (y = 1,511.30 um, on the met3 track nearest the
        ``scan_en``,             die's axis), the others within 150 um of it
-       ``scan_in[7:0]``,        (y = 1,364.4 to 1,658.2 um).
+       ``scan_in[7:0]``,        (y = 1,429.7 to 1,503.1 um).
        ``scan_out[7:0]`` (20)
 ====== ======================== ===============================================
 
@@ -1387,12 +1386,17 @@ tree of its own that starts near the root: the reset synchronizers, the test
 enables of the root multiplexers and clock gates, and the scan enable of
 every flip-flop.
 
-Within each region the pin placer sets the order, putting each pin nearest
-the register that it feeds or that drives it, so the bits of a bus are not in
-sequence along the edge (``cir_data``, for one, runs 2, 23, 7, 6 from the
-west). The order is therefore the layout's and not a rule of this section. A
-top takes it from the release's hand-off LEF, and a change of placement can
-change it.
+Each group keeps a fixed order, so that a top routes each bus to its
+neighbour without crossings and the abstract reads as the port list does.
+The control pins come first, in name order, then each bus with its bits
+ascending: west to east on the north and south edges (``cir_first``,
+``cir_last``, ``cir_valid``, ``cir_data[0]`` to ``[23]``; ``res_last``,
+``res_ready``, ``res_valid``, ``res_i[0]`` to ``[17]``, ``res_q[0]`` to
+``[17]``), and south to north on the west and east edges (``hclk`` first and
+``irq`` last; ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``,
+``scan_out``, then ``clk_cir``). The registers behind the pins are placed
+after the pins, within 50 um of them, so the order costs no timing. Earlier
+trials left the order to the pin placer, which scrambled the bits of each bus.
 
 Floorplan
 ~~~~~~~~~
