@@ -670,11 +670,15 @@ foreach group $groups {
   lassign $group inst sinks
   set input [pin_of [$inst findITerm [expr {[is_gate $inst] ? "CLK" : "A"}]]]
   # A memory gate is padded behind its output, where the delay cells toggle only
-  # in the cycles that the gate passes. Its lone sink aims one tolerance short,
-  # since no leaf averages out a delay cell's step.
+  # in the cycles that the gate passes, or at the memory's clock pin where a
+  # layout keeps the delay cells out of a crowded root. Its lone sink aims one
+  # tolerance short, since no leaf averages out a delay cell's step.
   set goal [ceiling $sinks $target]
   if {[is_memory_gate $inst]} {
     set input [pin_of [lindex [lmap load [net_loads [output_net $inst]] {lindex $load 2}] 0]]
+    if {$clock_memory_pads_at_pin} {
+      set input [lindex $sinks 0]
+    }
     set goal [expr {$goal - $clock_tolerance}]
   }
   lappend goals $goal

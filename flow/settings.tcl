@@ -94,6 +94,8 @@ set place_density 0.60
 set threads [expr {min(6, [info exists ::env(THREADS)] ? $::env(THREADS) : 6)}]
 
 # Trial clock tree
+# Memory gates padded at the memory's clock pin (1) or behind the gate (0)
+set clock_memory_pads_at_pin 0
 # Clock ports whose trunk takes a relay pair halfway to its loads
 set clock_trunk_relays {}
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16

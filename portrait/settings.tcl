@@ -82,3 +82,8 @@ set clock_leaf_ceilings 1
 # 217 ps once routed, and pairs 90 um out made those nets 221 ps.
 set clock_head_fanout 8
 set clock_pair_offset 20.0
+
+# The memory gates' delay cells stand at the memories' clock pins. Behind the gates
+# they crowded the root, where legalizing moved the feature memory's path 0.11 ns
+# past its ceiling (3.499 ns at the tree stage, 3.605 ns routed).
+set clock_memory_pads_at_pin 1
