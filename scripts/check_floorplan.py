@@ -13,7 +13,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 ORIENT_NAMES = {"R0": "N", "MX": "FS", "MY": "FN", "R180": "S"}
-TREE_CELL = re.compile(r"__(clkbuf|buf|clkinv|inv|clkdlybuf4s\d+|dlygate4sd\d)_")
+TREE_CELL = re.compile(r"__(clkbuf|buf|bufbuf|clkinv|inv|clkdlybuf4s\d+|dlygate4sd\d)_")
 GATE_CELL = re.compile(r"__s?dlclkp_")
 SCAN_FLOP = re.compile(r"__s(e?)df")
 PLAIN_FLOP = re.compile(r"__(e?)df")
