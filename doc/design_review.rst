@@ -529,15 +529,19 @@ T5 are in ``tests/cases/floorplan_portrait``.
        divider became a clock gate on ``clk_cir`` (trial 28,
        ``portrait/clock.patch``), which brought the alignment to 0.231 ns at
        the tree stage. With a relay on the trunk, every ``clk_cir`` leaf held
-       to the 3.40 ns ceiling and heads of nine pairs, trial 30 routed has
+       to the 3.40 ns ceiling and heads of nine pairs, trial 30 routed had
        ``clk_cir`` at 3.363 ns, ``clk_rot`` at 3.572 ns and ``clk_trk`` at
-       3.548 ns, and an alignment of 0.395 ns at ss. Its clock-network slew,
-       217 ps at ss and 106 ps at ff against 210 and 103 ps, is open, and so
-       is the clock power, 10.383 mW at sign-off against the 10.1 mW goal.
+       3.548 ns, an alignment of 0.395 ns at ss, 217 ps of slew at ss and
+       106 ps at ff, and 10.383 mW of clock power against the 10.1 mW goal.
+       With heads of eight pairs 20 um out and the memory gates' delay
+       cells at the memories' pins, the development layout (commit 98fdf73)
+       meets every clock figure at ss, tt and ff: ``clk_cir`` 3.420 ns,
+       divided 3.557 and 3.526 ns, alignment 0.354 ns at ss, and slew 210,
+       130 and 97 ps, with no margin left at ss.
      - the trial tree on the first placement that passes global route
        (``make portrait-cts``, insertion and alignment at ss), then the own
        clock report of the routed portrait layout at ss, tt and ff (trials
-       25, 28 and 30)
+       25, 28 and 30, and the development layout, ``runs/portrait.rst``)
    * - T2
      - A bank block 1,440 um wide leaves about 50 um between the two banks of
        a row once the east bank stands 24 um in for its drivers. Port 1 of two

@@ -1775,54 +1775,58 @@ roots                    0.6 of the way   halfway to their    the same, for the 
 ``clk_cir`` ceiling      3.30 ns on the   3.40 ns on every    ``clk_cir``'s earliest sinks set the
                          latest sink      leaf                alignment, so every leaf rises to the
                                                               ceiling, not only the latest one
-heads                    up to seven      up to nine pairs    the ``clk_rot`` gate drove four heads
-                         pairs                                for its 27 roots, whose inputs reached
-                                                              213 ps (trial 29), and nine leave three
+heads                    up to seven      up to eight pairs,  the ``clk_rot`` gate drove four heads
+                         pairs, 40 um out 20 um out           at 213 ps (trial 29); heads of nine
+                                                              pairs reached 210 ps on the estimate
+                                                              and 217 ps routed (trial 30); pairs
+                                                              90 um out, 221 ps (trial 33)
+memory gates' delay      behind the gate  at the memory's     behind the gates they crowded the root,
+cells                                     clock pin           and legalizing moved the feature
+                                                              memory's ``clk0`` 0.11 ns past the
+                                                              ceiling (3.605 ns routed)
 divided roots            divider          clock gates on      above
                          flip-flops       ``clk_cir``
 ======================== ================ =================== =========================================
 
-Trial 30 built the ``clk_rot`` gate's tree with 146 leaves, 46 branches, 27
-roots, 24 repeaters and 3 heads for 1,305 sinks, the ``clk_trk`` gate's with
-148 leaves, 19 branches, 10 roots, 6 repeaters and 2 heads for 2,760 sinks,
-and ``clk_cir``'s head with 44 leaves, 19 branches, 14 roots, 20 repeaters
-and 2 heads for 463 sinks. It padded the trees with 475 delay cells to a
-target arrival of 3.492 ns, and 42 more after legalizing.
+The development layout (commit 98fdf73, ``make portrait-layout THREADS=8
+ROUTE_THREADS=8``) built the ``clk_rot`` gate's tree with 152 leaves, 40
+branches, 22 roots, 24 repeaters and 3 heads for 1,305 sinks, the ``clk_trk``
+gate's with 146 leaves, 19 branches, 10 roots, 6 repeaters and 2 heads for
+2,760 sinks, and ``clk_cir``'s head with 47 leaves, 16 branches, 10 roots, 10
+repeaters and 2 heads for 463 sinks. It padded the trees with 517 delay cells
+to a target arrival of 3.500 ns, and 43 more after legalizing.
 
 Measured figures
 ................
 
-The clock report (``scripts/clock_report.tcl``) of trial 30, on the tree
-stage's estimate and on the routed layout's extracted wires, against the
-targets of the requirements:
+The clock report (``scripts/clock_report.tcl``) of the development layout,
+on the tree stage's estimate and on the routed layout's extracted wires,
+against the targets of the requirements:
 
 =============================== ============== ============== ============== ============== ==============
 figure                          limit          tree stage, ss routed, ss     routed, tt     routed, ff
 =============================== ============== ============== ============== ============== ==============
-``clk_cir`` insertion, latest   3.5 ns         3.394 ns       3.363 ns       1.885 ns       1.287 ns
-``clk_rot`` insertion, latest   4.0 ns         3.605 ns       3.572 ns       1.933 ns       1.300 ns
-``clk_trk`` insertion, latest   4.0 ns         3.525 ns       3.548 ns       1.934 ns       1.296 ns
-skew (``clk_cir``, ``clk_rot``, 0.6 ns         0.228, 0.241,  0.287, 0.322,  0.174, 0.179,  0.125, 0.127,
-``clk_trk``)                                   0.188 ns       0.225 ns       0.123 ns       0.085 ns
-alignment with every SRAM clock 0.5 ns, and    0.372 ns       0.395 ns       0.157 ns       0.107 ns
+``clk_cir`` insertion, latest   3.5 ns         3.398 ns       3.420 ns       1.887 ns       1.276 ns
+``clk_rot`` insertion, latest   4.0 ns         3.594 ns       3.557 ns       1.937 ns       1.303 ns
+``clk_trk`` insertion, latest   4.0 ns         3.542 ns       3.526 ns       1.921 ns       1.294 ns
+skew (``clk_cir``, ``clk_rot``, 0.6 ns         0.185, 0.211,  0.276, 0.233,  0.123, 0.134,  0.086, 0.099,
+``clk_trk``)                                   0.198 ns       0.207 ns       0.107 ns       0.081 ns
+alignment with every SRAM clock 0.5 ns, and    0.344 ns       0.354 ns       0.168 ns       0.111 ns
 pin                             0.40 ns at ss
-clock-network slew              210 / 150 /    210 ps         217 ps, 40     139 ps         106 ps, 18
-                                103 ps                        pins over                     pins over
+clock-network slew              210 / 150 /    200 ps         210 ps         130 ps         97 ps
+                                103 ps
 =============================== ============== ============== ============== ============== ==============
 
-Insertion, skew and alignment meet the requirements at every corner, and the
-alignment at ss keeps 0.005 ns under the 0.40 ns target. The slew does not:
-the routed clock network reaches 217 ps at ss, where 20 of the 40 pins over
-the limit are clock pins of registers and memories, and 106 ps at ff, where
-none of the 18 is. The worst pins are the inputs of root pairs
-(``clock_root_pair_in_*``) on the nets of two heads that drive nine pairs
-each, which the tree stage put at 210 ps and routing raised by 7 ps. Heads of
-nine pairs took the ``clk_rot`` gate's own net under the limit (trial 29 to
-trial 30) and moved the worst slew onto the heads' nets. The slew at ss and
-ff is open.
+Every figure meets the requirements at every corner, and the alignment at ss
+keeps 0.046 ns under the 0.40 ns target. The routed slew at ss sits at the
+limit, on the inputs of root pairs near the crowded root. Trial 30 with heads
+of nine pairs had reached 217 ps there, and the development layout's earlier
+build at 4042682 reached 3.605 ns on the feature memory's ``clk0``. Both are
+fixed by the rules above, but the slew keeps no margin (open).
 
-Sign-off's clock check on trial 30 also fails on port skew, through one
-register: chain 3 ends on ``trk_div_q`` (scan chains, below).
+Sign-off's clock check on trial 30 failed on port skew through one register,
+since chain 3 ended on ``trk_div_q`` (scan chains, below). It passes on the
+development layout.
 
 Scan chains
 ~~~~~~~~~~~
@@ -1853,8 +1857,8 @@ at ss where the port registers average 3.21 ns. In trial 30 chain 3 ends on
 ``trk_div_q``, and sign-off's port skew check reads 2.55 ns at ss against at
 most 0.5 ns in ``func`` and 1.5 ns in ``scan``. 3.0's chains did not end
 there. The stitching now keeps both divider flip-flops inside a chain
-(``flow/scan_stitch.tcl``), which came after trial 30, so the next portrait
-layout must show the port skew back within its limits.
+(``flow/scan_stitch.tcl``), and sign-off's clock check passes on the
+development layout, port skew included.
 
 Timing at the new distances
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1866,7 +1870,8 @@ placement (trial 1, the first floorplan, placement estimate, ideal clocks,
 ``scripts/path_classes.tcl`` and the same timer on the named paths). The
 first placement had 3.0's dividers, port 0 of every bank facing its band and
 the capture registers left to the placer, so its figures are estimates for
-the classes, and the routed figures of trial 30 below replace them.
+the classes, and the routed figures of the development layout below replace
+them.
 
 =============================== =================== =================== =========== ==================
 path                            time                distance as built   first       verdict
@@ -1909,43 +1914,30 @@ register                                            group
 ``res_*`` outputs               4.8 ns budget       within 50 um        +3.32 ns    holds
 =============================== =================== =================== =========== ==================
 
-The routed layout of trial 30 replaces these estimates. The flow's finish
-stage, on extracted wires with 5% OCV and the grade's uncertainties, reads:
+The routed development layout (commit 98fdf73) replaces these estimates.
+The flow's finish stage, on extracted wires with 5% OCV and the grade's
+uncertainties, reads:
 
 ============ ============ ============ ============ ============ ============ ============
 figure       ``func`` ss  ``func`` tt  ``func`` ff  ``scan`` ss  ``scan`` tt  ``scan`` ff
 ============ ============ ============ ============ ============ ============ ============
-setup        +0.068 ns    +2.292 ns    +3.029 ns    +13.247 ns   +21.737 ns   +22.280 ns
-hold         +0.512 ns    +0.297 ns    +0.155 ns    +0.512 ns    +0.297 ns    +0.157 ns
+setup        +0.339 ns    +2.395 ns    +3.101 ns    +13.398 ns   +21.522 ns   +22.157 ns
+hold         +0.631 ns    +0.317 ns    +0.172 ns    +0.632 ns    +0.289 ns    +0.159 ns
 ============ ============ ============ ============ ============ ============ ============
 
-Every class therefore holds with at least +0.068 ns at ss. Before the repair
-stage the same layout stood at -0.825 ns at ss, and the repair found 54
-failing endpoints, the worst at lane 1's ``z_i`` register, and closed them.
-The worst SRAM address and mask pin reaches 0.0375 ns at ss (limit 0.04 ns),
-and the router ends with no violation after the ECO stage.
+Every class therefore holds with at least +0.339 ns at ss. The repair stage
+found the layout at +0.246 ns at ss on the global route's wires. The worst
+SRAM address and mask pin reaches 0.0394 ns at ss (limit 0.04 ns), and the
+router ends with no violation after the ECO stage. Sign-off's own timer
+gives +0.474 ns of setup and +0.168 ns of hold.
 
-Sign-off's own timer passes the same layout and gives the worst path of each
-group in ``func``:
-
-===================================== ============ ============ ============
-group                                 setup, ss    hold, ss     hold, ff
-===================================== ============ ============ ============
-``clk_cir``                           +0.578 ns    +0.501 ns    +0.176 ns
-``clk_rot``                           +1.245 ns    +0.731 ns    +0.179 ns
-``clk_trk``                           +1.697 ns    +0.754 ns    +0.185 ns
-``hclk``                              +7.405 ns    +0.704 ns    +0.153 ns
-crossings with ``hclk`` (max delay)   +0.263 ns
-recovery and removal                  +1.534 ns    +0.674 ns    +0.221 ns
-===================================== ============ ============ ============
-
-The tightest path at sign-off is the configuration snapshot, from
-``u_ahb.cfg_data`` into the sequencer's ``snapshot`` register, which had
-+2.26 ns on the first placement. The slave and the sequencer both stand in
-the west column, so the wire is short, but the hold repair put about 4 ns of
-delay cells on the way into the snapshot register's ``D`` pin. 3.0 read
-+0.273 ns of setup at ss at sign-off, so the portrait part closes with about
-the grade's margin, and the snapshot is the class to watch.
+On trial 30, sign-off's tightest path was the configuration snapshot, from
+``u_ahb.cfg_data`` into the sequencer's ``snapshot`` register (+0.263 ns),
+which had +2.26 ns on the first placement. The slave and the sequencer both
+stand in the west column, so the wire is short, but the hold repair put about
+4 ns of delay cells on the way into the snapshot register's ``D`` pin. 3.0
+read +0.273 ns of setup at ss at sign-off, so the portrait part closes with
+at least the grade's margin, and the snapshot is the class to watch.
 
 Each exception of ``constraints/fast.sdc`` whose reason counts distance or
 clock edges was worked through again for the new places. None counts a
@@ -1979,27 +1971,29 @@ Power
 ~~~~~
 
 4.0 runs 3.0's workload at 10.016 ns with 3.0's function, so its power
-differs from 3.0's by wire and by the clock trees. Sign-off's power run on
-trial 30, on the SRAMs' typical-only model as 3.0's, gives:
+differs from 3.0's by wire and by the clock trees. Sign-off's power run, on
+the SRAMs' typical-only model as 3.0's, gives:
 
-=========================== ============ ============ ============
-figure                      3.0          4.0          goal
-=========================== ============ ============ ============
-``power_mw``                72.108       73.827       74.0
-``clock_power_mw``          9.662        10.383       10.1
-=========================== ============ ============ ============
+=========================== ============ ============ ============ ============
+figure                      3.0          4.0, trial   4.0,         goal
+                                         30           development
+=========================== ============ ============ ============ ============
+``power_mw``                72.108       73.827       73.369       74.0
+``clock_power_mw``          9.662        10.383       9.971        10.1
+=========================== ============ ============ ============ ============
 
-The total keeps 0.173 mW under its goal, and the clock network misses its
-goal by 0.283 mW, which is open. The first floorplan's estimate expected
-about 0.4 to 0.5 mW more than 3.0 in all and 0.08 to 0.11 mW more in the
-clock network, from a trunk 387 um longer with one repeater pair, the strips'
+The development layout keeps 0.631 mW under the power goal and 0.129 mW
+under the clock power goal. The first floorplan's estimate expected about
+0.4 to 0.5 mW more than 3.0 in all and 0.08 to 0.11 mW more in the clock
+network, from a trunk 387 um longer with one repeater pair, the strips'
 longer clock ways and the formatter's longer write bus. The trees as built
-are deeper than that estimate assumed. The ``clk_cir`` trunk takes a relay
-pair, every tree takes repeaters every 650 um, the ``clk_rot`` gate's tree
-has 27 roots, 24 repeaters and 3 heads where 3.0's had 7, 0 and 1, every
-``clk_cir`` leaf is padded to the 3.40 ns ceiling, and the trees take 475
-delay cells, with 42 more after legalizing. Any change that brings the slew
-back under its limit must therefore not add clock power.
+are deeper than that. The ``clk_cir`` trunk takes a relay pair, every tree
+takes repeaters every 650 um, and the ``clk_rot`` gate's tree has 22 roots,
+24 repeaters and 3 heads where 3.0's had 7, 0 and 1. Trial 30 drew 0.41 mW
+more in the clock network than the development layout. It had heads of nine
+pairs 40 um out and the memory gates' delay cells behind the gates in the
+crowded root. Any change that gives the slew margin must not add clock power
+beyond the 0.129 mW left.
 
 Layout
 ~~~~~~

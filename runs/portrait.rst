@@ -215,3 +215,89 @@ clock-network slew            217 ps      139 ps      106 ps      210/150/103
 
 The routed slews came out 7 ps above the tree stage's estimate. That is why
 trials 36 and 37 followed.
+
+Development layout
+------------------
+
+Four more changes came out of the routed trial 30 and the builds after it:
+
+- Scan chains no longer start or end on a divider flip-flop
+  (``flow/scan_stitch.tcl``). This fixed sign-off's port skew.
+- The pins now keep a fixed order, with control pins first and bus bits
+  ascending along each edge (``portrait/pins.tcl``). The placer had scrambled
+  the bits of every bus.
+- The heads now drive up to eight pairs, each 20 um out (trial 37).
+- The memory gates' delay cells stand at the memories' clock pins
+  (``clock_memory_pads_at_pin``). The layout built at commit 4042682 had
+  passed the clock report at tt and ff and every other own check. At ss it
+  failed on ``clk_cir`` insertion, 3.605 ns at the feature memory's
+  ``clk0``. That group had been padded to 3.393 ns at the tree stage, under
+  its 3.40 ns ceiling. Legalizing then moved its delay cells, which stood
+  behind the gate in the crowded root area, and the group ended at 3.499 ns.
+  At the pin the group stays at 3.398 ns. The same build also passed its
+  sign-off but for the record (29 checks, with power 4 of 4 and the goals 8
+  of 8).
+
+The development layout is what commit 98fdf73 builds with ``make
+portrait-layout THREADS=8 ROUTE_THREADS=8``. Its figures come from the
+flow's finish stage, the own checks (``make portrait-own``, with the chain
+tracer of commit 89a220f, which follows the ``bufbuf_8`` that repair put on
+``scan_in[7]``) and ``signoff run signoff/sts_combiner-portrait.toml``
+without ``--record``:
+
+=========================================== ================ =====================
+figure                                      development      limit or goal
+=========================================== ================ =====================
+router violations after ECO                 0                0
+setup at ss, ``func`` (finish stage)        +0.339 ns        0
+hold at ff, ``func`` (finish stage)         +0.172 ns        0
+setup and hold at ss and ff, ``scan``       +13.398, +0.159  0
+``clk_cir`` insertion at ss                 3.420 ns         3.5 ns
+divided insertion at ss                     3.557, 3.526 ns  4.0 ns
+skew, worst domain, ss                      0.276 ns         0.6 ns
+alignment at ss, tt, ff                     0.354, 0.168,    0.5 ns (0.40 at ss)
+                                            0.111 ns
+clock-network slew at ss, tt, ff            210, 130, 97 ps  210, 150, 103 ps
+worst SRAM address and mask pin at ss       0.0394 ns        0.04 ns
+scan shift, eight chains                    0 errors         0
+reset in four states                        0 unknown values 0
+floorplan rules                             10 of 10         all
+=========================================== ================ =====================
+
+Sign-off (``signoff run signoff/sts_combiner-portrait.toml``, no ``--record``,
+in a worktree at 98fdf73, where there is no lock to compare) gave:
+
+- **SIGNOFF FAIL, 28 checks passed.** Only ``record`` failed, since
+  ``runs/signoff.csv`` has no portrait row. The checks that passed include
+  ``bench``, ``gatesim`` (24 of 24 on the routed netlist), ``equiv``,
+  ``rtl``, ``structure``, ``crossings`` and ``clocks`` (28 of 28, port skew
+  included).
+- Also passed: ``slack`` (setup +0.474 ns, hold +0.168 ns), ``electrical``,
+  ``power`` (73.369 mW, clock network 9.971 mW), ``ir`` (0.03%),
+  ``routing``, ``drc`` (density not checked), ``lvs``, ``mutants``, and
+  ``goals`` (8 of 8: power 74.0 and clock power 10.1 mW, the slot's width,
+  height and area, the tap rate).
+
+The layout built at 4042682 passed the same checks with 73.409 mW. The 83.2
+MHz configuration on that layout (``signoff/sts_combiner-portrait83.toml``)
+also failed ``record`` alone, with 29 checks passing, 61.444 mW and setup
++2.454 ns at ss. ``make portrait-views`` on the development layout wrote the
+views and read them back (``views-check`` passes). ``views-top`` routed the
+portrait LEF at a top of its own: 171 pins reached, 26,248 um of wire, no
+violation. ``views-top-case`` failed its two bad LEFs as it must.
+
+Against 3.0, power rose from 72.108 to 73.369 mW and the clock network from
+9.662 to 9.971 mW. The trees take 517 delay cells and 43 more after
+legalizing, against 360 in 3.0, and the divided trees take 30 repeaters, from
+their far sinks in the bands' west ends and the west column.
+
+What limits the derivative now:
+
+- The clock-network slew at ss, 210 ps against the 210 ps limit, on root
+  pairs' inputs in the crowded root area.
+- The alignment, 0.354 ns against the 0.40 ns target.
+- Setup at ss, +0.474 ns at sign-off, on the configuration snapshot crossing
+  as in 3.0.
+- The release itself: a clean ``make signoff`` of the six releases with
+  ``--record``, the ``--release`` runs and the committed views are still to
+  be made.
