@@ -49,3 +49,8 @@ release_3.0 (signoff --release on the fast configuration at 4fb7cbd on that buil
 signoff_fast83 (3.0 layout at 83.2 MHz; make fast-signoff-83 --record on the clean build of ff6d1a8),fast final.gds,2.273,0.000,0.165,,0,454525,SIGNOFF PASS with 30 checks against the 83.2 MHz limits and 2.0's constraints; power 60.353 mW; clock 8.132 mW; 20 minutes
 release_fast83 (signoff --release on the fast83 configuration at 079be08 on that build),fast final.gds,2.273,0.000,0.165,,0,454525,SIGNOFF PASS with 31 checks; lock; frozen; goals and record pass; nothing open; 22 minutes
 views_top (2.0 and 3.0 LEFs at a top of their own; make views-top and views-top-case on the clean build of ff6d1a8),top trial,,,,0,0,,171 of 171 block pins reached through a buffer each; 342 nets routed; 26290 um of wire; both bad LEFs fail
+portrait_trials (trials 1 to 39 of the portrait floorplan and clock trees; runs/portrait.rst),11_global_route,,,,41 to 4409 tracks,,,3.0's trees could not meet slew and alignment together; the divided roots became clock gates on clk_cir (trial 28: alignment 0.231 ns at the tree stage)
+portrait_trial25 (routed; dividers as flip-flops),portrait final.gds,0.669,0.000,0.181,1692 tracks,0,,alignment 0.705 ns and slew 239 ps at ss routed
+portrait_trial30 (routed; clock gates; heads of nine pairs),portrait final.gds,0.068,0.000,0.155,53 tracks,0,,signoff 26 checks pass; port skew of trk_div_q; clock power 10.383 mW; slew 217 ps at ss
+portrait_4042682 (development layout; ordered pins),portrait final.gds,0.319,0.000,0.173,73 tracks,0,463641,signoff 29 checks pass and record fails; clk_cir insertion 3.605 ns at the feature memory's clk0 in the own clock report
+portrait_98fdf73 (development layout; memory gates padded at their pins),portrait final.gds,0.339,0.000,0.172,85 tracks,0,460592,every own check passes; signoff 28 checks pass and record fails; 73.369 mW; clock 9.971 mW; alignment 0.354 ns; slew 210 ps at ss
