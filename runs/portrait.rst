@@ -90,8 +90,8 @@ trial change                                       overflow  alignment   worst s
 37    36, heads of eight pairs                     51        0.368       207        3.517
 ===== ============================================ ========= =========== ========== =========
 
-Trials 4, 6 to 8, 10, 14 to 16, 20 to 22, 26 to 27 and 31 to 35 varied one
-setting of the trial before them. They are left out of the table because they showed
+Trials 4, 6 to 8, 10, 14 to 16, 20 to 22, 26 to 27, 31 to 35 and 38 to 39
+varied one setting of the trial before them. They are left out of the table because they showed
 nothing the table does not:
 
 - Trial 4 turned the banks back to the plan's orientations, with the root on
@@ -112,6 +112,10 @@ nothing the table does not:
   um from their heads (221 ps), and ``clkinv_2`` pair inputs. The
   ``clkinv_2`` inputs left the pairs' ``clkinv_16`` with 294 ps at its input
   and 0.36 ns later.
+- Trials 38 and 39 kept an area round the root free of logic during global
+  placement. A partial blockage failed the detailed placement's check over
+  the taps under it, and a soft one of 100 by 100 um left the heads' nets at
+  217 ps. Neither was taken. Trial numbers 17, 18, 23 and 24 were not run.
 
 What the trials showed
 ~~~~~~~~~~~~~~~~~~~~~~
