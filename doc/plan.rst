@@ -1725,8 +1725,9 @@ it:
 - The locked bench passed all twelve runs at 10.016 ns on the RTL with the
   gates (trial 28's copy, design 14 of 14 and bench 16 of 16 items), and
   sign-off's bench and gate-level runs pass on trial 30.
-- eqcheck proves the 4.0 RTL equal to 3.0's with the same change applied to
-  3.0's ``clock_reset``, but for the ``ID`` bits, and the change must touch
+- The equivalence check proves the 4.0 RTL equal to 3.0's with the same
+  change applied to 3.0's ``clock_reset``, but for the ``ID`` bits, and the
+  change must touch
   ``clock_reset.sv`` alone (``make portrait-equivalence``). Against 3.0 as it
   stands, with the root multiplexers kept as boxes, exactly the two divided
   roots' ``clk0`` inputs differ. A run passes only with every compare point
