@@ -305,3 +305,12 @@ What limits the derivative now:
 - The release itself: a clean ``make signoff`` of the six releases with
   ``--record``, the ``--release`` runs and the committed views are still to
   be made.
+
+Earlier releases
+----------------
+
+The flow changes that the portrait needed default to the landscape
+behaviour. ``make fast-layout THREADS=8 ROUTE_THREADS=8`` at commit 2194b3d
+rebuilt the 1.0 and 3.0 layouts from synthesis in a build folder of their
+own. Both final DEFs came out byte-identical to those of the clean build of
+ff6d1a8. The 1.1, 1.2 and 2.0 layouts were not rebuilt.
