@@ -1710,13 +1710,19 @@ What the change keeps and what it moves:
   (+0.221 ns at ff at worst). With removal met, the divided domains leave
   reset on 3.0's edge, and from the divider's first rise on the gates pass
   exactly 3.0's edges.
-- The 83.2 MHz configuration keeps 2.0's constraints, whose divided clocks are
-  ``-divide_by 2`` and ``-divide_by 4``. There the timer puts the divided
-  clocks' falling edge half their period after the rise, 12.02 and 24.04 ns,
-  where the layout has it at 6.01 ns. Its read paths from the memories'
-  falling edge then get less time than the silicon has, and the real high
-  phase stays far above the minimum pulse width, so the mismatch errs on the
-  safe side.
+- The 83.2 MHz configuration takes 2.0's constraints with 4.0's definitions
+  of the divided clocks (``func_83.sdc``, which ``portrait/ci.mk`` makes by
+  applying the constraints hunk of ``portrait/clock.patch`` to 2.0's
+  ``func.sdc`` without fuzz). With 2.0's ``-divide_by 2`` and ``-divide_by
+  4`` the timer would put the divided clocks' falling edges at 12.02 and
+  24.04 ns, where the gated roots have them at 6.01 ns: paths from a rising
+  to a falling edge would get more time than the layout gives, and those
+  from a falling to a rising edge less. With ``-edges {1 2 5}`` and ``{1 2
+  9}`` both kinds are timed at the layout's edges. On the development layout
+  of 98fdf73 the timing checks of that configuration (``--only
+  lock,design,clocks,slack,crossings,electrical``) all passed with them,
+  setup +2.289 ns at ss and hold +0.170 ns at ff in ``func``, and the
+  narrowest memory clock pulse 4.744 ns above its minimum.
 
 The change needs no bench change, since the SRAM models act on the falling
 edge and every run exercises the earlier reads and writes. Four checks cover
