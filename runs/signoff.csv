@@ -79,6 +79,22 @@ sts_combiner-metal,setup_slack_ns,1.11976
 sts_combiner-metal,synth_cells,28856
 sts_combiner-metal,timed_endpoints,29368
 sts_combiner-metal,wire_length_um,2.45306e+06
+sts_combiner-portrait,bench_combine_cycles,1024
+sts_combiner-portrait,bench_lanes,4
+sts_combiner-portrait,cell_area_um2,460592
+sts_combiner-portrait,combine_tap_rate,4096
+sts_combiner-portrait,core_area_um2,6.44356e+06
+sts_combiner-portrait,die_area_um2,6.55146e+06
+sts_combiner-portrait,excepted_endpoints,580
+sts_combiner-portrait,exceptions,10
+sts_combiner-portrait,hold_slack_ns,0.168146
+sts_combiner-portrait,max_delays_ns,36
+sts_combiner-portrait,period_ns,10.016
+sts_combiner-portrait,power_mw,73.3685
+sts_combiner-portrait,setup_slack_ns,0.474091
+sts_combiner-portrait,synth_cells,29840
+sts_combiner-portrait,timed_endpoints,29424
+sts_combiner-portrait,wire_length_um,2.79707e+06
 sts_combiner-power,bench_combine_cycles,1024
 sts_combiner-power,bench_lanes,4
 sts_combiner-power,cell_area_um2,451962
