@@ -95,6 +95,22 @@ sts_combiner-portrait,setup_slack_ns,0.474091
 sts_combiner-portrait,synth_cells,29840
 sts_combiner-portrait,timed_endpoints,29424
 sts_combiner-portrait,wire_length_um,2.79707e+06
+sts_combiner-portrait83,bench_combine_cycles,1024
+sts_combiner-portrait83,bench_lanes,4
+sts_combiner-portrait83,cell_area_um2,460592
+sts_combiner-portrait83,combine_tap_rate,4096
+sts_combiner-portrait83,core_area_um2,6.44356e+06
+sts_combiner-portrait83,die_area_um2,6.55146e+06
+sts_combiner-portrait83,excepted_endpoints,580
+sts_combiner-portrait83,exceptions,10
+sts_combiner-portrait83,hold_slack_ns,0.168146
+sts_combiner-portrait83,max_delays_ns,38
+sts_combiner-portrait83,period_ns,12.0192
+sts_combiner-portrait83,power_mw,61.4095
+sts_combiner-portrait83,setup_slack_ns,2.28941
+sts_combiner-portrait83,synth_cells,29840
+sts_combiner-portrait83,timed_endpoints,29424
+sts_combiner-portrait83,wire_length_um,2.79707e+06
 sts_combiner-power,bench_combine_cycles,1024
 sts_combiner-power,bench_lanes,4
 sts_combiner-power,cell_area_um2,451962
