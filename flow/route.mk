@@ -176,7 +176,8 @@ views-check: $(VIEWS)
 
 # Bad cases. The Liberty check must fail once both 5.4 ns input budgets of the limits
 # are raised to 10.5 ns, which the correlator stream and res_ready miss, and the LEF
-# and GDS checks on a LEF with one pin on the wrong layer and met5 left open.
+# and GDS checks on a LEF with one pin on the wrong layer (cir_valid moved from met2 or
+# met3, the layer of its edge in either outline, to met4) and met5 left open.
 VIEW_CASE := $(VIEW_CHECK)/case
 
 views-check-case: $(VIEWS)
@@ -195,8 +196,10 @@ views-check-case: $(VIEWS)
 	  done; \
 	  echo "views-check-case: the raised input budgets fail as they must"
 	@mkdir -p $(VIEW_CASE)/lef
-	@sed -e '/^  PIN cir_valid$$/,/^  END cir_valid$$/s/LAYER met3/LAYER met4/' \
+	@sed -e '/^  PIN cir_valid$$/,/^  END cir_valid$$/s/LAYER met[23] /LAYER met4 /' \
 	  -e '/^  OBS/,/^  END$$/{/LAYER met5/,+1d}' $(VIEW_DIR)/sts_combiner.lef > $(VIEW_CASE)/lef/sts_combiner.lef
+	@sed -n '/^  PIN cir_valid$$/,/^  END cir_valid$$/p' $(VIEW_CASE)/lef/sts_combiner.lef | grep -q 'LAYER met4 ' || \
+	  { echo "views-check-case: cir_valid was not moved to met4"; exit 1; }
 	@ln -sf $(abspath $(VIEW_DIR))/sts_combiner.v $(VIEW_CASE)/lef/sts_combiner.v
 	@VIEW_DIR=$(VIEW_CASE)/lef $(LEF_READER) scripts/check_lef.tcl > $(VIEW_CASE)/lef.log 2>&1; status=$$?; \
 	  grep -E '^FAIL ' $(VIEW_CASE)/lef.log; \

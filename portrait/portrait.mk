@@ -82,7 +82,7 @@ portrait-own: portrait-layout
 # grade's constraints and the portrait limits, and the LEF placed and routed at a top of its own
 PORTRAIT_VIEWS := $(BUILD)/views_portrait
 portrait-views: portrait-layout
-	@LAYOUT_GRADE=portrait/settings.tcl $(MAKE) --no-print-directory views views-check views-top views-top-case \
+	@LAYOUT_GRADE=portrait/settings.tcl $(MAKE) --no-print-directory views views-check views-check-case views-top views-top-case \
 	  VIEW_SOURCE=$(PORTRAIT_FINAL) \
 	  VIEW_FUNC_SDC=$(PORTRAIT_SDC) VIEW_DIR=$(PORTRAIT_VIEWS) LIMITS=signoff/sts_combiner-portrait.limits.toml
 
