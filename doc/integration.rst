@@ -263,7 +263,7 @@ Releases and the ID register
 ----------------------------
 
 Release 2.0 is the current 83.2 MHz layout, release 3.0 its 99.84 MHz
-speed grade, and release 4.0, in progress, the portrait derivative of 3.0.
+speed grade, and release 4.0 the portrait derivative of 3.0.
 Release 1.1 added the read-only ``ID`` register at 0x38: block code 0x5354 in
 bits [31:16], the base-layer revision in [15:8] and the metal revision in
 [7:0]. It reads 0x53540100 in 1.1, 0x53540101 in 1.2, 0x53540200 in 2.0,
@@ -298,8 +298,7 @@ The 3.0 views are built by ``make fast-views`` into ``build/views_fast``, with
 the Liberty views and constraints at the grade's clocks, and read back there.
 ``make views`` still builds 2.0's.
 
-Release 4.0 is in progress and not released. It is the portrait derivative of
-3.0 for a tall slot, with the correlator above the block, the first-path
+Release 4.0 is the portrait derivative of 3.0 for a tall slot, with the correlator above the block, the first-path
 detector below it, the AHB interconnect to its west and the clock and test
 controller to its east. Against 3.0, a top sees:
 
@@ -319,11 +318,21 @@ controller to its east. Against 3.0, a top sees:
 - divided clocks whose rising edges are those of 3.0 and whose high phase is
   ``clk_cir``'s; they stay inside the block, so a top sees no change at any
   port;
-- power and IR-drop figures of the same order as 3.0's (the README gives the
-  development build's, marked as estimates);
+- power and IR-drop figures of the same order as 3.0's: 73.4 mW on the
+  workload at 10.016 ns against 3.0's 72.1 mW, and 61.4 mW at 83.2 MHz, with
+  0.034% of IR drop (sign-off of the release build; estimates on the SRAMs'
+  typical-only model, the README gives the rest);
+- at 83.2 MHz, a separate sign-off run judges the same layout against the
+  83.2 MHz limits with 2.0's constraints and 4.0's definitions of the
+  divided clocks, and passes (``signoff/sts_combiner-portrait83.toml``);
 - not a drop-in: the outline, the pins and the abstract are new.
 
-Pins of the development layout by edge and order, as ``scripts/pin_order.py``
+The 4.0 views are built by ``make portrait-views`` into
+``build/views_portrait``, with the Liberty views and constraints at the
+grade's clocks, read back there and placed and routed at a top of their own
+(``runs/views.rst``).
+
+Pins of the release layout by edge and order, as ``scripts/pin_order.py``
 lists them from its DEF (positions along the edge in um)::
 
   north edge, 27 pins, west to east, x in um:

@@ -295,16 +295,59 @@ Against 3.0, power rose from 72.108 to 73.369 mW and the clock network from
 legalizing, against 360 in 3.0, and the divided trees take 30 repeaters, from
 their far sinks in the bands' west ends and the west column.
 
-What limits the derivative now:
+What limits the derivative:
 
 - The clock-network slew at ss, 210 ps against the 210 ps limit, on root
   pairs' inputs in the crowded root area.
 - The alignment, 0.354 ns against the 0.40 ns target.
 - Setup at ss, +0.474 ns at sign-off, on the configuration snapshot crossing
   as in 3.0.
-- The release itself: a clean ``make signoff`` of the six releases with
-  ``--record``, the ``--release`` runs and the committed views are still to
-  be made.
+
+Release build
+-------------
+
+``make -j2 signoff SIGNOFF_FLAGS=--record THREADS=8 ROUTE_THREADS=8`` ran on
+a clean checkout of commit 3ddc7b3 with an empty build folder. It rebuilt
+1.0, 1.1, 1.2, 2.0, 3.0 and 4.0 from synthesis to GDS, ran the six sign-off
+configurations two at a time, and ran every own check on the six layouts, in
+109 minutes. Every configuration gave **SIGNOFF PASS**::
+
+  SIGNOFF PASS sts_combiner: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+  SIGNOFF PASS sts_combiner-eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+  SIGNOFF PASS sts_combiner-metal: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+  SIGNOFF PASS sts_combiner-power: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+  SIGNOFF PASS sts_combiner-fast: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+  SIGNOFF PASS sts_combiner-portrait: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+``lock`` is not applicable in a checkout outside the project's own folder,
+and ``record`` wrote the rows rather than comparing them: the 16 portrait
+rows were new, and the other rows came out with the figures they had. The
+own checks all passed, on 4.0 with the figures of the development layout
+above (``make portrait-own``: clock report at ss, tt and ff, scan shift
+through 747 x6, 748 and 410 flops with 0 errors, reset in four states with 0
+unknown values, floorplan rules 10 of 10, SRAM pins 0.0394 / 0.0258 /
+0.0195 ns at ss / tt / ff). The final DEF of 4.0 is byte-identical to that
+of the development layout of 98fdf73, and that of 3.0 to the clean build of
+ff6d1a8.
+
+On that build, in the working checkout:
+
+- ``signoff run signoff/sts_combiner-portrait.toml --release`` at commit
+  952d559 (the 4.0 rows committed) gave **SIGNOFF PASS**, 30 checks passing
+  and nothing open, with the clean run's figures: setup +0.474 ns at ss,
+  hold +0.168 ns, power 73.369 mW, clock network 9.971 mW, IR drop 0.034%
+  (``runs/release.rst``).
+- ``make portrait-signoff-83 SIGNOFF_FLAGS=--record`` at 952d559, with the
+  83.2 MHz constraints carrying 4.0's divided clock definitions (commit
+  0910301), gave **SIGNOFF PASS** with 28 checks: setup +2.289 ns at ss,
+  61.409 mW. Its ``--release`` run is in ``runs/release.rst``.
+- ``make portrait-views`` wrote the views and read them back
+  (``views-check`` passes), and ``views-top`` routed the portrait LEF at a
+  top of its own (``runs/views.rst``).
+
+What limits the derivative in the release is what limited the development
+layout, above: the clock-network slew at ss at its limit, the alignment
+0.046 ns under its target, and setup at ss on the snapshot crossing.
 
 Earlier releases
 ----------------

@@ -180,3 +180,69 @@ found every figure within 2% of the ``sts_combiner-fast83`` rows that the
 This run is not part of ``make signoff``; the own checks on the 3.0 layout
 are those of the release build, whose clock figures do not depend on the
 period. The same estimates apply as above.
+
+Release 4.0 run
+===============
+
+``signoff run signoff/sts_combiner-portrait.toml --release`` ran in the
+working checkout at commit 952d559, with ``build/`` pointing at the build of
+the clean checkout of 3ddc7b3 that ``make signoff SIGNOFF_FLAGS=--record``
+made (``runs/portrait.rst``, release build). Between those commits only
+documents and the 4.0 rows of ``runs/signoff.csv`` changed. It took 21
+minutes, and nothing was open::
+
+  PASS  lock         3 of 3 items passed, 0 s
+  PASS  slack        42 of 42 items passed, 290 s
+  PASS  clocks       28 of 28 items passed, 404 s
+  PASS  drc          3 of 3 items passed, 1280 s
+  PASS  goals        8 of 8 items passed, 0 s
+  PASS  record       18 of 18 items passed, 0 s
+  figures: ... power_mw=73.369 period_ns=10.016 setup_slack_ns=0.47409 hold_slack_ns=0.16815 ...
+  SIGNOFF PASS sts_combiner-portrait: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+``lock`` compared the project's copies of the locked files, the portrait
+limits among them, with the locked ones, and ``record`` found every figure
+within 2% of the 4.0 rows. The other 28 checks passed again with the
+figures of the clean run, among them the goals: 73.369 mW against 74.0,
+9.971 mW of clock power against 10.1, and the slot's width (2,167.98 um),
+height (3,021.92 um) and area (6,551,462 um2). ``frozen`` has nothing to
+judge, since 4.0 is a new base layer on a new outline. The own checks on the
+six layouts ran in the clean checkout's ``make signoff`` and all passed
+there.
+
+The same limits apply as for 3.0: paths through the SRAMs, power and IR drop
+are estimates on their typical-only model, ``rtl`` rests 688 of 17,601
+compare points on random simulation and compares only with ``scan_en`` and
+``test_mode`` at 0, and ``drc`` leaves density unchecked and the SRAMs'
+insides to the kit.
+
+Release 4.0 at 83.2 MHz
+=======================
+
+``make portrait-signoff-83 SIGNOFF_FLAGS=--record`` ran at commit 952d559 in
+a clean checkout on the same build of 3ddc7b3, and wrote the
+``sts_combiner-portrait83`` rows (28 checks passing; ``lock`` does not apply
+outside the project's folder). Its constraints are 2.0's with 4.0's
+definitions of the divided clocks (``func_83.sdc``, commit 0910301), so
+that the timer puts their falling edges where the gated roots have them.
+``make portrait-signoff-83 SIGNOFF_FLAGS=--release`` then ran in the working
+checkout at commit ef52c73, which adds those rows, on the same build. It took
+25 minutes, and nothing was open::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  slack        42 of 42 items passed, 113 s
+  PASS  drc          3 of 3 items passed, 1450 s
+  PASS  goals        4 of 4 items passed, 0 s
+  PASS  record       18 of 18 items passed, 0 s
+  figures: ... power_mw=61.409 period_ns=12.019 setup_slack_ns=2.2894 hold_slack_ns=0.16815 ...
+  SIGNOFF PASS sts_combiner-portrait83: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+``lock`` compared the 83.2 MHz limits with the locked copy, ``record`` found
+every figure within 2% of the rows of the ``--record`` run, and the goals
+passed at 61.409 mW against 2.0's 76.0 and 8.397 mW of clock power against
+9.486. The worst setup path at ss is a ``scan_in`` input into a scan flop's
+``SCD`` in ``func`` (+2.289 ns), and the narrowest memory clock pulse keeps
+4.744 ns over its minimum with the divided clocks high for 6.01 ns. This run
+is not part of ``make signoff``; the own checks on the 4.0 layout are those
+of the release build, whose clock figures do not depend on the period. The
+same estimates apply as above.

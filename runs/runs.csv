@@ -54,3 +54,4 @@ portrait_trial25 (routed; dividers as flip-flops),portrait final.gds,0.669,0.000
 portrait_trial30 (routed; clock gates; heads of nine pairs),portrait final.gds,0.068,0.000,0.155,53 tracks,0,,signoff 26 checks pass; port skew of trk_div_q; clock power 10.383 mW; slew 217 ps at ss
 portrait_4042682 (development layout; ordered pins),portrait final.gds,0.319,0.000,0.173,73 tracks,0,463641,signoff 29 checks pass and record fails; clk_cir insertion 3.605 ns at the feature memory's clk0 in the own clock report
 portrait_98fdf73 (development layout; memory gates padded at their pins),portrait final.gds,0.339,0.000,0.172,85 tracks,0,460592,every own check passes; signoff 28 checks pass and record fails; 73.369 mW; clock 9.971 mW; alignment 0.354 ns; slew 210 ps at ss
+release_3ddc7b3 (clean make signoff of all six releases),portrait final.gds,0.339,0.000,0.172,85 tracks,0,460592,final DEF byte-identical to portrait_98fdf73; SIGNOFF PASS on all six configurations in 109 minutes; portrait --release at 952d559 SIGNOFF PASS (30 checks); 83.2 MHz --record SIGNOFF PASS (28 checks; 61.409 mW; setup +2.289 ns)

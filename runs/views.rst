@@ -313,6 +313,46 @@ ss, 0.093 ns at ff). ``views-check-case`` on the 3.0 views failed both of
 its bad inputs as it must: the input budgets raised to 10.5 ns, and the LEF
 with ``cir_valid`` moved to met4 and met5 left open.
 
+Release 4.0
+-----------
+
+``make portrait-views`` builds the 4.0 views into ``build/views_portrait``
+with the grade's constraints, reads them back against the portrait limits
+(``LIMITS=signoff/sts_combiner-portrait.limits.toml``, the settings of
+``portrait/settings.tcl`` for the pin edges and layers) and runs the top
+trial below on the portrait LEF. It ran at commit 952d559 on the clean build
+of 3ddc7b3 and passed:
+
+======================= ============ ============ ====================
+worst slack at ss       4.0 netlist  4.0 view     budget
+======================= ============ ============ ====================
+``cir_*`` inputs, setup +1.747 ns    +1.726 ns    5.4 ns
+``res_ready``, setup    +0.752 ns    +0.731 ns    5.4 ns
+AHB inputs, setup       +8.887 ns    +8.888 ns    13.0 ns
+AHB outputs, setup      +6.990 ns    +6.979 ns    13.0 ns
+``res_*`` outputs,      +2.510 ns    +2.475 ns    4.8 ns
+setup
+``func`` setup, hold    +0.342,      n/a
+                        +0.631 ns
+======================= ============ ============ ====================
+
+The Liberty views agree with the netlist within 0.021 ns at ss and 0.008 ns
+at ff. The LEF is a BLOCK of 2,167.98 x 3,021.92 um with 171 signal pins, none
+off the side or layer that the portrait settings give them (met2 on the north
+and south edges, met3 on the west and east), and the supplies on met5 within
+the core. The GDS holds 494,919 placed instances, matching the netlist, with
+533 cells under the top, and the alignment listings name all 20 memory clock
+pins (6,831 pairs at ss within 0.354 ns, 7,483 at ff within 0.111 ns).
+``views-check-case``, which ``make portrait-views`` now runs too, failed on
+the 4.0 views as it must: the input budgets raised to 10.5 ns fail the
+``cir_*`` and ``res_ready`` inputs (setup -3.374 and -4.369 ns in the view),
+and the LEF with ``cir_valid`` moved to met4 and met5 left open fails the LEF
+check on one pin off its layer and on met5 open, and the GDS check on the
+pin not drawn. Its LEF case first moved only a pin on met3, which the
+portrait's north edge does not use, and so failed to make its bad LEF; it
+now moves ``cir_valid`` from met2 or met3 and stops if the pin did not
+move. On the 2.0 views the changed case failed both bad inputs as before.
+
 Placed and routed at a top
 --------------------------
 
