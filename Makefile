@@ -29,6 +29,7 @@ include metal/metal.mk
 include power/power.mk
 include fast/fast.mk
 include portrait/portrait.mk
+include gating/gating.mk
 
 # Stages
 LAYOUT_STAGES := floorplan macros taps power pins scan_swap global_place scan_stitch \
