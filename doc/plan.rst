@@ -2036,3 +2036,184 @@ The locked bench runs with the 2.0 and 3.0 patches and a 4.0 patch that
 changes only the expected ``ID`` (``portrait/bench.patch``), at 10.016 ns and
 at 12.0192 ns. The bench and its cases are otherwise those of 3.0, and the
 clock gates need no change to them (clock trees, above).
+
+Release 5.0
+-----------
+
+Release 5.0 is a new base layer with the function of 2.0 that draws less
+power. It stops the clock of three more groups of registers in the cycles in
+which they do no work: the 64 lane-table entries, the backward pass with the
+rotator, and the write formatter's datapath. It is a drop-in replacement for
+2.0 at 83.2 MHz: the die, core outline, pin shapes and order, ports, port
+budgets, latencies and throughput are those of 2.0, ``LANES`` stays 4, and
+only ``ID`` (0x53540500, base-layer revision 5, metal revision 0) tells them
+apart. The 336 spare cells of 1.1 and the 16 revision ties are kept. Where
+this section and the sections before it differ, this section holds for 5.0.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Sign-off power on the 2.0 release layout gives 60.635 mW on the workload,
+8.399 mW of it in the clock network (``runs/power.rst``, an estimate on the
+SRAMs' typical-only model). The fixed macro power of the limits is 36 mW of
+the total, and no design change reaches it. The largest item left is the
+tracker's gated clock, open outside IDLE, which is 99% of the workload:
+
+=================================== ========== =========== =========== =======
+clock (2.0 release layout)          registers  registers   clock cells total
+                                               (mW)        (mW)        (mW)
+=================================== ========== =========== =========== =======
+``clk_cir``                         465        1.995       3.293       5.288
+``clk_cir``, ``u_gate_feat``        661        2.410       1.782       4.192
+``clk_rot``, ``u_gate_rot``         1,305      0.544       0.331       0.875
+``clk_trk``, ``u_gate_trk``         2,760      2.697       2.072       4.769
+``hclk``                            410        0.742       0.428       1.170
+=================================== ========== =========== =========== =======
+
+Of the tracker's 2,760 registers, 2,240 are the lane-table entries (64
+entries of 35 bits). The rotator writes each entry once per packet, during
+the backward pass after ``cir_last``, and the lanes read them
+combinationally on ``clk_rot``. So about 80% of the tracker's clocked
+registers take an edge 20.8 million times a second to store 64 words per
+packet, and each of them carries a hold multiplexer besides.
+
+The gates
+~~~~~~~~~
+
+Every new gate is a ``clock_gate`` (``sdlclkp_4``) with ``test_mode`` as its
+test enable, so that in scan every register is clocked, as in 2.0. Each
+enable is decoded from registers of the gate's own clock domain, or of
+``clk_cir`` for the tracker's phase, so it is settled early in the cycle.
+
+========================= =================== ========================================= =========
+gate                      clock in            enable                                    registers
+========================= =================== ========================================= =========
+entry gates (64)          ``clk_trk`` behind  ``lt_we`` and ``lt_lane`` = j and         35 each
+                          ``u_gate_trk``      ``lt_index`` = i (block 4i + j)
+``u_gate_backward``       ``clk_trk`` root    tracker running (``phase`` not IDLE) and  190
+                                              (``restart``, or the backward pass
+                                              active or starting, or the CORDIC busy)
+``u_gate_format``         ``clk_cir`` root    ``format_open``, or a bank write pending  75
+                                              (``bank_wr_csb`` not all ones)
+========================= =================== ========================================= =========
+
+The entry gate of lane j, index i is ``u_combiner.g_lane[j].u_table.g_entry[i].u_gate``.
+
+Lane-table entries
+   ``lt_we`` is the CORDIC's valid register and ``lt_lane`` and ``lt_index``
+   come from the rotator's block register, so each gate passes exactly the
+   edge of its entry's write. The entries then lose their hold multiplexers
+   and take ``lt_data`` on every edge that reaches them. A gate per lane
+   would clock all 16 entries of the lane on each write to it, so it would
+   have to keep the multiplexers. The entries keep their asynchronous reset.
+
+Backward pass and rotator
+   The backward pass's slot sequence and smoothed state, the rotator's
+   delay, block and ``track_done`` registers and the CORDIC change state
+   only while the pass is active, in the cycle that starts it (``in_track``,
+   ``forward_done`` and not ``finished``), while the CORDIC works on the last
+   blocks (stage not 0, or ``valid``), and in the ``restart`` cycle, the tag
+   change early in RECEIVE that clears ``active``, ``finished`` and
+   ``track_done`` for the next packet. The enable is exactly that set, so a
+   closed gate never holds back a change of state. The capture register at
+   the state memory's read port stays on the tracker's gated clock, like the
+   other registers at memory pins.
+
+Formatter datapath
+   The tap stage (``tap_valid``, ``tap_clamped``, ``tap_tag``, ``tap_data``),
+   the bank-write word (``bank_wr_csb``, ``write_index``, ``tap_word``) and
+   the peak and shift registers do work only in RECEIVE. ``format_open`` is
+   a ``clk_cir`` register in the sequencer, set one cycle before RECEIVE and
+   cleared one cycle after it. RECEIVE follows an arm in IDLE once the phase
+   has settled, so the sequencer knows it two cycles ahead. A re-arm can end
+   RECEIVE in the cycle of a take, and the bank write of that tap comes two
+   cycles later, so the gate also stays open while a bank write is pending.
+   The pin registers, framing state, sequencer, saturation counter and
+   handshake ends stay ungated, because they work in every phase: arming from
+   IDLE, a window after the Nth, a re-arm during RECEIVE and status after
+   ``hresetn``.
+
+The two unit gates stand at the band centre beside the unit gates of 2.0, on
+the ``clk_cir`` and ``clk_trk`` roots. The entry gates stand among their
+entries' registers in the lane band.
+
+Edges per packet
+~~~~~~~~~~~~~~~~
+
+A missing edge loses a write or a change of state, and the bench and the
+equivalence find it. A surplus edge changes no output, since every gated
+register that keeps its state in 2.0 keeps it in 5.0 as well, and costs only
+power. It is found by counting each gate's output edges in the power
+workload's activity (``scripts/gate_edges.py``) against the edges that the
+gate must pass in functional mode:
+
+============================ =================================================
+gate                         rising edges per packet of N blocks
+============================ =================================================
+entry (j, i)                 one if block 4i + j is below N, else none
+``u_gate_backward``          4N + 7: the restart cycle, the cycle that starts
+                             the pass, 4N + 2 active cycles (N slots of four
+                             beats and the tail slot's first two), and three
+                             while the CORDIC finishes block 0
+``u_gate_format``            the RECEIVE cycles and one either side of them,
+                             and one more where a re-arm ends RECEIVE in the
+                             cycle of a take
+============================ =================================================
+
+The tracker group keeps 330 registers (the smoother, the multiplier, the
+tag and phase samples and the capture register). On the workload (three
+packets of 64 blocks) the entry gates are expected to pass 192 edges in all
+and the backward gate 789.
+
+Verification
+~~~~~~~~~~~~
+
+The locked bench runs with the 1.1, 1.2 and 2.0 bench patches and a 5.0
+patch (``gating/bench.patch``). The patch changes the expected ``ID`` and
+adds runs on cases that the model writes into ``tests/cases/gating/``, which
+start each gated unit from every phase: two packets back to back with
+different frequency offsets, arming from IDLE after ``rst_n``, a re-arm
+during RECEIVE and a window after the Nth. No check is removed or weakened.
+The same runs pass on the routed netlist in sign-off's gate-level run.
+
+The equivalence proves the 5.0 RTL equal to 2.0's but for the ``ID`` bits,
+with each new gate taken as an enable on the registers behind it and
+``test_mode`` held at 0, since in test mode the entries take ``lt_data`` on
+every capture edge by design. The formatter's datapath registers load on
+every ``clk_cir`` edge in 2.0 and hold outside RECEIVE in 5.0, where nothing
+reads them, so they are proved by a sequential check of the receiver instead
+of point by point. Mutants of each gate must each fail a named run: an entry
+gate enabled by its neighbour's write, the backward gate without ``restart``,
+the formatter gate closing one cycle early, and a gate per lane without the
+hold multiplexers.
+
+Clock trees
+~~~~~~~~~~~
+
+The two unit gates get trees like the unit gates of 2.0. The entry groups
+change the tree rules. Behind ``u_gate_trk`` an entry group is 35 registers
+in the lane band, and a tree of its own in the usual form (pair, root,
+branch, leaf) would put the gate's delay on top of the tracker tree's.
+Instead, the entry gates hang on the tracker gate's tree in place of its
+roots and branches, in groups of up to eight within 300 um, each group on a
+pair stage beside the tree's head with repeaters where the way is long. Each
+entry gate drives the leaves over its registers itself. A gate with two
+leaves (about 0.3 ns at ss) replaces a root and a branch (about 0.38 ns), so
+the entry groups arrive no later than the tracker group and are padded up to
+the common arrival at their leaves, behind the gate, where the delay cells
+toggle only on a write. ``gating/settings.tcl`` holds these rules.
+
+The entry registers feed the lanes on ``clk_rot``, so they are sinks on paths
+between related domains and are held to the alignment limit (0.5 ns at ss
+and ff, 2.0 at 0.479 ns) with every other such sink and every SRAM clock pin.
+
+Layout
+~~~~~~
+
+5.0 runs the 2.0 flow from synthesis on the patched copy (``gating/``, the
+1.1, 1.2 and 2.0 patches and ``gating/rtl.patch``), with 2.0's floorplan,
+power grid, macro places, pins and constraints, and the 1.1 spares added at
+detailed placement. ``signoff/sts_combiner-gating.toml`` judges it against
+the 83.2 MHz limits with the 2.0 layout's outline, pins and ports frozen, and
+the goals of 57.0 mW of power and 7.5 mW in the clock network on 2.0's
+workload at 12.0192 ns.
