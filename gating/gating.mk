@@ -78,3 +78,5 @@ ci-gating: $(GATING_DESIGN)
 
 .PHONY: gating-src gating-synth gating-place gating-cts gating-layout gating-picture gating-own gating-signoff \
         ci-gating
+
+include gating/edges.mk

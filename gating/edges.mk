@@ -1,0 +1,66 @@
+# Edges of the 5.0 clock gates on the workload against the edges that each must pass, counted
+# by a probe in a simulation of the RTL and read from the sign-off activity of the layout.
+# Included by gating/gating.mk.
+
+GATING_EDGES_BUILD ?= $(BUILD)/gedges
+GATING_EDGES_CASE := tests/cases/gate_edges
+GATING_EDGES_PROBE := $(GATING_EDGES_CASE)/gate_edge_probe.sv
+GATING_EDGES_ACTIVITY ?= $(BUILD)/signoff/gating
+GATING_EDGES_CHECK := python3 scripts/gate_edges.py
+
+# The workload in the simulator on a copy of the 5.0 sources ($(1)) with the probe, into $(2).
+# The probe reports after the bench's verdict, so the sim target's test of the last line fails,
+# and the log is judged here instead.
+define gating_edges_sim
+files=$$(python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+  print(" ".join(name.replace(sys.argv[2], sys.argv[3], 1) for name in design["files"] + design["bench"]["files"]))' \
+  $(GATING_DESIGN) $(GATING_SRC) $(1)); \
+models="$(1)/tb/models/memory_clock_check.sv $(addprefix $(1)/,$(MACRO_MODELS))"; \
+$(MAKE) --no-print-directory sim SIM_DIR=$(2) BENCH_FILES="$$models $$files $(GATING_EDGES_PROBE)" \
+  BENCH_RUNS=+test=workload > $(2).out 2>&1; \
+log="$(2)/test=workload.log"
+endef
+
+gating-edges-rtl: $(GATING_DESIGN)
+	@rm -rf $(GATING_EDGES_BUILD)/rtl* && mkdir -p $(GATING_EDGES_BUILD)
+	@start=$$(date +%s); \
+	$(call gating_edges_sim,$(GATING_SRC),$(GATING_EDGES_BUILD)/rtl); \
+	grep -qx 'BENCH PASS' "$$log" || { echo "gating-edges-rtl: the workload did not pass ($$log)"; exit 1; }; \
+	$(GATING_EDGES_CHECK) --log "$$log"; status=$$?; \
+	echo "gating-edges-rtl: $$(( $$(date +%s) - start )) s"; exit $$status
+
+# On the sign-off run of the 5.0 layout, or another run or activity folder
+gating-edges:
+	@$(GATING_EDGES_CHECK) --activity $(GATING_EDGES_ACTIVITY)
+
+# Each line of expected.txt must fail at its gate and at no other: an RTL mutant through the
+# probe, or on the activity path the named gate's output given its input clock's rate
+gating-edges-case: $(GATING_DESIGN)
+	@rm -rf $(GATING_EDGES_BUILD)/cases && mkdir -p $(GATING_EDGES_BUILD)/cases
+	@grep -vE '^(#|$$)' $(GATING_EDGES_CASE)/expected.txt | { \
+	  failed=0; checks=0; \
+	  while IFS='|' read -r name input gate; do \
+	    name=$$(echo $$name); input=$$(echo $$input); gate=$$(echo "$$gate" | sed -e 's/^ *//' -e 's/ *$$//'); \
+	    checks=$$((checks + 1)); copy=$(GATING_EDGES_BUILD)/cases/$$checks-$$name-$$input; \
+	    if [ "$$input" = rtl ]; then \
+	      mkdir -p $$copy/src && cp -r $(GATING_SRC)/rtl $(GATING_SRC)/tb $$copy/src/ && \
+	      patch -s -p1 -d $$copy/src < $(GATING_EDGES_CASE)/$$name.patch || \
+	        { echo "gating-edges-case: $$name.patch does not apply"; failed=1; continue; }; \
+	      $(call gating_edges_sim,$$copy/src,$$copy/sim); \
+	      $(GATING_EDGES_CHECK) --log "$$log" > $$copy/verdict.txt; status=$$?; \
+	    else \
+	      python3 $(GATING_EDGES_CASE)/hold_open.py $(GATING_EDGES_ACTIVITY) "$$gate" $$copy || \
+	        { echo "gating-edges-case: no activity to alter in $(GATING_EDGES_ACTIVITY)"; failed=1; continue; }; \
+	      $(GATING_EDGES_CHECK) --activity $$copy > $$copy/verdict.txt; status=$$?; \
+	    fi; \
+	    differ=$$(sed -n 's/^differs: \([^ ]*\) .*/\1/p' $$copy/verdict.txt | tr '\n' ' ' | sed 's/ $$//'); \
+	    if [ $$status -eq 1 ] && [ "$$differ" = "$$gate" ] && ! grep -qE '^(missing|unknown):' $$copy/verdict.txt; then \
+	      echo "gating-edges-case: $$name on the $$input fails at $$gate as it must"; \
+	    else \
+	      echo "gating-edges-case: $$name on the $$input exits $$status, differing [$$differ] ($$copy/verdict.txt)"; \
+	      failed=1; \
+	    fi; \
+	  done; \
+	  [ $$failed -eq 0 ] && echo "gating-edges-case: all $$checks cases fail as they must"; exit $$failed; }
+
+.PHONY: gating-edges-rtl gating-edges gating-edges-case
