@@ -73,10 +73,12 @@ gating-signoff: gating-layout
 	signoff run $(GATING_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/gating
 
 # Landing: the patched bench on the patched RTL
-ci-gating: $(GATING_DESIGN)
+ci-gating: $(GATING_DESIGN) gating-case-files gating-check-cases
 	signoff run $(GATING_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci_gating
 
 .PHONY: gating-src gating-synth gating-place gating-cts gating-layout gating-picture gating-own gating-signoff \
         ci-gating
 
 include gating/edges.mk
+
+include gating/cases.mk
