@@ -23,7 +23,7 @@ class InputError(Exception):
     pass
 
 
-def expected_edges(packets, arms, receive_cycles, spans, rearm_takes):
+def expected_edges(packets, receive_cycles, spans, rearm_takes):
     """Edges each gate must pass, from the packets that reached TRACK and the RECEIVE spans."""
     edges = {}
     for lane in range(LANES):
@@ -31,9 +31,10 @@ def expected_edges(packets, arms, receive_cycles, spans, rearm_takes):
             block = LANES * index + lane
             edges[ENTRY_GATES[lane * ENTRIES + index]] = sum(1 for blocks in packets if block < blocks)
 
-    # One edge for the restart of every accepted arm, then per packet the start cycle, N slots of
-    # four beats, beats 0 and 1 of the tail slot and three while the CORDIC finishes block 0
-    edges["u_gate_backward"] = arms + sum(1 + 4 * blocks + 2 + 3 for blocks in packets)
+    # One edge for the restart that opens each RECEIVE span, then per packet the start cycle, N
+    # slots of four beats, beats 0 and 1 of the tail slot and three while the CORDIC finishes
+    # block 0. Two arms within one restart's idle cycles open one span and show one restart.
+    edges["u_gate_backward"] = spans + sum(1 + 4 * blocks + 2 + 3 for blocks in packets)
 
     # A take in the last RECEIVE cycle writes its bank two cycles later, after format_open has fallen
     edges["u_gate_format"] = receive_cycles + 2 * spans + rearm_takes
@@ -203,7 +204,7 @@ def main():
     print(f"gate edges: {len(packets)} packets of {', '.join(map(str, packets)) or 'no'} blocks, {arms} arms, "
           f"RECEIVE {receive_cycles} cycles in {spans} spans, {rearm_takes} ended by a re-arm at an STS take")
 
-    expected = expected_edges(packets, arms, receive_cycles, spans, rearm_takes)
+    expected = expected_edges(packets, receive_cycles, spans, rearm_takes)
     print(f"{'class':28} {'gates':>5} {'expected':>9} {'measured':>9}")
     for title, names in CLASSES:
         present = [name for name in names if name in measured]
