@@ -33,19 +33,20 @@ gating-edges-rtl: $(GATING_DESIGN)
 gating-edges:
 	@$(GATING_EDGES_CHECK) --activity $(GATING_EDGES_ACTIVITY)
 
-# Each line of expected.txt must fail at its gate and at no other: an RTL mutant through the
-# probe, or on the activity path the named gate's output given its input clock's rate
+# Each line of expected.txt must fail at its gate and at no other: an RTL mutant (a patch under
+# tests/cases) through the probe, or on the activity path the named gate's output given its
+# input clock's rate
 gating-edges-case: $(GATING_DESIGN)
 	@rm -rf $(GATING_EDGES_BUILD)/cases && mkdir -p $(GATING_EDGES_BUILD)/cases
 	@grep -vE '^(#|$$)' $(GATING_EDGES_CASE)/expected.txt | { \
 	  failed=0; checks=0; \
 	  while IFS='|' read -r name input gate; do \
 	    name=$$(echo $$name); input=$$(echo $$input); gate=$$(echo "$$gate" | sed -e 's/^ *//' -e 's/ *$$//'); \
-	    checks=$$((checks + 1)); copy=$(GATING_EDGES_BUILD)/cases/$$checks-$$name-$$input; \
+	    checks=$$((checks + 1)); copy=$(GATING_EDGES_BUILD)/cases/$$checks-$$(basename $$name)-$$input; \
 	    if [ "$$input" = rtl ]; then \
 	      mkdir -p $$copy/src && cp -r $(GATING_SRC)/rtl $(GATING_SRC)/tb $$copy/src/ && \
-	      patch -s -p1 -d $$copy/src < $(GATING_EDGES_CASE)/$$name.patch || \
-	        { echo "gating-edges-case: $$name.patch does not apply"; failed=1; continue; }; \
+	      patch -s -p1 -d $$copy/src < tests/cases/$$name.patch || \
+	        { echo "gating-edges-case: tests/cases/$$name.patch does not apply"; failed=1; continue; }; \
 	      $(call gating_edges_sim,$$copy/src,$$copy/sim); \
 	      $(GATING_EDGES_CHECK) --log "$$log" > $$copy/verdict.txt; status=$$?; \
 	    else \
