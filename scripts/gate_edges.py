@@ -36,7 +36,7 @@ def expected_edges(packets, receive_cycles, spans, rearm_takes):
     # block 0. Two arms within one restart's idle cycles open one span and show one restart.
     edges["u_gate_backward"] = spans + sum(1 + 4 * blocks + 2 + 3 for blocks in packets)
 
-    # A take in the last RECEIVE cycle writes its bank two cycles later, after format_open has fallen
+    # An STS take in the last RECEIVE cycle writes its bank two cycles later, after format_open has fallen
     edges["u_gate_format"] = receive_cycles + 2 * spans + rearm_takes
     return edges
 
