@@ -16,6 +16,24 @@ proc is_memory_gate {inst} {
   return 0
 }
 
+# Gates clocked from the tree of another gate, and gates whose tree is leaves alone
+proc matches {inst patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern [$inst getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc is_nested_gate {inst} {
+  return [expr {[is_gate $inst] && [matches $inst $::clock_nested_gates]}]
+}
+
+proc is_flat_tree {inst} {
+  return [matches $inst $::clock_flat_trees]
+}
+
 proc is_tree_cell {inst} {
   return [regexp {__(clkbuf|buf|clkinv|inv|clkdlybuf4s[0-9]+|dlygate4sd[0-9])_} [[$inst getMaster] getName]]
 }
@@ -441,28 +459,50 @@ proc build_tree {driver} {
     }
   }
   set sinks {}
+  set nested {}
   foreach iterm [[output_net $driver] getITerms] {
-    if {[$iterm isInputSignal]} {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[is_nested_gate [$iterm getInst]]} {
+      lassign [$iterm getAvgXY] ok x y
+      lappend nested [list $x $y $iterm]
+    } else {
       lappend sinks $iterm
     }
   }
   set loads {}
   set leaves 0
-  foreach cluster [cluster_sinks $sinks $::clock_leaf_fanout] {
-    if {[llength $cluster] <= $::clock_leaf_minimum} {
-      lappend loads {*}$cluster
-    } else {
-      lappend loads [drive_cluster $cluster $::clock_leaf_buffer clock_leaf]
-      incr leaves
+  if {[llength $sinks] > 0} {
+    foreach cluster [cluster_sinks $sinks $::clock_leaf_fanout] {
+      if {[llength $cluster] <= $::clock_leaf_minimum} {
+        lappend loads {*}$cluster
+      } else {
+        lappend loads [drive_cluster $cluster $::clock_leaf_buffer clock_leaf]
+        incr leaves
+      }
     }
   }
+
+  # A flat tree stops at its leaves, which the gate drives itself.
+  if {[is_flat_tree $driver]} {
+    puts [format "cts: tree %-36s %5d sinks, %3d leaves" [$driver getName] [llength $sinks] $leaves]
+    return
+  }
   set branches {}
-  foreach part [bisect $loads $::clock_branch_fanout $::clock_branch_span] {
-    lappend branches [drive_cluster $part $::clock_branch_cell clock_branch]
+  if {[llength $loads] > 0} {
+    foreach part [bisect $loads $::clock_branch_fanout $::clock_branch_span] {
+      lappend branches [drive_cluster $part $::clock_branch_cell clock_branch]
+    }
   }
   lassign [$driver getLocation] driver_x driver_y
   set roots {}
-  foreach part [bisect $branches $::clock_root_fanout $::clock_root_span] {
+  if {[llength $branches] == 0} {
+    set parts {}
+  } else {
+    set parts [bisect $branches $::clock_root_fanout $::clock_root_span]
+  }
+  foreach part $parts {
     set sum_x 0
     set sum_y 0
     foreach item $part {
@@ -494,6 +534,34 @@ proc build_tree {driver} {
     lappend stages [drive_pair [list $stage] [expr {round($driver_x + $share * ($x - $driver_x))}] \
       [expr {round($driver_y + $share * ($y - $driver_y))}] clock_root_pair]
   }
+
+  # Nested gates take the place of a root and its branches: each compact group of them
+  # hangs on a pair stage beside the driver, with repeaters where the way is long, so
+  # that a gate and its leaves come no later than a root, branch and leaf.
+  set groups 0
+  if {[llength $nested] > 0} {
+    foreach part [bisect $nested $::clock_nested_fanout $::clock_nested_span] {
+      set sum_x 0
+      set sum_y 0
+      foreach item $part {
+        incr sum_x [lindex $item 0]
+        incr sum_y [lindex $item 1]
+      }
+      set x [expr {$sum_x / [llength $part]}]
+      set y [expr {$sum_y / [llength $part]}]
+      set distance [um [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
+      set items $part
+      foreach point [lreverse [repeater_points [clock_way $driver_x $driver_y $x $y] $pair_reach]] {
+        set items [list [drive_cluster [lmap item $items {list {*}$point [lindex $item 2]}] $::clock_repeater_cell clock_repeater]]
+        incr repeaters
+      }
+      set offset [expr {min($::clock_pair_offset * $::dbu, 0.1 * $distance * $::dbu)}]
+      set share [expr {$distance > 0 ? $offset / ($distance * $::dbu) : 0.0}]
+      lappend stages [drive_pair $items [expr {round($driver_x + $share * ($x - $driver_x))}] \
+        [expr {round($driver_y + $share * ($y - $driver_y))}] clock_nested_pair]
+      incr groups
+    }
+  }
   set heads 0
   set fanout [expr {[is_gate $driver] ? $::clock_gate_fanout : $::clock_head_fanout}]
   if {[llength $stages] > $fanout} {
@@ -502,8 +570,9 @@ proc build_tree {driver} {
       incr heads
     }
   }
-  puts [format "cts: tree %-36s %5d sinks, %3d leaves, %2d branches, %2d roots, %d repeaters, %d heads" \
-    [$driver getName] [llength $sinks] $leaves [llength $branches] [llength $roots] $repeaters $heads]
+  puts [format "cts: tree %-36s %5d sinks, %3d leaves, %2d branches, %2d roots, %d repeaters, %d heads%s" \
+    [$driver getName] [llength $sinks] $leaves [llength $branches] [llength $roots] $repeaters $heads \
+    [expr {$groups > 0 ? ", $groups nested gate groups" : ""}]]
 }
 
 foreach inst [concat $heads $gates] {
@@ -674,6 +743,22 @@ foreach group $groups {
   # layout keeps the delay cells out of a crowded root. Its lone sink aims one
   # tolerance short, since no leaf averages out a delay cell's step.
   set goal [ceiling $sinks $target]
+
+  # A flat tree is padded at its leaves, behind the gate, where the delay cells toggle
+  # only on the edges that the gate passes.
+  if {[is_flat_tree $inst]} {
+    lappend goals $goal
+    dict for {leaf pins} [by_driver $sinks] {
+      if {[string match clock_leaf* $leaf]} {
+        incr inserted [pad_to [get_pins $leaf/A] $pins $goal]
+      } else {
+        foreach pin $pins {
+          incr inserted [pad_to $pin [list $pin] $goal]
+        }
+      }
+    }
+    continue
+  }
   if {[is_memory_gate $inst]} {
     set input [pin_of [lindex [lmap load [net_loads [output_net $inst]] {lindex $load 2}] 0]]
     if {$clock_memory_pads_at_pin} {

@@ -114,6 +114,12 @@ set clock_memory_gates {u_gate_bank* u_gate_feature_* u_gate_state_*}
 # Memory gates sit this far below the roots, so that the unit gates keep their places beside the muxes
 set clock_memory_gate_drop 40.0
 set clock_memory_buffer sky130_fd_sc_hd__clkbuf_8
+# Gates clocked from another gate's tree, which hang on it in groups in place of its roots,
+# and gates whose trees are leaves alone, where a layout has them
+set clock_nested_gates {}
+set clock_nested_fanout 8
+set clock_nested_span 300.0
+set clock_flat_trees {}
 set clock_head_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_delay_cells {sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1}
 set clock_tolerance 0.03

@@ -33,11 +33,11 @@ $(GATING_SDC): $(GATING_DESIGN)
 
 gating-src: $(GATING_DESIGN)
 
-# The 2.0 flow on the patched copy: the pins of the 1.0 layout, which 2.0 keeps, and the
-# spares of release 1.1 added at detailed placement
-GATING_MAKE = LAYOUT_SPARES=power/spares.tcl LAYOUT_PINS=$(FINAL).def $(MAKE) --no-print-directory \
-  BUILD=$(GATING_BUILD) RTL="$(GATING_RTL)" SDC=$(GATING_SDC) \
-  LAYOUT_COMMON="$(LAYOUT_COMMON) power/spares.tcl eco/spares.tcl $(FINAL).def"
+# The 2.0 flow on the patched copy: the pins of the 1.0 layout, which 2.0 keeps, the
+# spares of release 1.1 added at detailed placement, and the 5.0 tree settings
+GATING_MAKE = LAYOUT_SPARES=power/spares.tcl LAYOUT_PINS=$(FINAL).def LAYOUT_GRADE=gating/settings.tcl \
+  $(MAKE) --no-print-directory BUILD=$(GATING_BUILD) RTL="$(GATING_RTL)" SDC=$(GATING_SDC) \
+  LAYOUT_COMMON="$(LAYOUT_COMMON) power/spares.tcl eco/spares.tcl gating/settings.tcl $(FINAL).def"
 
 gating-synth: $(GATING_DESIGN)
 	@$(GATING_MAKE) synth
