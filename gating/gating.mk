@@ -58,10 +58,12 @@ gating-picture: gating-layout
 	@$(GATING_MAKE) layout-picture
 
 # Own checks on the 5.0 layout: clock figures at every corner, scan shift, reset in four
-# states on the patched RTL, floorplan rules and SRAM pins
+# states on the patched RTL, floorplan rules, SRAM pins, and the gates' edges in the
+# activity of the sign-off power run
 gating-own: gating-layout
 	@status=0; \
 	$(GATING_MAKE) layout-clocks || status=1; \
+	$(MAKE) --no-print-directory gating-edges || status=1; \
 	$(MAKE) --no-print-directory scan-sim SCAN_SOURCE=$(GATING_LAYOUT) SCAN_SIM_DIR=$(GATING_BUILD)/scansim || status=1; \
 	$(MAKE) --no-print-directory xcheck RTL="$(GATING_RTL)" XCHECK_BENCH_DIR=$(GATING_SRC)/tb \
 	  XCHECK_DIR=$(GATING_BUILD)/xcheck || status=1; \
@@ -73,7 +75,7 @@ gating-signoff: gating-layout
 	signoff run $(GATING_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/gating
 
 # Landing: the patched bench on the patched RTL
-ci-gating: $(GATING_DESIGN) gating-case-files gating-check-cases
+ci-gating: $(GATING_DESIGN) gating-case-files gating-check-cases gating-edges-rtl gating-edges-case
 	signoff run $(GATING_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci_gating
 
 .PHONY: gating-src gating-synth gating-place gating-cts gating-layout gating-picture gating-own gating-signoff \
