@@ -57,7 +57,7 @@ def late_window(case, packet, start, block=0):
 
 def case_back_to_back():
     case = GatingCase("back_to_back", "packets back to back at other offsets and block counts, "
-                    "each armed in IDLE once the last has completed")
+                      "each armed in IDLE once the last has completed")
     packets = ((801, 64, 30.0), (802, 64, -25.0), (803, 13, 18.0), (804, 3, -8.0),
                (805, 37, 12.0), (806, 64, -35.0))
     for number, (seed, blocks, ppm) in enumerate(packets):
@@ -72,7 +72,7 @@ def case_back_to_back():
 
 def case_rearm():
     case = GatingCase("rearm", "arms in RECEIVE: before STS window 0, after many windows, at once "
-                    "and twice in a row, and before the last window")
+                      "and twice in a row, and before the last window")
     good_packet(case, 811, 64, ppm=22.0,
                 title="N = 64, which fills every lane-table entry and finishes the backward pass")
 
@@ -126,10 +126,11 @@ def case_rearm():
 
 def case_late_windows():
     case = GatingCase("late_windows", "windows after the Nth while the backward pass runs, while "
-                    "the lanes combine and after completion, then a window in IDLE before an arm")
+                      "the lanes combine and after completion, then a window in IDLE before an arm")
 
-    # With N = 64, TRACK takes about 1,050 cycles from cir_last (four clk_trk cycles a
-    # block), and COMBINE about 2,100 more
+    # With N = 64 the RTL spends about 1,150 cycles in TRACK after cir_last, then about
+    # 2,060 in COMBINE. The model only bounds the completion, so every window but the
+    # last must land before its earliest completion and the last after its latest.
     case.comment("N = 64 at +15 ppm with windows 171 and 700 cycles after the start of "
                  "window 63 (backward pass), 1,700 and 2,700 (combine) and 6,000 (IDLE)")
     packet = channel.make_packet(821, 64, ppm=15.0)
@@ -141,7 +142,8 @@ def case_late_windows():
     for number, offset in enumerate((171, 700, 1700, 2700, 6000)):
         start = starts[-1] + offset
         if earliest < start - last_tap <= latest:
-            raise AssertionError("late_windows: window at +%d lands in the model's busy span" % offset)
+            raise AssertionError("late_windows: window at +%d may land before or after completion"
+                                 % offset)
         late_window(case, packet, start, block=number)
     case.finish(expect={0x24: flags("DROPPED")})
 
