@@ -679,3 +679,265 @@ T5 are in ``tests/cases/floorplan_portrait``.
        a synchronizer's first stage.
      - sign-off ``clocks`` (port skew at ss, tt and ff) on the next portrait
        layout
+
+Release 5.0
+-----------
+
+Rows C1 to C4 and V1 to V10 come from the low-power base layer of release
+5.0, from a reading of its specification section against the requirements
+alone. Its cases were worked at the mode changes (arming after ``rst_n``,
+packets back to back, re-arms, aborts, resets and test mode) and against the
+clock, slew, power and area budgets, with cell delays and slews read from the
+PDK's ss tables at 1.60 V and 100 C. The mutants named in C2, C3, V1 and V4
+are in ``tests/cases/gating_mutants``, and ``make gating-check-cases`` runs
+each against the 5.0 bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - shown by
+   * - C1
+     - A formatter gate around every ``clk_cir`` register of the receiver,
+       open only around RECEIVE, stops the logic that works outside it. After
+       ``rst_n`` the first arm crosses from ``hclk`` into a handshake end that
+       takes no edge, so RECEIVE never starts. After packet 1 of a pair sent
+       back to back, the framing state stays frozen at packet 1's end and
+       packet 2 hangs at its first block start. A re-arm during RECEIVE
+       reaches a stopped sequencer, and the new packet's first window is
+       stored as the next STS block of the old one. A window after the Nth
+       arrives with the framing state stopped and is never flagged.
+     - high
+     - The gate covers only the tap stage, the bank-write word and the peak
+       and shift registers (75 registers). The pin registers, framing state,
+       sequencer, saturation counter and handshake ends stay on the ungated
+       ``clk_cir``, because each of them works in every phase.
+     - the 5.0 bench on the cases in ``tests/cases/gating`` (arming from IDLE
+       after ``rst_n``, two packets back to back with different frequency
+       offsets, a re-arm during RECEIVE, a window after the Nth), on RTL and
+       in sign-off's gate-level run on the routed netlist
+   * - C2
+     - A backward-pass and rotator gate that opens only after ``cir_last``
+       misses the ``restart`` cycle early in RECEIVE. Packet 1 of a pair
+       ends with ``active``, ``finished`` and ``track_done`` at 1, and they
+       stay so through packet 2's RECEIVE. Packet 2 then enters TRACK with
+       ``track_done`` already set, the lanes start on the table that packet
+       1's pass wrote, and packet 2 is combined with packet 1's rotations.
+     - high
+     - The enable is the tracker running (``phase`` not IDLE) and one of the
+       ``restart`` cycle, the cycle that starts the pass, the active pass or
+       a busy CORDIC. These are exactly the cycles in which the 190
+       registers change state.
+     - mutant ``backward_no_restart``, which must fail the back-to-back run
+       (``make gating-check-cases``), and ``make gating-equivalence`` against
+       2.0 with the gate taken as an enable
+   * - C3
+     - A gate per lane, with the entries' hold multiplexers removed, passes
+       each write to all 16 entries of the lane. The backward pass writes the
+       blocks from N - 1 down to 0, so afterwards every entry of lane j holds
+       the word of block j, the last one written, and every block of the lane
+       is rotated as block j. An entry gate decoded from a neighbour's lane or
+       index loses a block in the same way.
+     - high
+     - One gate per entry (64), each enabled by ``lt_we`` with its own
+       ``lt_lane`` and ``lt_index``, so that it passes only the edge of its
+       entry's write. A gate per lane would have to keep the 2,240
+       multiplexers and would save little.
+     - mutants ``lane_gate`` and ``entry_neighbour``, each of which must fail
+       a bench run on a packet whose blocks have different rotations (``make
+       gating-check-cases``)
+   * - C4
+     - A surplus edge, such as a backward gate left open through the whole
+       tracker phase, changes no output because every gated register keeps
+       its state on it, so every bench run passes. A monitor counting each
+       gate's edges would have to be bound into the design, and sign-off's
+       design check refuses monitors bound into the design.
+     - medium
+     - ``scripts/gate_edges.py`` counts each gate's output edges in the power
+       workload's activity against the edges per packet that the
+       specification gives, 192 for the entry gates and 789 for the backward
+       gate on three packets of 64 blocks.
+     - ``make gating-edges`` on the workload, and ``make gating-edges-case``,
+       where a count with a surplus edge must fail
+   * - V1
+     - A 5.0 layout reads ``ID`` 0x53540200, because the revision change was
+       lost from the patch or a 2.0 netlist was released under the 5.0 name.
+       ``ID`` is the only thing that tells the two base layers apart, so
+       software takes the part for 2.0.
+     - medium
+     - ``ID`` is 0x53540500 (base-layer revision 5, metal revision 0) in
+       ``gating/rtl.patch``, and the 5.0 bench patch expects it.
+     - the bench's ``ahb`` run on RTL and in sign-off's gate-level run on the
+       routed netlist, and mutant ``old_id``, which must fail the ``ahb`` run
+       (``make gating-check-cases``)
+   * - V2
+     - With ``test_mode`` at 1 every entry gate is forced open, and with the
+       hold multiplexers gone every entry takes ``lt_data`` on every
+       ``clk_trk`` edge. A packet whose blocks have different rotations ends
+       its backward pass with all 64 entries holding the CORDIC's last
+       output word, and every block is combined with that one rotation,
+       where 2.0 keeps each entry's own word in test mode. The equivalence
+       holds ``test_mode`` at 0, so nothing compares the two.
+     - medium
+     - Take the test enable of the 66 new gates from the scan enable instead
+       of ``test_mode``. Shift still clocks every register, and outside shift
+       the entries keep their words, as in 2.0. Failing that, the
+       specification states that the result stream carries no defined values
+       with ``test_mode`` at 1.
+     - not shown yet: a gating case with ``test_mode`` at 1 and blocks of
+       different rotations, compared with the model on RTL and the routed
+       netlist (the locked bench's ``test_mode`` run shows it only where it
+       compares result values)
+   * - V3
+     - In scan capture ``test_mode`` is 1, so each entry gate's test enable
+       overrides its enable, and the lane table's write decode (``lt_we``
+       with ``lt_lane`` and ``lt_index``, 64 enables) drives nothing that a
+       capture can observe. In 2.0 the same decode drove the hold
+       multiplexers' selects and was observed through the entries. A defect
+       that holds one entry's enable at 0 then passes every scan pattern,
+       and in use block 4i + j is combined with a stale or reset word. The
+       enables of ``u_gate_backward`` and ``u_gate_format`` are lost to
+       capture in the same way.
+     - medium
+     - The change of V2, so that capture cycles follow the enables. The
+       specification then states which registers a capture clocks.
+     - not shown yet: a capture pattern in the scan simulation (``make
+       gating-own``) that shifts in ``lt_we`` at 1 with one lane and index,
+       pulses one capture and expects only that entry to change
+   * - V4
+     - A formatter gate that closes one cycle early, with ``format_open``
+       cleared together with RECEIVE (mutant ``format_early_close``), is
+       hidden by the pending-write term. Taps come one per ``clk_cir`` cycle
+       within a window, so when RECEIVE ends the take before the last one
+       still has its bank write pending in the cycle after RECEIVE, and that
+       holds the gate open for the edge the mutant drops. The mutant acts
+       only where a re-arm, or an abort that ends RECEIVE the same way,
+       falls in the cycle of a window's first take. That tap's bank write is
+       then lost, and the tap stays in the tap stage until the next packet's
+       first open edge writes it into a bank, before any tap of that packet,
+       which then writes the word again or never reads it. Both effects
+       belong to the abandoned packet, so no bench run can fail the mutant.
+     - medium
+     - The run named for ``format_early_close`` is the formatter's
+       sequential check in ``make gating-equivalence``, where the banks'
+       write port is an output, or the edge count on a re-arm case, where
+       the mutant passes one edge fewer. The re-arm case places its re-arm
+       in the cycle of a window's first take.
+     - not shown yet by a bench run, and ``make gating-check-cases`` shows
+       it only where it names one of these runs for ``format_early_close``
+   * - V5
+     - The edge count runs on the power workload alone, three packets of 64
+       blocks, so a surplus edge that appears only in a short packet, an
+       abort or a re-arm is found by no run. For example, a backward gate
+       whose enable stays true until the slot count reaches 64 instead of N
+       passes 263 edges on a 10-block packet, where 4N + 7 = 47 are due. It
+       changes no state and still gives 789 on the workload. The table also
+       gives no count for a packet that a re-arm or a framing abort ends in
+       RECEIVE.
+     - medium
+     - The count also runs on the activity of each case in
+       ``tests/cases/gating``, and the table gives each count: an entry edge
+       for each of the N blocks, 4N + 7 backward edges for a packet that
+       reaches its pass and only the ``restart`` edge for one ended in
+       RECEIVE, and the formatter's open cycles as the union of the cycles
+       around RECEIVE and the pending writes.
+     - not shown yet: ``make gating-edges`` on the cases' activity, with a
+       packet shorter than 64 blocks among them (``make gating-edges-case``
+       shows only that the script fails on a wrong count)
+   * - V6
+     - The section says that nothing reads the formatter's registers outside
+       RECEIVE, but two cases reach them there. The saturation counter stays
+       ungated because it works in every phase, and it counts clamped taps.
+       The last open edge, one cycle after RECEIVE, loads the tap stage from
+       whatever the pins hold, so a full-scale input in that cycle leaves
+       ``tap_clamped`` at 1 until the next packet, where 2.0 reloads it on
+       the next edge. And a tap taken just before ``rst_n`` stays in the tap
+       stage through the reset if ``tap_valid`` has no reset of its own,
+       because the gate is closed in reset. The first open edge after the
+       next arm then writes it into a bank.
+     - low
+     - The specification lists what each formatter register holds outside
+       RECEIVE and after ``rst_n``, the saturation count is qualified by
+       ``tap_valid``, and ``tap_valid`` and ``bank_wr_csb`` are reset
+       asynchronously, as the entries are. The sequential check has the
+       saturation count among its outputs and starts from reset.
+     - ``make gating-equivalence`` where its sequential check covers the
+       saturation count. Not shown yet are the window-after-the-Nth case with
+       a full-scale input in the cycle after RECEIVE, and a case with
+       ``rst_n`` in the cycle after a take followed by an arm.
+   * - V7
+     - The entry gate is set against a root and a branch at ss only, a gate
+       with two leaves at about 0.30 ns against about 0.38 ns, so the entry
+       groups come 0.08 ns early and are padded. In the PDK's ss tables
+       ``sdlclkp_4`` takes 0.30 ns only up to about 7 fF of load. With two
+       leaf inputs and their wire, about 20 fF, it takes 0.36 ns, and 0.40 ns
+       with 200 ps at its clock pin, which the long ways to the lane band
+       can reach. That is later than the root and branch it replaces. The
+       smallest pads are coarse against 0.08 ns (``clkbuf_1`` about 0.18 ns,
+       ``clkdlybuf4s15_1`` about 0.35 ns at ss), so one pad overshoots by
+       0.1 ns or more. The entries launch into the lanes on ``clk_rot``, and
+       2.0's alignment leaves 21 ps (0.479 of 0.5 ns). No figure is given at
+       ff.
+     - high
+     - Each entry group's arrival is derived at ss and ff from its way, its
+       repeaters and the gate's real load, and is trimmed with the gate's
+       load and the leaf drive instead of delay cells. A group that arrives
+       late gets a pair stage nearer to it. The trial tree is held to the
+       alignment limit before routing.
+     - the trial tree on the 5.0 placement (``make gating-cts``, insertion
+       and alignment at ss), then the clock report at ss, tt and ff and
+       sign-off ``clocks`` on the routed 5.0 layout
+   * - V8
+     - The entry groups are padded at their leaves with delay cells. A delay
+       cell that stands in for a leaf and drives half an entry, 17 or 18 scan
+       flip-flops at 2.3 fF of clock pin each plus their wire (about 45 fF),
+       gives about 0.68 ns of slew at ss (``clkdlybuf4s15_1``) against a
+       clock slew limit of 210 ps at ss, 150 ps at tt and 103 ps at ff. Even
+       ``clkbuf_4`` there gives about 0.23 ns.
+     - medium
+     - A pad stands ahead of a leaf and drives only that leaf's input, and
+       each leaf is strong enough for its 17 or 18 pins (``clkbuf_8`` gives
+       about 0.15 ns there at ss). The clock report reads the slew at the 64
+       gates, their pads and the leaves behind them.
+     - the clock report at ss, tt and ff on the routed 5.0 layout, and
+       sign-off ``electrical``
+   * - V9
+     - The section sets the goals (57.0 mW in all, 7.5 mW in the clock
+       network) but gives no expected 5.0 figure. Taken pro rata by register
+       count from the 2.0 table, the most the three groups can save is
+       5.05 mW: 2.189 mW of entry registers, 1.682 mW of tracker clock cells
+       behind them, 0.328 mW for the backward group and 0.853 mW for the
+       formatter. The total needs 3.635 mW of it, 72%. Against that, the 64
+       gates, their pair stages and ways still take every open tracker edge
+       (99% of the workload), the entries' share of register power is below
+       pro rata because their data never moves while the smoother's
+       registers switch, and the formatter stays clocked through every
+       RECEIVE cycle. The clock cells in the table also add to only 7.906 of
+       the 8.399 mW, and the rest is not placed.
+     - medium
+     - The expected 5.0 figure is derived from 2.0's power report per
+       instance group (the entries, the 190 and the 75 registers) with the
+       new gates' own power added. In reserve, the entry gates hang behind
+       ``u_gate_backward``, whose enable covers every write since ``lt_we``
+       is the CORDIC's valid, so that the gates and their ways take 789 edges
+       on the workload instead of every tracker edge.
+     - sign-off ``power`` and ``goals`` (``signoff run
+       signoff/sts_combiner-gating.toml``), an estimate on the SRAMs'
+       typical-only model
+   * - V10
+     - At 2.0's fixed outline, 5.0 removes the 2,240 hold multiplexers
+       (about 25,200 um2 at ``mux2_1``'s 11.26 um2) and adds 66 ``sdlclkp_4``
+       (about 1,490 um2), 64 enable decoders and the pads. The placed cell
+       count falls by about 2,000, some 5% of the 38,000, and the cell area
+       by about 23,000 um2. The section gives neither figure, though the
+       floorplan check holds the placed utilization.
+     - low
+     - The specification states the expected cell count and utilization of
+       5.0, and the floorplan check takes them as 5.0's own. The outline
+       stays, because the part is a drop-in replacement for 2.0.
+     - not shown yet: the floorplan check on the 5.0 placement (``make
+       gating-place``)
