@@ -35,13 +35,21 @@ gating-edges:
 
 # Each line of expected.txt must fail at its gate and at no other: an RTL mutant (a patch under
 # tests/cases) through the probe, or on the activity path the named gate's output given its
-# input clock's rate
+# input clock's rate. The activity lines need a sign-off power run of the 5.0 layout, so a
+# landing runs the RTL lines alone (gating-edges-case-rtl) and the own checks run them all.
+GATING_EDGES_INPUTS ?= rtl activity
+
+gating-edges-case-rtl:
+	@$(MAKE) --no-print-directory gating-edges-case GATING_EDGES_INPUTS=rtl
+	@echo "gating-edges-case-rtl: the activity lines were not run; they run with gating-own"
+
 gating-edges-case: $(GATING_DESIGN)
 	@rm -rf $(GATING_EDGES_BUILD)/cases && mkdir -p $(GATING_EDGES_BUILD)/cases
 	@grep -vE '^(#|$$)' $(GATING_EDGES_CASE)/expected.txt | { \
 	  failed=0; checks=0; \
 	  while IFS='|' read -r name input gate; do \
 	    name=$$(echo $$name); input=$$(echo $$input); gate=$$(echo "$$gate" | sed -e 's/^ *//' -e 's/ *$$//'); \
+	    case " $(GATING_EDGES_INPUTS) " in *" $$input "*) ;; *) echo "gating-edges-case: $$name on the $$input not run here"; continue;; esac; \
 	    checks=$$((checks + 1)); copy=$(GATING_EDGES_BUILD)/cases/$$checks-$$(basename $$name)-$$input; \
 	    if [ "$$input" = rtl ]; then \
 	      mkdir -p $$copy/src && cp -r $(GATING_SRC)/rtl $(GATING_SRC)/tb $$copy/src/ && \
@@ -64,4 +72,4 @@ gating-edges-case: $(GATING_DESIGN)
 	  done; \
 	  [ $$failed -eq 0 ] && echo "gating-edges-case: all $$checks cases fail as they must"; exit $$failed; }
 
-.PHONY: gating-edges-rtl gating-edges gating-edges-case
+.PHONY: gating-edges-rtl gating-edges gating-edges-case gating-edges-case-rtl

@@ -64,6 +64,7 @@ gating-own: gating-layout
 	@status=0; \
 	$(GATING_MAKE) layout-clocks || status=1; \
 	$(MAKE) --no-print-directory gating-edges || status=1; \
+	$(MAKE) --no-print-directory gating-edges-case || status=1; \
 	$(MAKE) --no-print-directory scan-sim SCAN_SOURCE=$(GATING_LAYOUT) SCAN_SIM_DIR=$(GATING_BUILD)/scansim || status=1; \
 	$(MAKE) --no-print-directory xcheck RTL="$(GATING_RTL)" XCHECK_BENCH_DIR=$(GATING_SRC)/tb \
 	  XCHECK_DIR=$(GATING_BUILD)/xcheck || status=1; \
@@ -75,7 +76,7 @@ gating-signoff: gating-layout
 	signoff run $(GATING_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/gating
 
 # Landing: the patched bench on the patched RTL
-ci-gating: $(GATING_DESIGN) gating-case-files gating-check-cases gating-edges-rtl gating-edges-case
+ci-gating: $(GATING_DESIGN) gating-case-files gating-check-cases gating-edges-rtl gating-edges-case-rtl
 	signoff run $(GATING_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci_gating
 
 .PHONY: gating-src gating-synth gating-place gating-cts gating-layout gating-picture gating-own gating-signoff \
