@@ -484,8 +484,12 @@ proc build_tree {driver} {
     }
   }
 
-  # A flat tree stops at its leaves, which the gate drives itself.
+  # A flat tree stops at its leaves, behind one buffer where there are several, so that
+  # the gate drives a short net.
   if {[is_flat_tree $driver]} {
+    if {[llength $loads] > 1} {
+      drive_cluster $loads $::clock_flat_root_cell clock_flat_root
+    }
     puts [format "cts: tree %-36s %5d sinks, %3d leaves" [$driver getName] [llength $sinks] $leaves]
     return
   }
@@ -562,10 +566,12 @@ proc build_tree {driver} {
       incr groups
     }
   }
+  # The nested groups' pairs stay on the driver itself, ahead of any head buffer.
   set heads 0
   set fanout [expr {[is_gate $driver] ? $::clock_gate_fanout : $::clock_head_fanout}]
-  if {[llength $stages] > $fanout} {
-    foreach part [bisect $stages $::clock_head_fanout] {
+  set headed [lrange $stages 0 end-$groups]
+  if {[llength $headed] > $fanout} {
+    foreach part [bisect $headed $::clock_head_fanout] {
       drive_cluster [lmap item $part {list $driver_x $driver_y [lindex $item 2]}] $::clock_head_buffer clock_head
       incr heads
     }

@@ -120,6 +120,7 @@ set clock_nested_gates {}
 set clock_nested_fanout 8
 set clock_nested_span 300.0
 set clock_flat_trees {}
+set clock_flat_root_cell sky130_fd_sc_hd__clkbuf_16
 set clock_head_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_delay_cells {sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1}
 set clock_tolerance 0.03
