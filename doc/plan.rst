@@ -2089,7 +2089,7 @@ enable is decoded from registers of the gate's own clock domain, or of
 gate                      clock in            enable                                    registers
 ========================= =================== ========================================= =========
 entry gates (64)          ``clk_trk`` behind  ``lt_we`` and ``lt_lane`` = j and         35 each
-                          ``u_gate_trk``      ``lt_index`` = i (block 4i + j)
+                          ``u_gate_backward`` ``lt_index`` = i (block 4i + j)
 ``u_gate_backward``       ``clk_trk`` root    tracker running (``phase`` not IDLE) and  190
                                               (``restart``, or the backward pass
                                               active or starting, or the CORDIC busy)
@@ -2106,6 +2106,10 @@ Lane-table entries
    and take ``lt_data`` on every edge that reaches them. A gate per lane
    would clock all 16 entries of the lane on each write to it, so it would
    have to keep the multiplexers. The entries keep their asynchronous reset.
+   The gates take their clock behind ``u_gate_backward``, which is open in
+   every cycle of a write, since ``lt_we`` is the CORDIC's valid register
+   and a busy CORDIC opens that gate. Their inputs then toggle only while
+   the backward pass works, not on every tracker edge.
 
 Backward pass and rotator
    The backward pass's slot sequence and smoothed state, the rotator's
@@ -2157,8 +2161,13 @@ entry (j, i)                 one if block 4i + j is below N, else none
                              while the CORDIC finishes block 0
 ``u_gate_format``            the RECEIVE cycles and one either side of them,
                              and one more where a re-arm ends RECEIVE in the
-                             cycle of a take
+                             cycle of an STS take
 ============================ =================================================
+
+The restart edge comes once per RECEIVE span, since two arms within one
+restart's four IDLE cycles give a single tag change in the tracker. A packet
+that a re-arm or an abort ends in RECEIVE passes its restart edge alone. A
+preamble take writes no bank, so a re-arm in its cycle adds no formatter edge.
 
 The tracker group keeps 330 registers (the smoother, the multiplier, the
 tag and phase samples and the capture register). On the workload (three
@@ -2170,11 +2179,25 @@ Verification
 
 The locked bench runs with the 1.1, 1.2 and 2.0 bench patches and a 5.0
 patch (``gating/bench.patch``). The patch changes the expected ``ID`` and
-adds runs on cases that the model writes into ``tests/cases/gating/``, which
-start each gated unit from every phase: two packets back to back with
-different frequency offsets, arming from IDLE after ``rst_n``, a re-arm
-during RECEIVE and a window after the Nth. No check is removed or weakened.
-The same runs pass on the routed netlist in sign-off's gate-level run.
+puts cases that the model writes into ``tests/cases/gating/``
+(``model/gen_gating_cases.py``) at the head of the case and backpressure
+runs, since sign-off takes at most twelve bench runs and the locked bench
+has twelve. The cases start each gated unit from every phase: six packets
+back to back at different frequency offsets and block counts, arming from
+IDLE after the resets at the start of each case file, four re-arms during
+RECEIVE, and windows after the Nth that land in TRACK, COMBINE and IDLE. No
+check is removed or weakened. The same runs pass on the routed netlist in
+sign-off's gate-level run. A re-arm in the very cycle of a take cannot be
+made from a case file, because the bench holds the stream quiet while an arm
+crosses; the edge count's rules for it were checked on a scratch copy of the
+bench only.
+
+In test mode every new gate is open, as every 2.0 gate is, so scan shift
+clocks every register. A capture then loads each entry with ``lt_data``
+where 2.0's hold multiplexers kept its word, and the 64 write decodes and
+the two unit enables drive nothing that a capture observes. The result
+stream has no defined values with ``test_mode`` at 1. Scan shift through all
+eight chains is checked on the final netlist.
 
 The equivalence proves the 5.0 RTL equal to 2.0's but for the ``ID`` bits,
 with each new gate taken as an enable on the registers behind it and
@@ -2191,17 +2214,17 @@ Clock trees
 ~~~~~~~~~~~
 
 The two unit gates get trees like the unit gates of 2.0. The entry groups
-change the tree rules. Behind ``u_gate_trk`` an entry group is 35 registers
-in the lane band, and a tree of its own in the usual form (pair, root,
-branch, leaf) would put the gate's delay on top of the tracker tree's.
-Instead, the entry gates hang on the tracker gate's tree in place of its
+change the tree rules. Behind ``u_gate_backward`` an entry group is 35
+registers in the lane band, and a tree of its own in the usual form (pair,
+root, branch, leaf) would put the gate's delay on top of the backward tree's.
+Instead, the entry gates hang on the backward gate's tree in place of its
 roots and branches, in groups of up to eight within 300 um, each group on a
-pair stage beside the tree's head with repeaters where the way is long. Each
-entry gate drives the leaves over its registers itself. A gate with two
-leaves (about 0.3 ns at ss) replaces a root and a branch (about 0.38 ns), so
-the entry groups arrive no later than the tracker group and are padded up to
-the common arrival at their leaves, behind the gate, where the delay cells
-toggle only on a write. ``gating/settings.tcl`` holds these rules.
+pair stage beside the gate, ahead of its head buffer, with repeaters where
+the way is long. An entry's registers lie across the lane table by bit, so
+its leaves spread over several hundred microns, and each entry gate drives
+one buffer over them. The entry groups are padded up to the common arrival
+at their leaves, behind the gate, where the delay cells toggle only on a
+write. ``gating/settings.tcl`` holds these rules.
 
 The entry registers feed the lanes on ``clk_rot``, so they are sinks on paths
 between related domains and are held to the alignment limit (0.5 ns at ss
