@@ -10,23 +10,40 @@ GATING_EDGES_CHECK := python3 scripts/gate_edges.py
 
 # The workload in the simulator on a copy of the 5.0 sources ($(1)) with the probe, into $(2).
 # The probe reports after the bench's verdict, so the sim target's test of the last line fails,
-# and the log is judged here instead.
+# and the log is judged here instead. A third argument names other bench runs (separated by ;).
 define gating_edges_sim
 files=$$(python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
   print(" ".join(name.replace(sys.argv[2], sys.argv[3], 1) for name in design["files"] + design["bench"]["files"]))' \
   $(GATING_DESIGN) $(GATING_SRC) $(1)); \
 models="$(1)/tb/models/memory_clock_check.sv $(addprefix $(1)/,$(MACRO_MODELS))"; \
 $(MAKE) --no-print-directory sim SIM_DIR=$(2) BENCH_FILES="$$models $$files $(GATING_EDGES_PROBE)" \
-  BENCH_RUNS=+test=workload > $(2).out 2>&1; \
+  BENCH_RUNS="$(or $(3),+test=workload)" > $(2).out 2>&1; \
 log="$(2)/test=workload.log"
 endef
+
+# The workload, and the bench runs whose packets end in their pass: the 5.0 cases (short
+# packets, packets back to back, re-arms, windows after the Nth) and the register test. The
+# runs with a core reset cut packets short, which the rules do not cover.
+GATING_EDGES_RUNS := +test=workload;$\
+  +test=cases +files=gating/back_to_back,packet64,ppm_plus40,ppm_minus40;$\
+  +test=cases +files=gating/late_windows,short_packets,saturation,edges;$\
+  +test=cases +files=gating/rearm,framing,arming;$\
+  +test=backpressure +files=gating/late_windows,short_packets,saturation +seed=3;$\
+  +test=backpressure +files=gating/rearm,short_packets,arming +seed=7;$\
+  +test=reset_ahb +seed=3;+test=ahb
 
 gating-edges-rtl: $(GATING_DESIGN)
 	@rm -rf $(GATING_EDGES_BUILD)/rtl* && mkdir -p $(GATING_EDGES_BUILD)
 	@start=$$(date +%s); \
-	$(call gating_edges_sim,$(GATING_SRC),$(GATING_EDGES_BUILD)/rtl); \
-	grep -qx 'BENCH PASS' "$$log" || { echo "gating-edges-rtl: the workload did not pass ($$log)"; exit 1; }; \
-	$(GATING_EDGES_CHECK) --log "$$log"; status=$$?; \
+	$(call gating_edges_sim,$(GATING_SRC),$(GATING_EDGES_BUILD)/rtl,$(GATING_EDGES_RUNS)); \
+	status=0; runs=0; \
+	for log in $(GATING_EDGES_BUILD)/rtl/*.log; do \
+	  runs=$$((runs + 1)); \
+	  grep -qx 'BENCH PASS' "$$log" || { echo "gating-edges-rtl: $$log did not pass"; status=1; continue; }; \
+	  echo "gating-edges-rtl: $$(basename $$log .log)"; \
+	  $(GATING_EDGES_CHECK) --log "$$log" || status=1; \
+	done; \
+	[ $$runs -eq 8 ] || { echo "gating-edges-rtl: $$runs logs, 8 runs expected"; status=1; }; \
 	echo "gating-edges-rtl: $$(( $$(date +%s) - start )) s"; exit $$status
 
 # On the sign-off run of the 5.0 layout, or another run or activity folder
