@@ -211,6 +211,9 @@ equivalence-placed: eqcheck-placed
 # Equivalence of the 2.0 RTL with the 1.2 RTL, clock gates as enables
 include $(TOOLS)/power_eq.mk
 
+# Equivalence of the 5.0 RTL with the 2.0 RTL, the new clock gates as enables
+include $(TOOLS)/gating_eq.mk
+
 # Equivalence of the 3.0 RTL with the 2.0 RTL
 include $(TOOLS)/fast_eq.mk
 
