@@ -76,7 +76,7 @@ gating-signoff: gating-layout
 	signoff run $(GATING_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/gating
 
 # Landing: the patched bench on the patched RTL
-ci-gating: $(GATING_DESIGN) gating-case-files gating-check-cases gating-edges-rtl gating-edges-case-rtl
+ci-gating: $(GATING_DESIGN) gating-case-files gating-check-cases gating-edges-rtl gating-edges-case-rtl gating-equivalence
 	signoff run $(GATING_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci_gating
 
 .PHONY: gating-src gating-synth gating-place gating-cts gating-layout gating-picture gating-own gating-signoff \
