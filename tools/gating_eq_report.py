@@ -86,10 +86,13 @@ def points_run(args, report):
                 undecided += ["?"] * max(0, int(figures.group(2)) - len(undecided))
     else:
         failures.append(f"{verdict} (exit {args.status}): {report.get('why', '')}")
-
-    equal = total - len(differ) - len(undecided)
-    print(f"{args.name}: {verdict} (exit {args.status}), {total} compare points: {equal} equal, "
-          f"{len(differ)} differ, {len(undecided)} undecided; {constants(report)}")
+        undecided = [f"all {total}"]
+        print(f"{args.name}: {verdict} (exit {args.status}), {total} compare points, none decided; "
+              f"{constants(report)}")
+    if not undecided or undecided != [f"all {total}"]:
+        print(f"{args.name}: {verdict} (exit {args.status}), {total} compare points: "
+              f"{total - len(differ) - len(undecided)} equal, {len(differ)} differ, {len(undecided)} undecided; "
+              f"{constants(report)}")
     found = set(differ)
     extra = sorted(found - accepted)
     missing = sorted(accepted - found)
