@@ -72,6 +72,14 @@ gating-own: gating-layout
 	$(GATING_MAKE) layout-sram-pins || status=1; \
 	exit $$status
 
+# Hand-off views of the 5.0 layout in a folder of their own, written and read back against
+# the 83.2 MHz limits, with the bad cases of the views check, and the LEF placed and routed
+# at a top of its own with its bad cases
+GATING_VIEWS := $(BUILD)/views_gating
+gating-views: gating-layout
+	@LAYOUT_GRADE=gating/settings.tcl $(MAKE) --no-print-directory views views-check views-check-case views-top \
+	  views-top-case VIEW_SOURCE=$(GATING_FINAL) VIEW_FUNC_SDC=$(GATING_SDC) VIEW_DIR=$(GATING_VIEWS)
+
 gating-signoff: gating-layout
 	signoff run $(GATING_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/gating
 
@@ -79,8 +87,8 @@ gating-signoff: gating-layout
 ci-gating: $(GATING_DESIGN) gating-case-files gating-check-cases gating-edges-rtl gating-edges-case-rtl gating-equivalence
 	signoff run $(GATING_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci_gating
 
-.PHONY: gating-src gating-synth gating-place gating-cts gating-layout gating-picture gating-own gating-signoff \
-        ci-gating
+.PHONY: gating-src gating-synth gating-place gating-cts gating-layout gating-picture gating-own gating-views \
+        gating-signoff ci-gating
 
 include gating/edges.mk
 
