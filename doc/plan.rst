@@ -2164,9 +2164,10 @@ entry (j, i)                 one if block 4i + j is below N, else none
                              cycle of an STS take
 ============================ =================================================
 
-The restart edge comes once per RECEIVE span, since two arms within one
-restart's four IDLE cycles give a single tag change in the tracker. A packet
-that a re-arm or an abort ends in RECEIVE passes its restart edge alone. A
+The restart edge comes once per RECEIVE span, since the tracker's clock is
+stopped in IDLE and two arms in one IDLE span give a single RECEIVE span
+(the register test's run has 38 arms in 36 spans). A packet that a re-arm or
+an abort ends in RECEIVE passes its restart edge alone. A
 preamble take writes no bank, so a re-arm in its cycle adds no formatter edge.
 
 The tracker group keeps 330 registers (the smoother, the multiplier, the
@@ -2199,16 +2200,21 @@ the two unit enables drive nothing that a capture observes. The result
 stream has no defined values with ``test_mode`` at 1. Scan shift through all
 eight chains is checked on the final netlist.
 
-The equivalence proves the 5.0 RTL equal to 2.0's but for the ``ID`` bits,
-with each new gate taken as an enable on the registers behind it and
-``test_mode`` held at 0, since in test mode the entries take ``lt_data`` on
-every capture edge by design. The formatter's datapath registers load on
-every ``clk_cir`` edge in 2.0 and hold outside RECEIVE in 5.0, where nothing
-reads them, so they are proved by a sequential check of the receiver instead
-of point by point. Mutants of each gate must each fail a named run: an entry
-gate enabled by its neighbour's write, the backward gate without ``restart``,
-the formatter gate closing one cycle early, and a gate per lane without the
-hold multiplexers.
+The equivalence (``make gating-equivalence``) proves the 5.0 RTL equal to
+2.0's but for the ``ID`` bits, with each new gate taken as an enable on the
+registers behind it and ``test_mode`` and ``scan_en`` held at 0, since in
+test mode the entries take ``lt_data`` on every capture edge by design. The
+formatter's 75 datapath registers load on every ``clk_cir`` edge in 2.0 and
+hold outside RECEIVE in 5.0. No result depends on their stale values: the
+feature unit samples the bank word in the first RECEIVE cycle, where 5.0's
+word is still the last packet's, but never sums it. So those registers are
+proved by a sequential check of the receiver (k-induction, with the feature
+products cut and tied where their operands agree) instead of point by
+point, and the point-by-point run accepts exactly them and the ``ID`` bits
+as different. Mutants of each gate must each fail a named run: an entry
+gate enabled by its neighbour's write, the backward gate without
+``restart``, the formatter gate closing one cycle early, and a gate per lane
+without the hold multiplexers.
 
 Clock trees
 ~~~~~~~~~~~
