@@ -83,7 +83,7 @@ address    name             access reset       fields
 0x2C       ``CHECKS``       RO     0x00000000  [15:0] tap check failures
 0x30       ``FREQ_EST``     RO     0x00000000  [25:0] omega_s(0), signed
 0x34       ``IRQ_STATUS``   W1C    0x00000000  [0] DONE, [1] ERROR
-0x38       ``ID``           RO     0x53540400  [31:16] block code 0x5354, [15:8] base-layer revision,
+0x38       ``ID``           RO     0x53540500  [31:16] block code 0x5354, [15:8] base-layer revision,
                                                [7:0] metal revision (release 1.1 and later)
 ========== ================ ====== =========== ===========================================================
 
@@ -97,10 +97,13 @@ changed only by a new layout: a base-layer change raises bits [15:8] and
 clears [7:0], and a metal-only change raises bits [7:0]. Release 1.1 reads
 0x53540100, release 1.2, its first metal revision, 0x53540101, release 2.0,
 the second base layer, 0x53540200, release 3.0, the 99.84 MHz speed grade,
-0x53540300, and release 4.0, the portrait derivative of 3.0, 0x53540400.
-Release 2.0 behaves as 1.2 in every other respect, 3.0 as 2.0 with ``clk_cir``
-at 10.016 ns, and 4.0 as 3.0 with its pins on other edges of a taller die. The
-table gives the 4.0 value.
+0x53540300, release 4.0, the portrait derivative of 3.0, 0x53540400, and
+release 5.0, the third base layer, 0x53540500. Release 2.0 behaves as 1.2 in
+every other respect, 3.0 as 2.0 with ``clk_cir`` at 10.016 ns, 4.0 as 3.0 with
+its pins on other edges of a taller die, and 5.0 as 2.0 with more of its
+clocks gated. With ``test_mode`` at 1 the result stream of 5.0 carries no
+defined values, since its lane-table entries then take every tracker edge.
+The table gives the 5.0 value.
 
 The AHB registers leave reset through a two-stage synchronizer, so they are
 still in reset for the first two ``hclk`` edges after ``hresetn`` rises. The
