@@ -202,13 +202,13 @@ foreach inst [$block getInsts] {
 # Two-level trees: leaf buffers over clusters of nearby sinks, fed by branch
 # buffers along the band. The tree builder's deeper trees were about 1 ns later
 # at ss, which the insertion limits cannot take.
-proc cluster_sinks {iterms size} {
+proc cluster_sinks {iterms size {span ""}} {
   set items {}
   foreach iterm $iterms {
     lassign [$iterm getAvgXY] ok x y
     lappend items [list $x $y $iterm]
   }
-  return [bisect $items $size $::clock_leaf_span]
+  return [bisect $items $size [expr {$span eq "" ? $::clock_leaf_span : $span}]]
 }
 
 # Compact groups of at most size items and at most span um across, each cut
@@ -474,7 +474,9 @@ proc build_tree {driver} {
   set loads {}
   set leaves 0
   if {[llength $sinks] > 0} {
-    foreach cluster [cluster_sinks $sinks $::clock_leaf_fanout] {
+    set span [expr {[is_flat_tree $driver] ? $::clock_flat_leaf_span : $::clock_leaf_span}]
+    set size [expr {[is_flat_tree $driver] ? $::clock_flat_leaf_fanout : $::clock_leaf_fanout}]
+    foreach cluster [cluster_sinks $sinks $size $span] {
       if {[llength $cluster] <= $::clock_leaf_minimum} {
         lappend loads {*}$cluster
       } else {
@@ -484,12 +486,14 @@ proc build_tree {driver} {
     }
   }
 
-  # A flat tree stops at its leaves, behind one buffer where there are several, so that
-  # the gate drives a short net.
+  # A flat tree stops at its leaves, behind one buffer where there are several. The gate
+  # moves beside that buffer, so that it drives a short net.
   if {[is_flat_tree $driver]} {
     if {[llength $loads] > 1} {
-      drive_cluster $loads $::clock_flat_root_cell clock_flat_root
+      set loads [list [drive_cluster $loads $::clock_flat_root_cell clock_flat_root]]
     }
+    lassign [lindex $loads 0] x y
+    $driver setLocation $x $y
     puts [format "cts: tree %-36s %5d sinks, %3d leaves" [$driver getName] [llength $sinks] $leaves]
     return
   }
@@ -559,17 +563,30 @@ proc build_tree {driver} {
         set items [list [drive_cluster [lmap item $items {list {*}$point [lindex $item 2]}] $::clock_repeater_cell clock_repeater]]
         incr repeaters
       }
-      set offset [expr {min($::clock_pair_offset * $::dbu, 0.1 * $distance * $::dbu)}]
+      set offset [expr {min($::clock_nested_pair_offset * $::dbu, 0.1 * $distance * $::dbu)}]
       set share [expr {$distance > 0 ? $offset / ($distance * $::dbu) : 0.0}]
-      lappend stages [drive_pair $items [expr {round($driver_x + $share * ($x - $driver_x))}] \
-        [expr {round($driver_y + $share * ($y - $driver_y))}] clock_nested_pair]
+      set stage_x [expr {round($driver_x + $share * ($x - $driver_x))}]
+      set stage_y [expr {round($driver_y + $share * ($y - $driver_y))}]
+      if {$::clock_nested_buffer eq ""} {
+        lappend stages [drive_pair $items $stage_x $stage_y clock_nested_pair]
+      } else {
+        lappend stages [drive_cluster [lmap item $items {list $stage_x $stage_y [lindex $item 2]}] \
+          $::clock_nested_buffer clock_nested_buffer]
+      }
       incr groups
     }
+    dict set ::nested_parents [$driver getName] $groups
   }
-  # The nested groups' pairs stay on the driver itself, ahead of any head buffer.
+  # The nested groups' pairs hang on the driver itself, or share a head of their own
+  # beside it where there are many.
   set heads 0
   set fanout [expr {[is_gate $driver] ? $::clock_gate_fanout : $::clock_head_fanout}]
   set headed [lrange $stages 0 end-$groups]
+  if {$groups > $::clock_nested_direct} {
+    drive_cluster [lmap item [lrange $stages end-[expr {$groups - 1}] end] {list $driver_x $driver_y [lindex $item 2]}] \
+      $::clock_head_buffer clock_nested_head
+    incr heads
+  }
   if {[llength $headed] > $fanout} {
     foreach part [bisect $headed $::clock_head_fanout] {
       drive_cluster [lmap item $part {list $driver_x $driver_y [lindex $item 2]}] $::clock_head_buffer clock_head
@@ -581,7 +598,18 @@ proc build_tree {driver} {
     [expr {$groups > 0 ? ", $groups nested gate groups" : ""}]]
 }
 
-foreach inst [concat $heads $gates] {
+# Flat trees first, since their gates move, and the trees that they hang on group them by place
+set nested_parents {}
+set flat {}
+set others {}
+foreach inst $gates {
+  if {[is_flat_tree $inst]} {
+    lappend flat $inst
+  } else {
+    lappend others $inst
+  }
+}
+foreach inst [concat $flat $heads $others] {
   build_tree $inst
 }
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
@@ -734,10 +762,15 @@ foreach group $groups {
     }
   }
 }
+# A layout may exempt groups from setting the common arrival (clock_target_exempt): groups
+# whose paths meet only divided sinks, which can come later than the rest without widening
+# the alignment with clk_cir. They are still padded up to it.
 set target 0.0
 foreach group $groups {
   lassign $group inst sinks
-  set target [expr {max($target, [mean_arrival $sinks])}]
+  if {![matches $inst $clock_target_exempt]} {
+    set target [expr {max($target, [mean_arrival $sinks])}]
+  }
   puts [format "cts: group %-36s mean %.3f ns after the leaves" [$inst getName] [mean_arrival $sinks]]
 }
 set goals {}
@@ -751,8 +784,9 @@ foreach group $groups {
   set goal [ceiling $sinks $target]
 
   # A flat tree is padded at its leaves, behind the gate, where the delay cells toggle
-  # only on the edges that the gate passes.
-  if {[is_flat_tree $inst]} {
+  # only on the edges that the gate passes, and so is a tree with nested gates, since
+  # delay in front of the gate would reach them too.
+  if {[is_flat_tree $inst] || [dict exists $nested_parents [$inst getName]]} {
     lappend goals $goal
     dict for {leaf pins} [by_driver $sinks] {
       if {[string match clock_leaf* $leaf]} {

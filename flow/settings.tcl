@@ -119,8 +119,16 @@ set clock_memory_buffer sky130_fd_sc_hd__clkbuf_8
 set clock_nested_gates {}
 set clock_nested_fanout 8
 set clock_nested_span 300.0
+set clock_nested_direct 4
+set clock_nested_pair_offset 40.0
+# A buffer for each nested group in place of a pair, where a layout names one
+set clock_nested_buffer {}
 set clock_flat_trees {}
 set clock_flat_root_cell sky130_fd_sc_hd__clkbuf_16
+set clock_flat_leaf_span 200.0
+set clock_flat_leaf_fanout 20
+# Groups that do not set the common arrival, where a layout names them
+set clock_target_exempt {}
 set clock_head_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_delay_cells {sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1}
 set clock_tolerance 0.03
