@@ -115,4 +115,82 @@ foreach inst [$block getInsts] {
 }
 puts "global_place: $moved clock cells moved to the clock root"
 
+# Registers behind gates that a layout keeps together (register_block_gates): the gates of
+# one table (the part of their name that register_block_table matches) share the outline
+# of all their registers, and each gate's registers take a block of it, in rows, with the
+# gate at the block's centre. Data placement spreads such a table by bit, which would give
+# every gate a tree over the whole table.
+set tables [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set match 0
+  foreach pattern $register_block_gates {
+    if {[string match $pattern $name]} {
+      set match 1
+      break
+    }
+  }
+  if {!$match || ![regexp $register_block_table $name -> table]} {
+    continue
+  }
+  set registers {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal]} {
+        lappend registers [$load getInst]
+      }
+    }
+  }
+  dict lappend tables $table [list $inst $registers]
+}
+set row_height [[lindex [$block getRows] 0] getSite]
+set row_height [$row_height getHeight]
+set moved 0
+dict for {table gates} $tables {
+  set xs {}
+  set ys {}
+  foreach gate $gates {
+    foreach register [lindex $gate 1] {
+      lassign [$register getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  set left [tcl::mathfunc::min {*}$xs]
+  set bottom [tcl::mathfunc::min {*}$ys]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - $left}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - $bottom}]
+  set count [llength $gates]
+  set columns [expr {max(1, min($count, round(sqrt(double($count) * $width / max($height, 1)))))}]
+  set rows [expr {($count + $columns - 1) / $columns}]
+  set block_width [expr {$width / $columns}]
+  set block_height [expr {$height / $rows}]
+  set index 0
+  foreach gate [lsort -dictionary -index 0 [lmap gate $gates {list [[lindex $gate 0] getName] {*}$gate}]] {
+    lassign $gate name inst registers
+    set x0 [expr {$left + ($index % $columns) * $block_width}]
+    set y0 [expr {$bottom + ($index / $columns) * $block_height}]
+    set x $x0
+    set y $y0
+    foreach register $registers {
+      set register_width [[$register getMaster] getWidth]
+      if {$x + $register_width > $x0 + $block_width && $x > $x0} {
+        set x $x0
+        set y [expr {$y + $row_height}]
+      }
+      $register setLocation $x $y
+      set x [expr {$x + $register_width}]
+      incr moved
+    }
+    $inst setLocation [expr {$x0 + $block_width / 2}] [expr {$y0 + $block_height / 2}]
+    incr index
+  }
+}
+if {[dict size $tables] > 0} {
+  puts "global_place: $moved registers in blocks behind their gates, [dict size $tables] tables"
+}
+
 save_stage
