@@ -489,13 +489,11 @@ proc build_tree {driver} {
   # A flat tree stops at its leaves, behind one buffer where there are several. The gate
   # moves beside that buffer, so that it drives a short net.
   if {[is_flat_tree $driver]} {
-    if {[llength $loads] > $::clock_flat_root_above} {
+    if {[llength $loads] > 1} {
       set loads [list [drive_cluster $loads $::clock_flat_root_cell clock_flat_root]]
     }
-    if {[llength $loads] == 1} {
-      lassign [lindex $loads 0] x y
-      $driver setLocation $x $y
-    }
+    lassign [lindex $loads 0] x y
+    $driver setLocation $x $y
     puts [format "cts: tree %-36s %5d sinks, %3d leaves" [$driver getName] [llength $sinks] $leaves]
     return
   }

@@ -91,9 +91,6 @@ set sync_first_stage {*.stage1_q*}
 set signal_layers met1-met4
 set clock_layers met3-met4
 set place_density 0.60
-# Gates whose registers are placed in blocks, by table, where a layout names them
-set register_block_gates {}
-set register_block_table {}
 set threads [expr {min(6, [info exists ::env(THREADS)] ? $::env(THREADS) : 6)}]
 
 # Trial clock tree
@@ -128,7 +125,6 @@ set clock_nested_pair_offset 40.0
 set clock_nested_buffer {}
 set clock_flat_trees {}
 set clock_flat_root_cell sky130_fd_sc_hd__clkbuf_16
-set clock_flat_root_above 1
 set clock_flat_leaf_span 200.0
 set clock_flat_leaf_fanout 20
 # Groups that do not set the common arrival, where a layout names them
