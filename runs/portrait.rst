@@ -349,6 +349,71 @@ What limits the derivative in the release is what limited the development
 layout, above: the clock-network slew at ss at its limit, the alignment
 0.046 ns under its target, and setup at ss on the snapshot crossing.
 
+Power of the release layout against 3.0
+---------------------------------------
+
+``signoff run signoff/sts_combiner-portrait.toml --only power --out
+build/signoff/portrait_power`` on the release build of 3ddc7b3 gave 73.369 mW,
+the release run's figure. ``scripts/power_breakdown.py`` set it against the
+3.0 sign-off of the same build (``build/signoff/fast``), both with the
+99.84 MHz limits' fixed macro power, and each side reproduced its own
+sign-off figures from its rows within 0.1%. All figures are estimates on the
+SRAMs' typical-only model.
+
+By unit (mW; the macros include their fixed power; the clock gates, 0.064
+and 0.070 mW in all, are counted with the other top-level cells):
+
+============================ ======== ======== ========
+unit                         3.0      4.0      change
+============================ ======== ======== ========
+clock tree                   9.512    9.746    +0.234
+``u_receiver``               7.109    7.220    +0.111
+eight tap banks              40.746   40.744   -0.001
+``u_combiner``               4.220    4.240    +0.020
+feature memory               2.980    2.979    -0.001
+state memory                 2.474    2.474    0.000
+top level, repair buffers    1.859    3.114    +1.255
+top level, slew repair       0.632    0.294    -0.338
+``u_ahb``                    0.747    0.748    +0.001
+``u_tracker``                0.732    0.734    +0.002
+``u_status_tx``              0.463    0.456    -0.007
+SRAM pin drivers             0.181    0.181    0.000
+``u_clock_reset``            0.141    0.158    +0.017
+other cells and gates        0.310    0.282    -0.028
+total                        72.108   73.369   +1.261
+============================ ======== ======== ========
+
+By clock (mW; registers, clock cells and macro ports together; 4.0's divided
+clocks come from gates on ``clk_cir``, so the script names them ``clk_cir
+gated by u_clock_reset``):
+
+====================================== ======== ======== ========
+clock                                  3.0      4.0      change
+====================================== ======== ======== ========
+``clk_cir``                            6.295    6.356    +0.061
+``clk_cir``, ``u_gate_feat``           4.952    5.090    +0.138
+``clk_cir``, bank port 0 gates (8)     20.831   20.844   +0.013
+``clk_cir``, feature port 0 gate       1.798    1.815    +0.017
+ungated divided roots [#roots]_        0.444    0.497    +0.053
+bank port 1 gates (8)                  20.050   20.041   -0.009
+``u_gate_rot``                         1.004    1.271    +0.267
+``u_gate_trk``                         5.650    5.503    -0.147
+``clk_trk`` memory port gates (3)      3.714    3.715    +0.001
+``hclk``                               1.167    1.212    +0.045
+other cells                            6.202    7.024    +0.822
+total                                  72.108   73.369   +1.261
+====================================== ======== ======== ========
+
+.. [#roots] 3.0's ``clk_rot`` and ``clk_trk`` roots, and 4.0's behind the
+   gates of ``u_clock_reset``.
+
+Of the 1.26 mW that 4.0 draws more, the repair buffers on the tall slot's
+longer data ways take 1.26 mW, less 0.34 mW of load and slew repair, and
+show as 0.82 mW more in cells that no clock reaches. The clock network adds
+0.31 mW, most of it in the ``u_gate_rot`` tree (+0.27 mW), which has 22 roots
+and 24 repeaters where 3.0's had 7 and none, while the tracker's tree draws
+0.15 mW less.
+
 Earlier releases
 ----------------
 
