@@ -63,6 +63,22 @@ sts_combiner-fast83,setup_slack_ns,2.27291
 sts_combiner-fast83,synth_cells,29849
 sts_combiner-fast83,timed_endpoints,29420
 sts_combiner-fast83,wire_length_um,2.53183e+06
+sts_combiner-gating,bench_combine_cycles,1024
+sts_combiner-gating,bench_lanes,4
+sts_combiner-gating,cell_area_um2,429329
+sts_combiner-gating,combine_tap_rate,4096
+sts_combiner-gating,core_area_um2,6.44541e+06
+sts_combiner-gating,die_area_um2,6.55464e+06
+sts_combiner-gating,excepted_endpoints,582
+sts_combiner-gating,exceptions,10
+sts_combiner-gating,hold_slack_ns,0.177578
+sts_combiner-gating,max_delays_ns,38
+sts_combiner-gating,period_ns,12.0192
+sts_combiner-gating,power_mw,56.0984
+sts_combiner-gating,setup_slack_ns,0.95772
+sts_combiner-gating,synth_cells,26555
+sts_combiner-gating,timed_endpoints,29557
+sts_combiner-gating,wire_length_um,2.3494e+06
 sts_combiner-metal,bench_combine_cycles,1024
 sts_combiner-metal,bench_lanes,4
 sts_combiner-metal,cell_area_um2,450955
