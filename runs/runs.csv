@@ -55,3 +55,7 @@ portrait_trial30 (routed; clock gates; heads of nine pairs),portrait final.gds,0
 portrait_4042682 (development layout; ordered pins),portrait final.gds,0.319,0.000,0.173,73 tracks,0,463641,signoff 29 checks pass and record fails; clk_cir insertion 3.605 ns at the feature memory's clk0 in the own clock report
 portrait_98fdf73 (development layout; memory gates padded at their pins),portrait final.gds,0.339,0.000,0.172,85 tracks,0,460592,every own check passes; signoff 28 checks pass and record fails; 73.369 mW; clock 9.971 mW; alignment 0.354 ns; slew 210 ps at ss
 release_3ddc7b3 (clean make signoff of all six releases),portrait final.gds,0.339,0.000,0.172,85 tracks,0,460592,final DEF byte-identical to portrait_98fdf73; SIGNOFF PASS on all six configurations in 109 minutes; portrait --release at 952d559 SIGNOFF PASS (30 checks); 83.2 MHz --record SIGNOFF PASS (28 checks; 61.409 mW; setup +2.289 ns)
+gating_trees (5.0 tree stage; thirteen trials on one placement),tree stage,,,,,,,entry groups up to 0.4 ns after the others and alignment 0.53 to 0.58 ns while they set the common arrival; exempt from it: 0.368 ns (runs/gating.rst)
+gating_a18735a (5.0 first routed; buffer over up to six entry leaves),gating final.gds,1.016,0.000,0.174,,0,430460,signoff 30 checks pass; 56.088 mW; clock 6.359 mW; clock report fails: 278 ps at ss on 60 clock-network pins; alignment 0.456 ns
+gating_blocks (entry registers placed in blocks),global route,-0.412 (groute),,,4976 gcell edges,,,blocks congested the lane band (38388 without the second placement); dropped
+gating_1930331 (5.0 development layout; three entry leaves within 400 um),gating final.gds,0.958,0.000,0.178,40 gcell edges,0,429329,SIGNOFF PASS 30 checks with --record; 56.098 mW; clock 6.356 mW; every own check passes; alignment 0.467 ns; slew 200/119/88 ps

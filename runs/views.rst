@@ -388,3 +388,19 @@ holds the supply pins on met5, open from above), times nothing (the Liberty
 views are read back in a top of their own, above), puts each port beside its
 pin, so that no net runs round the block, and streams no GDS, so no DRC or
 LVS of a top was run.
+
+Release 5.0 views
+-----------------
+
+``make gating-views`` wrote the views of the 5.0 development layout of
+1930331 into ``build/views_gating`` and read them back against the 83.2 MHz
+limits. ``views-check`` passed: the flat netlist with the delivered SPEF and
+constraints met setup and hold in ``func`` and ``scan`` at ss and ff
+(``func`` at ss +0.834 ns and +0.722 ns, at ff hold +0.180 ns), and each
+Liberty view, in a top of its own, came within 0.023 ns of the netlist's
+slack on every interface. The alignment listings give 0.467 ns at ss and
+0.134 ns at ff. ``views-check-case`` failed on its raised input budgets and
+its bad LEF as it must. ``views-top`` placed and routed the 5.0 LEF at a top
+of its own with all 171 signal pins reached and no violation, and
+``views-top-case`` failed on the buried pin and the pin on met5 as it must.
+
