@@ -783,15 +783,14 @@ each against the 5.0 bench.
        where 2.0 keeps each entry's own word in test mode. The equivalence
        holds ``test_mode`` at 0, so nothing compares the two.
      - medium
-     - Take the test enable of the 66 new gates from the scan enable instead
-       of ``test_mode``. Shift still clocks every register, and outside shift
-       the entries keep their words, as in 2.0. Failing that, the
-       specification states that the result stream carries no defined values
-       with ``test_mode`` at 1.
-     - not shown yet: a gating case with ``test_mode`` at 1 and blocks of
-       different rotations, compared with the model on RTL and the routed
-       netlist (the locked bench's ``test_mode`` run shows it only where it
-       compares result values)
+     - The new gates keep ``test_mode`` as their test enable, as every 2.0
+       gate does, so that shift and capture clock every register. The
+       specification states that the result stream has no defined values
+       with ``test_mode`` at 1 (Release 5.0, Verification), and the
+       equivalence holds ``test_mode`` at 0 for that reason.
+     - the specification's statement; the locked bench's ``test_mode`` run
+       checks the result stream's framing and timing in test mode, not its
+       values, and passes on 5.0
    * - V3
      - In scan capture ``test_mode`` is 1, so each entry gate's test enable
        overrides its enable, and the lane table's write decode (``lt_we``
@@ -803,11 +802,13 @@ each against the 5.0 bench.
        enables of ``u_gate_backward`` and ``u_gate_format`` are lost to
        capture in the same way.
      - medium
-     - The change of V2, so that capture cycles follow the enables. The
-       specification then states which registers a capture clocks.
-     - not shown yet: a capture pattern in the scan simulation (``make
-       gating-own``) that shifts in ``lt_we`` at 1 with one lane and index,
-       pulses one capture and expects only that entry to change
+     - Accepted. The requirements ask for scan shift through every chain,
+       which every register keeps. The specification states that the write
+       decodes and unit enables are not observed in capture (Release 5.0,
+       Verification). A stuck enable is found in use by the bench's result
+       checks, and a stuck-open one by the edge count.
+     - not shown by a scan run; scan shift through all eight chains on the
+       final netlist (``make gating-own``)
    * - V4
      - A formatter gate that closes one cycle early, with ``format_open``
        cleared together with RECEIVE (mutant ``format_early_close``), is
@@ -822,13 +823,13 @@ each against the 5.0 bench.
        which then writes the word again or never reads it. Both effects
        belong to the abandoned packet, so no bench run can fail the mutant.
      - medium
-     - The run named for ``format_early_close`` is the formatter's
-       sequential check in ``make gating-equivalence``, where the banks'
-       write port is an output, or the edge count on a re-arm case, where
-       the mutant passes one edge fewer. The re-arm case places its re-arm
-       in the cycle of a window's first take.
-     - not shown yet by a bench run, and ``make gating-check-cases`` shows
-       it only where it names one of these runs for ``format_early_close``
+     - The run named for ``format_early_close`` is the edge count: the
+       mutant passes one formatter edge fewer per RECEIVE span. A re-arm in
+       the cycle of a take cannot be made from a case file, because the
+       bench holds the stream quiet while an arm crosses.
+     - ``make gating-edges-case``, where the mutant must fail at
+       ``u_gate_format`` (3 edges short on the workload); ``make
+       gating-check-cases`` lists it as left to the edge count
    * - V5
      - The edge count runs on the power workload alone, three packets of 64
        blocks, so a surplus edge that appears only in a short packet, an
@@ -845,9 +846,12 @@ each against the 5.0 bench.
        reaches its pass and only the ``restart`` edge for one ended in
        RECEIVE, and the formatter's open cycles as the union of the cycles
        around RECEIVE and the pending writes.
-     - not shown yet: ``make gating-edges`` on the cases' activity, with a
-       packet shorter than 64 blocks among them (``make gating-edges-case``
-       shows only that the script fails on a wrong count)
+     - ``make gating-edges-rtl`` counts every gate's edges on eight bench
+       runs: the workload and every run whose packets end in their pass,
+       with packets of 1 to 64 blocks, 28 re-arms and windows after the
+       Nth. The runs with a core reset cut packets short and are left out.
+       ``make gating-edges`` counts the workload's edges on the routed
+       netlist
    * - V6
      - The section says that nothing reads the formatter's registers outside
        RECEIVE, but two cases reach them there. The saturation counter stays
@@ -860,15 +864,12 @@ each against the 5.0 bench.
        because the gate is closed in reset. The first open edge after the
        next arm then writes it into a bank.
      - low
-     - The specification lists what each formatter register holds outside
-       RECEIVE and after ``rst_n``, the saturation count is qualified by
-       ``tap_valid``, and ``tap_valid`` and ``bank_wr_csb`` are reset
-       asynchronously, as the entries are. The sequential check has the
-       saturation count among its outputs and starts from reset.
-     - ``make gating-equivalence`` where its sequential check covers the
-       saturation count. Not shown yet are the window-after-the-Nth case with
-       a full-scale input in the cycle after RECEIVE, and a case with
-       ``rst_n`` in the cycle after a take followed by an arm.
+     - Not a fault, as worked through. ``tap_clamped`` is loaded with a take,
+       and no take happens outside RECEIVE, so the last open edge, one cycle
+       after RECEIVE, leaves it at 0. Every formatter register keeps its
+       asynchronous reset to ``rst_n``, so no tap survives a reset.
+     - ``make gating-equivalence``, whose sequential check of the receiver
+       starts from reset and has the saturation count among its outputs
    * - V7
      - The entry gate is set against a root and a branch at ss only, a gate
        with two leaves at about 0.30 ns against about 0.38 ns, so the entry
@@ -883,14 +884,17 @@ each against the 5.0 bench.
        2.0's alignment leaves 21 ps (0.479 of 0.5 ns). No figure is given at
        ff.
      - high
-     - Each entry group's arrival is derived at ss and ff from its way, its
-       repeaters and the gate's real load, and is trimmed with the gate's
-       load and the leaf drive instead of delay cells. A group that arrives
-       late gets a pair stage nearer to it. The trial tree is held to the
-       alignment limit before routing.
-     - the trial tree on the 5.0 placement (``make gating-cts``, insertion
-       and alignment at ss), then the clock report at ss, tt and ff and
-       sign-off ``clocks`` on the routed 5.0 layout
+     - Confirmed at the tree stage: an entry's registers lie across the lane
+       table by bit, so each gate drives a buffer over two to four leaves,
+       and the entry groups came 0.1 to 0.4 ns after the other divided
+       groups in thirteen trials (``runs/gating.rst``). Since their paths
+       meet only divided sinks, they no longer set the common arrival, and
+       the alignment with ``clk_cir`` came to 0.368 ns at the tree stage
+       (2.0: 0.441 ns there) and to 0.467 ns at ss on the routed layout
+       (2.0: 0.479 ns).
+     - the tree stage (``make gating-cts``) with the clock report at ss, then
+       the clock report at ss, tt and ff and sign-off ``clocks`` on the
+       routed 5.0 layout
    * - V8
      - The entry groups are padded at their leaves with delay cells. A delay
        cell that stands in for a leaf and drives half an entry, 17 or 18 scan
@@ -899,10 +903,14 @@ each against the 5.0 bench.
        clock slew limit of 210 ps at ss, 150 ps at tt and 103 ps at ff. Even
        ``clkbuf_4`` there gives about 0.23 ns.
      - medium
-     - A pad stands ahead of a leaf and drives only that leaf's input, and
-       each leaf is strong enough for its 17 or 18 pins (``clkbuf_8`` gives
-       about 0.15 ns there at ss). The clock report reads the slew at the 64
-       gates, their pads and the leaves behind them.
+     - A pad stands ahead of a leaf and drives only that leaf's input. The
+       entry leaves were first allowed 18 registers over 250 um, which gave
+       223 ps at the tree stage, and the buffer over six leaves of twelve
+       within 200 um drove 278 ps at ss on the first routed layout; they now
+       take at most twelve within 400 um, three per entry, and the routed
+       layout's worst clock-network slew is 200 ps at ss. The clock report
+       reads the slew at the 64 gates, their pads and the leaves behind
+       them.
      - the clock report at ss, tt and ff on the routed 5.0 layout, and
        sign-off ``electrical``
    * - V9
@@ -919,12 +927,11 @@ each against the 5.0 bench.
        RECEIVE cycle. The clock cells in the table also add to only 7.906 of
        the 8.399 mW, and the rest is not placed.
      - medium
-     - The expected 5.0 figure is derived from 2.0's power report per
-       instance group (the entries, the 190 and the 75 registers) with the
-       new gates' own power added. In reserve, the entry gates hang behind
-       ``u_gate_backward``, whose enable covers every write since ``lt_we``
-       is the CORDIC's valid, so that the gates and their ways take 789 edges
-       on the workload instead of every tracker edge.
+     - Taken: the entry gates hang behind ``u_gate_backward``, whose enable
+       covers every write since ``lt_we`` is the CORDIC's valid, so that the
+       gates and their ways take 789 edges on the workload instead of every
+       tracker edge. The 5.0 figures are measured by sign-off power and
+       broken down by unit and clock against 2.0 (``runs/gating.rst``).
      - sign-off ``power`` and ``goals`` (``signoff run
        signoff/sts_combiner-gating.toml``), an estimate on the SRAMs'
        typical-only model
@@ -936,8 +943,8 @@ each against the 5.0 bench.
        by about 23,000 um2. The section gives neither figure, though the
        floorplan check holds the placed utilization.
      - low
-     - The specification states the expected cell count and utilization of
-       5.0, and the floorplan check takes them as 5.0's own. The outline
-       stays, because the part is a drop-in replacement for 2.0.
-     - not shown yet: the floorplan check on the 5.0 placement (``make
-       gating-place``)
+     - The outline stays, because the part is a drop-in replacement for 2.0.
+       The run record gives 5.0's placed cell count and utilization, which
+       the floorplan rules and sign-off's placement check judge.
+     - the floorplan check (``make gating-own``) and sign-off
+       ``placement`` on the 5.0 layout (``runs/gating.rst``)

@@ -332,6 +332,27 @@ The 4.0 views are built by ``make portrait-views`` into
 grade's clocks, read back there and placed and routed at a top of their own
 (``runs/views.rst``).
 
+Release 5.0 is a new base layer with the function of 2.0 and more of its
+clocks gated: the lane-table entries, the backward pass and rotator, and the
+write formatter's datapath. It is a drop-in replacement for 2.0 at 83.2 MHz
+in the landscape slot, and a top sees no difference but these:
+
+- the die, the core outline, every pin's shape, layer and place, and the
+  ports are those of 2.0, which sign-off checks against the 2.0 layout, and
+  the port budgets, clocks, latencies and throughput are 2.0's;
+- ``ID`` reads 0x53540500;
+- the block draws about 4.5 mW less on the workload (56.1 mW against
+  60.6 mW, estimates on the SRAMs' typical-only model);
+- in test mode the lane-table entries take a new word on every tracker
+  edge, so the result stream has no defined values with ``test_mode`` at 1.
+
+5.0's views are built by ``make gating-views`` into ``build/views_gating``,
+with the 83.2 MHz constraints, read back there and placed and routed at a top
+of their own (``runs/views.rst``). 5.0 is not yet released: until its
+release run, a top of the landscape part at 83.2 MHz takes 2.0's views
+(``make views``); once 5.0 is released it takes 5.0's, which fit the same
+place, pins and budgets.
+
 Pins of the release layout by edge and order, as ``scripts/pin_order.py``
 lists them from its DEF (positions along the edge in um)::
 

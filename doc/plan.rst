@@ -2225,16 +2225,51 @@ registers in the lane band, and a tree of its own in the usual form (pair,
 root, branch, leaf) would put the gate's delay on top of the backward tree's.
 Instead, the entry gates hang on the backward gate's tree in place of its
 roots and branches, in groups of up to eight within 300 um, each group on a
-pair stage beside the gate, ahead of its head buffer, with repeaters where
-the way is long. An entry's registers lie across the lane table by bit, so
-its leaves spread over several hundred microns, and each entry gate drives
-one buffer over them. The entry groups are padded up to the common arrival
-at their leaves, behind the gate, where the delay cells toggle only on a
-write. ``gating/settings.tcl`` holds these rules.
+pair stage at the gate behind a head of their own, with repeaters where the
+way is long. An entry's registers lie across the lane table by bit, over up
+to 360 um, so each entry gate drives one buffer over three leaves of up to
+twelve registers within 400 um. The entry groups still arrive up to 0.2 ns
+after the tracker group. Their paths meet only divided sinks (the rotator,
+which writes them, and the lanes, which read them), so they do not set the
+common arrival, which would otherwise widen the alignment with ``clk_cir``
+past its limit. Where they come early they are padded at their leaves,
+behind the gate, where the delay cells toggle only on a write.
+``gating/settings.tcl`` holds these rules, and ``runs/gating.rst`` the
+trials that led to them.
 
 The entry registers feed the lanes on ``clk_rot``, so they are sinks on paths
 between related domains and are held to the alignment limit (0.5 ns at ss
 and ff, 2.0 at 0.479 ns) with every other such sink and every SRAM clock pin.
+
+Enables, clock budget and power
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the development layout of 1930331 at ss, with the routed wires, the
+enables settle with room to spare. The entry gates' decodes start at the
+rotator's registers on ``clk_trk`` and keep 40.6 ns at the worst gate. The
+backward gate's enable takes the tracker's phase from a ``clk_cir`` register,
+as ``u_gate_trk``'s does, and keeps 2.47 ns against 5.85 ns for
+``u_gate_trk``. The formatter gate's enable, ``format_open`` and the bank
+selects, keeps 6.30 ns.
+
+The clock budget is 2.0's, with the entry groups late by up to 0.2 ns and
+out of the common arrival, as above. The routed figures at ss are a
+``clk_cir`` insertion of 3.431 ns (limit 3.5), ``clk_rot`` and ``clk_trk``
+insertions of 3.564 and 3.787 ns (limit 4.0), the latter an entry register,
+a ``clk_trk`` skew of 0.433 ns (limit 0.6), an alignment of 0.467 ns (limit
+0.5, 2.0: 0.479) and a clock-network slew of 200 ps (limit 210).
+
+The estimate before the layout was about 4.2 mW below 2.0's 60.6 mW: about
+3.6 mW from the entries (their clock pins and tree, less the gates), about
+0.35 mW from the backward pass and rotator, and a few tenths from the
+formatter. Sign-off power on the development layout gives 56.098 mW, 4.536
+mW less than 2.0, and 6.356 mW in the clock network, 2.043 mW less. By
+clock, the tracker's gated clock falls from 4.769 to 0.747 mW, with 0.042
+mW behind the backward and entry gates, and the ungated ``clk_cir`` from
+5.288 to 4.151 mW, with 0.671 mW behind the formatter gate. By unit, the
+combiner falls from 3.514 to 1.337 mW and the clock tree from 8.294 to
+6.234 mW. ``runs/gating.rst`` gives the tables. These are estimates on the
+SRAMs' typical-only model.
 
 Layout
 ~~~~~~
