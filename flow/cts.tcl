@@ -565,14 +565,8 @@ proc build_tree {driver} {
       }
       set offset [expr {min($::clock_nested_pair_offset * $::dbu, 0.1 * $distance * $::dbu)}]
       set share [expr {$distance > 0 ? $offset / ($distance * $::dbu) : 0.0}]
-      set stage_x [expr {round($driver_x + $share * ($x - $driver_x))}]
-      set stage_y [expr {round($driver_y + $share * ($y - $driver_y))}]
-      if {$::clock_nested_buffer eq ""} {
-        lappend stages [drive_pair $items $stage_x $stage_y clock_nested_pair]
-      } else {
-        lappend stages [drive_cluster [lmap item $items {list $stage_x $stage_y [lindex $item 2]}] \
-          $::clock_nested_buffer clock_nested_buffer]
-      }
+      lappend stages [drive_pair $items [expr {round($driver_x + $share * ($x - $driver_x))}] \
+        [expr {round($driver_y + $share * ($y - $driver_y))}] clock_nested_pair]
       incr groups
     }
     dict set ::nested_parents [$driver getName] $groups

@@ -121,8 +121,6 @@ set clock_nested_fanout 8
 set clock_nested_span 300.0
 set clock_nested_direct 4
 set clock_nested_pair_offset 40.0
-# A buffer for each nested group in place of a pair, where a layout names one
-set clock_nested_buffer {}
 set clock_flat_trees {}
 set clock_flat_root_cell sky130_fd_sc_hd__clkbuf_16
 set clock_flat_leaf_span 200.0
