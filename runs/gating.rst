@@ -182,7 +182,9 @@ included.
 
 The second, the development layout of 1930331, takes leaves of up to twelve
 registers within 400 um, three per entry, so that the buffer over them drives
-a net a third as long. The clock report on the routed layout (``make
+a net a third as long. ``make gating-layout`` at 51d01c0, after an unused
+tree option was removed, gave the same final DEF byte for byte, and the 1.0
+layout's too. The clock report on the routed layout (``make
 gating-own``):
 
 ============================== ============ ============= ====================
