@@ -76,8 +76,12 @@ gating-own: gating-layout
 # the 83.2 MHz limits, with the bad cases of the views check, and the LEF placed and routed
 # at a top of its own with its bad cases
 GATING_VIEWS := $(BUILD)/views_gating
+# The views are written with the 5.0 settings in the environment. The 1.0 final DEF,
+# whose pins 5.0 keeps, is made above with 1.0's own settings; -o keeps the inner make
+# from judging 1.0's stages again with the 5.0 settings in their inputs, which would
+# route 1.0 again.
 gating-views: gating-layout
-	@LAYOUT_GRADE=gating/settings.tcl $(MAKE) --no-print-directory views views-check views-check-case views-top \
+	@LAYOUT_GRADE=gating/settings.tcl $(MAKE) --no-print-directory -o $(FINAL).def views views-check views-check-case views-top \
 	  views-top-case VIEW_SOURCE=$(GATING_FINAL) VIEW_FUNC_SDC=$(GATING_SDC) VIEW_DIR=$(GATING_VIEWS)
 
 gating-signoff: gating-layout
