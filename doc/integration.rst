@@ -275,9 +275,9 @@ Release 3.0 is a new base layer with the function of 2.0, closed and
 released with ``clk_cir`` at 99.84 MHz (10.016 ns). A separate sign-off run
 judges the same layout at 83.2 MHz against the 83.2 MHz limits with 2.0's
 constraints, and passes (``signoff/sts_combiner-fast83.toml``; setup slack
-2.273 ns at ss, 60.4 mW on the workload, an estimate). 2.0 stays the
-83.2 MHz part and its views the default; 3.0's views are written with the
-grade's constraints. In a top whose correlator streams at the chip rate
+2.273 ns at ss, 60.4 mW on the workload, an estimate). 2.0 was the
+83.2 MHz part, and its views the default, until 5.0; 3.0's views are
+written with the grade's constraints. In a top whose correlator streams at the chip rate
 divided by 5, 3.0 takes the place of 2.0:
 
 - the die, the core outline, every pin's shape, layer and place, and the
@@ -348,10 +348,13 @@ in the landscape slot, and a top sees no difference but these:
 
 5.0's views are built by ``make gating-views`` into ``build/views_gating``,
 with the 83.2 MHz constraints, read back there and placed and routed at a top
-of their own (``runs/views.rst``). 5.0 is not yet released: until its
-release run, a top of the landscape part at 83.2 MHz takes 2.0's views
-(``make views``); once 5.0 is released it takes 5.0's, which fit the same
-place, pins and budgets.
+of their own (``runs/views.rst``). 5.0 is released (the clean ``make
+signoff`` of 77d5f69 and its ``--release`` run, ``runs/release.rst``), so a
+top of the landscape part at 83.2 MHz takes 5.0's views from ``make
+gating-views``: the GDS, the LEF, the Liberty views at ss and ff, the
+netlist, the SPEF at ss and ff, the constraints of ``func`` and ``scan`` and
+the alignment listings at ss and ff. They fit 2.0's place, pins and budgets,
+so 2.0's views (``make views``) are needed only by a top that keeps 2.0.
 
 Pins of the release layout by edge and order, as ``scripts/pin_order.py``
 lists them from its DEF (positions along the edge in um)::

@@ -241,6 +241,21 @@ pins (0.0389, 0.0254 and 0.0192 ns at ss, tt and ff). ``make gating-views``
 wrote the 5.0 views and read them back, and routed the 5.0 LEF at a top of
 its own with all 171 pins reached (``runs/views.rst``).
 
+Release
+-------
+
+The clean ``make -j2 signoff SIGNOFF_FLAGS=--record THREADS=8
+ROUTE_THREADS=8`` of 77d5f69 rebuilt 5.0 with the six releases before it in
+137 minutes. Its 5.0 final DEF is byte for byte the development layout's
+above, its sign-off gave **SIGNOFF PASS** (29 checks, with ``lock`` and
+``record`` not applicable there) with the same figures, and ``make
+gating-own`` in the same run passed with the clock report, edge count, scan
+shift, reset, floorplan and SRAM pin figures above. ``signoff run
+signoff/sts_combiner-gating.toml --release`` on that build gave **SIGNOFF
+PASS** with 31 checks and nothing open (``runs/release.rst``), and ``make
+gating-views`` on it wrote views byte for byte those of the development
+build, which passed their read-back and the top trial (``runs/views.rst``).
+
 What failed on the way
 ----------------------
 

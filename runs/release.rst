@@ -246,3 +246,52 @@ passed at 61.409 mW against 2.0's 76.0 and 8.397 mW of clock power against
 is not part of ``make signoff``; the own checks on the 4.0 layout are those
 of the release build, whose clock figures do not depend on the period. The
 same estimates apply as above.
+
+Release 5.0 run
+===============
+
+``make -j2 signoff SIGNOFF_FLAGS=--record THREADS=8 ROUTE_THREADS=8`` on a
+clean checkout of 77d5f69, with an empty build folder, rebuilt the seven
+releases from synthesis to GDS, ran the seven sign-off configurations (1.0
+with 1.1, 1.2 with 2.0, 3.0 with 4.0, then 5.0 alone) and every own check
+on the seven layouts in 137 minutes. Each configuration gave **SIGNOFF
+PASS** (28 or 29 checks, with ``lock`` and ``record`` not applicable in that
+run), every own check passed, and the recorded rows of ``runs/signoff.csv``
+came out unchanged. The 1.0 to 4.0 final DEFs are byte for byte those of the
+4.0 release build of 3ddc7b3, and the 5.0 final DEF that of the development
+build of 1930331 (``runs/gating.rst``).
+
+``signoff run signoff/sts_combiner-gating.toml --release`` then ran in the
+working checkout at 77d5f69, with ``build/`` pointing at that build. It took
+48 minutes, 49 of them in ``rtl``, and nothing was open::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  slack        42 of 42 items passed, 145 s
+  PASS  clocks       28 of 28 items passed, 218 s
+  PASS  gatesim      24 of 24 items passed, 219 s
+  PASS  power        4 of 4 items passed, 271 s
+  PASS  drc          3 of 3 items passed, 1435 s
+  PASS  rtl          7 of 7 items passed, 2917 s
+  PASS  goals        4 of 4 items passed, 0 s
+  PASS  record       18 of 18 items passed, 0 s
+  figures: ... power_mw=56.098 period_ns=12.019 setup_slack_ns=0.95772 hold_slack_ns=0.17758 ...
+  SIGNOFF PASS sts_combiner-gating: 31 passed; not applicable: rebuilt, levels, faults
+
+``lock`` compared the project's copies of the locked files with the locked
+ones, and ``record`` found every figure within 2% of the 5.0 rows. The
+other 29 checks passed with the figures of the clean run: setup +0.958 ns
+at ss and hold +0.178 ns at ff, the goals at 56.098 mW against 57.0 and
+6.356 mW of clock power against 7.5, and ``frozen`` against the 2.0 layout
+(outline, pins and ports). Sign-off's mutants left four survivors, of which
+two (17 and 26) hold a 5.0 gate enable open (``runs/gating.rst``). The own
+checks on the seven layouts ran in the clean checkout's ``make signoff`` and
+all passed there, the 5.0 clock report among them (``clk_cir`` insertion
+3.431 ns, skew 0.433 ns on ``clk_trk``, alignment 0.467 ns at ss and
+0.134 ns at ff, slew 200, 119 and 88 ps) and the edge count (192, 789 and
+35,662 edges, each as expected).
+
+The same limits apply as for 2.0: paths through the SRAMs, power and IR drop
+are estimates on their typical-only model, ``rtl`` rests 725 of 17,672
+compare points on random simulation and compares only with ``scan_en`` and
+``test_mode`` at 0, and ``drc`` leaves density unchecked and the SRAMs'
+insides to the kit.

@@ -5,8 +5,10 @@ Release 1.0 of ``sts_combiner`` is the first layout, and each later release
 changes one thing on it: 1.1 adds the ``ID`` register and spare cells as an
 ECO on the routed 1.0 database, 1.2 takes AHB transfers right after
 ``hresetn`` in metal alone, 2.0 gates every SRAM clock pin on a new base
-layer, 3.0 is the 99.84 MHz speed grade of 2.0, and 4.0 the portrait
-derivative of 3.0 for a tall slot.
+layer, 3.0 is the 99.84 MHz speed grade of 2.0, 4.0 the portrait
+derivative of 3.0 for a tall slot, and 5.0 gates more of 2.0's clocks on a
+new base layer, a drop-in for 2.0 at 83.2 MHz. The README's picture is 5.0's
+(``doc/layout_5.0.png``).
 
 .. image:: ../doc/layout_3.0.png
    :width: 480
@@ -28,6 +30,22 @@ memories in the west column.
 
 Builds and release runs
 -----------------------
+
+Release 5.0 is the layout that commit 77d5f69 builds, and 1.0 to 4.0 the
+layouts that it rebuilds unchanged. ``make -j2 signoff SIGNOFF_FLAGS=--record
+THREADS=8 ROUTE_THREADS=8`` on a clean checkout of 77d5f69 rebuilt all seven
+releases from synthesis to GDS, ran the seven sign-off configurations (the
+first six two at a time, then ``-gating`` alone) and every own check on the
+seven layouts in 137 minutes, and gave **SIGNOFF PASS** on each: 28 checks
+for ``signoff/sts_combiner.toml`` and ``-portrait``, 29 for ``-eco``,
+``-metal``, ``-power``, ``-fast`` and ``-gating``. The 1.0 to 4.0 final DEFs
+came out byte for byte those of the 4.0 release build of 3ddc7b3, the 5.0
+final DEF that of its development build of 1930331, and the recorded rows
+unchanged. The release run of ``signoff run signoff/sts_combiner-gating.toml
+--release`` at 77d5f69, on that build, gave **SIGNOFF PASS** with 31 checks
+and nothing open, and ``make gating-views`` wrote the 5.0 views, byte for
+byte the development build's, and passed their read-back and top trial
+(``runs/gating.rst``, ``runs/release.rst``, ``runs/views.rst``).
 
 Release 4.0 is the layout that commit 3ddc7b3 builds, and 1.0 to 3.0 the
 layouts that it rebuilds unchanged (the 3.0 and 4.0 DEFs came out byte for
@@ -78,6 +96,52 @@ Release 1.2 was built by commit 1175e33 and signed off there in one clean
 ``--release`` at a45c8ba (``runs/metal.rst``). The metal configuration then
 bounded ``nets_rerouted`` at 60, where the specification derives 30; it now
 gives 30, and the 1.2 figure of 17 is within both.
+
+Release 5.0
+-----------
+
+After 2.0's memory gates the block drew 60.6 mW on the workload, 36 mW of
+it the macros' fixed power, and the largest item left was the tracker's
+gated clock, open 99% of the workload: 4.8 mW across 2,760 registers and
+their tree, 2,240 of them lane-table entries written 64 times a packet.
+Release 5.0 is a new base layer from synthesis on 2.0's outline, grid, macro
+places and pins, with 2.0's function, latencies and throughput and ``ID``
+0x53540500 (``gating/rtl.patch`` on the 1.1, 1.2 and 2.0 patches). One clock
+gate per lane-table entry, enabled by its own write, replaces the entries'
+hold multiplexers; the 64 hang behind ``u_gate_backward``, which opens the
+backward pass and rotator for their work after ``cir_last`` and the
+``restart`` cycle; ``u_gate_format`` opens the write formatter's datapath
+from one cycle before RECEIVE to one after it, or for a pending bank write.
+The pin registers, framing state, sequencer and handshake ends stay
+ungated. The specification is ``doc/plan.rst``, release 5.0, with review
+rows C1 to C4 and V1 to V10 in ``doc/design_review.rst``.
+
+The bench is the locked one with the 1.1, 1.2 and 2.0 patches and
+``gating/bench.patch``, which changes the ``ID`` and puts model-generated
+cases (``tests/cases/gating``) at the head of the existing case and
+backpressure runs; all twelve runs pass on the RTL and on the routed
+netlist. ``make gating-equivalence`` proves the RTL equal to 2.0's with the
+66 gates as enables but for the ``ID`` bits, and the formatter registers by
+a receiver proof. Each of four mutants (an entry gate on its neighbour's
+write, the backward gate without ``restart``, a gate per lane without hold
+multiplexers, the 2.0 ``ID``) fails a named bench run; the formatter gate
+closing a cycle early passes the bench and fails the edge count
+(``scripts/gate_edges.py``, 192, 789 and 35,662 edges on the workload) and
+the receiver proof. The trees took thirteen trials at the tree stage and two
+routed layouts (``runs/gating.rst``).
+
+=================================== ================== ==================
+figure                              2.0 (release)      5.0 (release)
+=================================== ================== ==================
+power on the workload (estimate)    60.635 mW          56.098 mW (goal 57.0)
+clock-network power (estimate)      8.399 mW           6.356 mW (goal 7.5)
+setup at ss, ``func``               +1.488 ns          +0.958 ns
+hold at ff                          +0.180 ns          +0.178 ns
+alignment at ss / ff                0.479 / 0.136 ns   0.467 / 0.134 ns
+skew at ss (worst domain)           0.327 ns           0.433 ns (``clk_trk``)
+clock-network slew at ss, tt, ff    203, 128, 96 ps    200, 119, 88 ps
+placed cells                        37,497             34,293
+=================================== ================== ==================
 
 Release 4.0
 -----------
@@ -439,8 +503,11 @@ equal to 2.0's but for ``ID`` bit 8. The 4.0 bench passes on the 4.0 RTL at
 a listed survivor that the proof of the divided roots catches; the 4.0 RTL
 is proven equal to 3.0's with the divided-root change but for ``ID`` bits 8
 to 10. The 3.0 layout also passes sign-off at 83.2 MHz as a drop-in for 2.0,
-in a run of its own. No sign-off item is open, and the project has no
-pending list.
+in a run of its own. Release 5.0 passes its sign-off in the clean
+``make signoff`` of 77d5f69 and its ``--release`` run, and every own check
+on its layout (the clock report at ss, tt and ff, the edge count and its bad
+cases, scan shift, the four-state reset, 2.0's floorplan rules and the SRAM
+pins). No sign-off item is open, and the project has no pending list.
 
 Margins and known weaknesses:
 
@@ -531,6 +598,27 @@ Margins and known weaknesses:
   needs 4.0's ``-edges`` clock definitions. The 83.2 MHz configuration of
   4.0 has them from commit 0910301 on (``func_83.sdc``); the release build
   of 3ddc7b3 ran only the 99.84 MHz configuration, which always had them.
+- Release 5.0's alignment at ss is 0.467 ns, 0.033 ns under the 0.5 ns
+  limit (2.0 kept 0.021 ns) and 0.067 ns over the 0.4 ns target. Its
+  ``clk_trk`` skew, 0.433 ns, is the lane-table entries' lateness: an
+  entry's registers spread by bit across the lane table, each entry gate
+  drives a buffer over three leaves, and the entry groups, which meet only
+  divided sinks, are exempt from setting the common arrival
+  (``runs/gating.rst``).
+- Release 5.0 places 34,293 cells, 9.8% under the plan's 38,000, since its
+  2,240 hold multiplexers went.
+- In 5.0 the formatter gate that closes a cycle early passes every bench run
+  and the point-by-point part of the equivalence; the edge count and the
+  receiver proof catch it. Sign-off's two new surviving mutants (17 and 26)
+  hold a gate enable open, which adds clock edges where the bench sees no
+  wrong value; only the edge count sees that kind of fault.
+- A re-arm in the very cycle of a take cannot be made from the bench's case
+  files, so the edge count's rule for it was checked on a scratch copy of
+  the bench only.
+- The 5.0 equivalence holds ``test_mode`` and ``scan_en`` at 0; in test
+  mode the entries take a new word on every tracker edge, so 5.0's result
+  stream has no defined values there. Sign-off's ``rtl`` check rests 725 of
+  17,672 compare points of 5.0 on random simulation.
 - The hand-off LEF has been placed and routed only at a small top of its own
   (``make views-top``: every signal pin reached through a buffer beside it,
   no routing violation), with no power grid and no timing at that top, and
@@ -543,6 +631,8 @@ of both. Release 3.0 changes it through ``fast/rtl.patch`` on top of the 2.0
 patches, and times it with ``constraints/fast.sdc``. Release 4.0 changes
 it through ``portrait/rtl.patch`` (``ID``) and ``portrait/clock.patch`` (the
 divided roots, and their definitions in the constraints) on top of 3.0's.
+Release 5.0 changes it through ``gating/rtl.patch`` on top of the 2.0
+patches.
 
 Layout of the repository
 ------------------------

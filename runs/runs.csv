@@ -59,3 +59,4 @@ gating_trees (5.0 tree stage; thirteen trials on one placement),tree stage,,,,,,
 gating_a18735a (5.0 first routed; buffer over up to six entry leaves),gating final.gds,1.016,0.000,0.174,,0,430460,signoff 30 checks pass; 56.088 mW; clock 6.359 mW; clock report fails: 278 ps at ss on 60 clock-network pins; alignment 0.456 ns
 gating_blocks (entry registers placed in blocks),global route,-0.412 (groute),,,4976 gcell edges,,,blocks congested the lane band (38388 without the second placement); dropped
 gating_1930331 (5.0 development layout; three entry leaves within 400 um),gating final.gds,0.958,0.000,0.178,40 gcell edges,0,429329,SIGNOFF PASS 30 checks with --record; 56.098 mW; clock 6.356 mW; every own check passes; alignment 0.467 ns; slew 200/119/88 ps
+release_77d5f69 (clean make signoff of all seven releases),gating final.gds,0.958,0.000,0.178,40 gcell edges,0,429329,final DEF byte-identical to gating_1930331 and 1.0 to 4.0 to release_3ddc7b3; SIGNOFF PASS on all seven configurations in 137 minutes; gating --release at 77d5f69 SIGNOFF PASS (31 checks; 48 minutes); gating-views identical to the development views

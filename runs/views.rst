@@ -404,3 +404,15 @@ its bad LEF as it must. ``views-top`` placed and routed the 5.0 LEF at a top
 of its own with all 171 signal pins reached and no violation, and
 ``views-top-case`` failed on the buried pin and the pin on met5 as it must.
 
+On the release build of 77d5f69 (``runs/release.rst``), ``make
+gating-views`` wrote the 5.0 views again: the LEF, both Liberty views, both
+constraints files, the netlist, the ss SPEF and the ss alignment listing
+came out byte for byte those of the development build, and
+``views-check``, ``views-check-case``, ``views-top`` and ``views-top-case``
+gave the same results. These are the views that a top of the landscape
+part at 83.2 MHz takes (``doc/integration.rst``). That run first showed
+that ``gating-views`` judged the 1.0 stages after global route again with
+the 5.0 settings in their inputs, and routed 1.0 again (to the same
+databases, byte for byte); from then on the inner make of ``gating-views``
+holds the 1.0 final DEF as made (``-o``).
+
