@@ -30,6 +30,7 @@ include power/power.mk
 include fast/fast.mk
 include portrait/portrait.mk
 include gating/gating.mk
+include control/control.mk
 
 # Stages
 LAYOUT_STAGES := floorplan macros taps power pins scan_swap global_place scan_stitch \
@@ -60,10 +61,10 @@ $(LAYOUT_BUILD)/1_floorplan.sum: $(SRAM_VIEWS)
 ci-flow: synth equivalence global_place
 
 # Everything that runs on a landing: the model's self-checks and its committed cases, the
-# bench with coverage and mutants, the patched 1.1 to 4.0 benches, the flow through
+# bench with coverage and mutants, the patched 1.1 to 6.0 benches, the flow through
 # placement with scan, the equivalence proofs, the early constraint check and the floorplan
 # rules with their bad cases
-ci: ci-model ci-signoff ci-eco ci-metal ci-power ci-fast ci-portrait ci-gating ci-flow equivalence-placed ci-early \
+ci: ci-model ci-signoff ci-eco ci-metal ci-power ci-fast ci-portrait ci-gating ci-control ci-flow equivalence-placed ci-early \
     layout-check layout-check-case portrait-check-case
 
 ci-model:
@@ -92,16 +93,16 @@ signoff-own: scan-sim scan-sim-case xcheck xcheck-case layout-clocks layout-cloc
              layout-check layout-check-case layout-sram-pins layout-sram-pins-case
 
 # Sign-off of release 1.0, of the 1.1 ECO made on it, of the 1.2 metal change made on
-# that, of the 2.0 base layer, of the 3.0 speed grade, of the 4.0 portrait derivative and
-# of the 5.0 base layer, and every own check on the seven layouts. All of them run, and any failing fails the
-# target. A release run records its figures with SIGNOFF_FLAGS=--record.
+# that, of the 2.0 base layer, of the 3.0 speed grade, of the 4.0 portrait derivative, of
+# the 5.0 base layer and of the 6.0 base layer, and every own check on the eight layouts.
+# All of them run, and any failing fails the target. A release run records its figures with SIGNOFF_FLAGS=--record.
 SIGNOFF_FLAGS ?=
 # Two sign-offs run at a time, each with its log beside its folder, which keeps the
 # machine within its memory.
 SIGNOFF_PAIRS := "$(SIGNOFF_CONFIG):full $(ECO_CONFIG):eco" "$(METAL_CONFIG):metal $(POWER_CONFIG):power" \
-                 "$(FAST_CONFIG):fast $(PORTRAIT_CONFIG):portrait" "$(GATING_CONFIG):gating"
+                 "$(FAST_CONFIG):fast $(PORTRAIT_CONFIG):portrait" "$(GATING_CONFIG):gating $(CONTROL_CONFIG):control"
 
-signoff: layout layout-gds eco-layout metal-layout power-layout fast-layout portrait-layout gating-layout
+signoff: layout layout-gds eco-layout metal-layout power-layout fast-layout portrait-layout gating-layout control-layout
 	@mkdir -p $(BUILD)/signoff; status=0; \
 	  for pair in $(SIGNOFF_PAIRS); do \
 	    pids=""; \
@@ -118,7 +119,8 @@ signoff: layout layout-gds eco-layout metal-layout power-layout fast-layout port
 	  $(MAKE) --no-print-directory power-own || status=1; \
 	  $(MAKE) --no-print-directory fast-own || status=1; \
 	  $(MAKE) --no-print-directory portrait-own || status=1; \
-	  $(MAKE) --no-print-directory gating-own || status=1; exit $$status
+	  $(MAKE) --no-print-directory gating-own || status=1; \
+	  $(MAKE) --no-print-directory control-own || status=1; exit $$status
 
 force:
 
