@@ -48,21 +48,25 @@ Resets
 =========== ==================================================== ==================
 reset       what it clears                                       minimum length
 =========== ==================================================== ==================
-``rst_n``   divider, the three core domains, and the AHB ends    100 ns
+``rst_n``   divider and the three core domains, and the AHB ends 100 ns
             of both handshakes (through a synchronizer on
             ``hclk``)
-``hresetn`` AHB registers, and the core ends of both             2 ``hclk`` cycles
-            handshakes (through a synchronizer on ``clk_cir``);
-            from release 1.2 also the AHB slave's address-phase
-            and response flip-flops, directly
+``hresetn`` every AHB flip-flop; from release 1.2 the AHB        2 ``hclk`` cycles
+            slave's address-phase and response flip-flops
+            directly, the rest through a synchronizer
 =========== ==================================================== ==================
 
 Both are active low and may be asserted at any time, together or apart, and
 released in any order. Each is released through a two-stage synchronizer in
 every domain that it clears, and the divided domains leave reset after the
-divider restarts. ``rst_n`` alone disarms the block and keeps the AHB
-registers. ``hresetn`` alone returns the AHB registers to their reset values
-and cancels an arm that the core has not yet accepted. The constraints treat
+divider restarts. ``rst_n`` alone disarms the block, keeps the AHB registers
+and never sets ``IRQ_STATUS``. ``hresetn`` alone returns the AHB registers to
+their reset values and cancels an arm that the core has not yet accepted; an
+arm near it is either taken whole, with the configuration that software
+wrote, or cancelled. In release 6.0 each asserts at once only in its own
+domains and reaches the other only through a synchronizer (``plan.rst``,
+Resets); up to 5.0, ``hresetn`` also cleared the core ends of the handshakes,
+and ``rst_n`` the AHB ends, at once. The constraints treat
 both as asynchronous. Their assertion must reach every synchronizer within
 12 ns (10 ns in release 3.0), and no hold is checked. In scan, ``test_mode`` holds every synchronizer
 released.

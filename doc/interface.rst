@@ -76,14 +76,14 @@ address    name             access reset       fields
 0x10       ``TIMING_GAIN``  RW     0x01002000  [15:0] K_t (Q0.16), [31:16] kappa (Q4.12, signed)
 0x14       ``BACK_GAIN``    RW     0x80008000  [15:0] G_phi, [31:16] G_omega (Q0.16)
 0x18       ``BACK_GAIN_T``  RW     0x00008000  [15:0] G_tau (Q0.16)
-0x20       ``STATUS``       RO     0x00000000  [1:0] phase, [2] armed, [3] VALID, [7:4] packets completed
-                                               (mod 16)
+0x20       ``STATUS``       RO     0x00000000  [1:0] phase (0 IDLE, 1 RECEIVE, 2 TRACK, 3 COMBINE), [2] armed,
+                                               [3] VALID, [7:4] packets completed (mod 16)
 0x24       ``ERROR``        RO     0x00000000  error flags of the current or last packet (below)
 0x28       ``SATURATION``   RO     0x00000000  [15:0] formatter saturations, [31:16] output saturations
 0x2C       ``CHECKS``       RO     0x00000000  [15:0] tap check failures
 0x30       ``FREQ_EST``     RO     0x00000000  [25:0] omega_s(0), signed
 0x34       ``IRQ_STATUS``   W1C    0x00000000  [0] DONE, [1] ERROR
-0x38       ``ID``           RO     0x53540500  [31:16] block code 0x5354, [15:8] base-layer revision,
+0x38       ``ID``           RO     0x53540600  [31:16] block code 0x5354, [15:8] base-layer revision,
                                                [7:0] metal revision (release 1.1 and later)
 ========== ================ ====== =========== ===========================================================
 
@@ -98,12 +98,16 @@ clears [7:0], and a metal-only change raises bits [7:0]. Release 1.1 reads
 0x53540100, release 1.2, its first metal revision, 0x53540101, release 2.0,
 the second base layer, 0x53540200, release 3.0, the 99.84 MHz speed grade,
 0x53540300, release 4.0, the portrait derivative of 3.0, 0x53540400, and
-release 5.0, the third base layer, 0x53540500. Release 2.0 behaves as 1.2 in
-every other respect, 3.0 as 2.0 with ``clk_cir`` at 10.016 ns, 4.0 as 3.0 with
-its pins on other edges of a taller die, and 5.0 as 2.0 with more of its
-clocks gated. With ``test_mode`` at 1 the result stream of 5.0 carries no
-defined values, since its lane-table entries then take every tracker edge.
-The table gives the 5.0 value.
+release 5.0, the third base layer, 0x53540500, and release 6.0, the fourth,
+0x53540600. Release 2.0 behaves as 1.2 in every other respect, 3.0 as 2.0 with
+``clk_cir`` at 10.016 ns, 4.0 as 3.0 with its pins on other edges of a taller
+die, and 5.0 as 2.0 with more of its clocks gated. Release 6.0 behaves as 5.0
+but for the interrupt rule, ``STATUS.armed`` through a restart, the
+formatter saturation count after a restart, and what each reset does to an
+arm and to the status, as this document gives them. With ``test_mode`` at 1
+the result stream of 5.0 and 6.0 carries no defined values, since their
+lane-table entries then take every tracker edge. The table gives the 6.0
+value.
 
 The AHB registers leave reset through a two-stage synchronizer, so they are
 still in reset for the first two ``hclk`` edges after ``hresetn`` rises. The
@@ -128,8 +132,11 @@ refused at any later time. Release 1.0 does the same, but a read returns the
 reset value of ``CTRL`` (0x00000006) whatever the address.
 
 Writing ``CTRL.ARM`` with 1 copies every configuration register into the
-arm's snapshot and starts the crossing. While ``CTRL.ARM`` reads 1, a further
-write of 1 is ignored; the other bits of ``CTRL`` are written as usual.
+arm's snapshot and starts the crossing. The core takes the arm on the fourth
+``clk_cir`` edge after the ``hclk`` edge that ends the write, and
+``CTRL.ARM`` reads 0 again within 10 ``hclk`` cycles of that edge. While
+``CTRL.ARM`` reads 1, a further write of 1 is ignored; the other bits of
+``CTRL`` are written as usual.
 
 While the core is in reset, any write that covers byte 0 of ``CTRL`` gets an
 ERROR response and changes nothing, whatever its data. The response must be
@@ -138,8 +145,8 @@ is known, so the slave cannot tell an arm from a write of 0.
 
 The status registers (0x20 to 0x30) are copies published by the core. They
 read 0 with ``STATUS.VALID`` low after either reset until the first copy
-arrives, and a copy takes about 10 ``hclk`` cycles. Counters saturate at
-0xFFFF.
+arrives, and a change in the core shows in the status registers within 15
+``hclk`` cycles. Counters saturate at 0xFFFF.
 
 Error flags
 ~~~~~~~~~~~
@@ -168,9 +175,13 @@ Interrupt
 
 ``IRQ_STATUS.DONE`` is set when the completed-packet count in a newly
 published status differs from the previous published one, and
-``IRQ_STATUS.ERROR`` when a newly published status has an error flag that the
-previous one lacked. The first copy after either reset sets neither. ``irq``
-is (DONE and IRQ_DONE_EN) or (ERROR and IRQ_ERROR_EN).
+``IRQ_STATUS.ERROR`` when the core has set an error flag since the previous
+published status. A flag that an accepted arm clears and the new packet sets
+again counts as set, even when no copy in between shows it clear. The first
+copy after either reset sets neither, and a reset sets neither bit. The
+``ERROR`` register shows the current packet's flags, so an arm may already
+have cleared the flag that raised the interrupt. ``irq`` is (DONE and
+IRQ_DONE_EN) or (ERROR and IRQ_ERROR_EN).
 
 Snapshot fields
 ---------------
@@ -199,7 +210,12 @@ Where requests meet
 - Arm against the stream: an arm accepted in RECEIVE restarts the packet;
   windows that arrive in the 4 idle cycles of the restart are dropped.
 - Arm against reset: ``rst_n`` cancels a crossing arm at both ends;
-  ``hresetn`` cancels it unless the core has already accepted it.
+  ``hresetn`` cancels it unless the core has already accepted it. An arm is
+  either taken whole, with the snapshot that software wrote, or cancelled
+  without a flag or a packet (``plan.rst``, Resets).
+- Status against reset: a copy already on its way may still arrive after
+  ``rst_n`` falls, and the status registers then clear within 3 ``hclk``
+  cycles; ``hresetn`` clears them at once.
 - Status against a register read: a read returns the last complete copy;
   copies replace all status registers in one ``hclk`` edge.
 - ``IRQ_STATUS`` write against a new event in the same cycle: the new event

@@ -91,7 +91,7 @@ flag             condition (in ``RECEIVE``)
 ``LAST_EARLY``   ``cir_last`` on any tap other than tap 63 of STS window N-1
 ``LAST_MISSING`` tap 63 of STS window N-1 without ``cir_last``
 ``SPACING``      a window starting less than 160 cycles after the previous
-                 window's start (preamble included)
+                 window's start in the same packet (preamble included)
 ``TIMEOUT``      no STS window 0 within 16,384 cycles of the preamble's start,
                  or no window b+1 within 512 cycles of window b's start
 ================ ==============================================================
@@ -363,6 +363,8 @@ queue entry is free for it after every tap already in flight (a credit
 count of two, returned when ``res_valid`` and ``res_ready`` are both high), so
 backpressure never drops a tap. With ``res_ready`` held high a 64-block packet
 reads without a stall: tap k+1's reads start the cycle after tap k's last.
+With ``res_ready`` held high, tap 63 transfers between 16 N + 128 G and
+600 + 32 N + 128 G ``clk_cir`` cycles after ``cir_last``.
 
 Memories and collisions
 -----------------------
@@ -437,28 +439,46 @@ Resets
 =========== ================================================ =================
 reset       what it clears                                   minimum length
 =========== ================================================ =================
-``rst_n``   divider, the three core domains, and the AHB     100 ns
-            ends of both handshakes (through a synchronizer
-            in ``hclk``)
-``hresetn`` AHB registers, and the core ends of both         2 ``hclk`` cycles
-            handshakes (through a synchronizer in
-            ``clk_cir``)
+``rst_n``   divider and the three core domains at once, and  100 ns
+            the AHB ends of both handshakes at an ``hclk``
+            edge (through a synchronizer in ``hclk``)
+``hresetn`` every AHB flip-flop at once                      2 ``hclk`` cycles
 =========== ================================================ =================
 
-Both assert at once and release through a two-stage synchronizer in each
-domain; the divided domains release after the divider restarts. The minimum
-lengths cover two periods of the slowest clock that each reset clears, so
-every synchronizer is loaded with the reset value.
+Each reset asserts at once only in the domains whose every flip-flop it
+clears, and releases there through a two-stage synchronizer; the divided
+domains release after the divider restarts. ``rst_n`` reaches ``hclk`` as
+data, through a two-stage synchronizer that asserts and releases at ``hclk``
+edges, and ``hresetn`` reaches the core only through the handshakes. A
+reset therefore never clears a flip-flop at once while another flip-flop
+that it does not clear samples it. The minimum lengths cover two periods of
+the slowest clock that each reset clears, so every synchronizer is loaded
+with the reset value.
 
 ``rst_n`` alone disarms the block and cancels any arm still crossing, at both
-ends. The AHB registers keep their values, and the status is published again
-once the core leaves reset (``STATUS.VALID`` is 0 until then). While the core
-is in reset, a write to byte 0 of ``CTRL`` gets an ERROR response,
-``res_valid`` is low and the stream is ignored.
+ends: the AHB end drops the request within 3 ``hclk`` cycles, long before the
+core leaves reset. The AHB registers keep their values. A status copy already
+on its way may still arrive in that time, and then the status registers read 0
+with ``STATUS.VALID`` low until the first copy after the core leaves reset,
+which sets no ``IRQ_STATUS`` bit, so a core reset never sets ``IRQ_STATUS``.
+While the core is in reset, a write to byte 0 of ``CTRL`` gets an ERROR
+response, ``res_valid`` is low and the stream is ignored. The core samples the
+stream from the third ``clk_cir`` edge after ``rst_n`` rises. A write to
+``CTRL`` byte 0 whose address phase falls on the first or second ``hclk`` edge
+after the rise still gets ERROR. Every response is OKAY, or the two-cycle
+ERROR for a write that is not performed.
 
-``hresetn`` alone returns every AHB register to its reset value and cancels an
-arm that the core has not yet accepted. An accepted arm stays in force: a
-packet in progress finishes with its snapshot and its result leaves.
+``hresetn`` alone returns every AHB register to its reset value, clears the
+status copies and ``IRQ_STATUS``, and cancels an arm that the core has not yet
+accepted by dropping its request. The core takes a request only once its
+synchronizer has shown it on two ``clk_cir`` edges in a row, so a request that
+``hresetn`` cuts short is never taken. The snapshot register has no reset and
+changes only with the next arm, so an arm near ``hresetn`` is either taken
+whole, with the configuration that software wrote, or cancelled with no flag
+and no change of the tag. An accepted arm stays in force: a packet in progress
+finishes with its snapshot and its result leaves. The core end of the status
+handshake is not reset, and the first copy that the AHB end takes after it
+leaves reset sets no ``IRQ_STATUS`` bit.
 
 Modes
 -----
@@ -475,9 +495,12 @@ With ``test_mode`` at 1 and ``scan_en`` at 0 (scan capture) every root runs at
 the ``clk_cir`` rate, the clock gates pass and the resets are held off. The
 block still takes a packet and sends 64 taps G cycles apart, and the tracker's
 status and frequency estimate match the model, but the combined values are not
-defined, because ``port0_blank`` sees ``clk_rot`` toggle in every cycle and
-blanks every bank port 0 read. With the roots aligned, tap 0 leaves 324 cycles
-after ``cir_last``. That count is the RTL's own, measured and not derived, and
+defined, and neither are ``CHECKS``, ``ERROR.CHECK``, the ERROR interrupt
+that it raises, and the output saturation count, because ``port0_blank`` sees
+``clk_rot`` toggle in every cycle and blanks every bank port 0 read. A
+test-mode packet starts from the state of a functional reset, with
+``test_mode`` changed while the clocks are stopped. With the roots aligned,
+tap 0 leaves 324 cycles after ``cir_last`` (N = 64, four lanes). That count is the RTL's own, measured and not derived, and
 the bench's ``test_mode`` run holds the block to it, so that a change in the
 bypass clocks shows.
 
@@ -494,21 +517,27 @@ follow them, and the bench checks the ones that the ports can show.
   ``FIRST_INSIDE``, ``LAST_EARLY``, ``LAST_MISSING``; at a window start it is
   ``TIMEOUT``, ``SPACING``, ``LAST_EARLY``. A timeout needs more than 512 (or
   16,384) cycles since the last window start. The tap that breaks a rule
-  ends the window, and taps already taken may still be written in the next
-  two cycles with their own packet's tag.
+  ends the window and is neither stored nor counted in the formatter
+  saturations, and taps already taken may still be written in the next two
+  cycles with their own packet's tag. The formatter saturations count the
+  taps of the open packet alone, so a tap taken in the cycle of a restart is
+  written with the old tag and not counted.
 - An arm during the 4 idle cycles of a restart is a plain accept without
   ``RESTART``. A window whose tap 0 arrives in the cycle of an accepted arm in
-  ``IDLE`` is dropped.
+  ``IDLE`` is dropped, and since the arm clears the flags in that cycle, it
+  sets no flag.
 - A block count outside 1 to 64 sets ``CONFIG`` only, in every phase.
 - ``STATUS.armed`` is 1 from an accepted arm until the packet completes or
-  aborts. ``CHECK`` is 1 while the packet's tap check count is not zero.
+  aborts, through the idle cycles of a restart too. ``CHECK`` is 1 while the packet's tap check count is not zero.
   ``FREQ_EST`` is loaded when the backward pass finishes and holds until the
   next packet's pass; after an abort it keeps the last value. Register bits
   outside the listed fields read 0, so ``START_FREQ`` and ``FREQ_EST`` are
   zero-extended and software sign-extends bit 25.
 - An ``hsize`` above 2 is taken as a word, and a halfword at an odd address
   uses ``haddr[1]`` only.
-- ``combine_done`` pulses in the cycle after tap 63 transfers.
+- ``combine_done`` pulses in the cycle after tap 63 transfers, and COMBINE
+  ends with it, so an arm that the core takes on the ``clk_cir`` edge after
+  the transfer is still refused.
 - The restored value ``x << s`` is kept to 12 bits. The formatter never writes
   s = 3, so the wrap cannot act on a word that passes its checks.
 - Two saturations cannot act and are kept because the arithmetic is defined
@@ -878,8 +907,10 @@ third, and the data phase ends on the fourth (two wait states). A write on the s
 one. Each write is performed once, since ``write_q`` drops as the registers
 leave reset. Once ``hrst_n`` is high, ``waiting`` is 0 and every next-state
 function is that of 1.1, so nothing changes in normal operation. If
-``hresetn`` falls again during the wait, it clears the seven flip-flops and
-the registers together and the write is lost with everything else.
+``hresetn`` falls again before the third edge, it clears the seven flip-flops
+and the registers together and the write is lost with everything else. From
+the third edge the write has been performed, and an arm that it started is
+cancelled only if the core has not yet accepted it.
 
 Other ways were weighed against the spares. Releasing the registers
 themselves one edge earlier would need a second synchronizer and changes
@@ -2281,3 +2312,57 @@ detailed placement. ``signoff/sts_combiner-gating.toml`` judges it against
 the 83.2 MHz limits with the 2.0 layout's outline, pins and ports frozen, and
 the goals of 57.0 mW of power and 7.5 mW in the clock network on 2.0's
 workload at 12.0192 ns.
+
+Release 6.0
+-----------
+
+Release 6.0 is a new base layer with the 5.0 design, a drop-in for 2.0 or 5.0
+at 83.2 MHz. It mends the arming, status, interrupt and reset rules that the
+sections above give, in the bus side, the handshakes, the sequencer and the
+formatter. ``ID`` becomes 0x53540600.
+
+The change
+~~~~~~~~~~
+
+==================== ==========================================================
+unit                 6.0
+==================== ==========================================================
+``sequencer``        counts error events (a cycle in which a flag is set, the
+                     flags of an accepted arm counting from the clear, and a
+                     rise of ``CHECK``) in a 4-bit count, and gives ``armed``
+                     as a pending start, or a phase other than ``IDLE`` with
+                     no abort flag
+``sts_combiner``     sends the error-event count in bits [95:92] of the status
+                     word
+``ahb_slave``        raises ``IRQ_STATUS.ERROR`` when that count differs from
+                     the previous copy's, as DONE does with the packet count;
+                     takes a copy once the synchronized request has shown on
+                     two edges in a row; clears the handshake ends at an
+                     ``hclk`` edge while ``hrst_core_n`` is low; loads the
+                     snapshot register, which has no reset, with each arm
+``clock_reset``      synchronizes ``rst_n`` to ``hclk`` in a plain two-stage
+                     synchronizer for ``hrst_core_n``, and gives the core ends
+                     of the handshakes no ``hresetn`` reset
+``config_receiver``  takes a request once its synchronizer has shown it on two
+                     edges in a row
+``status_sender``    loads the copy from a flag registered a cycle ahead, which
+                     ``rst_n`` can clear but not set; the copy has no reset
+``write_formatter``  counts a clamped tap only with the open packet's tag
+==================== ==========================================================
+
+The filters on the two requests cost a cycle each: the core takes an arm on
+the fourth ``clk_cir`` edge after the write ends, and a status change shows
+within 11 ``hclk`` and 7 ``clk_cir`` cycles (14.2 ``hclk`` cycles), against
+9 and 6 in 5.0. ``scripts/reset_domains.py`` proves on the RTL that each
+reset asserts at once only where it clears every flip-flop that samples what
+it clears: it finds eleven such crossings in 5.0 and none in 6.0 (``make
+control-reset-domains`` and its bad case on the 5.0 RTL).
+
+Layout
+~~~~~~
+
+6.0 runs the 5.0 flow and tree settings from synthesis on the patched copy
+(``control/``, the 1.1, 1.2, 2.0 and 5.0 patches and ``control/rtl.patch``).
+``signoff/sts_combiner-control.toml`` judges it against the 83.2 MHz limits
+with the 2.0 layout's outline, pins and ports frozen, and 5.0's goals of
+57.0 mW of power and 7.5 mW in the clock network on 2.0's workload.
