@@ -572,16 +572,19 @@ proc build_tree {driver} {
     dict set ::nested_parents [$driver getName] $groups
   }
   # The nested groups' pairs hang on the driver itself, or share a head of their own
-  # beside it where there are many.
+  # beside it where there are many. Whatever hangs on the driver counts against its
+  # fanout, the nested head too, or a gate can end up driving two roots and the head.
   set heads 0
   set fanout [expr {[is_gate $driver] ? $::clock_gate_fanout : $::clock_head_fanout}]
   set headed [lrange $stages 0 end-$groups]
+  set nested_loads $groups
   if {$groups > $::clock_nested_direct} {
     drive_cluster [lmap item [lrange $stages end-[expr {$groups - 1}] end] {list $driver_x $driver_y [lindex $item 2]}] \
       $::clock_head_buffer clock_nested_head
     incr heads
+    set nested_loads 1
   }
-  if {[llength $headed] > $fanout} {
+  if {[llength $headed] > $fanout || ($groups > 0 && [llength $headed] + $nested_loads > $fanout)} {
     foreach part [bisect $headed $::clock_head_fanout] {
       drive_cluster [lmap item $part {list $driver_x $driver_y [lindex $item 2]}] $::clock_head_buffer clock_head
       incr heads
