@@ -15,6 +15,22 @@ sts_combiner,setup_slack_ns,1.1702
 sts_combiner,synth_cells,28825
 sts_combiner,timed_endpoints,29374
 sts_combiner,wire_length_um,2.42724e+06
+sts_combiner-control,bench_combine_cycles,1024
+sts_combiner-control,bench_lanes,4
+sts_combiner-control,cell_area_um2,429732
+sts_combiner-control,combine_tap_rate,4096
+sts_combiner-control,core_area_um2,6.44541e+06
+sts_combiner-control,die_area_um2,6.55464e+06
+sts_combiner-control,excepted_endpoints,594
+sts_combiner-control,exceptions,10
+sts_combiner-control,hold_slack_ns,0.126195
+sts_combiner-control,max_delays_ns,38
+sts_combiner-control,period_ns,12.0192
+sts_combiner-control,power_mw,56.3656
+sts_combiner-control,setup_slack_ns,0.624836
+sts_combiner-control,synth_cells,26215
+sts_combiner-control,timed_endpoints,29870
+sts_combiner-control,wire_length_um,2.37659e+06
 sts_combiner-eco,bench_combine_cycles,1024
 sts_combiner-eco,bench_lanes,4
 sts_combiner-eco,cell_area_um2,450955
