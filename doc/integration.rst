@@ -360,6 +360,27 @@ netlist, the SPEF at ss and ff, the constraints of ``func`` and ``scan`` and
 the alignment listings at ss and ff. They fit 2.0's place, pins and budgets,
 so 2.0's views (``make views``) are needed only by a top that keeps 2.0.
 
+Release 6.0 is a new base layer with the 5.0 design and its arming, status,
+interrupt and reset faults mended. It is a drop-in replacement for 2.0 or
+5.0 at 83.2 MHz in the landscape slot, and a top sees no difference but
+these:
+
+- the die, the core outline, every pin's shape, layer and place, and the
+  ports are those of 2.0 and 5.0, which sign-off checks against the 2.0
+  layout, and the port budgets and clocks are 5.0's;
+- ``ID`` reads 0x53540600;
+- the interrupt, ``STATUS.armed``, the saturation count after a restart and
+  the reset rules of ``interface.rst`` and ``plan.rst`` (Resets), and the
+  core takes an arm one ``clk_cir`` cycle later;
+- the block draws 56.4 mW on the workload (estimate on the SRAMs'
+  typical-only model).
+
+6.0's views are built by ``make control-views`` into ``build/views_control``
+with the 83.2 MHz constraints, read back there and placed and routed at a
+top of their own (``runs/views.rst``). Once 6.0 is released
+(``runs/release.rst``), a top of the landscape part at 83.2 MHz takes 6.0's
+views from ``make control-views``, the same set as 5.0's.
+
 Pins of the release layout by edge and order, as ``scripts/pin_order.py``
 lists them from its DEF (positions along the edge in um)::
 

@@ -6,9 +6,10 @@ changes one thing on it: 1.1 adds the ``ID`` register and spare cells as an
 ECO on the routed 1.0 database, 1.2 takes AHB transfers right after
 ``hresetn`` in metal alone, 2.0 gates every SRAM clock pin on a new base
 layer, 3.0 is the 99.84 MHz speed grade of 2.0, 4.0 the portrait
-derivative of 3.0 for a tall slot, and 5.0 gates more of 2.0's clocks on a
-new base layer, a drop-in for 2.0 at 83.2 MHz. The README's picture is 5.0's
-(``doc/layout_5.0.png``).
+derivative of 3.0 for a tall slot, 5.0 gates more of 2.0's clocks on a
+new base layer, a drop-in for 2.0 at 83.2 MHz, and 6.0 mends 5.0's arming,
+status, interrupt and reset faults on a new base layer. The README's picture
+is 6.0's (``doc/layout_6.0.png``), and 5.0's is ``doc/layout_5.0.png``.
 
 .. image:: ../doc/layout_3.0.png
    :width: 480
@@ -27,6 +28,54 @@ power-picture``). Beside it, at the same scale, the routed portrait layout of
 four rows of two banks in the east part with a lane band inside each pair of
 rows, the middle channel between the pairs, and the feature and state
 memories in the west column.
+
+Release 6.0
+-----------
+
+Release 5.0 lost the ERROR interrupt of an abort soon after its arm, could
+start a packet with a configuration that software never wrote when
+``hresetn`` fell near the core's acceptance of an arm, let ``rst_n``'s
+assertion reach ``hclk`` registers that only ``hresetn`` clears (a spurious
+``IRQ_STATUS.ERROR``, or a response that did not match the write's effect),
+read ``STATUS.armed`` 0 in the idle cycles of a restart, and counted one tap
+of an aborted packet in the restarted packet's saturation count. 6.0 mends
+each cause (``doc/plan.rst``, release 6.0; ``runs/control.rst``):
+
+- The core counts error events and the bus side compares the counts, as it
+  does the packet count for DONE.
+- Each reset asserts at once only where it clears every flip-flop that
+  samples what it clears. The snapshot and the status copy lost their
+  resets, ``rst_n`` reaches ``hclk`` through a plain two-stage
+  synchronizer, and each side takes a request only once it has seen it on
+  two edges in a row. ``scripts/reset_domains.py`` finds 11 crossings of a
+  reset assertion in 5.0 and none in 6.0.
+- ``STATUS.armed`` follows a pending start too, and the formatter counts a
+  clamped tap only with the open packet's tag.
+
+``ID`` reads 0x53540600. 6.0 is a new base layer from synthesis on the 5.0
+flow, with 5.0's settings and 2.0's outline, pins and ports, so it replaces
+2.0 or 5.0 at a top at 83.2 MHz. The only flow change is the tree builder's
+fanout rule, which now counts the nested groups' head (c80ddbd); the 1.0,
+2.0 and 5.0 layouts come out byte for byte as before. The 6.0 bench adds the
+``control`` and ``reset_arm`` tests and a fault hook in its SRAM models.
+The two reset faults are races in the reset tree, which a zero-delay
+simulation cannot show, so the reset assertion check is their failing test
+on 5.0.
+
+====================================== ============ ============ ==================================================
+figure                                 5.0          6.0          cause of the change
+====================================== ============ ============ ==================================================
+setup at ss, ``func``                  +0.958 ns    +0.625 ns    a new placement; the worst path is the
+                                                                 configuration snapshot crossing
+                                                                 (``cfg_data[1]`` to ``snapshot[94]``)
+hold at ff, ``func``                   +0.178 ns    +0.172 ns    a new placement
+alignment at ss                        0.467 ns     0.469 ns     (limit 0.5 ns, target 0.4 ns)
+worst skew at ss (``clk_trk``)         0.433 ns     0.302 ns     the backward gate's roots behind a head
+clock-network slew at ss               200 ps       201 ps       (limit 210 ps)
+power on the workload                  56.098 mW    56.366 mW    not analysed (goal 57.0 mW)
+clock-network power                    6.356 mW     6.310 mW     (goal 7.5 mW)
+placed cells                           34,293       34,329       the error-event count, filters and load flag
+====================================== ============ ============ ==================================================
 
 Builds and release runs
 -----------------------

@@ -416,3 +416,20 @@ the 5.0 settings in their inputs, and routed 1.0 again (to the same
 databases, byte for byte); from then on the inner make of ``gating-views``
 holds the 1.0 final DEF as made (``-o``).
 
+
+Release 6.0 views
+-----------------
+
+``make control-views`` wrote the views of the 6.0 development layout of
+c80ddbd into ``build/views_control`` and read them back against the 83.2 MHz
+limits. ``views-check`` passed: the flat netlist with the delivered SPEF and
+constraints met setup and hold in ``func`` and ``scan`` at ss and ff
+(``func`` at ss +0.420 ns and +0.730 ns, at ff hold +0.175 ns), and each
+Liberty view, in a top of its own, came within 0.022 ns of the netlist's
+slack on every interface. The alignment listings give 0.469 ns at ss and
+0.123 ns at ff. ``views-check-case`` failed on its raised input budgets and
+its bad LEF as it must. ``views-top`` placed and routed the 6.0 LEF at a top
+of its own with all 171 signal pins reached and no violation, and
+``views-top-case`` failed on the buried pin and the pin on met5 as it must.
+The LEF's pins are those of 2.0 and 5.0, which sign-off's ``frozen`` check
+holds.
