@@ -353,12 +353,12 @@ in the landscape slot, and a top sees no difference but these:
 5.0's views are built by ``make gating-views`` into ``build/views_gating``,
 with the 83.2 MHz constraints, read back there and placed and routed at a top
 of their own (``runs/views.rst``). 5.0 is released (the clean ``make
-signoff`` of 77d5f69 and its ``--release`` run, ``runs/release.rst``), so a
-top of the landscape part at 83.2 MHz takes 5.0's views from ``make
-gating-views``: the GDS, the LEF, the Liberty views at ss and ff, the
-netlist, the SPEF at ss and ff, the constraints of ``func`` and ``scan`` and
-the alignment listings at ss and ff. They fit 2.0's place, pins and budgets,
-so 2.0's views (``make views``) are needed only by a top that keeps 2.0.
+signoff`` of 77d5f69 and its ``--release`` run, ``runs/release.rst``), and a
+top that keeps 5.0 takes its views from ``make gating-views``: the GDS, the
+LEF, the Liberty views at ss and ff, the netlist, the SPEF at ss and ff, the
+constraints of ``func`` and ``scan`` and the alignment listings at ss and
+ff. They fit 2.0's place, pins and budgets, so 2.0's views (``make views``)
+are needed only by a top that keeps 2.0.
 
 Release 6.0 is a new base layer with the 5.0 design and its arming, status,
 interrupt and reset faults mended. It is a drop-in replacement for 2.0 or
@@ -377,9 +377,10 @@ these:
 
 6.0's views are built by ``make control-views`` into ``build/views_control``
 with the 83.2 MHz constraints, read back there and placed and routed at a
-top of their own (``runs/views.rst``). Once 6.0 is released
-(``runs/release.rst``), a top of the landscape part at 83.2 MHz takes 6.0's
-views from ``make control-views``, the same set as 5.0's.
+top of their own (``runs/views.rst``). 6.0 is released (the clean ``make
+signoff`` of 50ea7f2 and its ``--release`` run, ``runs/release.rst``), so a
+top of the landscape part at 83.2 MHz takes 6.0's views from ``make
+control-views``, the same set as 5.0's.
 
 Pins of the release layout by edge and order, as ``scripts/pin_order.py``
 lists them from its DEF (positions along the edge in um)::

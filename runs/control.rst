@@ -42,21 +42,25 @@ The 6.0 bench patch adds two tests, which run in the ``ahb`` and
 runs at most. Each was run on the 6.0 RTL and, with the 6.0 bench, on the
 5.0 RTL (seeds 1 to 12 for ``control``):
 
-==================== ====================================================== ============ ============================
-test                 what it does                                           6.0          5.0
-==================== ====================================================== ============ ============================
-``control``          the early abort after an arm at 24 offsets of the      pass         fails at each: ERROR lost at
-                     second preamble; 24 restarts in the gap after window 0             7 of 24 offsets; armed 0 in
-                     with STATUS read back to back; three restarts inside a             32 reads; SATURATION 1 after
-                     window 0 that clamps at every tap, then an N = 1                   the restart
-                     packet checked against its case
-``reset_arm``        ``hresetn`` at 2 ``hclk`` cycles, 0.25 ns either side  pass (26     pass (23 taken, 14
-                     of each edge of an arm's crossing (37 trials): taken   taken, 11    cancelled): the races need
-                     whole and completing as undisturbed, or cancelled;     cancelled)   delays that zero-delay
-                     ``rst_n`` at 100 ns around an arm and a status copy                 simulation lacks
-                     (60 trials): no ``IRQ_STATUS``, responses matching the
-                     write's effect
-==================== ====================================================== ============ ============================
+============= ================================================= ================ ==============================
+test          what it does                                      6.0              5.0
+============= ================================================= ================ ==============================
+``control``   the early abort after an arm at 24 offsets of     pass             fails at each of the first
+              the second preamble; 24 restarts in the gap                        three: ERROR lost at 7 of 24
+              after window 0 with STATUS read back to back;                      offsets, armed 0 in 32 reads,
+              three restarts inside a window 0 that clamps at                    SATURATION 1 after the
+              every tap, then an N = 1 packet checked against                    restart; the fourth passes
+              its case; a tap word failing its parity check
+              (through ``+sram_flip`` in the SRAM models)
+              raises ERROR
+``reset_arm`` ``hresetn`` at 2 ``hclk`` cycles, 0.25 ns either  pass (26 taken,  pass (23 taken, 14
+              side of each edge of an arm's crossing (37        11 cancelled)    cancelled): the races need
+              trials), taken whole and completing as                             delays that a zero-delay
+              undisturbed, or cancelled; ``rst_n`` at 100 ns                     simulation lacks
+              around an arm and a status copy (60 trials), no
+              ``IRQ_STATUS`` and responses that match the
+              write's effect
+============= ================================================= ================ ==============================
 
 ``reset_arm`` was seen to fail on four mutants of the 6.0 RTL (snapshot
 cleared by ``hresetn``, status copy not cleared by ``rst_n``, a refused
@@ -202,3 +206,7 @@ report at ss, tt and ff (above), the edge count on sign-off's activity
 chains, the four-state reset with 0 unknown values, 2.0's floorplan rules,
 SRAM pins at 0.0386, 0.0251 and 0.0191 ns, and the reset assertion check
 with its bad case.
+
+The ``--release`` run at 50ea7f2 (31 checks, mutants 29 of 30 and 19 of 20
+with 103 caught) and the clean ``make signoff`` of 50ea7f2, which rebuilt
+the 6.0 final DEF byte for byte, are in ``runs/release.rst``.

@@ -295,3 +295,60 @@ are estimates on their typical-only model, ``rtl`` rests 725 of 17,672
 compare points on random simulation and compares only with ``scan_en`` and
 ``test_mode`` at 0, and ``drc`` leaves density unchecked and the SRAMs'
 insides to the kit.
+
+Release 6.0 run
+===============
+
+``signoff run signoff/sts_combiner-control.toml --release`` ran in the
+working checkout at 50ea7f2, with ``build/`` holding the development build:
+the 6.0 layout of c80ddbd, the bench of 6a5a46f and the 16 rows that
+50ea7f2 committed. It took 33 minutes, and nothing was open::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  bench        16 of 16 items passed, 52 s
+  PASS  crossings    7 of 7 items passed, 85 s
+  PASS  slack        42 of 42 items passed, 200 s
+  PASS  frozen       4 of 4 items passed, 212 s
+  PASS  gatesim      24 of 24 items passed, 236 s
+  PASS  mutants      2 of 2 items passed, 282 s
+  PASS  clocks       28 of 28 items passed, 288 s
+  PASS  power        4 of 4 items passed, 294 s
+  PASS  lvs          11 of 11 items passed, 747 s
+  PASS  rtl          7 of 7 items passed, 1424 s
+  PASS  drc          3 of 3 items passed, 1478 s
+  PASS  goals        4 of 4 items passed, 0 s
+  PASS  record       18 of 18 items passed, 0 s
+  figures: ... power_mw=56.366 period_ns=12.019 setup_slack_ns=0.62484 hold_slack_ns=0.1262 ...
+  SIGNOFF PASS sts_combiner-control: 31 passed; not applicable: rebuilt, levels, faults
+
+``record`` found every figure as recorded. Setup is +0.625 ns at ss and hold
++0.126 ns at ff (``scan``; +0.172 ns in ``func``), the goals 56.366 mW
+against 57.0 and 6.310 mW of clock power against 7.5, and ``frozen`` passes
+against the 2.0 layout (outline, pins, pin order and ports). Sign-off's
+mutants caught 29 of 30 and 19 of 20; the survivors are 26 (the formatter
+gate's write term held open, which the edge count catches) and 90 (the
+forward pass's wait state), both also in 5.0. The own checks passed on the
+same build (``make control-own``, ``runs/control.rst``), and the views were
+written, read back and routed at a top (``make control-views``,
+``runs/views.rst``).
+
+The same limits apply as for 5.0: paths through the SRAMs, power and IR drop
+are estimates on their typical-only model, ``rtl`` rests 678 of 17,644
+compare points on random simulation and compares only with ``scan_en`` and
+``test_mode`` at 0, and ``drc`` leaves density unchecked and the SRAMs'
+insides to the kit. ba62412 then changed two RTL comments of the 6.0 patch;
+its synthesized netlist is byte for byte that of 50ea7f2, so the layout and
+every figure stand.
+
+``make -j2 signoff SIGNOFF_FLAGS=--record THREADS=8 ROUTE_THREADS=8`` on a
+clean checkout of 50ea7f2, with an empty build folder, then rebuilt the
+eight releases from synthesis to GDS, ran the eight sign-off configurations
+two at a time (1.0 with 1.1, 1.2 with 2.0, 3.0 with 4.0, 5.0 with 6.0) and
+every own check on the eight layouts in 155 minutes. Each configuration gave
+**SIGNOFF PASS** (28 or 29 checks, with ``lock`` and ``record`` not
+applicable outside the working checkout), every own check passed, and the
+recorded rows of ``runs/signoff.csv`` came out unchanged. The 6.0 final DEF
+is byte for byte the development build's (MD5 08460bf7888f9be5521893b9ea6e58fb),
+and the 1.0, 2.0 and 5.0 final DEFs those built earlier in the session
+(f2d182430af721b21e9ac2d74d2e73a6, c391e306071015265d05af668f4185ce and
+e95fc703a3efb4d57b7d864749d7d25f).

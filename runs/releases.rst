@@ -80,6 +80,22 @@ placed cells                           34,293       34,329       the error-event
 Builds and release runs
 -----------------------
 
+Release 6.0 is the layout that commit 50ea7f2 builds, and 1.0 to 5.0 the
+layouts that it rebuilds unchanged: ``make -j2 signoff SIGNOFF_FLAGS=--record
+THREADS=8 ROUTE_THREADS=8`` on a clean checkout of 50ea7f2 rebuilt all eight
+releases from synthesis to GDS, ran the eight sign-off configurations two at
+a time and every own check on the eight layouts in 155 minutes, and gave
+**SIGNOFF PASS** on each. The 1.0, 2.0 and 5.0 final DEFs came out byte for
+byte those of this machine's first builds of the session, made before the
+tree builder's change, and the 6.0 final DEF that of the development build
+of c80ddbd; the recorded rows of ``runs/signoff.csv`` came out unchanged.
+ba62412 changed two comments of the 6.0 RTL patch only, and its netlist is
+byte for byte that of 50ea7f2. The release run of ``signoff run signoff/sts_combiner-control.toml
+--release`` at 50ea7f2, on the development build, gave **SIGNOFF PASS**
+with 31 checks and nothing open, and ``make control-views`` wrote the 6.0
+views and passed their read-back and top trial (``runs/control.rst``,
+``runs/release.rst``, ``runs/views.rst``).
+
 Release 5.0 is the layout that commit 77d5f69 builds, and 1.0 to 4.0 the
 layouts that it rebuilds unchanged. ``make -j2 signoff SIGNOFF_FLAGS=--record
 THREADS=8 ROUTE_THREADS=8`` on a clean checkout of 77d5f69 rebuilt all seven
@@ -535,8 +551,10 @@ worst SRAM address pin at ss    0.0388 ns    0.0388 ns    none (limit 0.04 ns)
 Status in detail
 ----------------
 
-All six releases are signed off, each by a whole sign-off in the same clean
-``make signoff`` of 3ddc7b3, and every own check passes on the six layouts:
+All eight releases are signed off, each by a whole sign-off in the same clean
+``make signoff`` of 50ea7f2, as the first six were in that of 3ddc7b3 and the
+first seven in that of 77d5f69, and every own check passes on the eight
+layouts:
 scan shift through all eight chains (747 x6, 748 and 410 flops), the
 four-state reset check (on the patched RTL for 1.1, 1.2, 2.0, 3.0 and 4.0),
 the floorplan rules (for 1.1 against the 1.0 layout and for 1.2 against 1.1,
@@ -556,7 +574,11 @@ in a run of its own. Release 5.0 passes its sign-off in the clean
 ``make signoff`` of 77d5f69 and its ``--release`` run, and every own check
 on its layout (the clock report at ss, tt and ff, the edge count and its bad
 cases, scan shift, the four-state reset, 2.0's floorplan rules and the SRAM
-pins). No sign-off item is open, and the project has no pending list.
+pins). Release 6.0 passes its sign-off in the clean ``make signoff`` of
+50ea7f2 and its ``--release`` run, and every own check on its layout, the
+reset assertion check with its bad case on the 5.0 RTL among them; the 6.0
+bench fails on 5.0 at each fault that the ports can show. No sign-off item is
+open, and the project has no pending list.
 
 Margins and known weaknesses:
 

@@ -62,3 +62,4 @@ gating_1930331 (5.0 development layout; three entry leaves within 400 um),gating
 release_77d5f69 (clean make signoff of all seven releases),gating final.gds,0.958,0.000,0.178,40 gcell edges,0,429329,final DEF byte-identical to gating_1930331 and 1.0 to 4.0 to release_3ddc7b3; SIGNOFF PASS on all seven configurations in 137 minutes; gating --release at 77d5f69 SIGNOFF PASS (31 checks; 48 minutes); gating-views identical to the development views
 control_24d5916 (6.0 first routed; backward gate driving two roots and the nested head),control final.gds,0.102 (finish stage),0.000,0.176,,0,429407,clock report fails at ss and ff: 253 ps on the backward gate's three loads; alignment 0.470 ns; setup from the finish stage
 control_c80ddbd (6.0 development layout; the gate's fanout counts the nested head),control final.gds,0.625,0.000,0.126,,0,429732,SIGNOFF PASS 30 checks with --record; 56.366 mW; clock 6.310 mW; every own check passes; alignment 0.469 ns; slew 201/123/92 ps; views read back and routed at a top with 171 of 171 pins
+release_50ea7f2 (clean make signoff of all eight releases),control final.gds,0.625,0.000,0.126,,0,429732,final DEF byte-identical to control_c80ddbd and 1.0/2.0/5.0 to this machine's earlier builds; SIGNOFF PASS on all eight configurations in 155 minutes; rows unchanged; control --release at 50ea7f2 SIGNOFF PASS (31 checks) on the development build
