@@ -208,6 +208,8 @@ def main():
     parser.add_argument("--skip", nargs="*", default=[], help="ports left out of the check, such as scan outputs")
     parser.add_argument("--vectors", type=int, default=1 << 16)
     parser.add_argument("--prefix", default="eco_")
+    parser.add_argument("--alias", nargs="*", default=[],
+                        help="LAYOUT=NETLIST: a cell of --after that holds a register of --before under another name")
     args = parser.parse_args()
 
     cells = read_liberty(args.liberty)
@@ -216,8 +218,14 @@ def main():
         for pin, (direction, function) in cell["pins"].items():
             if direction == "output" and function:
                 functions[(master, pin)] = compile_function(function)
+    after_netlist = Netlist(args.after)
+    for alias in args.alias:
+        old, _, new = alias.partition("=")
+        if old not in after_netlist.instances or not new or new in after_netlist.instances:
+            sys.exit(f"cones: alias {alias} names no cell of {args.after}, or a name that it already has")
+        after_netlist.instances[new] = after_netlist.instances.pop(old)
     before = Logic(Netlist(args.before), cells)
-    after = Logic(Netlist(args.after), cells)
+    after = Logic(after_netlist, cells)
 
     # Same random value on a leaf of the same name in both netlists
     mask = (1 << args.vectors) - 1

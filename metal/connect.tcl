@@ -115,6 +115,9 @@ foreach net $nets {
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
+  # A clock net is dont_touch, so it is released for the rejoin alone
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
   foreach iterm [$net getITerms] {
     if {![[$iterm getInst] isDoNotTouch]} {
       $iterm disconnect
@@ -122,6 +125,7 @@ foreach net $nets {
       break
     }
   }
+  $net setDoNotTouch $held
 }
 global_route -end_incremental
 
