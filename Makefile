@@ -31,6 +31,7 @@ include fast/fast.mk
 include portrait/portrait.mk
 include gating/gating.mk
 include control/control.mk
+include status/status.mk
 
 # Stages
 LAYOUT_STAGES := floorplan macros taps power pins scan_swap global_place scan_stitch \
@@ -61,11 +62,11 @@ $(LAYOUT_BUILD)/1_floorplan.sum: $(SRAM_VIEWS)
 ci-flow: synth equivalence global_place
 
 # Everything that runs on a landing: the model's self-checks and its committed cases, the
-# bench with coverage and mutants, the patched 1.1 to 6.0 benches, the flow through
+# bench with coverage and mutants, the patched 1.1 to 6.1 benches, the flow through
 # placement with scan, the equivalence proofs, the early constraint check and the floorplan
 # rules with their bad cases
-ci: ci-model ci-signoff ci-eco ci-metal ci-power ci-fast ci-portrait ci-gating ci-control ci-flow equivalence-placed ci-early \
-    layout-check layout-check-case portrait-check-case
+ci: ci-model ci-signoff ci-eco ci-metal ci-power ci-fast ci-portrait ci-gating ci-control ci-status ci-flow \
+    equivalence-placed ci-early layout-check layout-check-case portrait-check-case
 
 ci-model:
 	python3 model/test_model.py
@@ -94,15 +95,18 @@ signoff-own: scan-sim scan-sim-case xcheck xcheck-case layout-clocks layout-cloc
 
 # Sign-off of release 1.0, of the 1.1 ECO made on it, of the 1.2 metal change made on
 # that, of the 2.0 base layer, of the 3.0 speed grade, of the 4.0 portrait derivative, of
-# the 5.0 base layer and of the 6.0 base layer, and every own check on the eight layouts.
+# the 5.0 base layer, of the 6.0 base layer and of the 6.1 metal change made on it, and
+# every own check on the nine layouts.
 # All of them run, and any failing fails the target. A release run records its figures with SIGNOFF_FLAGS=--record.
 SIGNOFF_FLAGS ?=
 # Two sign-offs run at a time, each with its log beside its folder, which keeps the
 # machine within its memory.
 SIGNOFF_PAIRS := "$(SIGNOFF_CONFIG):full $(ECO_CONFIG):eco" "$(METAL_CONFIG):metal $(POWER_CONFIG):power" \
-                 "$(FAST_CONFIG):fast $(PORTRAIT_CONFIG):portrait" "$(GATING_CONFIG):gating $(CONTROL_CONFIG):control"
+                 "$(FAST_CONFIG):fast $(PORTRAIT_CONFIG):portrait" "$(GATING_CONFIG):gating $(CONTROL_CONFIG):control" \
+                 "$(STATUS_CONFIG):status"
 
-signoff: layout layout-gds eco-layout metal-layout power-layout fast-layout portrait-layout gating-layout control-layout
+signoff: layout layout-gds eco-layout metal-layout power-layout fast-layout portrait-layout gating-layout control-layout \
+         status-layout
 	@mkdir -p $(BUILD)/signoff; status=0; \
 	  for pair in $(SIGNOFF_PAIRS); do \
 	    pids=""; \
@@ -120,7 +124,9 @@ signoff: layout layout-gds eco-layout metal-layout power-layout fast-layout port
 	  $(MAKE) --no-print-directory fast-own || status=1; \
 	  $(MAKE) --no-print-directory portrait-own || status=1; \
 	  $(MAKE) --no-print-directory gating-own || status=1; \
-	  $(MAKE) --no-print-directory control-own || status=1; exit $$status
+	  $(MAKE) --no-print-directory control-own || status=1; \
+	  $(MAKE) --no-print-directory status-own || status=1; \
+	  $(MAKE) --no-print-directory status-check-case || status=1; exit $$status
 
 force:
 
