@@ -159,3 +159,19 @@ sts_combiner-power,setup_slack_ns,1.48764
 sts_combiner-power,synth_cells,28989
 sts_combiner-power,timed_endpoints,29420
 sts_combiner-power,wire_length_um,2.44093e+06
+sts_combiner-status,bench_combine_cycles,1024
+sts_combiner-status,bench_lanes,4
+sts_combiner-status,cell_area_um2,429732
+sts_combiner-status,combine_tap_rate,4096
+sts_combiner-status,core_area_um2,6.44541e+06
+sts_combiner-status,die_area_um2,6.55464e+06
+sts_combiner-status,excepted_endpoints,594
+sts_combiner-status,exceptions,10
+sts_combiner-status,hold_slack_ns,0.126195
+sts_combiner-status,max_delays_ns,38
+sts_combiner-status,period_ns,12.0192
+sts_combiner-status,power_mw,56.3626
+sts_combiner-status,setup_slack_ns,0.624961
+sts_combiner-status,synth_cells,26423
+sts_combiner-status,timed_endpoints,29873
+sts_combiner-status,wire_length_um,2.37725e+06
