@@ -83,7 +83,7 @@ address    name             access reset       fields
 0x2C       ``CHECKS``       RO     0x00000000  [15:0] tap check failures
 0x30       ``FREQ_EST``     RO     0x00000000  [25:0] omega_s(0), signed
 0x34       ``IRQ_STATUS``   W1C    0x00000000  [0] DONE, [1] ERROR
-0x38       ``ID``           RO     0x53540600  [31:16] block code 0x5354, [15:8] base-layer revision,
+0x38       ``ID``           RO     0x53540601  [31:16] block code 0x5354, [15:8] base-layer revision,
                                                [7:0] metal revision (release 1.1 and later)
 ========== ================ ====== =========== ===========================================================
 
@@ -98,15 +98,19 @@ clears [7:0], and a metal-only change raises bits [7:0]. Release 1.1 reads
 0x53540100, release 1.2, its first metal revision, 0x53540101, release 2.0,
 the second base layer, 0x53540200, release 3.0, the 99.84 MHz speed grade,
 0x53540300, release 4.0, the portrait derivative of 3.0, 0x53540400, and
-release 5.0, the third base layer, 0x53540500, and release 6.0, the fourth,
-0x53540600. Release 2.0 behaves as 1.2 in every other respect, 3.0 as 2.0 with
-``clk_cir`` at 10.016 ns, 4.0 as 3.0 with its pins on other edges of a taller
-die, and 5.0 as 2.0 with more of its clocks gated. Release 6.0 behaves as 5.0
-but for the interrupt rule, ``STATUS.armed`` through a restart, the
-formatter saturation count after a restart, and what each reset does to an
-arm and to the status, as this document gives them. With ``test_mode`` at 1
-the result stream of 5.0 and 6.0 carries no defined values, since their
-lane-table entries then take every tracker edge. The table gives the 6.0
+release 5.0, the third base layer, 0x53540500, release 6.0, the fourth,
+0x53540600, and release 6.1, its first metal revision, 0x53540601. Release 2.0
+behaves as 1.2 in every other respect, 3.0 as 2.0 with ``clk_cir`` at 10.016
+ns, 4.0 as 3.0 with its pins on other edges of a taller die, and 5.0 as 2.0
+with more of its clocks gated. Release 6.0 behaves as 5.0 but for the
+interrupt rule, ``STATUS.armed`` through a restart, the formatter saturation
+count after a restart, and what each reset does to an arm and to the status,
+as this document gives them, and 6.1 behaves as 6.0 but for the status copy
+after ``hresetn``. In 6.0 the first copy after ``hresetn`` can be one that the
+core loaded before or during that reset, and the next copy then sets
+``IRQ_STATUS`` for what changed meanwhile. With ``test_mode`` at 1 the result
+stream of 5.0 and later releases carries no defined values, since their
+lane-table entries then take every tracker edge. The table gives the 6.1
 value.
 
 The AHB registers leave reset through a two-stage synchronizer, so they are
@@ -120,9 +124,9 @@ the response and the effect that it gets at any later time:
 - a write to a writable register is performed. ``hreadyout`` stays low
   until the registers have left reset and taken the data, which gives the
   write one or two wait states (two for the first edge, one for the second);
-- a write that is refused (read-only or unmapped address, or ``CTRL.ARM``
-  while the core is in reset) gets the two-cycle ERROR response, and an arm
-  that is accepted proceeds as any other.
+- a write that is refused (read-only or unmapped address, or ``CTRL`` byte 0
+  while the core is held in reset, as given below) gets the two-cycle ERROR
+  response, and an arm that is accepted proceeds as any other.
 
 This rests on the master driving IDLE while ``hresetn`` is low, as an
 AHB-Lite master does in reset (``integration.rst``). Earlier releases behave
@@ -131,22 +135,29 @@ a read returns the addressed register, and a write is lost, even one that is
 refused at any later time. Release 1.0 does the same, but a read returns the
 reset value of ``CTRL`` (0x00000006) whatever the address.
 
-Writing ``CTRL.ARM`` with 1 copies every configuration register into the
-arm's snapshot and starts the crossing. The core takes the arm on the fourth
-``clk_cir`` edge after the ``hclk`` edge that ends the write, and
-``CTRL.ARM`` reads 0 again within 10 ``hclk`` cycles of that edge. While
-``CTRL.ARM`` reads 1, a further write of 1 is ignored; the other bits of
-``CTRL`` are written as usual.
+Writing ``CTRL.ARM`` with 1 copies every configuration register into the arm's
+snapshot and starts the crossing. The core takes the arm on the fourth
+``clk_cir`` edge after the ``hclk`` edge on which the registers take the write
+(the edge that ends it, or the edge before for a write held in wait states
+after ``hresetn``), and ``CTRL.ARM`` reads 0 again within 10 ``hclk`` cycles
+of that edge. While ``CTRL.ARM`` reads 1, a further write of 1 is ignored; the
+other bits of ``CTRL`` are written as usual.
 
-While the core is in reset, any write that covers byte 0 of ``CTRL`` gets an
-ERROR response and changes nothing, whatever its data. The response must be
-chosen in the address phase to keep transfers zero-wait, before the write data
-is known, so the slave cannot tell an arm from a write of 0.
+From the third ``hclk`` edge after ``rst_n`` falls until the core leaves
+reset, any write that covers byte 0 of ``CTRL`` gets an ERROR response and
+changes nothing, whatever its data. A write to ``CTRL`` byte 0 whose address
+phase falls on the first or second ``hclk`` edge after ``rst_n`` falls is
+still performed with OKAY, and the arm that it starts is cancelled. The
+response must be chosen in the address phase to keep transfers zero-wait,
+before the write data is known, so the slave cannot tell an arm from a write
+of 0.
 
 The status registers (0x20 to 0x30) are copies published by the core. They
 read 0 with ``STATUS.VALID`` low after either reset until the first copy
 arrives, and a change in the core shows in the status registers within 15
-``hclk`` cycles. Counters saturate at 0xFFFF.
+``hclk`` cycles. After ``hresetn`` alone the first copy is taken by the 15th
+``hclk`` edge after the rise. It shows the core as it is after the release
+and sets no ``IRQ_STATUS`` bit. Counters saturate at 0xFFFF.
 
 Error flags
 ~~~~~~~~~~~

@@ -460,13 +460,16 @@ ends: the AHB end drops the request within 3 ``hclk`` cycles, long before the
 core leaves reset. The AHB registers keep their values. A status copy already
 on its way may still arrive in that time, and then the status registers read 0
 with ``STATUS.VALID`` low until the first copy after the core leaves reset,
-which sets no ``IRQ_STATUS`` bit, so a core reset never sets ``IRQ_STATUS``.
-While the core is in reset, a write to byte 0 of ``CTRL`` gets an ERROR
-response, ``res_valid`` is low and the stream is ignored. The core samples the
-stream from the third ``clk_cir`` edge after ``rst_n`` rises. A write to
-``CTRL`` byte 0 whose address phase falls on the first or second ``hclk`` edge
-after the rise still gets ERROR. Every response is OKAY, or the two-cycle
-ERROR for a write that is not performed.
+which sets no ``IRQ_STATUS`` bit, so a core reset never sets ``IRQ_STATUS``. A
+write to ``CTRL`` byte 0 whose address phase falls on the first or second
+``hclk`` edge after ``rst_n`` falls is still performed with OKAY, and the arm
+that it starts is cancelled. From the third edge until the core leaves reset,
+such a write gets ERROR. While the core is in reset, ``res_valid`` is low and
+the stream is ignored. The core samples the stream from the third ``clk_cir``
+edge after ``rst_n`` rises. A write to ``CTRL`` byte 0 whose address phase
+falls on the first or second ``hclk`` edge after the rise still gets ERROR.
+Every response is OKAY, or the two-cycle ERROR for a write that is not
+performed.
 
 ``hresetn`` alone returns every AHB register to its reset value, clears the
 status copies and ``IRQ_STATUS``, and cancels an arm that the core has not yet
@@ -477,8 +480,16 @@ changes only with the next arm, so an arm near ``hresetn`` is either taken
 whole, with the configuration that software wrote, or cancelled with no flag
 and no change of the tag. An accepted arm stays in force: a packet in progress
 finishes with its snapshot and its result leaves. The core end of the status
-handshake is not reset, and the first copy that the AHB end takes after it
-leaves reset sets no ``IRQ_STATUS`` bit.
+handshake is not reset and holds its request until it sees the acknowledge, so
+the first request that the AHB end sees after ``hresetn`` may carry a copy
+loaded before or during the reset. The AHB end acknowledges that request
+without taking the copy, and takes copies from the second request on. The
+first copy taken is loaded after the release and arrives by the 15th ``hclk``
+edge after ``hresetn`` rises. It sets no ``IRQ_STATUS`` bit, so ``hresetn``
+never sets ``IRQ_STATUS`` for what the core did while the AHB side was held.
+Where ``rst_n`` is still low as ``hresetn`` rises, the first request after
+the core leaves reset is the one that is not taken, and the status registers
+show the core one handshake later.
 
 Modes
 -----
@@ -486,8 +497,9 @@ Modes
 ``func`` is normal operation with ``test_mode`` and ``scan_en`` at 0. In
 ``scan`` both are 1, ``clk_cir`` and ``hclk`` run at 20 MHz, the divided roots
 carry ``clk_cir`` through the delay cell, clock gates pass and resets are held
-off. Every flip-flop (but the spares of release 1.1) is a scan flip-flop in
-one of eight chains stitched by location: chains 0 to 6 hold the ``clk_cir``, ``clk_rot`` and ``clk_trk``
+off. Every flip-flop (but the spares of release 1.1, one of which holds
+``status_closed`` in 6.1) is a scan flip-flop in one of eight chains stitched
+by location: chains 0 to 6 hold the ``clk_cir``, ``clk_rot`` and ``clk_trk``
 registers, balanced within 10%, and chain 7 holds the ``hclk`` registers. No
 chain ends on a synchronizer's first stage.
 
@@ -526,6 +538,9 @@ follow them, and the bench checks the ones that the ports can show.
   ``RESTART``. A window whose tap 0 arrives in the cycle of an accepted arm in
   ``IDLE`` is dropped, and since the arm clears the flags in that cycle, it
   sets no flag.
+- An arm that the core takes on the ``clk_cir`` edge after the one that
+  samples the last window's ``cir_last`` still meets ``RECEIVE`` and restarts
+  the packet.
 - A block count outside 1 to 64 sets ``CONFIG`` only, in every phase.
 - ``STATUS.armed`` is 1 from an accepted arm until the packet completes or
   aborts, through the idle cycles of a restart too. ``CHECK`` is 1 while the packet's tap check count is not zero.
@@ -2366,3 +2381,93 @@ Layout
 ``signoff/sts_combiner-control.toml`` judges it against the 83.2 MHz limits
 with the 2.0 layout's outline, pins and ports frozen, and 5.0's goals of
 57.0 mW of power and 7.5 mW in the clock network on 2.0's workload.
+
+Release 6.1
+-----------
+
+Release 6.1 is made in metal alone on the routed 6.0 layout, as 1.2 was on
+1.1. The AHB end of the status handshake takes a copy only once a handshake
+has closed since ``hresetn``, so the copy that the core end holds through
+``hresetn`` is acknowledged and dropped (Resets). ``ID`` becomes 0x53540601,
+metal revision 1 of the fourth base layer.
+
+The change
+~~~~~~~~~~
+
+.. code-block:: text
+
+   status_ack_next = status_req_up & hrst_core_n
+   status_ack     <= status_ack_next
+   status_closed  <= status_closed | (status_ack & ~status_ack_next)
+   status_take     = status_ack_next & ~status_ack & status_closed
+
+``status_closed`` is cleared by the AHB register reset alone and set when the
+acknowledge falls, for whatever reason. It stays set through a lone
+``rst_n``, and it is set in normal operation, where every next-state function
+is that of 6.0, so the status bound and the arm timing are those of 6.0. After
+``hresetn`` alone the first copy is taken on the 14th or 15th ``hclk`` edge
+after the rise (the 6th in 6.0, where it was the held copy). The first
+request is acknowledged on the 6th edge, the core drops it within three
+``clk_cir`` cycles, the acknowledge falls on the 10th, and the core's next
+copy is taken four to five edges later.
+
+``status/rtl.patch`` holds the RTL change on top of the 6.0 patches, with the
+revision parameter, and ``status/bench.patch`` the bench's ``reset_status``
+test and the new ``ID``. Make applies them after the 6.0 patches to a copy in
+``build/status/src`` and synthesizes it with the frozen script, for the
+equivalence of the finished layout.
+
+How the change is made
+~~~~~~~~~~~~~~~~~~~~~~
+
+The new logic needs a flip-flop with the AHB register reset, so it goes to
+the first AHB spare cluster, about 150 um from the handshake's flip-flops.
+``status/connections.txt`` lists every pin that moves:
+
+===================== =============================== ===============================================
+spare                 output net                      inputs
+===================== =============================== ===============================================
+``spare_ahb_inv_0``   ``u_ahb.status_ack_next_n``     ``u_ahb._0430_`` (``status_ack_next``)
+``spare_ahb_a21oi_0`` ``u_ahb.status_closed_next_n``  ``_0665_`` (``status_ack``),
+                                                      ``u_ahb.status_ack_next_n``,
+                                                      ``u_ahb.status_closed``
+``spare_ahb_inv_1``   ``u_ahb.status_closed_next``    to the flip-flop's D
+``spare_ahb_dfrtp_0`` ``u_ahb.status_closed``         clock ``clknet_leaf_1_hclk_trunk_net`` (the
+                                                      nearest ``hclk`` leaf, 25 sinks), reset
+                                                      ``net3279`` (the nearest buffer of the AHB
+                                                      register reset)
+``spare_ahb_mux2_0``  ``u_ahb.status_take_ready``     ``status_ack_next`` when ``status_closed`` is
+                                                      1, else the cluster's tie (0), to the take
+                                                      gate ``u_ahb._1284_`` in place of
+                                                      ``status_ack_next``
+===================== =============================== ===============================================
+
+Bit 0 of ``ID`` moves from the LO to the HI output of its own tie cell. The
+1.2 stage ``metal/connect.tcl`` applies the list to
+``build/control/layout/final.odb``, routes the changed nets again on met1 to
+met4, and stops on any changed cell or rule violation. The 6.0 finish stage,
+the GDS merge and the random-vector check of the final netlist against the
+6.1 netlist follow, with the spare flip-flop taken as ``status_closed``. The
+new flip-flop is on no scan chain, as the spares are not.
+
+Bounds of the change
+~~~~~~~~~~~~~~~~~~~~
+
+The 6.1 sign-off configuration keeps ``base_layers``, placement, clock tree,
+pins, pin order, outline, ports and met5, all against the 6.0 layout. The
+clock tree's one exception is the spare flip-flop, its only new sink.
+
+- Cells added, removed, resized and moved: none.
+- Nets routed again: at most 20. Twelve nets have a pin that changes: the
+  five new ones, the four that gain a pin (``status_ack_next``,
+  ``status_ack``, the ``hclk`` leaf and the reset buffer's), bit 0's HI net,
+  and the cluster's two tie nets. The old LO net of bit 0 goes, and the
+  router may move a few neighbours.
+
+Spares left
+~~~~~~~~~~~
+
+The 6.0 layout has the 336 spares of the 1.1 rule in its own places (28
+clusters), and 6.1 uses five of the first AHB cluster. The cluster keeps its
+two NAND and two NOR gates, the OAI gate, the buffer and the tie, and the
+second AHB cluster is untouched, with a flip-flop.
