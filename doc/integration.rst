@@ -266,12 +266,13 @@ estimates.
 Releases and the ID register
 ----------------------------
 
-Release 2.0 is the current 83.2 MHz layout, release 3.0 its 99.84 MHz
-speed grade, and release 4.0 the portrait derivative of 3.0.
+Release 6.1 is the current 83.2 MHz layout, release 3.0 the 99.84 MHz speed
+grade of 2.0, and release 4.0 the portrait derivative of 3.0.
 Release 1.1 added the read-only ``ID`` register at 0x38: block code 0x5354 in
 bits [31:16], the base-layer revision in [15:8] and the metal revision in
 [7:0]. It reads 0x53540100 in 1.1, 0x53540101 in 1.2, 0x53540200 in 2.0,
-0x53540300 in 3.0 and 0x53540400 in 4.0. Release 1.0 answers ERROR at 0x38,
+0x53540300 in 3.0, 0x53540400 in 4.0, 0x53540500 in 5.0, 0x53540600 in 6.0
+and 0x53540601 in 6.1. Release 1.0 answers ERROR at 0x38,
 so driver software can read ``ID`` once after ``hresetn`` and treat an ERROR
 response as release 1.0.
 
@@ -378,9 +379,28 @@ these:
 6.0's views are built by ``make control-views`` into ``build/views_control``
 with the 83.2 MHz constraints, read back there and placed and routed at a
 top of their own (``runs/views.rst``). 6.0 is released (the clean ``make
-signoff`` of 50ea7f2 and its ``--release`` run, ``runs/release.rst``), so a
-top of the landscape part at 83.2 MHz takes 6.0's views from ``make
-control-views``, the same set as 5.0's.
+signoff`` of 50ea7f2 and its ``--release`` run, ``runs/release.rst``), and a
+top that keeps 6.0 takes its views from ``make control-views``, the same set
+as 5.0's.
+
+Release 6.1 is 6.0 with the status copy after ``hresetn`` mended in metal
+alone, and a top sees no difference from 6.0 but these:
+
+- ``ID`` reads 0x53540601;
+- after ``hresetn`` alone the status registers read 0 with ``STATUS.VALID``
+  low until the first copy, which is taken by the 15th ``hclk`` edge after
+  the rise, shows the core as it is after the release and sets no
+  ``IRQ_STATUS`` bit. 6.0 can show a copy from before the reset there and
+  raise DONE or ERROR for what the core did while the AHB side was held;
+- the Liberty views' ``hclk`` minimum period is 8.72 ns at ss (7.93 ns in
+  6.0), and their other arcs are within 0.114 ns of 6.0's. The LEF and the
+  ``func`` constraints are byte for byte 6.0's.
+
+6.1's views are built by ``make status-views`` into ``build/views_status``,
+read back there and placed and routed at a top of their own
+(``runs/views.rst``). 6.1 is released (its ``--release`` run,
+``runs/release.rst``), so a top of the landscape part at 83.2 MHz takes
+6.1's views from ``make status-views``.
 
 Pins of the release layout by edge and order, as ``scripts/pin_order.py``
 lists them from its DEF (positions along the edge in um)::

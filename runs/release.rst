@@ -352,3 +352,42 @@ is byte for byte the development build's (MD5 08460bf7888f9be5521893b9ea6e58fb),
 and the 1.0, 2.0 and 5.0 final DEFs those built earlier in the session
 (f2d182430af721b21e9ac2d74d2e73a6, c391e306071015265d05af668f4185ce and
 e95fc703a3efb4d57b7d864749d7d25f).
+
+Release 6.1 run
+===============
+
+``signoff run signoff/sts_combiner-status.toml --release`` ran in the
+working checkout at ac29e1e, with ``build/`` holding the development build:
+the 6.1 layout of 73a2af0 on the 6.0 layout of c80ddbd, and the 16 rows that
+ac29e1e committed. It took 20 minutes, and nothing was open::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  crossings    7 of 7 items passed, 66 s
+  PASS  bench        16 of 16 items passed, 70 s
+  PASS  frozen       9 of 9 items passed, 202 s
+  PASS  gatesim      24 of 24 items passed, 246 s
+  PASS  mutants      2 of 2 items passed, 319 s
+  PASS  power        4 of 4 items passed, 346 s
+  PASS  lvs          11 of 11 items passed, 628 s
+  PASS  rtl          7 of 7 items passed, 776 s
+  PASS  drc          3 of 3 items passed, 1194 s
+  PASS  goals        9 of 9 items passed, 0 s
+  PASS  record       18 of 18 items passed, 0 s
+  figures: ... power_mw=56.363 period_ns=12.019 setup_slack_ns=0.62496 hold_slack_ns=0.1262 ...
+  SIGNOFF PASS sts_combiner-status: 31 passed; not applicable: rebuilt, levels, faults
+
+``record`` found every figure as recorded. Setup is +0.625 ns at ss and hold
++0.126 ns at ff (``scan``; +0.172 ns in ``func``), the goals 56.363 mW
+against 57.0, 6.309 mW of clock power against 7.5, no cell added, removed,
+resized or moved and 14 nets that differ from 6.0 against 20, and
+``frozen`` passes against the 6.0 layout (base layers, placement, clock
+tree with the spare flip-flop as its one listed sink, pins, pin order,
+outline, ports and met5). Sign-off's mutants caught 29 of 30 and 19 of 20,
+with 26 and 90 surviving as in 6.0. The own checks passed on the same build
+(``make status-own``, ``runs/status.rst``), and the views were written,
+read back and routed at a top (``make status-views``, ``runs/views.rst``).
+The same limits apply as for 6.0: paths through the SRAMs, power and IR drop
+are estimates on their typical-only model, ``rtl`` rests 679 of 17,650
+compare points on random simulation and compares only with ``scan_en`` and
+``test_mode`` at 0, and ``drc`` leaves density unchecked and the SRAMs'
+insides to the kit.

@@ -7,9 +7,11 @@ ECO on the routed 1.0 database, 1.2 takes AHB transfers right after
 ``hresetn`` in metal alone, 2.0 gates every SRAM clock pin on a new base
 layer, 3.0 is the 99.84 MHz speed grade of 2.0, 4.0 the portrait
 derivative of 3.0 for a tall slot, 5.0 gates more of 2.0's clocks on a
-new base layer, a drop-in for 2.0 at 83.2 MHz, and 6.0 mends 5.0's arming,
-status, interrupt and reset faults on a new base layer. The README's picture
-is 6.0's (``doc/layout_6.0.png``), and 5.0's is ``doc/layout_5.0.png``.
+new base layer, a drop-in for 2.0 at 83.2 MHz, 6.0 mends 5.0's arming,
+status, interrupt and reset faults on a new base layer, and 6.1 drops the
+status copy held through ``hresetn`` in metal alone on the routed 6.0
+layout. The README's picture is 6.1's (``doc/layout_6.1.png``), and 6.0's
+and 5.0's are ``doc/layout_6.0.png`` and ``doc/layout_5.0.png``.
 
 .. image:: ../doc/layout_3.0.png
    :width: 480
@@ -28,6 +30,40 @@ power-picture``). Beside it, at the same scale, the routed portrait layout of
 four rows of two banks in the east part with a lane band inside each pair of
 rows, the middle channel between the pairs, and the feature and state
 memories in the west column.
+
+Release 6.1
+-----------
+
+In 6.0 the core end of the status handshake holds a copy through
+``hresetn``, so after the reset the status registers could show the core as
+it was before it, and the next copy raised DONE or ERROR for what the core
+did while the AHB side was held. 6.1 acknowledges the first status request
+after ``hresetn`` without taking its copy (``doc/plan.rst``, release 6.1;
+``runs/status.rst``). The first copy taken comes by the 15th ``hclk`` edge
+after the rise and sets no ``IRQ_STATUS`` bit. ``ID`` reads 0x53540601.
+
+The change is made in metal alone on the routed 6.0 database: five spares of
+the first AHB cluster (a flip-flop for ``status_closed``, two inverters, an
+AOI and a mux) and the bit-0 revision tie, connected by
+``status/connections.txt`` through the 1.2 connect stage. Every cell keeps
+its master and place, 14 nets differ from 6.0, and the clock tree's one new
+sink is the spare flip-flop. The 6.1 bench adds ``reset_status``, which
+fails on 6.0 at every seed and passes on 6.1.
+
+====================================== ============ ============ ==================================================
+figure                                 6.0          6.1          cause of the change
+====================================== ============ ============ ==================================================
+setup at ss, ``func``                  +0.625 ns    +0.625 ns    none; the worst path is still the snapshot
+                                                                 crossing
+hold at ff, ``func`` / ``scan``        +0.172 /     +0.172 /     none
+                                       +0.126 ns    +0.126 ns
+``hclk`` minimum period of the view    7.93 ns      8.72 ns      the take term's wires to the spare cluster
+at ss                                                            (period 26.04 ns)
+first status copy after ``hresetn``    6th edge,    14th or 15th the first request is acknowledged and dropped
+                                       held copy    edge
+power on the workload                  56.366 mW    56.363 mW    (goal 57.0 mW)
+clock-network power                    6.310 mW     6.309 mW     (goal 7.5 mW)
+====================================== ============ ============ ==================================================
 
 Release 6.0
 -----------
@@ -79,6 +115,19 @@ placed cells                           34,293       34,329       the error-event
 
 Builds and release runs
 -----------------------
+
+Release 6.1 is the layout that commit 71c3cae and later build on the 6.0
+layout. A clean checkout of 71c3cae with an empty build folder rebuilt 1.0,
+6.0 and 6.1 with ``make status-layout THREADS=4 ROUTE_THREADS=4`` in 18
+minutes, and the three final DEFs came out byte for byte those of the
+development build. On that build ``signoff run
+signoff/sts_combiner-status.toml --record`` gave **SIGNOFF PASS** with 30
+checks (the rows committed in ac29e1e), the ``--release`` run at ac29e1e
+**SIGNOFF PASS** with 31 checks and nothing open, and ``make status-own``
+and ``make status-views`` passed (``runs/status.rst``, ``runs/release.rst``,
+``runs/views.rst``). The connect stage's change for dont_touch nets
+(181c826) left the 1.2 database as it was, which a run of the 1.2 connect
+stage on the release build of 50ea7f2 showed.
 
 Release 6.0 is the layout that commit 50ea7f2 builds, and 1.0 to 5.0 the
 layouts that it rebuilds unchanged: ``make -j2 signoff SIGNOFF_FLAGS=--record

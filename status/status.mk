@@ -151,8 +151,8 @@ status-views: status-layout
 status-signoff: status-layout
 	signoff run $(STATUS_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/status
 
-# Landing: the patched bench on the patched RTL
-ci-status: $(STATUS_DESIGN)
+# Landing: the patched bench on the patched RTL, and the reset assertion check
+ci-status: $(STATUS_DESIGN) status-reset-domains
 	signoff run $(STATUS_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci_status
 
 .PHONY: status-src status-synth status-layout status-check-case status-picture status-own status-reset-domains \
