@@ -398,8 +398,8 @@ alone, and a top sees no difference from 6.0 but these:
 
 6.1's views are built by ``make status-views`` into ``build/views_status``,
 read back there and placed and routed at a top of their own
-(``runs/views.rst``). 6.1 is released (its ``--release`` run,
-``runs/release.rst``), so a top of the landscape part at 83.2 MHz takes
+(``runs/views.rst``). 6.1 is released (the clean ``make signoff`` of ac29e1e
+and its ``--release`` run, ``runs/release.rst``), so a top of the landscape part at 83.2 MHz takes
 6.1's views from ``make status-views``.
 
 Pins of the release layout by edge and order, as ``scripts/pin_order.py``

@@ -386,6 +386,10 @@ outline, ports and met5). Sign-off's mutants caught 29 of 30 and 19 of 20,
 with 26 and 90 surviving as in 6.0. The own checks passed on the same build
 (``make status-own``, ``runs/status.rst``), and the views were written,
 read back and routed at a top (``make status-views``, ``runs/views.rst``).
+The clean ``make -j2 signoff SIGNOFF_FLAGS=--record`` of ac29e1e (154
+minutes) rebuilt the nine releases, gave **SIGNOFF PASS** on all nine
+configurations with the rows unchanged, passed every own check, and made
+the 6.1 final DEF byte for byte the development build's (``runs/releases.rst``).
 The same limits apply as for 6.0: paths through the SRAMs, power and IR drop
 are estimates on their typical-only model, ``rtl`` rests 679 of 17,650
 compare points on random simulation and compares only with ``scan_en`` and

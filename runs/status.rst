@@ -166,5 +166,8 @@ assertion check on the 6.1 RTL (336 registers judged, no crossing).
 A clean checkout of 71c3cae with an empty build folder rebuilt 1.0, 6.0 and
 6.1 with ``make status-layout THREADS=4 ROUTE_THREADS=4`` in 18 minutes,
 and the three final DEFs came out byte for byte those of the development
-build (6.1: MD5 24c6eea5d702744cd1e37c94e51b7995). The ``--release`` run and
-the views are in ``runs/release.rst`` and ``runs/views.rst``.
+build (6.1: MD5 24c6eea5d702744cd1e37c94e51b7995). The clean ``make
+signoff`` of ac29e1e then rebuilt all nine releases and passed every
+sign-off and own check, ``status-check-case`` included, with the same 6.1
+DEF. The ``--release`` run, that build and the views are in
+``runs/release.rst``, ``runs/releases.rst`` and ``runs/views.rst``.
