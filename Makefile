@@ -65,7 +65,7 @@ ci-flow: synth equivalence global_place
 # bench with coverage and mutants, the patched 1.1 to 6.1 benches, the flow through
 # placement with scan, the equivalence proofs, the early constraint check and the floorplan
 # rules with their bad cases
-ci: ci-model ci-signoff ci-eco ci-metal ci-power ci-fast ci-portrait ci-gating ci-control ci-status ci-flow \
+ci: ci-model ci-faults ci-signoff ci-eco ci-metal ci-power ci-fast ci-portrait ci-gating ci-control ci-status ci-flow \
     equivalence-placed ci-early layout-check layout-check-case portrait-check-case
 
 ci-model:
@@ -74,6 +74,53 @@ ci-model:
 	python3 model/gen_cases.py --out $(BUILD)/cases > /dev/null
 	@for file in tests/cases/*.case; do cmp -s $$file $(BUILD)/cases/$$(basename $$file) || \
 	  { echo "$$file differs from what model/gen_cases.py writes"; exit 1; }; done
+
+# One-line RTL faults at the ports, each applied to a copy of the 1.0 sources and of the
+# 6.1 patched copy. Each line of tests/cases/faults/expected.txt runs once in the simulator,
+# with the release's macro models, and passes only if the run fails and its log matches the
+# line's message. Every patch needs a line for each release.
+FAULT_DIR := tests/cases/faults
+FAULT_BUILD := $(BUILD)/faults
+FAULT_FILES := python3 -c 'import json, sys, tomllib; \
+  design = json.load(open(sys.argv[1])); config = tomllib.load(open(sys.argv[2], "rb")); \
+  names = [name for macro in config.get("macro", []) for name in macro.get("model", [])]; \
+  names = list(dict.fromkeys(names + design["files"] + design["bench"]["files"])); \
+  local = lambda name: name[len(sys.argv[3]):] if sys.argv[3] and name.startswith(sys.argv[3]) else name; \
+  print(" ".join(sys.argv[4] + "/" + local(name) if local(name).startswith(("rtl/", "tb/")) else name for name in names))'
+
+ci-faults: $(STATUS_DESIGN) $(FAULT_DIR)/expected.txt $(wildcard $(FAULT_DIR)/*.patch)
+	@rm -rf $(FAULT_BUILD)
+	@for patch in $(wildcard $(FAULT_DIR)/*.patch); do for release in 1.0 6.1; do \
+	  grep -qE "^$$(basename $$patch .patch) *\| *$$release *\|" $(FAULT_DIR)/expected.txt || \
+	    { echo "ci-faults: $$patch has no line for $$release in expected.txt"; exit 1; }; \
+	done; done
+	@grep -vE '^(#|$$)' $(FAULT_DIR)/expected.txt | { \
+	  failed=0; checks=0; \
+	  while IFS='|' read -r mutant release run message; do \
+	    mutant=$$(echo $$mutant); release=$$(echo $$release); run=$$(echo $$run); \
+	    message=$$(echo "$$message" | sed -e 's/^ *//' -e 's/ *$$//'); \
+	    checks=$$((checks + 1)); copy=$(FAULT_BUILD)/$$mutant-$$release; \
+	    case $$release in \
+	      1.0) src=.; design=design.json; config=$(SIGNOFF_CONFIG); prefix="";; \
+	      6.1) src=$(STATUS_SRC); design=$(STATUS_DESIGN); config=$(STATUS_CONFIG); prefix=$(STATUS_SRC)/;; \
+	      *) echo "ci-faults: $$mutant: no release $$release"; failed=1; continue;; \
+	    esac; \
+	    mkdir -p $$copy/src && cp -r $$src/rtl $$src/tb $$copy/src/ && \
+	    patch -s -p1 -d $$copy/src < $(FAULT_DIR)/$$mutant.patch || \
+	      { echo "ci-faults: $$mutant.patch does not apply to $$release"; failed=1; continue; }; \
+	    files=$$($(FAULT_FILES) $$design $$config "$$prefix" $$copy/src) || { failed=1; continue; }; \
+	    if $(MAKE) --no-print-directory sim SIM_DIR=$$copy/sim BENCH_FILES="$$files" BENCH_RUNS="$$run" \
+	      > $$copy/sim.out 2>&1; then \
+	      echo "ci-faults: $$mutant passes $$run on $$release"; failed=1; \
+	    elif ! ls $$copy/sim/*.log > /dev/null 2>&1; then \
+	      echo "ci-faults: $$mutant left no log for $$run on $$release ($$copy/sim.out)"; failed=1; \
+	    elif grep -qE "$$message" $$copy/sim/*.log; then \
+	      echo "ci-faults: $$mutant fails $$run on $$release as it must"; \
+	    else \
+	      echo "ci-faults: $$mutant fails $$run on $$release without '$$message' ($$copy/sim)"; failed=1; \
+	    fi; \
+	  done; \
+	  [ $$failed -eq 0 ] && echo "ci-faults: all $$checks runs fail as they must"; exit $$failed; }
 
 # The goals need the bench's figures and the die area, which the placement check gives on the
 # placed stage.
@@ -130,4 +177,4 @@ signoff: layout layout-gds eco-layout metal-layout power-layout fast-layout port
 
 force:
 
-.PHONY: all ci ci-model ci-signoff ci-early ci-flow early signoff signoff-own place macro-views force $(LAYOUT_STAGES)
+.PHONY: all ci ci-model ci-faults ci-signoff ci-early ci-flow early signoff signoff-own place macro-views force $(LAYOUT_STAGES)

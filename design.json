@@ -77,7 +77,7 @@
    "+test=workload",
    "+test=cases +files=packet64,ppm_plus40,ppm_minus40",
    "+test=cases +files=short_packets,saturation,edges",
-   "+test=cases +files=framing,arming",
+   "+test=cases +files=framing,arming,spacing",
    "+test=backpressure +files=short_packets,saturation +seed=3",
    "+test=backpressure +files=short_packets,arming +seed=7",
    "+test=reset_core +seed=1",

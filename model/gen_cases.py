@@ -7,7 +7,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import channel  # noqa: E402
-from sts_model import FLAG_BITS, REGISTER_RESET, StsCombiner, join_tap  # noqa: E402
+from sts_model import FLAG_BITS, MIN_SPACING, REGISTER_RESET, StsCombiner, join_tap  # noqa: E402
 
 ARM_IDLE = 40
 PREAMBLE_TO_STS = 1000
@@ -364,6 +364,48 @@ def case_arming():
     return case
 
 
+def case_spacing():
+    case = CaseWriter("spacing", "window starts at the shortest spacing accepted, 160 cycles, "
+                      "and one cycle under it")
+
+    def minimum_moves(blocks, lead):
+        """Moves that start STS window 0 lead cycles after the preamble and each later
+        window MIN_SPACING cycles after the one before."""
+        return {block: lead + MIN_SPACING * block - PREAMBLE_TO_STS
+                - round(block * SPACING_FRACTION) for block in range(blocks)}
+
+    case.comment("N = 64 with every window, the preamble's included, starting 160 cycles "
+                 "after the one before")
+    packet = channel.make_packet(801, 64, ppm=5.0)
+    case.configure(64, ppm_setup(5.0))
+    case.arm()
+    starts = case.send_packet(packet, moves=minimum_moves(64, MIN_SPACING))
+    if any(later - earlier != MIN_SPACING for earlier, later in zip(starts, starts[1:])):
+        raise AssertionError("spacing: the windows are not 160 cycles apart")
+    case.finish(expect={0x24: 0})
+
+    case.comment("SPACING: window 2 of 4 starts 159 cycles after window 1")
+    packet = channel.make_packet(802, 4, ppm=5.0)
+    case.configure(4, ppm_setup(5.0))
+    case.arm()
+    moves = minimum_moves(3, PREAMBLE_TO_STS)
+    moves[2] -= 1
+    case.send_packet(packet, moves=moves, stop_after=2)
+    case.idle(100)
+    case.finish(expect={0x24: flags("SPACING")})
+    good_packet(case, 803, 2, ppm=5.0, title="good N = 2 after the abort")
+
+    case.comment("SPACING: STS window 0 of 2 starts 159 cycles after the preamble")
+    packet = channel.make_packet(804, 2, ppm=5.0)
+    case.configure(2, ppm_setup(5.0))
+    case.arm()
+    case.send_packet(packet, moves=minimum_moves(1, MIN_SPACING - 1), stop_after=0)
+    case.idle(100)
+    case.finish(expect={0x24: flags("SPACING")})
+    good_packet(case, 805, 2, ppm=5.0, title="good N = 2 after the abort")
+    return case
+
+
 def build_cases():
     return [
         case_packet64(),
@@ -375,6 +417,7 @@ def build_cases():
         case_workload(),
         case_framing(),
         case_arming(),
+        case_spacing(),
     ]
 
 
