@@ -395,3 +395,10 @@ are estimates on their typical-only model, ``rtl`` rests 679 of 17,650
 compare points on random simulation and compares only with ``scan_en`` and
 ``test_mode`` at 0, and ``drc`` leaves density unchecked and the SRAMs'
 insides to the kit.
+
+The bench then gained the ``spacing`` case (666a877). The clean ``make -j2
+signoff THREADS=8 ROUTE_THREADS=8`` of 666a877 (234 minutes) gave **SIGNOFF
+PASS** on all nine configurations with every own check passing and the 6.1
+final DEF unchanged, and ``--release`` of the 6.1 configuration at 79d6054 on
+that build gave **SIGNOFF PASS** with 31 checks and nothing open, in 33
+minutes (``runs/spacing.rst``).

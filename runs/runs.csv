@@ -66,3 +66,4 @@ release_50ea7f2 (clean make signoff of all eight releases),control final.gds,0.6
 status_73a2af0 (6.1 development layout; metal change on the routed 6.0 database),status final.gds,0.625,0.000,0.126,,0,429732,SIGNOFF PASS 30 checks with --record; 56.363 mW; clock 6.309 mW; every own check passes; 0 cells added or changed; 14 nets differ from 6.0; alignment 0.469 ns as 6.0; views read back and routed at a top with 171 of 171 pins; 1.0/6.0/6.1 rebuilt byte for byte from a clean checkout of 71c3cae
 status_release_ac29e1e (6.1 --release on the development build),status final.gds,0.625,0.000,0.126,,0,429732,SIGNOFF PASS 31 checks in 20 minutes; record within 2% of the 16 rows; goals 56.363 mW and 6.309 mW; 0 cells changed and 14 nets against 20
 release_ac29e1e (clean make signoff of all nine releases),status final.gds,0.625,0.000,0.126,,0,429732,final DEFs of 1.0 to 6.0 byte-identical to release_50ea7f2 and 6.1 to status_73a2af0; SIGNOFF PASS on all nine configurations in 154 minutes; rows unchanged; every own check and status-check-case pass
+release_666a877 (clean make signoff of all nine releases; bench with the spacing case),status final.gds,0.625,0.000,0.126,,0,429732,SIGNOFF PASS on all nine configurations in 234 minutes with record within 2% of the rows; every own check and status-check-case pass; 1.0/2.0/5.0/6.0/6.1 final DEFs byte-identical to the recorded MD5s; coverage 99.6%/97.6% (1.0 to 5.0) and 97.9% (6.0 and 6.1); mutants as before but 1.1 at 26 of 30 (mutant 12 not set aside on this machine)
